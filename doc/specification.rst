@@ -1,0 +1,484 @@
+Crake-MER specification
+=======================
+
+Crake-MER measures the modulation error ratio (MER) of a DVB-T2 or ATSC 3.0
+transmitter carrier by carrier. The board's FPGA does synchronization and the
+FFT, and streams equalizer-ready cells into the chip. We estimate the channel
+from the scattered pilots, interpolate it in time and frequency, equalize every
+cell, slice each dimension against the projected level set of the (possibly
+rotated) constellation, and accumulate per-carrier error energy and an averaged
+channel estimate. The host reads the sums through the result stream and forms
+MER per carrier and the echo profile.
+
+The chip is one flat level, ``crake_mer``, in IHP SG13G2: the 79-pad ring, the
+core logic and 14 single-port SRAMs are placed and routed together. Ports,
+registers, the ring frame, the TAP registers and the result stream are
+specified in the interface document (doc/interface.rst); this document gives
+the behaviour behind them.
+
+Clocks and domains
+------------------
+
+=============  ==========  =========  ==========================================
+clock          frequency   period     contents
+=============  ==========  =========  ==========================================
+``core_clk``   100.57 MHz  9.943 ns   everything past the cell FIFO, all SRAMs,
+                                      BIST sequencer
+``fe_clk``     27.43 MHz   36.456 ns  front-end port registers, write side of
+                                      the cell FIFO, read side of the result FIFO
+``ring_clk``   12.5 MHz    80 ns      ring shift register and frame registers
+``tap_tck``    10 MHz      100 ns     TAP controller and its data registers
+=============  ==========  =========  ==========================================
+
+All four enter from pads and are asynchronous to each other. There are no
+divided or generated clocks. The core clock is 11 times the 64/7 MHz sample
+rate of an 8 MHz channel, and the interface clock three times that rate.
+
+The core takes one cell every two core cycles (50.3 Mcells/s), because every
+SRAM bank does a read and a write for each cell and the level table is read
+twice. The front-end interface delivers at most 27.43 Mcells/s, so the cell
+FIFO drains faster than it fills.
+
+Crossings
+~~~~~~~~~
+
+===============================  ===========================================
+crossing                         scheme
+===============================  ===========================================
+cell FIFO, fe to core            16 words, Gray pointers, two-flop
+                                 synchronizers; words are read only behind
+                                 the synchronized write pointer
+result FIFO, core to fe          16 words, the same scheme
+ring command, ring to core       toggle request, frame held stable until the
+                                 acknowledge returns
+ring response, core to ring      toggle acknowledge, response held stable
+TAP BIST command, tck to core    toggle request, control word held stable
+BIST status, core to tck         status word and a toggle, status held stable
+                                 while the toggle crosses
+soft resets, ring to core, fe    level into each domain's reset synchronizer
+``rst_n``, ``tap_trst_n``        reset synchronizers only
+===============================  ===========================================
+
+Every synchronizer is a ``mer_sync`` (two flops), every reset synchronizer a
+``mer_reset_sync``. No chain ends on a synchronizer's first stage.
+
+Resets
+------
+
+``rst_n`` asserts asynchronously in the core, front-end and ring domains and is
+released in each through a two-flop reset synchronizer. ``tap_trst_n`` resets
+the TAP alone, and the TAP stays outside ``rst_n`` as IEEE 1149.1 requires. The
+host can reset the core domain alone and the front-end domain alone with two
+bits of the ring's RESET operation. The bits are held until the host writes
+them back to 0.
+
+Everything that spans two domains is reset as a unit, each side through a
+reset synchronizer of its own domain:
+
+* Both FIFOs clear both pointer sets when either the core or the front-end
+  domain is in reset (``core_link_rst_n``, ``fe_link_rst_n``).
+* The ring handshake is cleared at the ring end when the core domain is in
+  reset (``ring_link_rst_n``), and at the core end by the core reset.
+* The TAP handshake is cleared at both ends when either the TAP or the core
+  domain is in reset (``tck_link_rst_n``, ``core_tap_link_rst_n``).
+
+What each reset alone does:
+
+============================  ==================================================
+reset                         effect
+============================  ==================================================
+``rst_n``                     Every domain but the TAP. Registers take their
+                              reset values, ``TABLES_STALE`` is set, the
+                              readout engine sweeps both accumulator memories
+                              before the first period, the frame tracker waits
+                              for a frame mark.
+core soft reset               The core domain and both FIFOs (so the front-end
+                              port drops the cells it holds and raises
+                              ``fe_hold``), the core end of the ring and TAP
+                              handshakes. A ring command in flight is answered
+                              ``REFUSED_RESET``, a TAP BIST command in flight is
+                              dropped and reported refused. Ring registers that
+                              live in the core domain return to their reset
+                              values and ``TABLES_STALE`` is set. The sweep
+                              runs, and the tracker waits for a frame mark.
+front-end soft reset          The front-end domain and both FIFOs. The core
+                              sees a gap in the cell stream, which breaks the
+                              symbol in progress, and waits for a frame mark.
+                              A readout in progress is abandoned
+                              (``READOUT_ABANDONED``), followed by a sweep.
+                              Registers and the accumulated period are kept
+                              otherwise.
+``tap_trst_n``                The TAP controller (Test-Logic-Reset), its data
+                              registers and the TAP end of the BIST handshake,
+                              and the core end of that handshake. A BIST run
+                              already started completes, and its result stays
+                              in ``BIST_STATUS`` for the next read.
+============================  ==================================================
+
+While a domain is in reset, its ports accept nothing: ``fe_hold`` is high until
+both FIFO sides are out of reset, ``fe_res_valid`` is low, ring commands are
+answered ``CORE_IN_RESET``, and TAP BIST commands are refused. The first cycle
+after a reset ends is a normal cycle on every port: a cell presented on
+``fe_clk`` while ``fe_hold`` is low, a ring frame loaded, and a TAP scan are all
+taken.
+
+Modes
+-----
+
+==========  =============  ===========  ======================================
+mode        ``test_mode``  ``scan_en``  what is timed
+==========  =============  ===========  ======================================
+``func``    0              0            mission mode, BIST enable held at 0
+``shift``   1              1            scan chains at 25 MHz on every clock
+``capture`` 1              0            functional paths at speed with reset
+                                        synchronizers bypassed
+``bist``    0              0            BIST sequencer and macro BIST ports at
+                                        speed, BIST enable held at 1
+``tap``     0              0            TAP registers and the TAP handshakes
+==========  =============  ===========  ======================================
+
+In test mode every reset synchronizer passes ``rst_n`` straight through, clock
+gates take ``scan_en`` on their test enable, and during shift the macros are
+held disabled (``A_MEN`` and ``A_BIST_MEN`` low).
+
+Cell stream and frame tracking
+------------------------------
+
+A cell is a 10-bit I and a 10-bit Q sample, two's complement. The FPGA marks
+the first cell of every symbol with ``fe_symbol`` and the first cell of a frame
+with ``fe_frame`` (also marked ``fe_symbol``). Cells of a symbol come in carrier
+order, starting at carrier 0 (the first active carrier), and a symbol holds
+``SYMBOL_CELLS`` cells. The carrier index k counts from 0 at each symbol mark.
+The symbol number l counts from 0 at each frame mark.
+
+Frame lock
+~~~~~~~~~~
+
+The tracker is locked when it knows the symbol number. It loses lock at a core
+or front-end reset, at an early symbol mark (before ``SYMBOL_CELLS`` cells), at
+a missing one (cell ``SYMBOL_CELLS`` carries no mark), at a frame mark that
+does not come at symbol ``FRAME_LEN``, and at a symbol mark without a frame mark
+where symbol ``FRAME_LEN`` would start. It regains lock only at a frame mark.
+While unlocked, no pilot estimate is written and the clean-symbol count stays
+at zero, because a symbol number restarted from a guess would place pilots on
+data cells.
+
+History breaks and the clean-symbol count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clean-symbol count C is the number of complete, correct, tracked symbols
+since the last restart that wrote pilot estimates. It restarts at zero at every
+history break:
+
+* a reset of the core or front-end domain;
+* the end of a BIST run;
+* a frame mark (a normal one too, since the frame's first symbols carry other
+  pilots and the pilot phase restarts);
+* a symbol with the wrong cell count, an early or a missing symbol mark;
+* a host write to the window, symbol length, pilot pattern, pilot gain,
+  reference sequence, frame structure, class map or level table. Such writes
+  take effect at the next symbol mark, where the break happens.
+
+The ``FRAME_SKIP`` frame-start symbols and, with ``FRAME_CLOSE`` set, the last
+symbol of the frame (symbol ``FRAME_LEN`` - 1) write no pilot estimates, are not
+accumulated, and hold C at zero.
+
+Every break except a normal frame mark also abandons the accumulation period:
+the accumulated sums and counts are swept to zero, ``PERIOD_RESTARTED`` is set,
+and a new period starts with the next taken symbol. A normal frame mark keeps
+the period and only restarts C.
+
+Symbol l's delayed symbol d = l - 3 is taken (accumulated) when C, counted over
+the symbols completed before l, is at least 4 with a pilot period Dy of 2 and
+at least 7 with Dy = 4. These are the symbols from which the interpolation of
+d reads estimates: with Dy = 4 the older estimate of a column can be from
+symbol l - 7. (The plan's Dy + 2 is enough for Dy = 2 only.) Symbol l must
+also write pilot estimates itself (not skipped or closing), since with Dy = 4
+its new estimates enter the interpolation. A symbol that
+turns out to be broken after some of its cells were taken is caught by the
+period abandon above.
+
+Processing range
+~~~~~~~~~~~~~~~~
+
+The analysis window is ``CARRIERS`` carriers from ``WINDOW_START``. With Dx the
+pilot column spacing, the tracker passes on:
+
+* every carrier of the window that exists in the symbol (k < ``SYMBOL_CELLS``);
+* pilot-column carriers (k mod Dx = 0) from floor(start / Dx) x Dx up to the
+  first column at or past the window's end, for their channel estimates alone.
+
+Column index c' = k / Dx - floor(start / Dx) addresses the pilot memory. At most
+``CARRIERS`` / 3 + 2 = 1,368 columns are used with Dx = 3. The window-relative
+carrier j = k - start addresses the cell history and accumulators. Other cells
+are dropped at the tracker.
+
+Pilot positions and reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Carrier k is a scattered pilot of symbol l when k mod Dx = 0 and
+(k / Dx) mod Dy = l mod Dy. This is the DVB-T2 rule
+k mod (Dx Dy) = Dx (l mod Dy) and covers the ATSC 3.0 patterns with the same Dx
+and Dy. Dx is 3 to 32, Dy is 2 or 4.
+
+The reference bit of carrier k in symbol l is r = w(k) xor p(l). w(k) is the
+output of the generator x^11 + x^2 + 1, loaded with ``PRBS_INIT`` at carrier 0
+of every symbol and clocked once per carrier: with state s[10:0], the output is
+s[0], and the next state is {s[0] xor s[2], s[10:1]}. p(l) is bit (l mod 32) of
+``FRAME_PN`` (0 for ATSC 3.0). A pilot is +A for r = 0 and -A for r = 1.
+
+Channel estimation and equalization
+-----------------------------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right
+(rounding toward minus infinity), sat(n, x) clamps x to n-bit signed.
+
+Pilot estimate
+~~~~~~~~~~~~~~
+
+For a pilot cell Y = (yI, yQ) with reference sign s = +1 or -1 and the pilot
+gain G (``PILOT_GAIN``, unsigned Q4.12, 4096 / A)::
+
+    HpI = sat(16, (s * yI * G) >>> 6)
+    HpQ = sat(16, (s * yQ * G) >>> 6)
+
+H therefore has six fractional bits against the cell's LSB scale.
+
+Each pilot memory word holds the two newest estimates of a column, newer in
+bits 63:32 (I in 63:48, Q in 47:32), older in 31:0. A pilot write shifts the
+new estimate in.
+
+Time interpolation
+~~~~~~~~~~~~~~~~~~
+
+Every cell passes a three-symbol delay: the cell history holds the last three
+cells of each window carrier, newest in bits 59:40, then 39:20, then 19:0 (bits
+63:60 are written 0). The cell (l, j) reads the word, uses bits 19:0 as the
+delayed cell Y(d, j), and writes {0000, Y(l, j), bits 59:20}.
+
+For each column cell of symbol l, let a = (l - phase) mod Dy be the age of the
+column's newest pilot, where phase = (k / Dx) mod Dy. With (H0, H1) the older
+and newer estimate and w the weight, the column's estimate for symbol d is::
+
+    Ht = H0 + (((H1 - H0) * w) >>> log2(Dy))          per component, 16 bits
+
+* Dy = 4: if a = 0, (H0, H1) = (stored newer, new estimate) and w = 1;
+  otherwise (H0, H1) = (stored older, stored newer) and w = a + 1.
+* Dy = 2: (H0, H1) = (stored older, stored newer) as read before this symbol's
+  write, and w = 1 - a.
+
+The result fits 16 bits because it lies between H0 and H1.
+
+Frequency interpolation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A window carrier at offset m = k mod Dx from its left column c takes::
+
+    H = Hc + (((Hc+1 - Hc) * (m * R)) >>> 16)          per component
+
+with R = ``DX_RECIP`` (the host writes round(65536 / Dx)). The column itself has
+m = 0. Where column c+1 lies beyond the last cell of the symbol, H = Hc. The
+interpolator holds the cells between two columns until the right column's
+estimate arrives; its delay line holds 40 cells, enough for Dx = 32 at full
+rate.
+
+Equalizer
+~~~~~~~~~
+
+With the delayed cell Y and its channel estimate H::
+
+    numI = yI * hI + yQ * hQ
+    numQ = yQ * hI - yI * hQ
+    den  = max(hI * hI + hQ * hQ, 256)
+    n    = floor(log2(den))                    8 to 31
+    m    = den >> (n - 7)                      128 to 255
+    T    = floor(4194304 / m)                  2^22 / m
+    zI   = sat(15, (numI * T) >>> (n - 3))
+    zQ   = sat(15, (numQ * T) >>> (n - 3))
+
+Z = Y conj(H) / abs(H)^2 is then in Q2.12 (4096 is the unit of the
+constellation). The 8-bit reciprocal mantissa limits the relative error of Z to
+about 0.4%, an error floor near 48 dB, well above any MER the chip is asked to
+read.
+
+Slicer and error energy
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both dimensions are sliced against the same projected level set, because a
+rotated square constellation projects onto I and Q alike. The level table has
+256 bins of 1/64 over -2 to +2. Each word holds the two candidate levels whose
+decision regions meet the bin, low in bits 15:0 and high in 31:16, in Q2.12; the
+host computes them for its constellation and rotation. For each component z::
+
+    b  = clamp((z >>> 6) + 128, 0, 255)
+    lo = table[b][15:0], hi = table[b][31:16]
+    s  = lo if abs(z - lo) <= abs(z - hi) else hi
+    e  = z - s
+
+and the error energy is E = min((eI^2 + eQ^2) >> 8, 2^24 - 1), in units of
+2^-16 of the constellation's unit power. The table is read for I in the first
+cycle of the cell slot and for Q in the second.
+
+Cell classes
+~~~~~~~~~~~~
+
+The class map gives each window carrier two bits (carrier j in word j / 16,
+bits 2 (j mod 16) + 1 and 2 (j mod 16)):
+
+=====  ===========  =========================================================
+class  name         use
+=====  ===========  =========================================================
+0      skip         not accumulated (null, reserved or unused carrier)
+1      data         error energy and channel average
+2      channel      channel average only (continual pilots, edge pilots)
+3      reserved     treated as skip
+=====  ===========  =========================================================
+
+A delayed cell that was a scattered pilot in symbol d adds no error energy,
+whatever its class, but its channel estimate enters the average.
+
+Accumulation and readout
+------------------------
+
+A period runs while ``RUN`` is set. At the first cell of each symbol the
+accumulators decide whether to take it: the tracker's take flag is set, no
+readout or sweep runs, and fewer than ``PERIOD`` symbols are counted. A taken
+symbol increments the total count and the count of its pilot phase d mod Dy.
+For each taken cell of class 1 that is not a delayed pilot, the 32-bit error
+sum of carrier j adds E with saturation at 2^32 - 1. For each taken cell of
+class 1 or 2 the channel average becomes::
+
+    A = H                                   first taken symbol of the period
+    A = A + ((H - A) >>> CHAN_SHIFT)        otherwise, per component
+
+When the count reaches ``PERIOD``, the next symbol start begins the readout.
+The readout sends a header and then, for each window carrier j = 0 to
+``CARRIERS`` - 1 in order, the error sum (high word, then low word) and the
+channel average (I, then Q). It writes 0 behind every word it reads, so the
+next period starts from zero, sets ``READOUT_DONE`` and starts the next period
+at the next symbol start. Cells keep flowing through the interpolators during
+readout, so the three-symbol history is kept.
+
+A host reading a carrier's MER divides its error sum by the number of data
+cells it took: the total count for a carrier off the pilot columns, and the
+total less the count of the column's pilot phase for a carrier on one. The
+header gives all counts for that reason.
+
+The readout stops and is abandoned when the front-end side of the result FIFO
+is reset. ``READOUT_ABANDONED`` is set, and the sweep below runs before the
+next period, so no carrier keeps a partial sum.
+
+The sweep writes 0 to every word of the four error-sum and two channel-average
+banks in 1,024 cycles, all banks together. It runs after a core reset, after an
+abandoned readout and after every period abandon. A new period starts only
+after it.
+
+Memories
+--------
+
+=======================  ================  ================================  =========================
+instance                 macro size        holds                             address
+=======================  ================  ================================  =========================
+``u_ti.u_cell[0..3]``    1024 x 64         last three cells of a carrier     bank j mod 4, word j / 4
+``u_ti.u_pilot[0..1]``   1024 x 64         two newest estimates of a column  bank c' mod 2, word c' / 2
+``u_acc.u_chan[0..1]``   1024 x 64         channel average, two carriers     bank j mod 2, word j / 4,
+                                                                             half (j / 2) mod 2 (high
+                                                                             half for 1), by bit mask
+``u_acc.u_err[0..3]``    1024 x 32         32-bit error sum                  bank j mod 4, word j / 4
+``u_eq.u_level``         256 x 32          level table                       bin b
+``u_fe.u_class``         256 x 32          class map, 16 carriers a word     j / 16
+=======================  ================  ================================  =========================
+
+Every macro sits behind a wrapper (``mer_sram_1024x64``, ``mer_sram_1024x32``,
+``mer_sram_256x32``) that owns its read-data register, its BIST collar and its
+``A_DLY`` tie to 1. The cell slot is two core cycles. A bank's read for a cell
+is issued at edge e, captured in the read-data register at e+1, and the new
+word is written at e+2. Consecutive carriers use different banks, so a bank
+sees its next cell at e+4 at the earliest.
+
+Host ring
+---------
+
+The ring is a 64-bit shift register per chip, daisy-chained from ``ring_sdi``
+to ``ring_sdo`` and clocked by ``ring_clk``. A frame is executed in the core
+domain when ``ring_load`` is high at a ``ring_clk`` edge; the frame format, the
+operations and the status codes are in the interface document. Table reads and
+writes are executed only while the pipeline is held, and are refused
+otherwise, so a host table access never meets a cell lookup.
+
+Test access port and memory BIST
+--------------------------------
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and the
+instructions BYPASS, IDCODE, BIST_CONTROL and BIST_STATUS. The chip has no
+boundary-scan register, so EXTEST and SAMPLE/PRELOAD select BYPASS. ``tap_tdo``
+changes on the falling edge of ``tap_tck``.
+
+BIST runs March C- on all selected macros at once through their BIST ports at
+the core clock, with solid data backgrounds::
+
+    up/down w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up/down r0
+
+The address runs over 1,024 words; the 256-word macros take part while the
+address is below 256. A read and its write go in consecutive cycles, so a run
+takes 10 x 1,024 cycles plus a few guard cycles around ``A_BIST_EN`` changes
+(no access one cycle before and after). Each collar compares its read-data
+register one cycle after the read and keeps a sticky fail bit.
+
+A BIST start is accepted only while the pipeline is held and no readout or
+sweep runs; otherwise it is refused and ``BIST_STATUS`` says so. BIST
+overwrites every macro, the host tables included. At its end ``TABLES_STALE``
+is set, ``BIST_DONE`` raises ``irq``, the hold stays until the host has
+reloaded the class map and level table and cleared ``TABLES_STALE``, and the
+end is a history break.
+
+Scan
+----
+
+Every flip-flop is a scan flip-flop on one of 16 chains, whose lengths are
+within 2% of each other. Chains are stitched by placement after global
+placement so that no scan net is longer than 300 um. A chain that changes clock
+domain passes a lockup latch (``sg13g2_dllrq_1``). The scan inputs are
+``fe_cell_re[9:0]`` and ``fe_cell_im[5:0]``, the scan outputs
+``fe_res_data[15:0]``, switched at the output pads by ``test_mode & scan_en``.
+
+Units
+-----
+
+=========  =============  =====================================================
+instance   module         function
+=========  =============  =====================================================
+``u_fe``   ``mer_fe``     port registers, cell and result FIFOs, frame tracker,
+                          pilot positions and reference, window, class map
+``u_ti``   ``mer_ti``     cell history, pilot estimates, time interpolation
+``u_fi``   ``mer_fi``     frequency interpolation and its delay line
+``u_eq``   ``mer_eq``     equalizer, slicer, error energy, level table
+``u_acc``  ``mer_acc``    error sums, channel averages, periods, readout, sweep
+``u_ring`` ``mer_ring``   ring shift and frame registers, register file, events
+                          and ``irq``
+``u_tap``  ``mer_tap``    IEEE 1149.1 controller and its data registers
+``u_mbist`` ``mer_mbist`` March C- sequencer and the BIST handshake
+=========  =============  =====================================================
+
+The interrupt logic sits in ``u_ring`` beside ``EVENTS`` and ``IRQ_ENABLE``
+rather than in ``u_acc``, because its sources come from four units and its
+enables are host registers.
+
+The units pass cells in order as the structures of ``mer_pkg``
+(``mer_fe_cell_t`` to ``mer_eq_cell_t``), each with a valid bit. A unit sends
+at most one cell every two core cycles and takes one whenever it comes. There
+is no back-pressure: ``u_fe`` paces the pipeline, and the frequency
+interpolator's delay line is sized so that it cannot overflow at that pace.
+Every field travels with its cell, so a cell in flight across a configuration
+change or a break keeps the flags it started with. ``sym_start`` marks the
+first cell of a symbol at each stage (at ``u_fi`` and after, the first window
+cell). ``u_acc`` decides whether a symbol is taken at that cell, and after a
+restart takes no symbol until the next ``sym_start`` with ``take`` set.
+
+``u_fe`` latches the history-relevant registers (0x05 to 0x0C) into ``active``
+at the symbol mark after ``cfg_break``, and raises ``restart`` there. ``RUN``,
+``PERIOD`` and ``CHAN_SHIFT`` pass through ``active`` at once. ``u_fe`` stops
+taking cells from the FIFO at the request of ``hold_request`` and raises
+``held`` 128 cycles later, when every cell in flight has left the pipeline
+(cells waiting in the frequency interpolator for their right column stay
+there).
