@@ -103,11 +103,10 @@ core soft reset               The core domain and both FIFOs (so the front-end
                               runs, and the tracker waits for a frame mark.
 front-end soft reset          The front-end domain and both FIFOs. The core
                               sees a gap in the cell stream, which breaks the
-                              symbol in progress, and waits for a frame mark.
-                              A readout in progress is abandoned
-                              (``READOUT_ABANDONED``), followed by a sweep.
-                              Registers and the accumulated period are kept
-                              otherwise.
+                              symbol in progress, abandons the period and waits
+                              for a frame mark. A readout in progress is
+                              abandoned (``READOUT_ABANDONED``), followed by a
+                              sweep. Registers are kept.
 ``tap_trst_n``                The TAP controller (Test-Logic-Reset), its data
                               registers and the TAP end of the BIST handshake,
                               and the core end of that handshake. A BIST run
@@ -182,6 +181,22 @@ history break:
 The ``FRAME_SKIP`` frame-start symbols and, with ``FRAME_CLOSE`` set, the last
 symbol of the frame (symbol ``FRAME_LEN`` - 1) write no pilot estimates, are not
 accumulated, and hold C at zero.
+
+Detail rules of the tracker:
+
+* Length and frame-position checks run only while locked. An unlocked tracker
+  reacts to nothing but a frame mark, and relocks there as at a normal frame
+  mark (C restarts, the period is kept).
+* A frame mark at any symbol other than ``FRAME_LEN`` abandons the period and
+  relocks at once with l = 0. ``fe_frame`` without ``fe_symbol`` is ignored.
+* A missing symbol mark is detected at cell ``SYMBOL_CELLS`` and abandons the
+  period there. A symbol cut by a mid-symbol break never counts toward C.
+* Every write to registers 0x05 to 0x0C or to a table breaks at the next mark,
+  even when the value is unchanged, so the first readout after set-up reports a
+  restart.
+* A break at the mark where a complete period would be read out wins: the
+  period is abandoned and not read out.
+* The end of BIST keeps the tracker locked.
 
 Every break except a normal frame mark also abandons the accumulation period:
 the accumulated sums and counts are swept to zero, ``PERIOD_RESTARTED`` is set,
@@ -316,7 +331,16 @@ host computes them for its constellation and rotation. For each component z::
     e  = z - s
 
 and the error energy is E = min((eI^2 + eQ^2) >> 8, 2^24 - 1), in units of
-2^-16 of the constellation's unit power. The table is read for I in the first
+2^-16 of the constellation's unit power. The level halves are signed.
+
+Per-dimension slicing reads the error correctly only while the noise is small
+against half the spacing of the projected levels, and the two candidates of a
+bin are exact only while no bin holds more than two levels. Unrotated
+constellations and rotated QPSK and 16-QAM meet both at any MER the chip is
+asked to read. The DVB-T2 rotations of 64-QAM (8.6 degrees) and 256-QAM (3.58
+degrees) project to levels 73 and 39 LSB of Q2.12 apart, so those MER readings
+are valid only above about 42 and 48 dB. A host measuring such a transmitter
+below that switches the modulator's rotation off for the measurement. The table is read for I in the first
 cycle of the cell slot and for Q in the second.
 
 Cell classes
@@ -335,7 +359,10 @@ class  name         use
 =====  ===========  =========================================================
 
 A delayed cell that was a scattered pilot in symbol d adds no error energy,
-whatever its class, but its channel estimate enters the average.
+whatever its class. Its channel estimate enters the average when its class is
+1 or 2. A cell on a pilot column is equalized without waiting for the next
+column. The frequency interpolator's result is saturated to 16 bits, which
+matters only for a ``DX_RECIP`` above round(65536 / Dx).
 
 Accumulation and readout
 ------------------------
@@ -351,7 +378,10 @@ class 1 or 2 the channel average becomes::
     A = H                                   first taken symbol of the period
     A = A + ((H - A) >>> CHAN_SHIFT)        otherwise, per component
 
-When the count reaches ``PERIOD``, the next symbol start begins the readout.
+When the count reaches ``PERIOD``, the next symbol start begins the readout
+(with ``PERIOD`` = 0 nothing is taken or read). The header's window start and
+Dy come from the configuration latched at a symbol mark. The readout number
+counts completed readouts, so an abandoned readout's number is used again.
 The readout sends a header and then, for each window carrier j = 0 to
 ``CARRIERS`` - 1 in order, the error sum (high word, then low word) and the
 channel average (I, then Q). It writes 0 behind every word it reads, so the

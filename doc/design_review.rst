@@ -1,0 +1,203 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and each finding came with a failing case. A second
+set of cases from reading the plan followed later (S1 to S5), and working the
+plan into the specification turned up a few more (P1 to P5). The fixes are in
+the specification. Each row names the bench run (``+test=NAME``) or flow step
+that covers it.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 6 30 24 14
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - Accumulation restarts on stale interpolator history
+     - high
+     - After ``rst_n``, a window move or an early symbol mark, the first
+       symbols are equalized against old or random estimates (35 dB reads as
+       about 22 dB).
+     - Clean-symbol count restarts at every history break; symbols are taken
+       only once it reaches the threshold; writes act at a symbol mark; sweep
+       after core reset; the header reports the counts.
+     - ``history``, ``resets``
+   * - R2
+     - Handshakes across a one-sided reset replay or lose commands
+     - high
+     - ``rst_n`` after a TAP BIST start clears only the core's copy of the
+       toggle, so BIST runs again and wipes all macros.
+     - Both ends of each ring and TAP handshake clear when either domain is
+       reset; a command in flight is reported refused.
+     - ``handshakes``
+   * - R3
+     - A one-sided reset leaves FIFO pointers inconsistent
+     - high
+     - A core soft reset in mid-traffic zeroes the read pointer only, so
+       consumed cells are replayed.
+     - Both FIFOs clear both pointer sets on either reset; ``fe_hold`` high and
+       ``fe_res_valid`` low until both sides are out of reset.
+     - ``resets``
+   * - R4
+     - ``tap_tdo`` cannot meet a 50% budget against the rising edge
+     - high
+     - TDO launches at the falling edge, so a rising-edge output delay leaves
+       negative time.
+     - Output delay against the falling edge (``-clock_fall``), reason beside
+       the constraint.
+     - sign-off timing of ``tap_tdo``; ``bist`` (tester-style TDO sampling)
+   * - R5
+     - Macro strips in front of signal pads
+     - high
+     - A fourth strip flush with the south-east corner covers seven result
+       pads.
+     - No macro within 100 um of a signal pad's edge segment; fourth strip
+       lifted 150 um; cell-data pads on the southern west edge.
+     - floorplan check in CI
+   * - R6
+     - BIST during traffic wipes the tables and a readout
+     - medium
+     - BIST started during a readout sends March data as sums and leaves every
+       level at 0.
+     - BIST only while held and no readout or sweep; ``TABLES_STALE`` and
+       ``irq`` at its end; hold until the host reloads and clears it.
+     - ``bist``
+   * - R7
+     - Window-edge carriers have no bracketing pilot column
+     - medium
+     - Dx = 24, window 0 to 4095: carriers 4081 to 4095 need column 4104.
+     - Column cells within Dx of each edge pass for their estimates; pilot
+       memory indexed from floor(start / Dx).
+     - ``edges``
+   * - R8
+     - The tracker ignores the frame structure
+     - medium
+     - P2 symbols with other pilots and constellations enter the pilot memory
+       and the sums every frame.
+     - Host sets skipped start symbols and a closing symbol; they stay out;
+       a frame mark is a history break.
+     - ``frames``
+   * - R9
+     - Scan nets out of the time-interpolator channel exceed 300 um
+     - medium
+     - A chain entering the closed channel crosses a strip, at least 376 um.
+     - The channel opens through the west column; chains are stitched through
+       registers there.
+     - scan stitching and the floorplan check
+   * - R10
+     - Front-end input hold binds at the slow corner
+     - medium
+     - A 3.0 ns ``fe_clk`` tree at slow fails hold by about 1 ns on 23 inputs.
+     - About 2.0 ns of insertion at slow, or delay cells on the inputs.
+     - sign-off hold on ``fe_`` inputs, insertion-delay script
+   * - R11
+     - ``core_cycles_per_cell`` cannot be measured in the sustained run
+     - medium
+     - At 27.43 MHz the ratio reads 3.67.
+     - A throughput run clocks ``fe_clk`` above 50.3 MHz.
+     - ``throughput``
+
+Second review cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 6 30 24 10
+
+   * - #
+     - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - Accumulation restarts with the wrong pilot phase after a reset
+     - high
+     - Dy = 4, core reset in symbol 21: the tracker restarts at 0 while the
+       stream is at symbol 22, so data cells are taken as pilots until the next
+       frame mark.
+     - Frame lock: after any reset or symbol error, nothing is written or
+       counted until a frame mark.
+     - ``resets``, ``history``
+   * - S2
+     - A window change or BIST in mid-period mixes old sums
+     - high
+     - After 40 of 100 symbols the window moves; word 0 ends as two carriers'
+       sums reported as 100 symbols.
+     - Every break but a normal frame mark abandons the period: sweep, counts
+       to zero, ``PERIOD_RESTARTED``.
+     - ``history``, ``bist``
+   * - S3
+     - A front-end reset during readout leaves sums uncleared
+     - medium
+     - Readout cut after carrier 999; carriers 1000 to 4095 keep their sums
+       into the next period.
+     - Sweep after every abandoned readout before the next period.
+     - ``resets``
+   * - S4
+     - Skipped frame-start symbols count toward the history
+     - medium
+     - Two P2 symbols skipped with Dy = 4: accumulation starts with one
+       estimate from the previous frame.
+     - Skipped and closing symbols hold the clean count at zero.
+     - ``frames``
+   * - S5
+     - The symbol count is the wrong divisor on pilot columns
+     - medium
+     - Dy = 2: a pilot-column carrier holds about half as many data cells as
+       the reported count.
+     - Delayed pilots add no error; the header gives the count per pilot
+       phase.
+     - ``patterns``
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 6 30 24 10
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - Dy + 2 clean symbols are too few with Dy = 4
+     - high
+     - A column with its pilot two symbols before the current one interpolates
+       from an estimate six symbols back, outside a Dy + 2 window.
+     - Thresholds of 4 (Dy = 2) and 7 (Dy = 4) completed symbols, and the
+       current symbol must write pilots.
+     - ``patterns``
+   * - P2
+     - With Dy = 2 the newest two estimates do not bracket the delayed symbol
+     - medium
+     - Symbol l writes a pilot at l; the pair (l - 2, l) does not contain
+       d = l - 3.
+     - Dy = 2 interpolates between the stored pair read before the write.
+     - ``workload``
+   * - P3
+     - Host tables hold random data after power-up
+     - medium
+     - Traffic starts after ``rst_n`` with a random class map and level table.
+     - ``TABLES_STALE`` is set by every core reset and holds the pipeline until
+       the host clears it.
+     - ``resets``
+   * - P4
+     - A readout could not be timed against accumulation
+     - low
+     - The plan leaves open which symbols a readout skips.
+     - The symbol that completes the period starts the readout and is not
+       taken; the next period starts after the readout.
+     - ``workload``
