@@ -201,3 +201,13 @@ Found while writing the specification
      - The symbol that completes the period starts the readout and is not
        taken; the next period starts after the readout.
      - ``workload``
+   * - P5
+     - Per-dimension slicing cannot read rotated 64- and 256-QAM at 30 to 35 dB
+     - medium
+     - Rotated 256-QAM (3.58 degrees) projects to levels 39 LSB apart, below a
+       bin of 64 LSB and below the noise at 35 dB: the model reads 48 dB for a
+       true 34 dB.
+     - No fix in the chip, because the slicer is the requirement's. The
+       specification states the valid range; the host measures such a
+       transmitter with its rotation off.
+     - model test (expected failure, listed)

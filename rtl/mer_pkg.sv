@@ -110,7 +110,7 @@ package mer_pkg;
     logic [9:0] addr;
     logic data;                            // solid background written
     logic check;                           // read data register holds a March read
-    logic expect;                          // background expected by that read
+    logic expected;                        // background expected by that read
     logic clear;                           // clear the sticky fail bits
   } mer_bist_t;
 

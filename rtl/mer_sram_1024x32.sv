@@ -57,7 +57,7 @@ module mer_sram_1024x32
     .rst_n(rst_n),
     .clear(bist.clear),
     .check(bist.check && bist_take),
-    .expect_bit(bist.expect),
+    .expect_bit(bist.expected),
     .rdata(rdata),
     .fail(bist_fail)
   );
