@@ -188,7 +188,8 @@ Detail rules of the tracker:
   reacts to nothing but a frame mark, and relocks there as at a normal frame
   mark (C restarts, the period is kept).
 * A frame mark at any symbol other than ``FRAME_LEN`` abandons the period and
-  relocks at once with l = 0. ``fe_frame`` without ``fe_symbol`` is ignored.
+  relocks at once with l = 0. ``fe_frame`` counts as a symbol mark even without
+  ``fe_symbol``.
 * A missing symbol mark is detected at cell ``SYMBOL_CELLS`` and abandons the
   period there. A symbol cut by a mid-symbol break never counts toward C.
 * Every write to registers 0x05 to 0x0C or to a table breaks at the next mark,

@@ -304,8 +304,8 @@ class Chip:
     # CELL STREAM
 
     def cell(self, re, im, symbol, frame):
-        # A frame mark without a symbol mark is ignored.
-        if symbol:
+        # A frame mark is a symbol mark too, even without fe_symbol
+        if symbol or frame:
             self._symbol_mark(bool(frame))
         elif self.locked and self.carrier == self.active.symbol_cells:
             self._flush()
