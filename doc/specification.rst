@@ -224,6 +224,12 @@ pilot column spacing, the tracker passes on:
 * pilot-column carriers (k mod Dx = 0) from floor(start / Dx) x Dx up to the
   first column at or past the window's end, for their channel estimates alone.
 
+At least 80 cells of every symbol must lie outside the processing range. Every
+8K to 32K mode meets this with a window of at most 4,096 carriers (an 8K symbol
+has at least 6,817 cells). The dropped cells leave the pipeline time to finish
+one symbol's last read-modify-writes and the frequency interpolator's flush
+before the next symbol's first cells reach the same SRAM banks.
+
 Column index c' = k / Dx - floor(start / Dx) addresses the pilot memory. At most
 ``CARRIERS`` / 3 + 2 = 1,368 columns are used with Dx = 3. The window-relative
 carrier j = k - start addresses the cell history and accumulators. Other cells
@@ -362,8 +368,8 @@ class  name         use
 A delayed cell that was a scattered pilot in symbol d adds no error energy,
 whatever its class. Its channel estimate enters the average when its class is
 1 or 2. A cell on a pilot column is equalized without waiting for the next
-column. The frequency interpolator's result is saturated to 16 bits, which
-matters only for a ``DX_RECIP`` above round(65536 / Dx).
+column. ``DX_RECIP`` must not exceed round(65536 / Dx); above that the
+interpolated estimate can overflow 16 bits and is not defined.
 
 Accumulation and readout
 ------------------------
@@ -505,6 +511,11 @@ change or a break keeps the flags it started with. ``sym_start`` marks the
 first cell of a symbol at each stage (at ``u_fi`` and after, the first window
 cell). ``u_acc`` decides whether a symbol is taken at that cell, and after a
 restart takes no symbol until the next ``sym_start`` with ``take`` set.
+
+The time and frequency interpolators take Dy, ``PILOT_GAIN`` and ``DX_RECIP``
+from ``active`` when a cell with ``sym_start`` enters them and keep them for
+the whole symbol, because ``u_fe`` changes ``active`` while the previous
+symbol's last cells are still in flight.
 
 ``u_fe`` latches the history-relevant registers (0x05 to 0x0C) into ``active``
 at the symbol mark after ``cfg_break``, and raises ``restart`` there. ``RUN``,
