@@ -72,7 +72,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=throughput",
+      "+test=bist",
+      "+test=reset_chip",
+      "+test=reset_tap",
+      "+test=reset_core",
+      "+test=reset_fe",
+      "+test=window",
+      "+test=frame"
     ]
   },
   "spec": "doc/specification.rst",

@@ -193,8 +193,9 @@ Detail rules of the tracker:
 * A missing symbol mark is detected at cell ``SYMBOL_CELLS`` and abandons the
   period there. A symbol cut by a mid-symbol break never counts toward C.
 * Every write to registers 0x05 to 0x0C or to a table breaks at the next mark,
-  even when the value is unchanged, so the first readout after set-up reports a
-  restart.
+  even when the value is unchanged. A break that takes effect where an unlocked
+  tracker relocks abandons nothing more, because the period was abandoned when
+  lock was lost or is empty after a reset.
 * A break at the mark where a complete period would be read out wins: the
   period is abandoned and not read out.
 * The end of BIST keeps the tracker locked.
@@ -388,7 +389,8 @@ class 1 or 2 the channel average becomes::
 When the count reaches ``PERIOD``, the next symbol start begins the readout
 (with ``PERIOD`` = 0 nothing is taken or read). The header's window start and
 Dy come from the configuration latched at a symbol mark. The readout number
-counts completed readouts, so an abandoned readout's number is used again.
+counts readouts started since the core reset, so an abandoned readout leaves a
+gap that the host can see.
 The readout sends a header and then, for each window carrier j = 0 to
 ``CARRIERS`` - 1 in order, the error sum (high word, then low word) and the
 channel average (I, then Q). It writes 0 behind every word it reads, so the

@@ -236,10 +236,11 @@ class Chip:
 
     def abandon_readout(self):
         self._flush()
-        # The readout was modelled as done at its mark, so its number and READOUT_DONE are undone.
+        # The readout was modelled as done at its mark, so READOUT_DONE is undone.
+        # Its number stays used, so the host sees the gap.
         if self.undo is not None:
             self.readouts.pop()
-            self.number, done = self.undo
+            _, done = self.undo
             self.events = (self.events & ~READOUT_DONE) | done
             self.undo = None
         self.events |= READOUT_ABANDONED
@@ -329,11 +330,13 @@ class Chip:
                 if self.countable:
                     self.clean += 1
                 broken = frame != (self.symbol + 1 == config.frame_len)
+        # A break taken where an unlocked tracker relocks abandons nothing more:
+        # the period was abandoned when lock was lost, or is empty after a reset.
         restart = broken
         if self.config_break:
             self.active = Config(self.registers, self.carriers)
             self.config_break = False
-            restart = True
+            restart = self.locked
         if broken:
             self.locked = False
         if frame:

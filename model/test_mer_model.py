@@ -425,9 +425,9 @@ def test_abandoned_readout():
     assert chip.events == mm.READOUT_ABANDONED | mm.PERIOD_RESTARTED
     send(chip, signal, range(30, 38))
     readout = mm.decode_readout(chip.readouts[0])
-    assert readout["number"] == 0 and readout["restarted"] and readout["count"] == 3
+    assert readout["number"] == 1 and readout["restarted"] and readout["count"] == 3
     send(chip, signal, range(38, 42))
-    assert mm.decode_readout(chip.readouts[1])["number"] == 1
+    assert mm.decode_readout(chip.readouts[1])["number"] == 2
 
 
 def test_bist_end():
