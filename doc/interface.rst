@@ -222,7 +222,8 @@ ring command and ``rst_n``                     the ring domain is reset too; the
                                                and the response are cleared
 ring command and front-end soft reset          unaffected
 TAP BIST command and core reset                a request in flight is lost at both ends and
-                                               reported refused; a run in progress stops
+                                               reported refused; a run in progress stops and
+                                               never reports pass
 TAP BIST command and ``tap_trst_n``            the TAP and both ends of the handshake reset; a
                                                run in progress completes and its status is
                                                sent again after the reset
