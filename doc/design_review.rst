@@ -30,7 +30,7 @@ Plan review
      - Clean-symbol count restarts at every history break; symbols are taken
        only once it reaches the threshold; writes act at a symbol mark; sweep
        after core reset; the header reports the counts.
-     - ``history``, ``resets``
+     - ``window``, ``reset_core``, ``reset_chip``
    * - R2
      - Handshakes across a one-sided reset replay or lose commands
      - high
@@ -38,7 +38,7 @@ Plan review
        toggle, so BIST runs again and wipes all macros.
      - Both ends of each ring and TAP handshake clear when either domain is
        reset; a command in flight is reported refused.
-     - ``handshakes``
+     - ``reset_chip``, ``reset_tap``, ``reset_core``
    * - R3
      - A one-sided reset leaves FIFO pointers inconsistent
      - high
@@ -46,7 +46,7 @@ Plan review
        consumed cells are replayed.
      - Both FIFOs clear both pointer sets on either reset; ``fe_hold`` high and
        ``fe_res_valid`` low until both sides are out of reset.
-     - ``resets``
+     - ``reset_core``, ``reset_fe`` (see the note below)
    * - R4
      - ``tap_tdo`` cannot meet a 50% budget against the rising edge
      - high
@@ -77,7 +77,7 @@ Plan review
      - Dx = 24, window 0 to 4095: carriers 4081 to 4095 need column 4104.
      - Column cells within Dx of each edge pass for their estimates; pilot
        memory indexed from floor(start / Dx).
-     - ``edges``
+     - ``window``
    * - R8
      - The tracker ignores the frame structure
      - medium
@@ -85,7 +85,7 @@ Plan review
        and the sums every frame.
      - Host sets skipped start symbols and a closing symbol; they stay out;
        a frame mark is a history break.
-     - ``frames``
+     - ``frame``
    * - R9
      - Scan nets out of the time-interpolator channel exceed 300 um
      - medium
@@ -127,7 +127,7 @@ Second review cases
        frame mark.
      - Frame lock: after any reset or symbol error, nothing is written or
        counted until a frame mark.
-     - ``resets``, ``history``
+     - ``reset_core``
    * - S2
      - A window change or BIST in mid-period mixes old sums
      - high
@@ -135,21 +135,21 @@ Second review cases
        sums reported as 100 symbols.
      - Every break but a normal frame mark abandons the period: sweep, counts
        to zero, ``PERIOD_RESTARTED``.
-     - ``history``, ``bist``
+     - ``window``, ``bist``
    * - S3
      - A front-end reset during readout leaves sums uncleared
      - medium
      - Readout cut after carrier 999; carriers 1000 to 4095 keep their sums
        into the next period.
      - Sweep after every abandoned readout before the next period.
-     - ``resets``
+     - ``reset_fe``
    * - S4
      - Skipped frame-start symbols count toward the history
      - medium
      - Two P2 symbols skipped with Dy = 4: accumulation starts with one
        estimate from the previous frame.
      - Skipped and closing symbols hold the clean count at zero.
-     - ``frames``
+     - ``frame``
    * - S5
      - The symbol count is the wrong divisor on pilot columns
      - medium
@@ -157,7 +157,12 @@ Second review cases
        the reported count.
      - Delayed pilots add no error; the header gives the count per pilot
        phase.
-     - ``patterns``
+     - ``frame``
+
+The R3 runs show the outcome at the ports, but a FIFO pointer set reset on one
+side alone passed every run when tried on a copy of the RTL, because the
+tracker ignores all cells until a frame mark. That part of R3 is not yet
+covered by a test.
 
 Found while writing the specification
 -------------------------------------
@@ -179,7 +184,7 @@ Found while writing the specification
        from an estimate six symbols back, outside a Dy + 2 window.
      - Thresholds of 4 (Dy = 2) and 7 (Dy = 4) completed symbols, and the
        current symbol must write pilots.
-     - ``patterns``
+     - ``frame``, ``window``
    * - P2
      - With Dy = 2 the newest two estimates do not bracket the delayed symbol
      - medium
@@ -193,7 +198,7 @@ Found while writing the specification
      - Traffic starts after ``rst_n`` with a random class map and level table.
      - ``TABLES_STALE`` is set by every core reset and holds the pipeline until
        the host clears it.
-     - ``resets``
+     - ``bist``, ``reset_core``
    * - P4
      - A readout could not be timed against accumulation
      - low
