@@ -1,6 +1,9 @@
 include = "signoff/crake_mer.limits.toml"
 design = "design.json"
 
+# A flat chip of about 60,000 cells with 14 SRAMs, simulated at gate level
+patience = 2
+
 [files]
 synth = "build/crake_mer/synth.v"
 odb = "build/crake_mer/final.odb"
@@ -27,3 +30,86 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/tap.sdc"]
+
+# OUTPUT PADS
+# Every output pad drives a 10 pF board load, above its Liberty max_capacitance
+# (2.1 to 2.6 pF at slow). Their delay tables reach 15 pF (16 mA) and 30 pF
+# (30 mA), so the load is timed within the tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_fe_hold/pad", "g_res_data*.u_pad/pad", "u_pad_fe_res_valid/pad", "u_pad_fe_res_last/pad", "u_pad_irq/pad", "u_pad_ring_sdo/pad", "u_pad_tap_tdo/pad"]
+reason = "the board's 10 pF load on each output pad lies above the pad's Liberty limit but within its delay tables"
+
+# CROSSINGS
+# The reset synchronizers hold only while test_mode is low. The test modes have
+# an entry of their own below.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "tap_trst_n", "*core_soft_reset", "*fe_soft_reset"]
+modes = ["func", "bist", "tap"]
+reason = "chip and TAP resets and the ring's soft resets, each released through a mer_reset_sync of the domain it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "tap_trst_n", "*core_soft_reset", "*fe_soft_reset"]
+modes = ["shift", "capture"]
+reason = "with test_mode high every reset synchronizer passes rst_n straight through, so the tester drives the reset of every flop directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe.u_cell_fifo.write_gray", "u_fe.u_cell_fifo.read_gray", "u_fe.u_result_fifo.write_gray", "u_fe.u_result_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per count, each bit through its own mer_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*res_link_up", "u_fe.overflow_toggle", "u_ring.request", "u_ring.*acknowledge", "*bist_request", "*bist_acknowledge"]
+reason = "link-up level and handshake toggles, each through a mer_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe.u_cell_fifo.words", "u_fe.u_result_fifo.words"]
+reason = "FIFO words, read only at addresses behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.command_*", "u_ring.*response*", "*bist_control", "*bist_status"]
+reason = "ring frame and response, BIST control and status words, held stable from before their toggle until it has been synchronized and taken"
+
+# SCAN
+# The flow swaps in scan flops and stitches the chains after global placement,
+# on the functional pads, so no port is added.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after global placement, and mission mode holds both test pins low"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "a lockup latch sits wherever a scan chain changes clock domain"
+
+# POWER
+# The bench's sustained cell stream at 27.43 MHz gives the activity.
+[power]
+workload = "test=workload"
+mode = "func"
