@@ -16,6 +16,7 @@
     "rtl/mer_ti.sv",
     "rtl/mer_fi_fifo.sv",
     "rtl/mer_fi.sv",
+    "rtl/mer_eq_square.sv",
     "rtl/mer_eq.sv",
     "rtl/mer_acc.sv",
     "rtl/mer_ring_bank.sv",

@@ -31,6 +31,8 @@ module mer_fe_tracker
   logic break_pending;
   logic break_now;
   logic first_break;               // first break after a core reset
+  logic config_pending;            // break from a host write, not from BIST
+  logic config_now;
   logic apply;
   logic [1:0] dy_mask;
   logic [5:0] dx_last;
@@ -156,6 +158,8 @@ module mer_fe_tracker
       break_pending <= 1'b1;
       break_now <= 1'b0;
       first_break <= 1'b1;
+      config_pending <= 1'b0;
+      config_now <= 1'b0;
     end else begin
       if (apply) begin
         latched <= cfg;
@@ -172,6 +176,16 @@ module mer_fe_tracker
       end
       if (consume && mark && break_now) begin
         first_break <= 1'b0;
+      end
+      if (cfg_break) begin
+        config_pending <= 1'b1;
+      end else if (apply) begin
+        config_pending <= 1'b0;
+      end
+      if (apply) begin
+        config_now <= config_pending || cfg_break;
+      end else if (consume && mark) begin
+        config_now <= 1'b0;
       end
     end
   end
@@ -356,7 +370,10 @@ module mer_fe_tracker
   // RESTART
   // A front-end reset breaks the history without resetting the core, so the
   // link coming back up raises restart. After a core reset it raises nothing,
-  // and neither does the first break, because u_acc was reset as well.
+  // and neither does the first break, because u_acc was reset as well. The end
+  // of BIST restarts only the clean count here, since u_acc abandons the period
+  // itself when BIST ends. A host write taken where the tracker relocks raises
+  // nothing, because the period was already abandoned when lock was lost.
   always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       link_up_before <= 1'b0;
@@ -373,7 +390,7 @@ module mer_fe_tracker
       restart <= 1'b0;
     end else begin
       link_seen <= link_seen || link_up;
-      restart <= link_restart || (consume && (broken || (mark && break_now && !first_break)));
+      restart <= link_restart || (consume && (broken || (mark && config_now && locked && !first_break)));
     end
   end
 
