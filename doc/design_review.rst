@@ -159,10 +159,13 @@ Second review cases
        phase.
      - ``frame``
 
-The R3 runs show the outcome at the ports, but a FIFO pointer set reset on one
-side alone passed every run when tried on a copy of the RTL, because the
-tracker ignores all cells until a frame mark. That part of R3 is not yet
-covered by a test.
+A FIFO pointer set reset on one side alone was tried on copies of the RTL.
+``reset_core`` catches the cell FIFO's write side reset with the front end
+alone (stale cells relock the tracker), and ``reset_fe`` the result FIFO's
+write side reset with the core alone. The two read sides reset with their own
+domain alone pass every run: the read side drains until it meets the cleared
+write pointer, which no port shows. Those two cases rest on the crossing
+structure and are not covered by a test.
 
 Found while writing the specification
 -------------------------------------

@@ -115,7 +115,7 @@ op  name           action
 7   RESET          data bit 0 core soft reset, bit 1 front-end soft reset (levels)
 ==  =============  ================================================================
 
-NOP and RESET are executed in the ring domain and are always answered ``OK``.
+NOP and RESET are executed in the ring domain and are answered ``OK``.
 The others cross to the core domain and are answered when the core has
 executed them, within 16 ``ring_clk`` cycles.
 
@@ -131,7 +131,7 @@ status  name               meaning
 ======  =================  ===================================================
 
 A frame loaded while the previous command is still pending is not executed,
-and its response slot keeps the pending command's response.
+whatever its op, and its response slot keeps the pending command's response.
 
 Registers
 ~~~~~~~~~
@@ -148,7 +148,8 @@ address  name              access  reset          fields
 0x02     ``STATUS``        RO      (live)         0 ``HELD``, 1 ``FRAME_LOCKED``,
                                                   2 ``READOUT_ACTIVE``, 3 ``SWEEP_ACTIVE``,
                                                   4 ``BIST_ACTIVE``, 5 ``TABLES_STALE``,
-                                                  31:16 taken symbols of the period
+                                                  31:16 taken symbols of the period,
+                                                  cleared when its readout starts
 0x03     ``EVENTS``        RW1C   0x20           0 ``READOUT_DONE``, 1 ``READOUT_ABANDONED``,
                                                   2 ``PERIOD_RESTARTED``, 3 ``BIST_DONE``,
                                                   4 ``FIFO_OVERFLOW``, 5 ``TABLES_STALE``

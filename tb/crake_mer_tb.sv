@@ -26,6 +26,10 @@ module crake_mer_tb;
   localparam logic [7:0] OP_END = 8'h0F;
   localparam logic [7:0] OP_TIME_MARK = 8'h10;
   localparam logic [7:0] OP_HOLD = 8'h11;
+  localparam logic [7:0] OP_TEST_PINS = 8'h12;
+  localparam logic [7:0] OP_CORE_CLOCK = 8'h13;
+  localparam logic [7:0] OP_STALL = 8'h14;
+  localparam logic [7:0] OP_IGNORE_HOLD = 8'h15;
 
   // RING OPERATIONS AND STATUS
   localparam logic [3:0] RING_NOP = 4'd0;
@@ -126,6 +130,15 @@ module crake_mer_tb;
   int forked = 0;
   int current_action = 0;
   bit trace = 1'b0;
+  bit core_clock_on = 1'b1;
+  int ignore_left = 0;
+  bit core_soft_reset = 1'b0;
+  bit fe_soft_reset = 1'b0;
+  int reset_age = 0;
+
+  // Set from scan shift until the next rst_n. Scan chains in a netlist leave
+  // every register unknown meanwhile, so no output is judged.
+  bit quiet = 1'b0;
 
   // LOAD THE CASE
   initial begin
@@ -173,9 +186,15 @@ module crake_mer_tb;
   end
 
   // CLOCKS
+  // core_clk stops low while core_clock_on is clear.
   initial begin
     wait (started);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clock_on || core_clk) begin
+        core_clk = ~core_clk;
+      end
+    end
   end
 
   initial begin
@@ -224,19 +243,38 @@ module crake_mer_tb;
     wait (1'b0);
   endtask
 
+  // Monitors on every clock edge report through here rather than call fail,
+  // because a process that can wait is several times slower to wake.
+  string fault = "";
+
+  function automatic void report(input string reason);
+    if (fault == "") begin
+      fault = reason;
+    end
+  endfunction
+
+  initial begin
+    wait (fault != "");
+    fail(fault);
+  end
+
   // FPGA MODEL
   // Cells are driven on the falling edge and taken at the next rising edge.
-  // After fe_hold is seen high two more cells go out, which the port allows.
+  // After fe_hold is seen high two more cells go out, which the port allows,
+  // unless the case makes the FPGA ignore fe_hold for some cells.
   always @(negedge fe_clk) begin
     if (started) begin
       hold_age = fe_hold ? hold_age + 1 : 0;
-      if (next_cell < cell_total && next_cell < pause_at && hold_age <= 2) begin
+      if (next_cell < cell_total && next_cell < pause_at && (hold_age <= 2 || ignore_left > 0)) begin
         fe_frame <= cells[next_cell][21];
         fe_symbol <= cells[next_cell][20];
         fe_cell_re <= cells[next_cell][19:10];
         fe_cell_im <= cells[next_cell][9:0];
         fe_valid <= 1'b1;
         next_cell = next_cell + 1;
+        if (ignore_left > 0) begin
+          ignore_left--;
+        end
       end else begin
         fe_valid <= 1'b0;
         fe_symbol <= 1'b0;
@@ -251,9 +289,29 @@ module crake_mer_tb;
     end
   end
 
+  // PORTS IN RESET
+  // While either FIFO side is in reset fe_hold is high and fe_res_valid low.
+  // The soft reset bits act only outside test mode.
+  always @(negedge fe_clk) begin
+    if (started && !quiet && (!rst_n || ((core_soft_reset || fe_soft_reset) && !test_mode))) begin
+      reset_age++;
+      if (reset_age > 3 && fe_hold !== 1'b1) begin
+        report("fe_hold is not high while a FIFO side is in reset");
+      end
+      if (reset_age > 3 && fe_res_valid !== 1'b0) begin
+        report("fe_res_valid is not low while a FIFO side is in reset");
+      end
+    end else begin
+      reset_age = 0;
+    end
+  end
+
   // RESULT COLLECTOR
   always @(negedge fe_clk) begin
-    if (started && rst_n && fe_res_valid) begin
+    if (started && rst_n && !quiet && fe_res_last === 1'b1 && fe_res_valid !== 1'b1) begin
+      report("fe_res_last is high without fe_res_valid");
+    end
+    if (started && rst_n && !quiet && fe_res_valid) begin
       if (discarding) begin
         words_discarded++;
       end else begin
@@ -262,7 +320,7 @@ module crake_mer_tb;
     end
   end
 
-  task automatic take_word(input logic [15:0] data, input logic last);
+  function automatic void take_word(input logic [15:0] data, input logic last);
     int at;
     logic [16:0] want;
 
@@ -271,7 +329,8 @@ module crake_mer_tb;
     end
     at = expect_base + words_in_readout;
     if (at >= word_total) begin
-      fail($sformatf("result word 0x%04h after the %0d expected readouts", data, readouts_done));
+      report($sformatf("result word 0x%04h after the %0d expected readouts", data, readouts_done));
+      return;
     end
     want = expected[at][16:0];
     if ({last, data} != want) begin
@@ -284,14 +343,16 @@ module crake_mer_tb;
     words_in_readout++;
     if (last || want[16]) begin
       if (words_in_readout != READOUT_WORDS) begin
-        fail($sformatf("readout %0d ended after %0d words, expected %0d", readouts_done, words_in_readout, READOUT_WORDS));
+        report($sformatf("readout %0d ended after %0d words, expected %0d", readouts_done, words_in_readout, READOUT_WORDS));
+        return;
       end
       if (readout_errors > 0) begin
         for (int i = 0; i < readout_errors && i < 12; i++) begin
           $display("%s", differences[i]);
         end
-        fail($sformatf("readout %0d, begun near cell %0d, differs from the model in %0d words", readouts_done, readout_cell,
-                       readout_errors));
+        report($sformatf("readout %0d, begun near cell %0d, differs from the model in %0d words", readouts_done, readout_cell,
+                         readout_errors));
+        return;
       end
       $display("readout %0d, begun near cell %0d, matches the model (%0d taken symbols)", readouts_done, readout_cell,
                expected[expect_base + 3][15:0]);
@@ -299,7 +360,7 @@ module crake_mer_tb;
       words_in_readout = 0;
       readouts_done++;
     end
-  endtask
+  endfunction
 
   function automatic string word_name(input int index);
     string fields[4] = '{"error sum high", "error sum low", "channel I", "channel Q"};
@@ -336,6 +397,7 @@ module crake_mer_tb;
     logic [3:0] status;
     logic [31:0] mask;
     logic [31:0] value;
+    logic [8:0] tag;                       // bit 8: the slot carries another frame's tag
     bit cleared;
     int action;
   } ring_expect_t;
@@ -358,6 +420,22 @@ module crake_mer_tb;
     end
   end
 
+  // Past the response, ring_sdo repeats ring_sdi of 64 shift edges before.
+  logic [63:0] sdo_shadow = '0;
+  logic [63:0] sdo_known = '0;
+
+  always @(posedge ring_clk) begin
+    if (started && rst_n && !quiet && sdo_known[63] && ring_sdo !== sdo_shadow[63]) begin
+      report($sformatf("ring_sdo is %b, the ring_sdi bit of 64 shift edges before was %b", ring_sdo, sdo_shadow[63]));
+    end
+    if (ring_load) begin
+      sdo_known = '0;
+    end else begin
+      sdo_shadow = {sdo_shadow[62:0], ring_sdi};
+      sdo_known = {sdo_known[62:0], 1'b1};
+    end
+  end
+
   task automatic ring_shift(input logic [63:0] frame);
     wait (ring_edges >= 2);
     for (int i = 63; i >= 0; i--) begin
@@ -370,7 +448,9 @@ module crake_mer_tb;
   task automatic ring_load_frame(input ring_expect_t entry);
     @(negedge ring_clk);
     ring_sdi <= 1'b0;
-    if (ring_pending.size() >= 2) begin
+    if (ring_pending.size() >= 2 && quiet) begin
+      void'(ring_pending.pop_front());
+    end else if (ring_pending.size() >= 2) begin
       if (ring_out_count < 64) begin
         fail($sformatf("ring response incomplete before frame 0x%016h", entry.frame));
       end
@@ -395,7 +475,7 @@ module crake_mer_tb;
         fail($sformatf("ring frame 0x%016h (action %0d): status %0d, expected %0d (response 0x%016h)",
                        entry.frame, entry.action, response[59:56], entry.status, response));
       end
-      if (response[55:48] != entry.frame[55:48]) begin
+      if (response[55:48] != (entry.tag[8] ? entry.tag[7:0] : entry.frame[55:48])) begin
         fail($sformatf("ring frame 0x%016h (action %0d): tag 0x%02h in the response", entry.frame, entry.action, response[55:48]));
       end
       if ((response[31:0] & entry.mask) != (entry.value & entry.mask)) begin
@@ -410,9 +490,14 @@ module crake_mer_tb;
   task automatic ring_restart();
     ring_edges = 0;
     ring_out_count = 0;
+    sdo_shadow = '0;
+    sdo_known = '1;
+    core_soft_reset = 1'b0;
+    fe_soft_reset = 1'b0;
     ring_pending.delete();
     repeat (2) begin
-      ring_pending.push_back('{frame: 64'd0, status: 4'd0, mask: 32'd0, value: 32'd0, cleared: 1'b1, action: current_action});
+      ring_pending.push_back('{frame: 64'd0, status: 4'd0, mask: 32'd0, value: 32'd0, tag: 9'd0, cleared: 1'b1,
+                               action: current_action});
     end
   endtask
 
@@ -422,13 +507,14 @@ module crake_mer_tb;
   endtask
 
   task automatic ring_frame(input logic [63:0] frame, input logic [3:0] status, input logic [31:0] mask, input logic [31:0] value,
-                            input int action);
+                            input int action, input logic [8:0] tag = 9'd0);
     ring_expect_t entry;
 
     entry.frame = frame;
     entry.status = status;
     entry.mask = mask;
     entry.value = value;
+    entry.tag = tag;
     entry.cleared = 1'b0;
     entry.action = action;
     ring_lock();
@@ -437,6 +523,10 @@ module crake_mer_tb;
       begin_discard("a soft reset");
     end
     ring_load_frame(entry);
+    if (frame[63:60] == RING_RESET) begin
+      core_soft_reset = frame[0];
+      fe_soft_reset = frame[1];
+    end
     if (frame[63:60] == RING_RESET && frame[1:0] == 2'b00 && discarding) begin
       end_discard();
     end
@@ -463,8 +553,8 @@ module crake_mer_tb;
   longint tap_capture_cycle = 0;
 
   always @(tap_tdo) begin
-    if (started && tap_trst_n && tap_tck) begin
-      fail("tap_tdo changed while tap_tck was high, not on the falling edge");
+    if (started && tap_trst_n && tap_tck && !quiet) begin
+      report("tap_tdo changed while tap_tck was high, not on the falling edge");
     end
   end
 
@@ -614,12 +704,20 @@ module crake_mer_tb;
   endtask
 
   // RESETS
-  task automatic chip_reset(input real low_ns);
+  // The test pins can be changed halfway through the low time, so that scan
+  // shift ends with every register in reset.
+  task automatic chip_reset(input real low_ns, input bit set_pins, input logic [1:0] pins);
     @(negedge core_clk);
     rst_n <= 1'b0;
     begin_discard("rst_n");
     ring_busy = 1'b1;
-    #(low_ns);
+    #(low_ns / 2.0);
+    if (set_pins) begin
+      test_mode <= pins[0];
+      scan_en <= pins[1];
+    end
+    #(low_ns / 2.0);
+    quiet = test_mode && scan_en;
     rst_n <= 1'b1;
     ring_sdi <= 1'b0;
     ring_load <= 1'b0;
@@ -672,7 +770,7 @@ module crake_mer_tb;
         if (op[10]) begin
           wait (next_cell >= int'(trigger[31:0]) - count);
         end
-        ring_frame(arg, op[15:12], op[63:32], value[31:0], a);
+        ring_frame(arg, op[15:12], op[63:32], value[31:0], a, value[40:32]);
 
         // Cells up to the pause point would only meet the reset, so they are dropped.
         if (op[10] && next_cell < pause_at) begin
@@ -702,7 +800,7 @@ module crake_mer_tb;
       end
 
       OP_CHIP_RESET: begin
-        chip_reset(real'(arg));
+        chip_reset(real'(arg), value[8], value[1:0]);
       end
 
       OP_TAP_RESET: begin
@@ -745,6 +843,41 @@ module crake_mer_tb;
         if (fe_hold !== op[16]) begin
           fail($sformatf("action %0d: fe_hold is %b, expected %b", a, fe_hold, op[16]));
         end
+      end
+
+      OP_TEST_PINS: begin
+        @(negedge fe_clk);
+        test_mode <= arg[0];
+        scan_en <= arg[1];
+        if (arg[0] && arg[1]) begin
+          quiet = 1'b1;
+        end
+        repeat (2) @(negedge fe_clk);
+      end
+
+      OP_CORE_CLOCK: begin
+        core_clock_on = op[16];
+        #(4.0 * core_period);
+      end
+
+      // With the core taking nothing, fe_hold may rise at ten used words at
+      // the earliest, and the two cells sent after it must still fit.
+      OP_STALL: begin
+        stop = core_cycles + 100000;
+        wait (hold_age > 4 || core_cycles >= stop);
+        if (hold_age <= 4) begin
+          fail($sformatf("action %0d: fe_hold does not stop the stream", a));
+        end
+        count = next_cell - int'(trigger[31:0]);
+        $display("fe_hold stopped the stream after %0d cells", count);
+        if (count < 12 || count > 16) begin
+          fail($sformatf("action %0d: %0d cells were sent before fe_hold stopped the stream, not 12 to 16", a, count));
+        end
+        next_cell = int'(arg);
+      end
+
+      OP_IGNORE_HOLD: begin
+        ignore_left = count;
       end
 
       OP_THROUGHPUT: begin

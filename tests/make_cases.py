@@ -42,6 +42,10 @@ JOIN = 0x0E
 END = 0x0F
 TIME_MARK = 0x10
 HOLD = 0x11
+TEST_PINS = 0x12
+CORE_CLOCK = 0x13
+STALL = 0x14
+IGNORE_HOLD = 0x15
 
 PAUSE = 1 << 8
 CONCURRENT = 1 << 9
@@ -57,9 +61,14 @@ READ_LEVEL = 6
 RESET = 7
 
 OK = 0
+PENDING = 1
 CORE_IN_RESET = 2
+REFUSED_RESET = 3
 REFUSED_NOT_HELD = 4
 BAD_COMMAND = 5
+
+# Expected tag of a ring response, when it is not the frame's own
+TAG_GIVEN = 1 << 40
 
 # TAP
 IR_BYPASS = 0b1111
@@ -68,6 +77,8 @@ IR_BIST_CONTROL = 0b1000
 IR_BIST_STATUS = 0b1001
 IDCODE = 0x0C3E5001
 ALL_MACROS = (1 << 14) - 1
+LEVEL_MACRO = 1 << 12
+CLASS_MACRO = 1 << 13
 BIST_DONE = 1 << 14
 BIST_RUNNING = 1 << 15
 BIST_REFUSED = 1 << 16
@@ -82,6 +93,14 @@ REGISTER_NAMES = {
 
 # Ring frame, with the load and one frame of slack, in ns
 FRAME_NS = 66 * 80.0
+
+# Cells of every symbol outside the processing range
+OUTSIDE_CELLS = 80
+
+# Test pins of the TEST_PINS action and of a chip reset
+TEST_MODE = 1 << 0
+SCAN_EN = 1 << 1
+PINS_IN_RESET = 1 << 8
 
 
 class Case:
@@ -124,8 +143,33 @@ class Case:
                     continue
                 self.chip.cell(re, im, mark, frame)
                 self.cells.append(frame << 21 | mark << 20 | (re & 0x3FF) << 10 | (im & 0x3FF))
+                if k == 0:
+                    self.check_outside(n, len(symbol.re))
             if len(self.chip.readouts) > before:
                 self.awaiting = True
+
+    def check_outside(self, n, length):
+        """The cells before the first and after the last processed cell of a tracked symbol."""
+        if not self.chip.locked:
+            return
+        config = self.chip.active
+        first = config.first_column * config.dx
+        last_column = min(config.last_column * config.dx, (length - 1) // config.dx * config.dx)
+        last = max(min(config.end, length) - 1, last_column)
+        outside = first + length - 1 - last
+        if outside < OUTSIDE_CELLS:
+            raise RuntimeError(f"{self.name}: symbol {n} has {outside} cells outside the processing range, "
+                               f"fewer than {OUTSIDE_CELLS}")
+
+    def queue_marks(self, count):
+        """Cells that all carry a frame mark, for the chip alone: a reset is to drop them."""
+        random = np.random.default_rng([len(self.cells), count])
+        for re, im in random.integers(-300, 300, size=(count, 2)).tolist():
+            self.cells.append(1 << 21 | 1 << 20 | (re & 0x3FF) << 10 | (im & 0x3FF))
+
+    def during_readout(self, words):
+        """Wait until the running readout has sent some words; it goes on to the end."""
+        self.act(WAIT_WORDS, count=words, pause=True, comment=f"readout has sent {words} words")
 
     def wait_readout(self):
         self.act(WAIT_READOUTS, count=len(self.chip.readouts), pause=True, comment="readout ends first")
@@ -154,26 +198,37 @@ class Case:
         self.actions.append((self.next_cell, word, arg & (2**64 - 1), value & (2**64 - 1), comment))
 
     def frame(self, op, address=0, data=0, status=OK, mask=0, value=0, pause=True, concurrent=False, early=0,
-              comment=""):
+              tag=None, comment=""):
+        """A ring frame; tag is the one its response slot is to carry, where that is another frame's."""
         self.tag = (self.tag + 1) & 0xFF
         word = op << 60 | self.tag << 48 | (address & 0xFFFF) << 32 | (data & 0xFFFFFFFF)
         self.frames += 1
         if WRITE_REG <= op <= READ_LEVEL and status != CORE_IN_RESET:
             self.crossings += 1
+        value &= 0xFFFFFFFF
+        if tag is not None:
+            value |= TAG_GIVEN | tag << 32
         self.act(RING, word, value, mask=mask, status=status, pause=pause, concurrent=concurrent,
                  early=early and -(-early * 36456 // self.fe_period_ps), comment=comment)
+        return self.tag
 
-    def write(self, address, data, status=OK, **options):
-        if status == OK and address != model.ID:
+    def write(self, address, data, status=OK, model_too=True, **options):
+        if status == OK and address != model.ID and model_too:
             self.chip.write_reg(address, data)
         comment = options.pop("comment", f"write {REGISTER_NAMES.get(address, hex(address))} 0x{data:x}")
-        self.frame(WRITE_REG, address, data, status=status, comment=comment, **options)
+        return self.frame(WRITE_REG, address, data, status=status, comment=comment, **options)
 
     def read(self, address, mask=0xFFFFFFFF, value=None, status=OK, **options):
         if value is None:
             value = self.chip.read_reg(address) if status == OK else 0
         comment = options.pop("comment", f"read {REGISTER_NAMES.get(address, hex(address))}")
-        self.frame(READ_REG, address, mask=mask, value=value, status=status, comment=comment, **options)
+        return self.frame(READ_REG, address, mask=mask, value=value, status=status, comment=comment, **options)
+
+    def clear_events(self, bits, mask=0x3F, comment=""):
+        """Write 1 to some EVENTS bits, then read them cleared and the others kept."""
+        self.write(model.EVENTS, bits, comment=comment or f"clear EVENTS 0x{bits:02x}")
+        self.read(model.EVENTS, mask=mask, comment="the bits written are clear, the others kept")
+        self.irq(self.chip.irq)
 
     def poll(self, address, mask, value, tries=20, comment=""):
         self.frames += 6
@@ -195,11 +250,13 @@ class Case:
         bits = int(core) | int(fe) << 1
         self.frame(RESET, data=bits, comment=options.pop("comment", f"soft reset bits {bits:02b}"), **options)
 
-    def chip_reset(self, comment="rst_n"):
+    def chip_reset(self, pins=None, comment="rst_n"):
+        """pins, if given, are applied to the test pins while rst_n is low."""
         self.chip.chip_reset()
         self.crossings = 0
         self.polled = False
-        self.act(CHIP_RESET, 400, pause=True, comment=comment)
+        value = 0 if pins is None else PINS_IN_RESET | pins
+        self.act(CHIP_RESET, 400, value, pause=True, comment=comment)
 
     def make_crossings(self, parity, **options):
         """One READ of ID if needed, so the count of commands since the last handshake reset has this parity."""
@@ -239,6 +296,30 @@ class Case:
     def join(self):
         self.act(JOIN, pause=True, comment="transfers after the reset are done")
 
+    def test_pins(self, pins, comment=""):
+        self.act(TEST_PINS, pins, pause=True, comment=comment or f"test_mode {pins & 1}, scan_en {pins >> 1 & 1}")
+
+    def core_clock(self, running, comment=""):
+        self.act(CORE_CLOCK, count=int(running), pause=True,
+                 comment=comment or f"core_clk {'runs' if running else 'stops'}")
+
+    def stall(self, resume, comment=""):
+        """The stream runs until fe_hold stops it, and the cells not sent before resume are dropped."""
+        self.act(STALL, resume, comment=comment or f"fe_hold stops the stream; resume at cell {resume}")
+
+    def ignore_hold(self, count, comment=""):
+        self.act(IGNORE_HOLD, count=count, comment=comment or f"the FPGA ignores fe_hold for {count} cells")
+
+    def bist_end(self, select=ALL_MACROS):
+        """The model's end of BIST, which clears every macro, less the tables left out of the run."""
+        classes = self.chip.classes.copy()
+        levels = self.chip.levels.copy()
+        self.chip.bist_end()
+        if not select & LEVEL_MACRO:
+            self.chip.levels[...] = levels
+        if not select & CLASS_MACRO:
+            self.chip.classes[...] = classes
+
     # HOST SEQUENCES
 
     def configure(self, sig, start=0, period=2, chan_shift=4, irq_enable=0, pause=True, levels=True):
@@ -277,11 +358,17 @@ class Case:
 
     # FILES
 
-    def finish(self):
+    def settle(self):
         if self.awaiting:
             self.wait_readout()
         self.read(model.EVENTS, mask=model.FIFO_OVERFLOW, value=0, comment="no cell was dropped")
+
+    def end(self):
         self.act(END, pause=True, comment="end")
+
+    def finish(self):
+        self.settle()
+        self.end()
 
     def readouts(self):
         readouts = self.chip.readouts
@@ -333,21 +420,22 @@ def workload():
 
 
 def throughput():
-    """Cells offered faster than the core takes them, so fe_hold throttles the port."""
+    """Cells offered faster than the core takes them, so fe_hold throttles the port, with a readout compared."""
     case = Case("throughput", fe_period_ps=16000)
-    sig = signal.Signal(symbol_cells=512, dx=6, dy=2, amplitude=4 / 3, order=16, gain=100.0, snr_db=30, seed=21)
+    sig = signal.Signal(symbol_cells=512, dx=3, dy=2, amplitude=4 / 3, order=16, gain=100.0,
+                        taps=((0, 1.0), (6, 0.3 - 0.2j, 0.01)), snr_db=30, seed=21)
 
-    # No sums are compared here, so the level table is left out.
-    case.configure(sig, start=0, period=1000, levels=False)
+    # The readout comes after the counting window, so that it does not stop the stream there.
+    case.configure(sig, start=96, period=23)
     case.act(THROUGHPUT, 3000, 20000, concurrent=True, comment="count cells over 20000 core cycles")
-    case.send(sig, 0, 30)
+    case.send(sig, 0, 28)
     case.join()
     case.finish()
     return case
 
 
 def bist():
-    """TAP registers, BIST refused and accepted, tables reloaded, traffic resumed."""
+    """TAP registers, BIST refused and accepted, tables reloaded, BIST on a subset, traffic resumed."""
     case = Case("bist")
     sig = signal.Signal(symbol_cells=512, dx=6, dy=2, amplitude=4 / 3, order=4,
                         rotation_deg=signal.DVB_T2_ROTATION[4], gain=100.0,
@@ -371,7 +459,7 @@ def bist():
     case.read(0x1F, mask=0, status=BAD_COMMAND, comment="no register at 0x1F")
     case.frame(READ_LEVEL, 5, mask=0, comment="tables are read while held")
 
-    case.configure(sig, start=0, period=3, irq_enable=model.BIST_DONE | model.READOUT_DONE)
+    case.configure(sig, start=96, period=3, irq_enable=model.BIST_DONE | model.READOUT_DONE)
     case.frame(WRITE_LEVEL, 9, 0, status=REFUSED_NOT_HELD, comment="no table write while cells flow")
     case.send(sig, 0, 6)
 
@@ -382,36 +470,61 @@ def bist():
     case.read(model.STATUS, mask=model.BIST_ACTIVE, value=0, comment="no BIST")
     case.send(sig, 6, 1)
 
-    # accepted while held, in mid-period
+    # accepted while held, with the period complete
     case.hold()
     case.act(BIST_RUN, ALL_MACROS, BIST_PASS | BIST_DONE, mask=0x3FFFF, pause=True,
              comment="BIST on all 14 macros")
-    case.chip.bist_end()
+    case.bist_end()
     case.irq(1, comment="irq from BIST_DONE")
-    case.read(model.EVENTS, mask=model.BIST_DONE | model.TABLES_STALE)
+    case.read(model.EVENTS, comment="BIST_DONE, TABLES_STALE and PERIOD_RESTARTED")
+    case.read(model.STATUS, mask=0xFFFF0000 | model.HELD | model.STATUS_TABLES_STALE | model.BIST_ACTIVE,
+              comment="the period is abandoned")
     case.write(model.CONTROL, model.RUN, comment="release HOLD, TABLES_STALE keeps the pipeline")
     case.read(model.STATUS, mask=model.HELD | model.STATUS_TABLES_STALE | model.BIST_ACTIVE)
     case.frame(READ_LEVEL, 40, mask=0xFFFFFFFF, value=0, comment="BIST leaves the level table at zero")
 
     # reload and resume
-    case.load_tables(sig, 0)
-    case.frame(READ_CLASS, 1, mask=0xFFFFFFFF, value=int(case.chip.classes[1]), comment="class word 1 reads back")
-    case.write(model.EVENTS, 0x3F, comment="clear the events and TABLES_STALE")
-    case.irq(0)
+    case.load_tables(sig, 96)
+    case.frame(READ_CLASS, 1, mask=0xFFFFFFFF, value=case.chip.read_class(1), comment="class word 1 reads back")
+    case.clear_events(model.BIST_DONE, comment="clear BIST_DONE alone")
+    case.clear_events(model.TABLES_STALE | model.PERIOD_RESTARTED, comment="clear TABLES_STALE and PERIOD_RESTARTED")
     case.send(sig, 7, 9)
     case.wait_readout()
     case.irq(1, comment="irq from READOUT_DONE")
+    case.read(model.EVENTS, mask=0x3F)
+    case.clear_events(model.READOUT_DONE, comment="clear READOUT_DONE alone")
+    case.send(sig, 16, 2)
+
+    # A run without the tables keeps them, and reports on its own macros alone.
+    # The period is complete, and no table write breaks the history here.
+    subset = ALL_MACROS & ~(LEVEL_MACRO | CLASS_MACRO)
+    case.hold()
+    case.act(BIST_RUN, subset, BIST_PASS | BIST_DONE, mask=0x3FFFF, pause=True,
+             comment="BIST without the level table and class map")
+    case.bist_end(subset)
+    case.irq(1, comment="irq from BIST_DONE")
+    for word in (0, 1, 7):
+        case.frame(READ_CLASS, word, mask=0xFFFFFFFF, value=case.chip.read_class(word),
+                   comment=f"class word {word} kept")
+    used = int(np.flatnonzero(case.chip.levels)[0])
+    case.frame(READ_LEVEL, used, mask=0xFFFFFFFF, value=case.chip.read_level(used), comment=f"level word {used} kept")
+    case.read(model.STATUS, mask=0xFFFF0000, comment="the period is abandoned")
+    case.clear_events(model.BIST_DONE | model.PERIOD_RESTARTED, comment="clear BIST_DONE and PERIOD_RESTARTED")
+    case.clear_events(model.TABLES_STALE, comment="clear TABLES_STALE alone")
+    case.write(model.CONTROL, model.RUN)
+    case.send(sig, 18, 8)
+    case.wait_readout()
     case.read(model.EVENTS, mask=0x3F)
     case.finish()
     return case
 
 
 def reset_chip():
-    """rst_n in mid-traffic and during BIST, with a transfer on every port at once after it."""
+    """rst_n in mid-traffic and during BIST, with a transfer on every port at once after it; scan shift."""
     case = Case("reset_chip")
     sig = signal.Signal(symbol_cells=384, dx=8, dy=2, amplitude=7 / 3, order=4, gain=110.0,
                         taps=((0, 1.0), (2, 0.2 - 0.3j)), snr_db=34, frame_len=20, seed=41)
-    case.configure(sig, period=2)
+    case.configure(sig, start=80, period=2)
     case.send(sig, 0, 5)
     case.send(sig, 5, cells=200)
 
@@ -419,7 +532,7 @@ def reset_chip():
     case.chip_reset()
     case.read(model.ID, concurrent=True, pause=False, comment="ring frame at once")
     case.bist_start(concurrent=True, comment="TAP command at once")
-    case.configure(sig, period=2, pause=False)
+    case.configure(sig, start=80, period=2, pause=False)
     case.join()
     case.tap_ir(IR_BIST_STATUS)
     case.tap_poll(18, BIST_REFUSED | BIST_RUNNING | BIST_DONE, BIST_REFUSED, comment="BIST refused after rst_n")
@@ -434,23 +547,39 @@ def reset_chip():
     case.chip_reset(comment="rst_n during BIST")
     case.read(model.ID, concurrent=True, pause=False, comment="ring frame at once")
     case.tap_dr(18, concurrent=True, comment="TAP scan at once")
-    case.configure(sig, period=2, pause=False)
+    case.configure(sig, start=80, period=2, pause=False)
     case.join()
     case.tap_poll(18, BIST_RUNNING, 0, comment="the run stopped")
     case.send(sig, 40, 7)
     case.wait_readout()
-    case.read(model.STATUS, mask=model.BIST_ACTIVE, value=0, comment="no second BIST")
+    case.read(model.STATUS, mask=model.BIST_ACTIVE, value=0, comment="no BIST")
     case.read(model.EVENTS, mask=model.BIST_DONE, comment="no BIST_DONE")
-    case.finish()
+    case.settle()
+
+    # Table writes made while the chains shift must not land. The chains of a
+    # scan-inserted netlist scramble every register here, so nothing is compared
+    # until rst_n, which is asserted before scan_en falls.
+    used = int(np.flatnonzero(case.chip.levels)[0])
+    case.hold()
+    case.test_pins(TEST_MODE | SCAN_EN, comment="scan shift")
+    case.frame(WRITE_CLASS, 2, ~case.chip.read_class(2), comment="class word 2 while shifting")
+    case.frame(WRITE_LEVEL, used, ~case.chip.read_level(used), comment=f"level word {used} while shifting")
+    case.wait_core(200)
+    case.chip_reset(pins=0, comment="rst_n, then scan_en and test_mode fall")
+    case.poll(model.STATUS, model.HELD, model.HELD, comment="held after rst_n")
+    case.frame(READ_CLASS, 2, mask=0xFFFFFFFF, value=case.chip.read_class(2), comment="class word 2 kept")
+    case.frame(READ_LEVEL, used, mask=0xFFFFFFFF, value=case.chip.read_level(used), comment=f"level word {used} kept")
+    case.end()
     return case
 
 
 def reset_tap():
     """tap_trst_n alone, in mid-traffic and during a BIST run."""
     case = Case("reset_tap")
-    sig = signal.Signal(symbol_cells=400, dx=4, dy=2, amplitude=4 / 3, order=16, gain=100.0,
+    # A weak signal keeps |H|^2 near 2^20, where its low bits reach the equalizer's reciprocal.
+    sig = signal.Signal(symbol_cells=400, dx=4, dy=2, amplitude=4 / 3, order=16, gain=15.0,
                         taps=((0, 1.0), (5, 0.25 + 0.1j, 0.03)), snr_db=33, frame_len=30, seed=51)
-    case.configure(sig, period=2)
+    case.configure(sig, start=80, period=2)
     case.send(sig, 0, 3)
     case.send(sig, 3, cells=100)
 
@@ -471,7 +600,7 @@ def reset_tap():
     case.tap_poll(18, 0x3FFFF, BIST_PASS | BIST_DONE, tries=200, comment="the run completes and passes")
     case.chip.bist_end()
     case.read(model.EVENTS, mask=model.BIST_DONE | model.TABLES_STALE)
-    case.load_tables(sig, 0)
+    case.load_tables(sig, 80)
     case.write(model.EVENTS, 0x3F, comment="clear the events and TABLES_STALE")
     case.wait_core(12000, comment="time for a second run")
     case.read(model.EVENTS, mask=model.BIST_DONE, comment="no second BIST")
@@ -488,7 +617,7 @@ def reset_core():
     case = Case("reset_core")
     sig = signal.Signal(symbol_cells=448, dx=4, dy=4, amplitude=7 / 3, order=16, gain=100.0,
                         taps=((0, 1.0), (3, -0.2 + 0.2j, 0.02)), snr_db=31, frame_len=32, seed=61)
-    case.configure(sig, period=20)
+    case.configure(sig, start=80, period=20)
     case.send(sig, 0, 21)
     case.send(sig, 21, cells=150)
 
@@ -506,7 +635,7 @@ def reset_core():
     case.tap_dr(18, mask=BIST_REFUSED | BIST_RUNNING, value=BIST_REFUSED, concurrent=True,
                 comment="TAP scan at once: the start was refused")
     case.irq(0, comment="no irq from a replayed IRQ_ENABLE")
-    case.configure(sig, period=3, pause=False)
+    case.configure(sig, start=80, period=3, pause=False)
     case.join()
 
     # Nothing is taken before the next frame mark.
@@ -523,9 +652,44 @@ def reset_core():
     case.soft_reset(core=True, comment="core soft reset in mid-readout")
     case.soft_reset(comment="release")
     case.read(model.ID, pause=False, comment="ring frame at once")
-    case.configure(sig, period=3, pause=False)
+    case.configure(sig, start=80, period=3, pause=False)
     case.send(sig, 64, 11)
-    case.finish()
+    case.settle()
+
+    # The cell FIFO is filled with frame marks behind HOLD. After a core reset
+    # no cell is sent, so the tracker can only lock on what the FIFO kept.
+    case.hold()
+    case.stall(case.next_cell + 32)
+    case.queue_marks(32)
+    case.fe_hold(1, comment="the cell FIFO is full")
+    case.soft_reset(core=True, comment="core soft reset with the cell FIFO full")
+    case.soft_reset(comment="release")
+    case.write(model.EVENTS, model.TABLES_STALE, comment="clear TABLES_STALE, the pipeline runs")
+    case.wait_core(1000)
+    case.read(model.STATUS, mask=model.FRAME_LOCKED | model.HELD, value=0, comment="no frame mark was left behind")
+    case.fe_hold(0, comment="both FIFO sides are empty")
+
+    # A frame loaded while a command is pending is not executed, and its slot
+    # keeps the pending response. core_clk stops to keep the command pending.
+    case.write(model.IRQ_ENABLE, model.FIFO_OVERFLOW)
+    case.core_clock(False)
+    pending = case.read(model.IRQ_ENABLE, mask=0, status=PENDING, comment="pending while core_clk stands")
+    case.write(model.IRQ_ENABLE, 0x3F, model_too=False, mask=0xFFFFFFFF, value=model.FIFO_OVERFLOW, tag=pending,
+               comment="loaded too soon, so not executed")
+    case.core_clock(True)
+    case.read(model.IRQ_ENABLE, comment="IRQ_ENABLE was not written")
+
+    # In capture mode the reset synchronizers follow rst_n alone, so the core
+    # soft reset bit acts only when test_mode falls, with the command in flight.
+    case.test_pins(TEST_MODE, comment="capture mode")
+    case.soft_reset(core=True, comment="core soft reset bit, held off by test_mode")
+    case.core_clock(False)
+    case.read(model.ID, mask=0, status=REFUSED_RESET, comment="in flight when the core enters reset")
+    case.test_pins(0, comment="mission mode: the core enters reset")
+    case.read(model.ID, status=CORE_IN_RESET, comment="loaded during the reset")
+    case.core_clock(True)
+    case.soft_reset(comment="release")
+    case.end()
     return case
 
 
@@ -534,7 +698,7 @@ def reset_fe():
     case = Case("reset_fe")
     sig = signal.Signal(symbol_cells=512, dx=6, dy=2, amplitude=4 / 3, order=64, gain=95.0,
                         taps=((0, 1.0), (4, 0.3, 0.01)), snr_db=35, frame_len=20, seed=71)
-    case.configure(sig, period=2, irq_enable=model.READOUT_ABANDONED)
+    case.configure(sig, start=96, period=2, irq_enable=model.READOUT_ABANDONED)
     case.send(sig, 0, 4)
     case.send(sig, 4, cells=300)
 
@@ -554,19 +718,38 @@ def reset_fe():
     case.soft_reset(fe=True, comment="front-end soft reset in mid-readout")
     case.soft_reset(comment="release")
     case.irq(1, comment="irq from READOUT_ABANDONED")
-    case.read(model.EVENTS, mask=model.READOUT_ABANDONED | model.READOUT_DONE, pause=False)
-    case.write(model.EVENTS, 0x3F, pause=False)
+    case.read(model.EVENTS, mask=model.READOUT_ABANDONED | model.READOUT_DONE | model.PERIOD_RESTARTED)
+    case.clear_events(model.READOUT_ABANDONED, comment="clear READOUT_ABANDONED alone")
+    case.clear_events(model.PERIOD_RESTARTED, comment="clear PERIOD_RESTARTED alone")
+    case.write(model.EVENTS, 0x3F)
     case.send(sig, 40, 7)
-    case.finish()
+    case.settle()
+
+    # The FPGA overruns the cell FIFO with frame marks behind HOLD. After a
+    # front-end reset the tracker can only lock on what the FIFO kept. The
+    # symbol begun first leaves the read pointer off a multiple of 32, where a
+    # read side that kept its pointer would see no word.
+    case.send(sig, 47, cells=5)
+    case.hold()
+    case.ignore_hold(32)
+    case.queue_marks(32)
+    case.read(model.EVENTS, mask=model.FIFO_OVERFLOW, value=model.FIFO_OVERFLOW, comment="cells were dropped")
+    case.soft_reset(fe=True, comment="front-end soft reset with the cell FIFO full")
+    case.soft_reset(comment="release")
+    case.write(model.CONTROL, model.RUN, comment="release HOLD")
+    case.wait_core(1000)
+    case.read(model.STATUS, mask=model.FRAME_LOCKED | model.HELD, value=0, comment="no frame mark was left behind")
+    case.clear_events(model.FIFO_OVERFLOW, comment="clear FIFO_OVERFLOW alone")
+    case.end()
     return case
 
 
 def window():
     """Dx = 24 and 32 at both window edges, a second pass moved to in mid-period."""
     case = Case("window")
-    sig24 = signal.Signal(symbol_cells=4140, dx=24, dy=2, amplitude=7 / 3, order=16, gain=100.0,
+    sig24 = signal.Signal(symbol_cells=4224, dx=24, dy=2, amplitude=7 / 3, order=16, gain=100.0,
                           taps=((0, 1.0), (20, 0.2 + 0.1j, 0.01)), snr_db=30, seed=81)
-    sig32 = signal.Signal(symbol_cells=4140, dx=32, dy=2, amplitude=7 / 3, order=16, gain=100.0,
+    sig32 = signal.Signal(symbol_cells=4224, dx=32, dy=2, amplitude=7 / 3, order=16, gain=100.0,
                           taps=((0, 1.0), (20, 0.2 + 0.1j, 0.01)), snr_db=30, seed=82)
 
     # first pass: columns 0 and 4128 lie outside the window 13 to 4108
@@ -594,8 +777,25 @@ def frame():
                         rotation_deg=signal.DVB_T2_ROTATION[4], gain=100.0,
                         taps=((0, 1.0), (6, 0.3j, 0.01)), snr_db=30, frame_len=15, frame_skip=2,
                         frame_close=True, start_amplitude=1.5, seed=91)
-    case.configure(sig, period=8)
-    case.send(sig, 0, 28)
+
+    # nothing is taken or read while PERIOD is 0
+    case.configure(sig, start=96, period=0)
+    case.send(sig, 0, 10)
+    case.read(model.STATUS, mask=0xFFFF0000 | model.READOUT_ACTIVE, comment="no symbol taken")
+    case.write(model.PERIOD, 8)
+    case.send(sig, 10, 18)
+    case.read(model.STATUS, mask=0xFFFF0000 | model.READOUT_ACTIVE, comment="the period is complete")
+
+    # HOLD set during the readout stops the cells alone
+    case.send(sig, 28)
+    case.during_readout(2000)
+    case.read(model.STATUS, mask=model.READOUT_ACTIVE, value=model.READOUT_ACTIVE)
+    case.write(model.CONTROL, model.RUN | model.HOLD, comment="HOLD during the readout")
+    case.poll(model.STATUS, model.HELD | model.READOUT_ACTIVE, model.HELD | model.READOUT_ACTIVE,
+              comment="held, and the readout goes on")
+    case.wait_readout()
+    case.read(model.STATUS, mask=0xFFFF0000 | model.HELD | model.READOUT_ACTIVE, comment="read out and held")
+    case.write(model.CONTROL, model.RUN)
     case.finish()
     return case
 
