@@ -526,3 +526,81 @@ taking cells from the FIFO at the request of ``hold_request`` and raises
 ``held`` 128 cycles later, when every cell in flight has left the pipeline
 (cells waiting in the frequency interpolator for their right column stay
 there).
+
+Floorplan
+---------
+
+The core is square and sized for 52% utilization, counting standard cells and
+macros. The macros take 2.771 mm² (eight 1024x64 at 0.264 mm², four 1024x32
+at 0.140 mm², two 256x32 at 0.049 mm²). The first synthesis gave 0.591 mm² of
+standard cells without ABC's buffers. Scan flops add 0.089 mm² and the clock
+tree and repair about 20%, so we plan on 0.816 mm² of cells and a core of
+2,630.88 um square (a whole number of 30.24 um steps, so rows and sites fill
+it). The pad ring, bond pads and seal ring add 393.12 um on each side, and the
+die is 3,417.12 um square.
+
+The SRAMs have all their pins on the south edge in R0, so each strip is
+oriented to face its pins into a logic channel. From north to south:
+
+=======================  ======  ===========================================
+band                     pins    contents
+=======================  ======  ===========================================
+north strip              south   ``u_ti.u_cell[0..2]``, flush with the north
+                                 and west core edges (the north edge has no
+                                 signal pads)
+interpolator channel             ``u_ti`` logic and read-data registers
+second strip             north   ``u_ti.u_cell[3]``, ``u_ti.u_pilot[0..1]``,
+                                 flush east, leaving a 156 um west column
+central band                     ``u_fi``, ``u_eq`` with ``u_eq.u_level`` in
+                                 its middle, ``u_ring``, ``u_tap``,
+                                 ``u_mbist``
+third strip              south   ``u_acc.u_chan[0..1]``, ``u_acc.u_err[0]``
+accumulator channel              ``u_acc`` logic and read-data registers
+fourth strip             north   ``u_acc.u_err[1..3]``
+south band                       front-end output registers and scan-out
+                                 muxes beside the south pads
+south-west corner                ``u_fe`` with both FIFOs and ``u_fe.u_class``
+=======================  ======  ===========================================
+
+Macros in a strip stand 60 um apart with 20 um halos. The third and fourth
+strips stand 100.8 um off the east core edge rather than flush with it: flush,
+they would leave only about 12 of the 14 east signal pads a core-edge segment
+100 um clear of every macro. No macro comes within 100 um of a segment that
+faces a signal pad; the nearest is 101.3 um away. The 20 cell-data pads take
+the southern part of the west edge, below the second strip.
+
+Power grid: Metal1 followpins, Metal5 straps across the macro strips joining
+their Metal4 supply pins, TopMetal1 and TopMetal2 as the upper mesh on a core
+ring fed by the supply pads. Signals route on Metal2 to TopMetal1.
+
+Scan chains are stitched after global placement by location. Chains that
+enter the interpolator channel pass through registers in the west column,
+because a net across a strip is at least 376 um long.
+
+Timing budgets
+--------------
+
+* Core clock, 9.943 ns with 0.299 ns of setup uncertainty and 5% OCV. The
+  SRAM read (7.44 ns at slow, 7.81 ns derated) feeds only the wrapper's
+  read-data register, which leaves about 1.8 ns for the register's setup and
+  for the macro's clock arriving after the register's. The read-modify-write
+  from the read-data register through an add and the macro's BIST input mux to
+  ``A_DIN`` is the binding logic path of ``u_ti`` and ``u_acc``.
+* Front-end outputs, 36.456 ns with 23.7 ns of output delay against the
+  ``fe_clk`` pin and 1.094 ns of uncertainty: 11.66 ns for the pad input,
+  the clock tree, clock-to-output and the 30 mA pad into 10 pF (about 4.1 ns
+  at slow).
+* Front-end inputs: 2 ns of input hold against the clock pin binds at the slow
+  corner, where the tree is longest. It allows about 2.0 ns of ``fe_clk``
+  insertion there, pad included, or delay cells on the 23 inputs, which have
+  about 11 ns of setup slack.
+* Ring and TAP, 45% and 50% of their periods. ``tap_tdo`` changes on the
+  falling edge of ``tap_tck``, so its output delay is set against that edge;
+  the tester strobes it before the next falling edge.
+* Crossings are bounded by one period of the faster clock of the pair, with
+  hold cut, so that every Gray pointer bit reaches its synchronizer within one
+  count.
+* Throughput: one cell every two core cycles is 50.3 Mcells/s against at most
+  27.43 Mcells/s at the port, so the cell FIFO drains faster than it fills.
+  The 16-word FIFO raises ``fe_hold`` with six words free: one cycle to
+  register ``fe_hold``, one for the FPGA to see it and four more cells.

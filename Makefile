@@ -1,0 +1,106 @@
+SHELL := /bin/bash
+DESIGN := crake_mer
+BUILD := build/$(DESIGN)
+LOGS := $(BUILD)/logs
+THREADS ?= 4
+SDC ?= constraints/func.sdc
+# Placement and repair read the clocks and budgets without any mode's case
+# analysis, so that the scan enable and the scan paths are repaired too.
+FLOW_SDC ?= constraints/at_speed.sdc
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Timing-driven global placement runs before the chains are stitched, so its
+# virtual repair never sees the scan pins.
+GPL_ARGS ?= -timing_driven
+
+export BUILD_DIR := $(BUILD)
+CHECK_DB ?= $(BUILD)/4_1_global.odb
+export THREADS SDC FLOW_SDC GPL_ARGS RTL_FILES CHECK_DB
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_init -exit
+COMMON := flow/config.tcl
+OPEN := $(COMMON) flow/open.tcl flow/layers.tcl
+
+.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci check-floorplan clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+scan: $(BUILD)/2_scan.odb
+pdn: $(BUILD)/3_pdn.odb
+global_place: $(BUILD)/4_1_global.odb
+place: $(BUILD)/4_place.odb
+
+# INPUT STAMPS
+# A stage reruns when the content of its inputs or settings changes, whatever
+# the files' dates. Each stamp is rewritten only when its hash list differs.
+define stamp
+	@mkdir -p $(LOGS)
+	@( sha256sum $(1); echo "settings $(2)" ) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,flow/synth.tcl $(COMMON) design.json $(RTL_FILES),$(RTL_FILES))
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
+	$(call stamp,flow/floorplan.tcl $(OPEN) $(BUILD)/synth.v,$(THREADS))
+$(BUILD)/scan.stamp: $(BUILD)/1_floorplan.odb FORCE
+	$(call stamp,flow/scan.tcl $(OPEN) $(BUILD)/1_floorplan.odb,$(THREADS))
+$(BUILD)/pdn.stamp: $(BUILD)/2_scan.odb FORCE
+	$(call stamp,flow/pdn.tcl $(OPEN) $(BUILD)/2_scan.odb,$(THREADS))
+$(BUILD)/global_place.stamp: $(BUILD)/3_pdn.odb FORCE
+	$(call stamp,flow/global_place.tcl flow/scan_stitch.tcl $(OPEN) $(BUILD)/3_pdn.odb constraints/*.sdc,$(THREADS) $(FLOW_SDC) $(GPL_ARGS))
+$(BUILD)/place.stamp: $(BUILD)/4_1_global.odb FORCE
+	$(call stamp,flow/place.tcl $(OPEN) $(BUILD)/4_1_global.odb constraints/*.sdc,$(THREADS) $(FLOW_SDC) $(SDC))
+
+# STAGES
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/floorplan.stamp
+	$(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
+
+$(BUILD)/2_scan.odb: $(BUILD)/scan.stamp
+	$(OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || (tail -20 $(LOGS)/scan.log; exit 1)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || (tail -20 $(LOGS)/pdn.log; exit 1)
+
+$(BUILD)/4_1_global.odb: $(BUILD)/global_place.stamp
+	$(OPENROAD) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
+
+$(BUILD)/4_place.odb: $(BUILD)/place.stamp
+	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
+
+# Slow-corner setup of every mode on the placed database
+MODES := func shift capture bist tap
+place-modes: $(BUILD)/4_place.odb
+	for mode in $(MODES); do MODE=$$mode $(OPENROAD) flow/mode_timing.tcl > $(LOGS)/mode_$$mode.log 2>&1 || exit 1; done
+	cat $(addprefix $(BUILD)/reports/place_,$(addsuffix .txt,$(MODES)))
+
+# CHECKS
+# CI runs the flow through global placement and scan stitching, then holds the
+# result to its constraints and to the floorplan and scan targets.
+flow-ci: $(BUILD)/4_1_global.odb
+	$(OPENROAD) flow/flow_checks.tcl 2>&1 | tee $(LOGS)/flow_checks.log; test $${PIPESTATUS[0]} -eq 0
+	$(MAKE) --no-print-directory check-floorplan
+
+# The test command: model tests, the bench with its mutants, the flow through
+# global placement with its checks, and the early sign-off of that database.
+ci:
+	python3 -m pytest -q model
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory flow-ci
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_1_global.odb --out build/signoff/ci-early
+
+check-floorplan:
+	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+clean:
+	rm -rf $(BUILD)
+
+# Clock tree, routing, finishing and ECO stages
+-include flow/backend.mk

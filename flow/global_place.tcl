@@ -1,0 +1,69 @@
+set checkpoint 3_pdn.odb
+source [file dirname [info script]]/open.tcl
+read_sdc $::env(FLOW_SDC)
+
+# CELLS KEPT OUT OF REPAIR
+set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
+
+# GLOBAL PLACEMENT
+# The core holds few cells outside the macros, so a high density keeps each
+# unit's cells together and the nets short.
+global_placement -density 0.7 {*}$::env(GPL_ARGS)
+
+# TIE CELLS
+# Synthesis leaves one tie cell for each constant. Every flop without a reset
+# ties its RESET_B high, so the high side is shared: one tie cell for up to
+# eight pins in a 40 um bin. The few low pins get a tie each.
+repair_tie_fanout -separation 5 [lindex [get_lib_pins sg13g2_tielo/L_LO] 0]
+set block [ord::get_db_block]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set tie_count 0
+foreach tie [$block getInsts] {
+  if {[[$tie getMaster] getName] ne "sg13g2_tiehi"} {
+    continue
+  }
+  set net [[$tie findITerm L_HI] getNet]
+  array unset groups
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $tie} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend groups([expr {$x / 40000}],[expr {$y / 40000}]) [list $x $y $iterm]
+  }
+  foreach key [array names groups] {
+    set loads [lsort -integer -index 0 $groups($key)]
+    for {set first 0} {$first < [llength $loads]} {incr first 8} {
+      set chunk [lrange $loads $first [expr {$first + 7}]]
+      set sum_x 0
+      set sum_y 0
+      foreach member $chunk {
+        incr sum_x [lindex $member 0]
+        incr sum_y [lindex $member 1]
+      }
+      incr tie_count
+      set shared [odb::dbInst_create $block $tie_master "tie_high_$tie_count"]
+      $shared setLocation [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]
+      $shared setPlacementStatus PLACED
+      set shared_net [odb::dbNet_create $block "tie_high_net_$tie_count"]
+      [$shared findITerm L_HI] connect $shared_net
+      foreach member $chunk {
+        set iterm [lindex $member 2]
+        $iterm disconnect
+        $iterm connect $shared_net
+      }
+    }
+  }
+  odb::dbInst_destroy $tie
+  odb::dbNet_destroy $net
+}
+puts "TIE $tie_count shared tie-high cells"
+global_connect
+
+# SCAN CHAINS
+# The chains are ordered on legal positions: global placement leaves some
+# cells on the macros, and a chain through them would cross a strip.
+detailed_placement
+source [file dirname [info script]]/scan_stitch.tcl
+
+write_db $build_dir/4_1_global.odb
