@@ -52,9 +52,9 @@ $(BUILD)/scan.stamp: $(BUILD)/1_floorplan.odb FORCE
 $(BUILD)/pdn.stamp: $(BUILD)/2_scan.odb FORCE
 	$(call stamp,flow/pdn.tcl $(OPEN) $(BUILD)/2_scan.odb,$(THREADS))
 $(BUILD)/global_place.stamp: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,flow/global_place.tcl flow/scan_stitch.tcl $(OPEN) $(BUILD)/3_pdn.odb constraints/*.sdc,$(THREADS) $(FLOW_SDC) $(GPL_ARGS))
+	$(call stamp,flow/global_place.tcl flow/scan_stitch.tcl $(OPEN) $(BUILD)/3_pdn.odb $(FLOW_SDC),$(THREADS) $(FLOW_SDC) $(GPL_ARGS))
 $(BUILD)/place.stamp: $(BUILD)/4_1_global.odb FORCE
-	$(call stamp,flow/place.tcl $(OPEN) $(BUILD)/4_1_global.odb constraints/*.sdc,$(THREADS) $(FLOW_SDC) $(SDC))
+	$(call stamp,flow/place.tcl $(OPEN) $(BUILD)/4_1_global.odb $(sort $(FLOW_SDC) $(SDC) constraints/at_speed.sdc),$(THREADS) $(FLOW_SDC) $(SDC))
 
 # STAGES
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
