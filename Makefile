@@ -2,7 +2,9 @@ SHELL := /bin/bash
 DESIGN := crake_mer
 BUILD := build/$(DESIGN)
 LOGS := $(BUILD)/logs
-THREADS ?= 4
+# Results depend on the thread count, so every stage runs with the same one
+# whatever a caller passes
+override THREADS := 8
 SDC ?= constraints/func.sdc
 # Placement and repair read the clocks and budgets without any mode's case
 # analysis, so that the scan enable and the scan paths are repaired too.
