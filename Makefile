@@ -94,7 +94,7 @@ flow-ci: $(BUILD)/4_1_global.odb
 # global placement with its checks, and the early sign-off of that database.
 ci:
 	python3 -m pytest -q model
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory flow-ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_1_global.odb --out build/signoff/ci-early
 
