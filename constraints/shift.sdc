@@ -60,3 +60,11 @@ set_max_delay 9.943 -from [get_ports {rst_n tap_trst_n}]
 # irq is not strobed in shift, and keeps its bound of two core periods from
 # the mission modes
 set_max_delay -ignore_clock_latency 19.886 -to [get_ports irq]
+
+# FUNCTIONAL DATA PINS
+# scan_en is held at 1, so every scan flop takes SCD and its D pin cannot
+# change Q. The kit's hold check on D does not depend on SCE, so the mission
+# paths, crossings included, would be held to the shift clocks' skew. Their
+# setup keeps its bound. Every SCE pin is driven from the test_mode and scan_en
+# gate, which flow/flow_checks.tcl asserts on the stitched database.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "name == D"]

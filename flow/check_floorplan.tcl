@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master getType] eq "BLOCK"} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
   }
 }
@@ -362,7 +362,7 @@ proc scan_sink {net} {
           ([string match g_scan_out* $name] && $pin eq "A1")} {
         set from [center [[lindex $driver 0] getInst]]
         lappend found [list $inst [distance $from [center $inst]]]
-      } elseif {[string match sg13g2_buf* $master] && $pin eq "A"} {
+      } elseif {([string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]) && $pin eq "A"} {
         lappend nets [[$inst findITerm X] getNet]
       }
     }

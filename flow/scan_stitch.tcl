@@ -441,6 +441,34 @@ for {set c 0} {$c < $chain_count} {incr c} {
   }
 }
 
+# A synchronizer's first stage may feed its second stage and nothing else, so
+# the second stage follows it in the chain wherever the tour put it
+proc second_stage {inst} {
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [info exists ::domain($sink)]} {
+      return $sink
+    }
+  }
+  error "synchronizer stage [$inst getName] drives no second stage"
+}
+for {set c 0} {$c < $chain_count} {incr c} {
+  foreach inst $chain($c) {
+    if {![first_stage $inst]} {
+      continue
+    }
+    set partner [second_stage $inst]
+    for {set other 0} {$other < $chain_count} {incr other} {
+      set index [lsearch -exact $chain($other) $partner]
+      if {$index >= 0} {
+        set chain($other) [lreplace $chain($other) $index $index]
+      }
+    }
+    set index [lsearch -exact $chain($c) $inst]
+    set chain($c) [linsert $chain($c) [expr {$index + 1}] $partner]
+  }
+}
+
 # STITCHING
 set buffer_master [$db findMaster sg13g2_buf_2]
 set lockup_master [$db findMaster sg13g2_dllrq_1]

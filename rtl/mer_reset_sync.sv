@@ -7,11 +7,16 @@ module mer_reset_sync (
   output logic rst_n
 );
 
+  logic clear_n;
   logic meta;
   logic sync;
 
-  always_ff @(posedge clk or negedge request_n) begin
-    if (!request_n) begin
+  // Scan controls every reset from the pad, the synchronizer's own flops too,
+  // so that shifting the soft-reset flops cannot clear a chain
+  assign clear_n = test_mode ? test_rst_n : request_n;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       meta <= 1'b0;
       sync <= 1'b0;
     end else begin
@@ -20,7 +25,6 @@ module mer_reset_sync (
     end
   end
 
-  // Scan controls every reset from the pad
   assign rst_n = test_mode ? test_rst_n : sync;
 
 endmodule
