@@ -24,7 +24,7 @@ OPENROAD ?= openroad -no_init -exit
 COMMON := flow/config.tcl
 OPEN := $(COMMON) flow/open.tcl flow/layers.tcl
 
-.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci signoff check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -104,5 +104,18 @@ check-floorplan:
 clean:
 	rm -rf $(BUILD)
 
-# Clock tree, routing, finishing and ECO stages
--include flow/backend.mk
+# SIGN-OFF
+# The whole chain from a clean checkout to GDS, then the sign-off command and
+# the project's own simulations and figures on the final database. Every part
+# runs, and the target fails if any part failed.
+signoff: gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory -k dft metrics || status=1; \
+	exit $$status
+
+# Clock tree, routing, finishing and ECO stages, the netlist simulations of
+# scan and BIST, and the project's own figures
+include flow/backend.mk
+include tests/dft/dft.mk
+include metrics/metrics.mk

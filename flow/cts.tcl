@@ -12,7 +12,6 @@ set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
     lappend macros $inst
-    set root_net([$inst getName]) [[$inst findITerm A_CLK] getNet]
     foreach pin {A_CLK A_BIST_CLK} {
       [$inst findITerm $pin] disconnect
     }
@@ -20,18 +19,26 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK TREE
-# Liberty allows a fanout of 8 on every pin, clock pins included, so leaves
-# take at most eight sinks and the trunk gets a buffer every 100 um.
+# Liberty's fanout limit of 8 binds clock pins too. Clock nets are routed on
+# Metal4 and above, at a third of the lower layers' resistance, and buffer
+# delay then outweighs wire delay, so trunks get a repeater only every 800 um.
+# At the stock spacing the tree from the south-east core_clk pad took 4.8 ns.
+set_wire_rc -clock -layers {Metal4 Metal5}
 repair_clock_inverters
-clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets
+  -distance_between_buffers 800
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 800
 
 # SRAM CLOCK BRANCHES
-# Each macro gets a buffer on the net that feeds the leaf of most of its
-# read-data registers, so the macro sits at the depth of those registers.
-proc read_data_leaf {macro} {
-  array set votes {}
+# Each macro gets a buffer on the net above the leaf that clocks most of its
+# read-data registers. The read access leaves about 1.8 ns of the cycle, so
+# the buffer then climbs the tree until the macro's clock arrives no later than
+# the earliest of those registers.
+proc read_data_clocks {macro} {
+  set pins {}
   foreach iterm [$macro getITerms] {
     set net [$iterm getNet]
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
@@ -39,27 +46,36 @@ proc read_data_leaf {macro} {
     }
     foreach load [$net getITerms] {
       set inst [$load getInst]
-      if {$inst ne $macro && [[$inst getMaster] isSequential]} {
-        incr votes([[[$inst findITerm CLK] getNet] getName])
+      set clock [$inst findITerm CLK]
+      if {$inst ne $macro && $clock ne "NULL"} {
+        lappend pins $clock
       }
     }
   }
-  set leaf {}
-  set most 0
-  foreach name [array names votes] {
-    if {$votes($name) > $most} {
-      set leaf $name
-      set most $votes($name)
-    }
+  return $pins
+}
+
+proc arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  return [get_property $pin arrival_max_rise]
+}
+
+proc parent_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    return NULL
   }
-  return [[ord::get_db_block] findNet $leaf]
+  return [[[$driver getInst] findITerm A] getNet]
 }
 
 set branch 0
 foreach macro $macros {
-  set leaf [read_data_leaf $macro]
-  set driver [[$leaf getFirstOutput] getInst]
-  set trunk [[$driver findITerm A] getNet]
+  array unset votes
+  foreach pin [read_data_clocks $macro] {
+    incr votes([[$pin getNet] getName])
+  }
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get votes]] 0]
+  set trunk [parent_net [$block findNet $leaf]]
   foreach pin {A_CLK A_BIST_CLK} {
     [$macro findITerm $pin] connect $trunk
   }
@@ -71,18 +87,157 @@ foreach macro $macros {
   incr branch
 }
 detailed_placement
+estimate_parasitics -placement
+
+foreach macro $macros {
+  set buffer [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
+  set earliest [lindex [lsort -real [lmap pin [read_data_clocks $macro] {arrival $pin}]] 0]
+  for {set climb 0} {$climb < 3} {incr climb} {
+    set clock [arrival [$macro findITerm A_CLK]]
+    if {$clock <= $earliest} {
+      break
+    }
+    set above [parent_net [[$buffer findITerm A] getNet]]
+    if {$above eq "NULL"} {
+      break
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $above
+    estimate_parasitics -placement
+  }
+  puts [format "SRAM %s clock %.3f ns, earliest read-data register %.3f ns" [$macro getName] \
+    [arrival [$macro findITerm A_CLK]] $earliest]
+}
+
+# GATED BRANCHES
+# The tree builder roots the clock gates' own tree at the pad, beside the
+# register tree, and the gated registers arrive well before the rest. Buffers
+# ahead of that root delay every gate alike until the two means agree.
+proc gated_clocks {net} {
+  set pins {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend pins {*}[gated_clocks [[$inst findITerm X] getNet]]
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend pins $load
+    }
+  }
+  return $pins
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+set gated {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    lappend gated {*}[gated_clocks [[$inst findITerm GCLK] getNet]]
+    set gate $inst
+  }
+}
+set gated_insts [lmap pin $gated {$pin getInst}]
+set free {}
+foreach pin [get_pins -of_objects [all_registers -clock core_clk -edge_triggered] -filter "is_clock"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[$iterm getInst] ni $gated_insts} {
+    lappend free $iterm
+  }
+}
+
+# The root is the highest buffer above a gate that the free registers do not
+# share.
+set shared {}
+set net [[lindex $free 0] getNet]
+while {$net ne "NULL"} {
+  lappend shared $net
+  set net [parent_net $net]
+}
+set net [[$gate findITerm CLK] getNet]
+while {[set above [parent_net $net]] ne "NULL" && $above ni $shared} {
+  set net $above
+}
+set root_buffer [[$net getFirstOutput] getInst]
+for {set delay 0} {$delay < 8} {incr delay} {
+  set lag [expr {[mean [lmap pin $free {arrival $pin}]] - [mean [lmap pin $gated {arrival $pin}]]}]
+  puts [format "GATED %d delay buffers, gated registers %.3f ns ahead" $delay $lag]
+  if {$lag < 0.15} {
+    break
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [[[$root_buffer findITerm A] getNet] getName] \
+    -load_pins [list [$root_buffer getName]/A] -buffer_name clkbuf_gate_delay_$delay -net_name clknet_gate_delay_$delay
+  set root_buffer [[[[$root_buffer findITerm A] getNet] getFirstOutput] getInst]
+  estimate_parasitics -placement
+}
+detailed_placement
 
 # TIMING AFTER THE TREE
-# The constraints are read again with the tree in place, and the clocks
-# propagate from here on.
+# The constraints are read again with the tree built. Setup is repaired in
+# mission mode, hold on the mode-free constraints, so that the scan shift and
+# the test-mode reset paths get their hold buffers too.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_clock_latency -digits 3 > $report_dir/cts_latency_pre_repair.txt
+report_clock_latency -digits 3 > $report_dir/cts_latency.txt
 foreach corner {slow fast} {
   puts [format "CTS %s before repair wns %.3f tns %.3f hold %.3f" $corner \
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner]]
 }
-write_db $build_dir/5_1_cts.odb
+
+# SETUP AND HOLD REPAIR
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+unset_case_analysis [get_ports {test_mode scan_en}]
+unset_path_exceptions -hold -to [get_pins */SCD]
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -max_buffer_percent 10 -verbose
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
+detailed_placement
+check_placement
+
+# REPORTS
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set report $report_dir/cts_timing.txt
+report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
+report_checks -corner slow -path_delay min -group_path_count 10 -digits 3 >> $report
+report_checks -corner fast -path_delay min -group_path_count 10 -digits 3 >> $report
+report_clock_latency -digits 3 >> $report
+set summary [open $report_dir/cts.txt w]
+foreach corner {slow fast} {
+  puts $summary [format "%s wns_ns %.3f tns_ns %.3f hold_ns %.3f" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner]]
+}
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+set clock_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+  } elseif {[string match clk* [$inst getName]] || [string match *_sram_* [$inst getName]]} {
+    incr clock_count
+  }
+}
+puts $summary [format "cell_area_um2 %.0f" $cell_area]
+puts $summary [format "clock_buffers %d" $clock_count]
+puts $summary [format "hold_buffers %d area_um2 %.0f share_pct %.2f" $hold_count $hold_area [expr {100 * $hold_area / $cell_area}]]
+close $summary
+puts [exec cat $report_dir/cts.txt]
+
+write_db $build_dir/5_cts.odb

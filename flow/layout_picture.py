@@ -44,7 +44,7 @@ top = layout.create_cell("crake_mer")
 layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(kinds)}
 
 for name, master, x, y, orient in placed:
-    if master not in sizes:
+    if master not in sizes or master.startswith(("sg13g2_fill", "sg13g2_decap")):
         continue
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):

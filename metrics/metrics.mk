@@ -1,0 +1,81 @@
+# PROJECT FIGURES
+# The targets that the sign-off command does not judge, measured on METRICS_DB
+# (the routed database by default). METRICS_EDIT names a case script that
+# changes the database in the measuring session only. The simulations reuse the
+# netlist models and compiler of tests/dft/dft.mk, which is included first.
+# No target here builds the database: a missing one fails.
+METRICS_DB ?= $(BUILD)/final.odb
+METRICS_EDIT ?=
+METRICS_RUN := $(BUILD)/metrics/$(basename $(notdir $(METRICS_DB)))
+METRICS_OUT := $(METRICS_RUN)$(if $(METRICS_EDIT),-$(basename $(notdir $(METRICS_EDIT))))
+METRICS_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff-index --quiet HEAD -- || echo ' with local changes')
+METRICS_ENV = METRICS_DB=$(METRICS_DB) METRICS_EDIT=$(METRICS_EDIT) METRICS_RUN=$(METRICS_RUN) \
+  METRICS_OUT=$(METRICS_OUT) METRICS_COMMIT="$(METRICS_COMMIT)"
+
+.PHONY: metrics metrics-insertion metrics-hold metrics-utilization metrics-ir metrics-ir-shift metrics-ir-bist metrics-floorplan
+
+metrics: metrics-insertion metrics-hold metrics-utilization metrics-ir metrics-floorplan
+metrics-ir: metrics-ir-shift metrics-ir-bist
+
+# Run a script, then print its report, or a failure if it wrote none: script,
+# report name, extra environment
+define metrics_run
+	@mkdir -p $(METRICS_OUT)
+	@rm -f $(METRICS_OUT)/$(2).txt
+	@$(METRICS_ENV) $(3) $(OPENROAD) $(1) > $(METRICS_OUT)/$(2).log 2>&1; status=$$?; \
+	  if [ -s $(METRICS_OUT)/$(2).txt ]; then cat $(METRICS_OUT)/$(2).txt; \
+	  else tail -5 $(METRICS_OUT)/$(2).log; echo "$(2) FAIL: no report, see $(METRICS_OUT)/$(2).log"; status=1; fi; \
+	  exit $$status
+endef
+
+# DATABASE FIGURES
+metrics-insertion: $(METRICS_RUN)/parasitics.txt
+	$(call metrics_run,metrics/insertion_delay.tcl,insertion_delay)
+
+metrics-hold:
+	$(call metrics_run,metrics/hold_buffers.tcl,hold_buffers)
+
+metrics-utilization:
+	$(call metrics_run,metrics/utilization.tcl,utilization)
+
+# Pads, keep-outs, macro strips, routing layers and chains, held on the
+# routed database by the placement check
+metrics-floorplan:
+	@mkdir -p $(METRICS_OUT)
+	CHECK_DB=$(METRICS_DB) $(OPENROAD) flow/check_floorplan.tcl > $(METRICS_OUT)/floorplan.log 2>&1; status=$$?; \
+	  grep '^FAIL\|^scan\|^FLOORPLAN' $(METRICS_OUT)/floorplan.log; exit $$status
+
+# PARASITICS AND NETLIST
+# The database is a prerequisite by its size and date only, so that its own
+# rule never starts the flow from here.
+$(METRICS_RUN)/database.stamp: FORCE
+	@mkdir -p $(@D)
+	@stat -c '%s %Y %n' $(METRICS_DB) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(METRICS_RUN)/parasitics.txt: $(METRICS_RUN)/database.stamp metrics/extract.tcl
+	@mkdir -p $(@D)
+	$(METRICS_ENV) $(OPENROAD) metrics/extract.tcl > $(@D)/extract.log 2>&1 || (tail -20 $(@D)/extract.log; exit 1)
+
+$(METRICS_RUN)/netlist.v: $(METRICS_RUN)/database.stamp tests/dft/write_netlist.tcl
+	@mkdir -p $(@D)
+	DFT_DB=$(METRICS_DB) DFT_DIR=$(@D) DFT_EDIT= $(OPENROAD) tests/dft/write_netlist.tcl > $(@D)/netlist.log 2>&1 \
+	  || (tail -20 $(@D)/netlist.log; exit 1)
+
+# ACTIVITY WINDOWS
+$(METRICS_RUN)/shift.vcd: $(METRICS_RUN)/netlist.v metrics/shift_window.v tests/dft/scan_shift_tb.sv $(NETLIST_MODELS)
+	$(IVERILOG) -s scan_shift_tb -s shift_window -o $(@D)/shift.vvp tests/dft/scan_shift_tb.sv metrics/shift_window.v \
+	  $< $(NETLIST_MODELS) > $(@D)/shift_compile.log 2>&1 || (grep -v sorry $(@D)/shift_compile.log | head -20; exit 1)
+	vvp -n $(@D)/shift.vvp +chains=$(@D)/chains.txt +vcd=$@ > $(@D)/shift_sim.log 2>&1; grep '^WINDOW' $(@D)/shift_sim.log
+
+$(METRICS_RUN)/bist.vcd: $(METRICS_RUN)/netlist.v metrics/bist_window.v tests/dft/bist_tb.sv $(NETLIST_MODELS)
+	$(IVERILOG) -s bist_tb -s bist_window -o $(@D)/bist.vvp tests/dft/bist_tb.sv metrics/bist_window.v \
+	  $< $(NETLIST_MODELS) > $(@D)/bist_compile.log 2>&1 || (grep -v sorry $(@D)/bist_compile.log | head -20; exit 1)
+	vvp -n $(@D)/bist.vvp +vcd=$@ > $(@D)/bist_sim.log 2>&1; grep '^WINDOW' $(@D)/bist_sim.log
+
+# IR DROP BY MODE
+metrics-ir-shift: $(METRICS_RUN)/parasitics.txt $(METRICS_RUN)/shift.vcd
+	$(call metrics_run,metrics/ir_drop.tcl,ir_shift,MODE=shift)
+
+metrics-ir-bist: $(METRICS_RUN)/parasitics.txt $(METRICS_RUN)/bist.vcd
+	$(call metrics_run,metrics/ir_drop.tcl,ir_bist,MODE=bist)
