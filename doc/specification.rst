@@ -604,3 +604,11 @@ Timing budgets
   27.43 Mcells/s at the port, so the cell FIFO drains faster than it fills.
   The 16-word FIFO raises ``fe_hold`` with six words free: one cycle to
   register ``fe_hold``, one for the FPGA to see it and four more cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit a3f9a6c, after the first full sign-off run called
+for scan-safe reset synchronizers. Later RTL changes need a reason from a
+report, a review or a failing test, and each goes through the same review as
+the plan.

@@ -2,9 +2,10 @@ Runs
 ====
 
 One row a run that decided something. Timing is at the slow corner
-(1.08 V, 125 C) in ``func`` with ideal clocks, placement parasitics, 5% OCV and
-the specification's uncertainty; hold is at the fast corner. Overflow and DRC
-columns stay empty until routing.
+(1.08 V, 125 C) in ``func`` with 5% OCV and the specification's uncertainty:
+ideal clocks and placement parasitics up to r3, the sign-off command's
+extraction from r4 on. Hold is the worst over the corners. DRC is the router's
+count; the kit's deck is in the record.
 
 =====  ==========  ===============  =========  =========  ========  ========  ===  =========  ========================================
 run    commit      stage reached    WNS (ns)   TNS (ns)   hold      overflow  DRC  cell area  record
@@ -12,4 +13,5 @@ run    commit      stage reached    WNS (ns)   TNS (ns)   hold      overflow  DR
 r1     see record  synthesis        --         --         --        --        --   0.591 mm²  :doc:`r1_synthesis`
 r2     see record  placement        -30.97     -36.50     --        --        --   0.742 mm²  :doc:`r2_placement`
 r3     see record  placement        -0.238     -1.257     -0.258    --        --   0.742 mm²  :doc:`r2_placement`
+r4     b337204     routed, GDS      -1.486     -51.31     -0.097    0         0    0.824 mm²  :doc:`r4_first_signoff`
 =====  ==========  ===============  =========  =========  ========  ========  ===  =========  ========================================

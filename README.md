@@ -12,43 +12,55 @@ through an IEEE 1149.1 TAP, and is one flat sign-off level, `crake_mer`.
 
 ![Routed chip: macros in blue, pads in grey, standard cells coloured by unit](runs/layout.png)
 
-The design is not signed off. The flow reaches a placed database; clock tree,
-routing, GDS and the full sign-off run are open.
+The design is not signed off. The first full `signoff run` on a routed
+database and its GDS (run r4) passes 19 checks and fails six (antenna,
+crossings, electrical, slack, clocks, routing); each stands in
+`signoff/pending` with its figure and cause. RTL freeze is at commit a3f9a6c.
 
 ## Targets and results
 
-Figures come from the commit that carries this README and the runs named.
+Each figure names the run that made it; run records are in `runs/`. Bench
+figures come from this commit's RTL; layout figures from r4 (RTL of b337204,
+before the reset-synchronizer change), so the layout has to be rebuilt.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 2.0 core cycles per cell | 1.913 | bench `throughput`, `bench_core_cycles_per_cell` |
-| memory BIST, all 14 macros | under 25,000 core cycles | 10,313 | bench `bist`, `bench_bist_core_cycles` |
-| bench on RTL | every run passes | 9 of 9 | `signoff run --only lock,design,bench` |
+| throughput | at most 2.0 core cycles per cell | 1.913 | bench `throughput` |
+| memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL), 10,312 (placed netlist) | bench `bist`; `make dft-bist` on a placement of a3f9a6c |
+| bench on RTL | every run passes | 9 of 9 | `signoff run --only bench` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run --only mutants` |
 | coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | `signoff run --only coverage` |
-| constraints before routing | lock, sdc, constrained, exceptions | all four pass | `signoff run --early` on the stitched database |
+| gate-level bench, equivalence | pass | pass on both netlists; equivalence 6 of 6 | r4 |
 | size | at most 64,000 cells | 38,110 logic cells (49,548 with ABC buffers) | r1 |
-| setup at placement, slow, ideal clocks | no worse than about -0.5 ns | func -0.238 ns (TNS -1.257), shift +2.746 ns | r3 |
-| core utilization | square core, 52% | 50.8% at placement, before the tree | r3 |
-| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 383 to 386 flops, 104 lockups | r3, floorplan check |
+| setup, func, slow | no negative slack | -0.238 ns placed (r3); -1.486 ns routed, 70 endpoints (r4) | r3, r4 |
+| hold, every mode and corner | no negative slack | -0.097 ns at slow, -0.079 at fast, 2 and 13 endpoints in func (r4) | r4 |
+| scan shift timing | no negative slack | removal and hold misses in shift (r4), fixed in RTL and constraints, not rebuilt | r4 |
+| core utilization | square core, 52% | 51.9% routed, without fillers | r4 |
+| insertion delay | under 3.5 ns | core_clk 2.689 ns at slow | `make metrics-insertion` on the routed database of r4 |
+| hold buffers | under 10% of cell area | 2.21% | `make metrics-hold` on the same |
+| static IR drop, sustained workload | 1.6% | 0.55% on VDD | r4 |
+| static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.78% / 0.54%; BIST 2.84% on VDD at one spot (miss) | `make metrics-ir`, see the analysis notes |
+| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386, 111 lockups, all 16 shift correctly | `make dft-scan` on a placement of a3f9a6c |
 | keep-out of signal pads | 100 um | 101.3 um | floorplan check |
-| insertion delay | under 3.5 ns | not measured yet | open |
-| hold buffers | under 10% of cell area | not measured yet | open |
-| static IR drop | 1.6% (sign-off), 2% for scan and BIST | not measured yet | open |
-| timing in every mode and corner | no negative slack | placement only | open |
-| DRC, LVS, antennas | clean | not run yet | open |
+| DRC, LVS | clean | not finished in r4 | open |
+| antennas | clean | 121 nets (r4) | r4 |
 
 ## What is closed and what is open
 
-Closed: the specification and its review table, the reference model, the full
-RTL, the self-checking testbench with its mutants, constraints for every mode,
-and the flow through placement with its CI checks.
+Closed: the specification and its review table, the reference model, the RTL
+(frozen), the self-checking testbench with coverage and mutants, constraints
+for every mode, the flow from RTL to GDS with its CI checks, and the project's
+own simulations and figures with their bad-input demonstrations.
 
 Open:
 
-- Clock tree, routing, GDS and the full `signoff run` in every mode and
-  corner, with the project's own scripts for scan shift, BIST on the netlist,
-  insertion delay, hold buffers and IR drop for scan and BIST.
+- The layout after the RTL freeze: rebuild and run `make signoff`, which also
+  gives DRC and LVS.
+- The misses of r4 listed in `signoff/pending`: post-route repair of slew,
+  capacitance and the two small clock roots; antenna rounds; setup in the
+  frame tracker's configuration latch; ports onto the pads' TopMetal1 shapes.
+- All-macro BIST static drop on VDD at one spot (2.84% at 1.25 times its
+  power).
 - Per-dimension slicing cannot read rotated 64- and 256-QAM below about 42 and
   48 dB. This follows from the slicer the requirements fix; the specification
   states the valid range, and the model's test of it is an expected failure.
@@ -59,10 +71,11 @@ Open:
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, test procedures, analysis notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-accurate reference model, signal generator and their tests |
-| `tb/`, `tests/` | top-level testbench; generated cases with their generator |
+| `tb/`, `tests/` | top-level testbench; generated cases with their generator; netlist simulations of scan and BIST; bad inputs of the own checks |
+| `metrics/` | the project's own figures: insertion delay, hold buffers, utilization, IR drop for scan and BIST |
 | `constraints/` | one SDC per mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration and the locked limits |
@@ -83,8 +96,11 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, `signoff run signoff/crake_mer.toml --only
-lock,design,bench,mutants`, the flow through global placement with its checks
-(constraints, macros, supplies, scan enables, floorplan and scan targets), and
-`signoff run --early` on that database. `make place` builds the placed
-database, `make place-modes` times it in every mode, and
-`python3 tests/make_cases.py` regenerates the bench's cases from the model.
+lock,design,bench,coverage,mutants`, the flow through global placement with
+its checks (constraints, macros, supplies, scan enables, floorplan and scan
+targets), and `signoff run --early` on that database. `make signoff` rebuilds
+everything from a clean checkout to GDS and runs the sign-off command, the
+netlist simulations (`make dft`) and the project's figures (`make metrics`);
+it takes hours. `make place-modes` times the placed database in every mode,
+and `python3 tests/make_cases.py` regenerates the bench's cases from the
+model.
