@@ -64,7 +64,8 @@ set_max_delay -ignore_clock_latency 19.886 -to [get_ports irq]
 # FUNCTIONAL DATA PINS
 # scan_en is held at 1, so every scan flop takes SCD and its D pin cannot
 # change Q. The kit's hold check on D does not depend on SCE, so the mission
-# paths, crossings included, would be held to the shift clocks' skew. Their
-# setup keeps its bound. Every SCE pin is driven from the test_mode and scan_en
+# paths between registers, crossings included, would be held to the shift
+# clocks' skew. Their setup keeps its bound, and paths from the ports keep
+# their hold check. Every SCE pin is driven from the test_mode and scan_en
 # gate, which flow/flow_checks.tcl asserts on the stitched database.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "name == D"]
+set_false_path -hold -from [all_registers] -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdf*"] -filter "name == D"]
