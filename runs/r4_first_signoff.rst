@@ -32,6 +32,8 @@ coverage       PASS      98.3% lines, 95.3% branches
 mutants        PASS      27 of 30, 17 of 20 in control
 gatesim        PASS      18 of 18 on the synthesized and the final netlist
 equiv          PASS      6 of 6, compared with scan_en = 0 and test_mode = 0
+rtl            PASS      7 of 7, final netlist against the RTL
+lvs            PASS      27 of 27, extracted from the GDS
 placement      PASS
 macros         PASS
 grid           PASS
@@ -93,6 +95,6 @@ Causes and what followed
   placed on them, which the specification's top signal layer (TopMetal1)
   forbids. The ports are to move onto the pads' own TopMetal1 pin shapes.
 
-Not finished when this record was written: DRC, LVS and the comparison of the
-final netlist with the RTL, which were still running. They stand in the
-pending list until a run gives them.
+Not finished when this record was written: DRC (the kit's deck with its extra
+rules and density, on a 3.4 mm die), which was still running. It stands in
+the pending list until a run gives it.

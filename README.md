@@ -13,7 +13,7 @@ through an IEEE 1149.1 TAP, and is one flat sign-off level, `crake_mer`.
 ![Routed chip: macros in blue, pads in grey, standard cells coloured by unit](runs/layout.png)
 
 The design is not signed off. The first full `signoff run` on a routed
-database and its GDS (run r4) passes 19 checks and fails six (antenna,
+database and its GDS (run r4) passes 21 checks, LVS among them, and fails six (antenna,
 crossings, electrical, slack, clocks, routing); each stands in
 `signoff/pending` with its figure and cause. RTL freeze is at commit a3f9a6c.
 
@@ -42,7 +42,8 @@ before the reset-synchronizer change), so the layout has to be rebuilt.
 | static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.78% / 0.54%; BIST 2.84% on VDD at one spot (miss) | `make metrics-ir`, see the analysis notes |
 | scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386, 111 lockups, all 16 shift correctly | `make dft-scan` on a placement of a3f9a6c |
 | keep-out of signal pads | 100 um | 101.3 um | floorplan check |
-| DRC, LVS | clean | not finished in r4 | open |
+| LVS | clean | 27 of 27 items pass | r4 |
+| DRC | clean | not finished in r4 | open |
 | antennas | clean | 121 nets (r4) | r4 |
 
 ## What is closed and what is open
@@ -55,7 +56,7 @@ own simulations and figures with their bad-input demonstrations.
 Open:
 
 - The layout after the RTL freeze: rebuild and run `make signoff`, which also
-  gives DRC and LVS.
+  gives DRC.
 - The misses of r4 listed in `signoff/pending`: post-route repair of slew,
   capacitance and the two small clock roots; antenna rounds; setup in the
   frame tracker's configuration latch; ports onto the pads' TopMetal1 shapes.
@@ -95,7 +96,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/crake_mer.toml --only
+It takes about 18 minutes from a clean clone on this machine (15 cores). It
+runs the model's tests, `signoff run signoff/crake_mer.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its checks (constraints, macros, supplies, scan enables, floorplan and scan
 targets), and `signoff run --early` on that database. `make signoff` rebuilds
