@@ -40,7 +40,7 @@ before the reset-synchronizer change), so the layout has to be rebuilt.
 | hold buffers | under 10% of cell area | 2.21% | `make metrics-hold` on the same |
 | static IR drop, sustained workload | 1.6% | 0.55% on VDD | r4 |
 | static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.78% / 0.54%; BIST 2.84% on VDD at one spot (miss) | `make metrics-ir`, see the analysis notes |
-| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386, 111 lockups, all 16 shift correctly | `make dft-scan` on a placement of a3f9a6c |
+| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386 flops (1.04%), 111 lockups, longest scan net 197.9 um at placement; all 16 shift correctly on a netlist | floorplan check in CI on this commit; `make dft-scan` on a placement of a3f9a6c |
 | keep-out of signal pads | 100 um | 101.3 um | floorplan check |
 | LVS | clean | 27 of 27 items pass | r4 |
 | DRC | clean | not finished in r4 | open |
@@ -96,7 +96,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It takes about 18 minutes from a clean clone on this machine (15 cores). It
+It took 17 minutes 43 seconds from a clean clone of this commit on this machine
+(15 cores, other runs beside it). It
 runs the model's tests, `signoff run signoff/crake_mer.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its checks (constraints, macros, supplies, scan enables, floorplan and scan
