@@ -7,10 +7,11 @@ PYTHON_EXE ?= python3
 BACKEND_THREADS := 8
 BACKEND_SDC := $(sort $(FLOW_SDC) $(SDC) constraints/at_speed.sdc)
 
-.PHONY: cts route finish gds picture
+.PHONY: cts route eco finish gds picture
 
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -19,8 +20,10 @@ $(BUILD)/cts.stamp: $(BUILD)/4_place.odb FORCE
 	$(call stamp,flow/cts.tcl $(OPEN) $(BUILD)/4_place.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(FLOW_SDC) $(SDC))
 $(BUILD)/route.stamp: $(BUILD)/5_cts.odb FORCE
 	$(call stamp,flow/route.tcl $(OPEN) $(BUILD)/5_cts.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
-$(BUILD)/finish.stamp: $(BUILD)/6_route.odb FORCE
-	$(call stamp,flow/finish.tcl $(OPEN) $(BUILD)/6_route.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
+$(BUILD)/eco.stamp: $(BUILD)/6_route.odb FORCE
+	$(call stamp,flow/eco.tcl $(OPEN) $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
+$(BUILD)/finish.stamp: $(BUILD)/6_eco.odb FORCE
+	$(call stamp,flow/finish.tcl $(OPEN) $(BUILD)/6_eco.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
 $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
 	$(call stamp,flow/gds.py $(BUILD)/final.def,)
 
@@ -30,6 +33,11 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 
 $(BUILD)/6_route.odb: $(BUILD)/route.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+
+# The ECO repairs what the extracted routes still miss, and passes a clean
+# database through unchanged.
+$(BUILD)/6_eco.odb: $(BUILD)/eco.stamp
+	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 
 $(BUILD)/final.odb: $(BUILD)/finish.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)

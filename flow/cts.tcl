@@ -33,10 +33,11 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 800
 
 # SRAM CLOCK BRANCHES
-# Each macro gets a buffer on the net above the leaf that clocks most of its
-# read-data registers. The read access leaves about 1.8 ns of the cycle, so
-# the buffer then climbs the tree until the macro's clock arrives no later than
-# the earliest of those registers.
+# The read access leaves about 1.8 ns of the cycle, so each macro's clock must
+# arrive no later than the earliest of its read-data registers. Its buffer
+# hangs from a net of the register tree within 600 um that has a load to
+# spare, the latest one that keeps the macro ahead of those registers: first
+# with 0.5 ns allowed for the buffer and its wire, then by measurement.
 proc read_data_clocks {macro} {
   set pins {}
   foreach iterm [$macro getITerms] {
@@ -60,6 +61,78 @@ proc arrival {iterm} {
   return [get_property $pin arrival_max_rise]
 }
 
+proc tree_source {macro limit} {
+  lassign [[$macro findITerm A_CLK] getAvgXY] found x y
+  set source NULL
+  set latest -1
+  set soonest 1e9
+  foreach net $::register_tree {
+    lassign [[$net getFirstOutput] getAvgXY] found net_x net_y
+    if {abs($net_x - $x) + abs($net_y - $y) > 600000 || [llength [$net getITerms]] > 8} {
+      continue
+    }
+    set time [arrival [$net getFirstOutput]]
+    if {$time <= $limit && $time > $latest} {
+      set source $net
+      set latest $time
+    }
+    if {$source eq "NULL" && $time < $soonest} {
+      set fallback $net
+      set soonest $time
+    }
+  }
+  return [expr {$source eq "NULL" ? $fallback : $source}]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_tree {}
+foreach net [$block getNets] {
+  if {[string match clknet_*core_clk_core_regs [$net getName]]} {
+    lappend register_tree $net
+  }
+}
+foreach macro $macros {
+  set earliest([$macro getName]) [tcl::mathfunc::min {*}[lmap pin [read_data_clocks $macro] {arrival $pin}]]
+  set source [tree_source $macro [expr {$earliest([$macro getName]) - 0.5}]]
+  foreach pin {A_CLK A_BIST_CLK} {
+    [$macro findITerm $pin] connect $source
+  }
+}
+estimate_parasitics -placement
+set branch 0
+foreach macro $macros {
+  set name [$macro getName]
+  lassign [[$macro findITerm A_CLK] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [[[$macro findITerm A_CLK] getNet] getName] \
+    -load_pins [list $name/A_CLK $name/A_BIST_CLK] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name clkbuf_sram_$branch -net_name clknet_sram_$branch
+  incr branch
+}
+detailed_placement
+estimate_parasitics -placement
+foreach macro $macros {
+  set name [$macro getName]
+  set buffer [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
+  for {set move 0} {$move < 3} {incr move} {
+    set late [expr {[arrival [$macro findITerm A_CLK]] - $earliest($name)}]
+    if {$late <= 0} {
+      break
+    }
+    set input [$buffer findITerm A]
+    set source [tree_source $macro [expr {[arrival [[$input getNet] getFirstOutput]] - $late - 0.05}]]
+    $input disconnect
+    $input connect $source
+    estimate_parasitics -placement
+  }
+  puts [format "SRAM %s clock %.3f ns, earliest read-data register %.3f ns" $name \
+    [arrival [$macro findITerm A_CLK]] $earliest($name)]
+}
+
+# GATED BRANCHES
+# The tree builder roots the clock gates' own tree at the pad, beside the
+# register tree, and the gated registers arrive well before the rest. Buffers
+# ahead of that root delay every gate alike until the two means agree.
 proc parent_net {net} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
@@ -68,51 +141,6 @@ proc parent_net {net} {
   return [[[$driver getInst] findITerm A] getNet]
 }
 
-set branch 0
-foreach macro $macros {
-  array unset votes
-  foreach pin [read_data_clocks $macro] {
-    incr votes([[$pin getNet] getName])
-  }
-  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get votes]] 0]
-  set trunk [parent_net [$block findNet $leaf]]
-  foreach pin {A_CLK A_BIST_CLK} {
-    [$macro findITerm $pin] connect $trunk
-  }
-  lassign [[$macro findITerm A_CLK] getAvgXY] found x y
-  set name [$macro getName]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [$trunk getName] \
-    -load_pins [list $name/A_CLK $name/A_BIST_CLK] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name clkbuf_sram_$branch -net_name clknet_sram_$branch
-  incr branch
-}
-detailed_placement
-estimate_parasitics -placement
-
-foreach macro $macros {
-  set buffer [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
-  set earliest [lindex [lsort -real [lmap pin [read_data_clocks $macro] {arrival $pin}]] 0]
-  for {set climb 0} {$climb < 3} {incr climb} {
-    set clock [arrival [$macro findITerm A_CLK]]
-    if {$clock <= $earliest} {
-      break
-    }
-    set above [parent_net [[$buffer findITerm A] getNet]]
-    if {$above eq "NULL"} {
-      break
-    }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $above
-    estimate_parasitics -placement
-  }
-  puts [format "SRAM %s clock %.3f ns, earliest read-data register %.3f ns" [$macro getName] \
-    [arrival [$macro findITerm A_CLK]] $earliest]
-}
-
-# GATED BRANCHES
-# The tree builder roots the clock gates' own tree at the pad, beside the
-# register tree, and the gated registers arrive well before the rest. Buffers
-# ahead of that root delay every gate alike until the two means agree.
 proc gated_clocks {net} {
   set pins {}
   foreach load [$net getITerms] {
@@ -172,6 +200,35 @@ for {set delay 0} {$delay < 8} {incr delay} {
     -load_pins [list [$root_buffer getName]/A] -buffer_name clkbuf_gate_delay_$delay -net_name clknet_gate_delay_$delay
   set root_buffer [[[[$root_buffer findITerm A] getNet] getFirstOutput] getInst]
   estimate_parasitics -placement
+}
+
+# FANOUT OF THE CLOCK NETS
+# The tree builder leaves the roots of the small trees (ring, TAP, one gated
+# branch) driving up to 32 sinks. Every load of such a net moves behind a new
+# buffer, eight at most to a buffer and grouped by position, so all of them
+# gain the same delay.
+set split 0
+foreach net [$block getNets] {
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+  if {[$net getSigType] ne "CLOCK" || [llength $loads] <= 8} {
+    continue
+  }
+  set placed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set groups [expr {([llength $placed] + 7) / 8}]
+  set size [expr {([llength $placed] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap load $group {lindex $load 2}] \
+      -location [list $x $y] -buffer_name clkbuf_split_$split -net_name clknet_split_$split
+    incr split
+  }
 }
 detailed_placement
 
