@@ -56,7 +56,8 @@ own simulations and figures with their bad-input demonstrations.
 Open:
 
 - The layout after the RTL freeze: rebuild and run `make signoff`, which also
-  gives DRC.
+  gives DRC. The back-end chain with its ECO stage has not yet run end to end
+  at this commit.
 - The misses of r4 listed in `signoff/pending`: post-route repair of slew,
   capacitance and the two small clock roots; antenna rounds; setup in the
   frame tracker's configuration latch; ports onto the pads' TopMetal1 shapes.
