@@ -96,5 +96,7 @@ Causes and what followed
   forbids. The ports are to move onto the pads' own TopMetal1 pin shapes.
 
 Not finished when this record was written: DRC (the kit's deck with its extra
-rules and density, on a 3.4 mm die), which was still running. It stands in
-the pending list until a run gives it.
+rules and density, on a 3.4 mm die), which was still running after 45 minutes.
+Two of its six extra-rule parts had finished with no marker; the main deck,
+the other four parts and density had given no verdict. DRC stands in the
+pending list until a run gives it.
