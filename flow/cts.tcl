@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The tree builder gives macros a tree of their own and clocks them well before
-# the flops. A_CLK and A_BIST_CLK leave the clock net here and join the tree
-# beside their read-data registers once it is built.
+# the flops. A_CLK and A_BIST_CLK leave the clock net here and join the
+# register tree once it is built.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "BLOCK"} {
@@ -35,9 +35,9 @@ repair_clock_nets -max_wire_length 800
 # SRAM CLOCK BRANCHES
 # The read access leaves about 1.8 ns of the cycle, so each macro's clock must
 # arrive no later than the earliest of its read-data registers. Its buffer
-# hangs from a net of the register tree within 600 um that has a load to
+# hangs from a net of the register tree within 1200 um that has a load to
 # spare, the latest one that keeps the macro ahead of those registers: first
-# with 0.5 ns allowed for the buffer and its wire, then by measurement.
+# with 0.6 ns allowed for the buffer and its wire, then by measurement.
 proc read_data_clocks {macro} {
   set pins {}
   foreach iterm [$macro getITerms] {
@@ -68,7 +68,7 @@ proc tree_source {macro limit} {
   set soonest 1e9
   foreach net $::register_tree {
     lassign [[$net getFirstOutput] getAvgXY] found net_x net_y
-    if {abs($net_x - $x) + abs($net_y - $y) > 600000 || [llength [$net getITerms]] > 8} {
+    if {abs($net_x - $x) + abs($net_y - $y) > 1200000 || [llength [$net getITerms]] > 8} {
       continue
     }
     set time [arrival [$net getFirstOutput]]
@@ -94,7 +94,7 @@ foreach net [$block getNets] {
 }
 foreach macro $macros {
   set earliest([$macro getName]) [tcl::mathfunc::min {*}[lmap pin [read_data_clocks $macro] {arrival $pin}]]
-  set source [tree_source $macro [expr {$earliest([$macro getName]) - 0.5}]]
+  set source [tree_source $macro [expr {$earliest([$macro getName]) - 0.6}]]
   foreach pin {A_CLK A_BIST_CLK} {
     [$macro findITerm $pin] connect $source
   }

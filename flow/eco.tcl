@@ -37,9 +37,24 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+# Sign-off extracts the slow corner with maximum RC, which read 0.6 ns worse
+# on the equalizer's reciprocal paths than this extraction, hence the margin.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
 unset_case_analysis [get_ports {test_mode scan_en}]
 unset_path_exceptions -hold -to [get_pins */SCD]
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 -max_buffer_percent 2 -verbose
+
+# Scan shift times every clock together, so the chain hops and soft resets
+# between domains keep their hold and removal checks there. The at-speed cuts
+# between clocks are lifted for one more pass in that mode.
+set clocks {core_clk fe_clk ring_clk tap_tck}
+foreach from $clocks {
+  foreach to [lsearch -all -inline -not -exact $clocks $from] {
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+}
+read_sdc constraints/shift.sdc
+set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 -max_buffer_percent 2 -verbose
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
@@ -100,4 +115,7 @@ write_db $build_dir/6_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_eco.spef
+}
 report_corners eco
