@@ -585,7 +585,11 @@ Timing budgets
   read-data register, which leaves about 1.8 ns for the register's setup and
   for the macro's clock arriving after the register's. The read-modify-write
   from the read-data register through an add and the macro's BIST input mux to
-  ``A_DIN`` is the binding logic path of ``u_ti`` and ``u_acc``.
+  ``A_DIN`` is the binding logic path of ``u_ti`` and ``u_acc``, so each macro's
+  clock is placed between the two: it starts 0.6 ns ahead of its earliest
+  read-data register and then moves along the register tree until the worst
+  setup slack into the macro and out of ``A_DOUT`` agree, keeping at least
+  0.3 ns on the read side (clock-tree stage of the flow).
 * Front-end outputs, 36.456 ns with 23.7 ns of output delay against the
   ``fe_clk`` pin and 1.094 ns of uncertainty: 11.66 ns for the pad input,
   the clock tree, clock-to-output and the 30 mA pad into 10 pF (about 4.1 ns

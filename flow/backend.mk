@@ -19,11 +19,11 @@ gds: $(BUILD)/final.gds
 $(BUILD)/cts.stamp: $(BUILD)/4_place.odb FORCE
 	$(call stamp,flow/cts.tcl $(OPEN) $(BUILD)/4_place.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(FLOW_SDC) $(SDC))
 $(BUILD)/route.stamp: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,flow/route.tcl $(OPEN) $(BUILD)/5_cts.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
+	$(call stamp,flow/route.tcl flow/extract.tcl $(OPEN) $(BUILD)/5_cts.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
 $(BUILD)/eco.stamp: $(BUILD)/6_route.odb FORCE
-	$(call stamp,flow/eco.tcl $(OPEN) $(BUILD)/6_route.odb $(BUILD)/6_route.spef $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
+	$(call stamp,flow/eco.tcl flow/extract.tcl $(OPEN) $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
 $(BUILD)/finish.stamp: $(BUILD)/6_eco.odb FORCE
-	$(call stamp,flow/finish.tcl $(OPEN) $(BUILD)/6_eco.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
+	$(call stamp,flow/finish.tcl flow/extract.tcl $(OPEN) $(BUILD)/6_eco.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
 $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
 	$(call stamp,flow/gds.py $(BUILD)/final.def,)
 

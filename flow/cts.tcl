@@ -33,11 +33,10 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 800
 
 # SRAM CLOCK BRANCHES
-# The read access leaves about 1.8 ns of the cycle, so each macro's clock must
-# arrive no later than the earliest of its read-data registers. Its buffer
-# hangs from a net of the register tree within 1200 um that has a load to
-# spare, the latest one that keeps the macro ahead of those registers: first
-# with 0.6 ns allowed for the buffer and its wire, then by measurement.
+# The read access takes 7.3 ns of the 9.943 ns cycle at the slow corner, so a
+# macro's clock starts ahead of its read-data registers: its buffer hangs from
+# a net of the register tree within 1200 um that has a load to spare, the
+# latest one that arrives 0.6 ns before the earliest of those registers.
 proc read_data_clocks {macro} {
   set pins {}
   foreach iterm [$macro getITerms] {
@@ -100,34 +99,100 @@ foreach macro $macros {
   }
 }
 estimate_parasitics -placement
+
+# Each branch has two buffers: a feed buffer beside the driver of the tapped
+# net, so that the net's own registers see only a short stub, and a buffer at
+# the macro. The wire between them is the branch's own.
+proc driver_location {net} {
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 set branch 0
 foreach macro $macros {
   set name [$macro getName]
+  set source [[$macro findITerm A_CLK] getNet]
   lassign [[$macro findITerm A_CLK] getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [[[$macro findITerm A_CLK] getNet] getName] \
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$source getName] \
     -load_pins [list $name/A_CLK $name/A_BIST_CLK] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name clkbuf_sram_$branch -net_name clknet_sram_$branch
+  # insert_buffer may append a number to the names, so the buffers are found
+  # by their connections.
+  set at_macro [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$source getName] \
+    -load_pins [list [$at_macro getName]/A] -location [driver_location $source] \
+    -buffer_name clkbuf_sram_feed_$branch -net_name clknet_sram_feed_$branch
+  set feed($name) [[[[$at_macro findITerm A] getNet] getFirstOutput] getInst]
   incr branch
 }
-detailed_placement
 estimate_parasitics -placement
+
+# Then each macro's clock moves to balance its two sides: the worst setup
+# slack of the paths into its inputs and of those from A_DOUT. A later clock
+# gives the first the same time that it takes from the second. The read side
+# keeps 0.3 ns, since its access time is fixed and no repair can mend it.
+proc side_slacks {macro} {
+  set name [$macro getName]
+  set into 1e9
+  set from 1e9
+  foreach iterm [$macro getITerms] {
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$iterm getNet] eq "NULL" || $pin_name in {A_CLK A_BIST_CLK}} {
+      continue
+    }
+    set slack [get_property [get_pins $name/$pin_name] slack_max]
+    if {$slack eq "INF" || $slack eq "" || abs($slack) > 1e6} {
+      continue
+    }
+    if {[string match A_DOUT* $pin_name]} {
+      set from [expr {min($from, $slack)}]
+    } elseif {[$iterm isInputSignal]} {
+      set into [expr {min($into, $slack)}]
+    }
+  }
+  return [list $into $from]
+}
+
 foreach macro $macros {
   set name [$macro getName]
-  set buffer [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
-  for {set move 0} {$move < 3} {incr move} {
-    set late [expr {[arrival [$macro findITerm A_CLK]] - $earliest($name)}]
-    if {$late <= 0} {
+  set input [$feed($name) findITerm A]
+  for {set move 0} {$move < 4} {incr move} {
+    lassign [side_slacks $macro] into from
+    set shift [expr {($from - $into) / 2.0}]
+    if {$shift > 0} {
+      set shift [expr {min($shift, $from - 0.3)}]
+    }
+    puts [format "SRAM %s move %d clock %.3f ns, slack into %.3f from %.3f, shift %.3f" $name $move \
+      [arrival [$macro findITerm A_CLK]] $into $from $shift]
+    if {abs($shift) < 0.1} {
       break
     }
-    set input [$buffer findITerm A]
-    set source [tree_source $macro [expr {[arrival [[$input getNet] getFirstOutput]] - $late - 0.05}]]
+    set old_source [$input getNet]
+    set source [tree_source $macro [expr {[arrival [$old_source getFirstOutput]] + $shift}]]
+    if {$source eq $old_source} {
+      break
+    }
+    set old_location [driver_location [[$feed($name) findITerm X] getNet]]
     $input disconnect
     $input connect $source
+    $feed($name) setLocation {*}[lmap v [driver_location $source] {expr {round($v * 1000)}}]
     estimate_parasitics -placement
+    lassign [side_slacks $macro] new_into new_from
+    if {min($new_into, $new_from) < min($into, $from)} {
+      $input disconnect
+      $input connect $old_source
+      $feed($name) setLocation {*}[lmap v $old_location {expr {round($v * 1000)}}]
+      estimate_parasitics -placement
+      break
+    }
   }
-  puts [format "SRAM %s clock %.3f ns, earliest read-data register %.3f ns" $name \
-    [arrival [$macro findITerm A_CLK]] $earliest($name)]
+  lassign [side_slacks $macro] into from
+  puts [format "SRAM %s clock %.3f ns, earliest read-data register %.3f ns, slack into %.3f from %.3f" $name \
+    [arrival [$macro findITerm A_CLK]] $earliest($name) $into $from]
 }
+
+detailed_placement
+estimate_parasitics -placement
 
 # GATED BRANCHES
 # The tree builder roots the clock gates' own tree at the pad, beside the
@@ -230,6 +295,43 @@ foreach net [$block getNets] {
     incr split
   }
 }
+detailed_placement
+
+# LONG CLOCK STUBS
+# The tree builder hangs a few registers straight on an upper net of the tree,
+# up to 700 um from its driver, where their clock pins see 0.4 ns of slew at
+# the slow corner against sign-off's 150 ps at typical. Such loads, above
+# 0.18 ns at slow, move behind a buffer of their own beside them, eight at
+# most to a buffer and grouped by position.
+estimate_parasitics -placement
+set stub 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[get_property [get_pins $name] slew_max] > 0.18} {
+      lassign [$iterm getAvgXY] found x y
+      lappend far [list $x $y $name]
+    }
+  }
+  set far [lsort -integer -index 0 $far]
+  for {set first 0} {$first < [llength $far]} {incr first 8} {
+    set group [lrange $far $first [expr {$first + 7}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / 1000.0}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / 1000.0}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap load $group {lindex $load 2}] \
+      -location [list $x $y] -buffer_name clkbuf_stub_$stub -net_name clknet_stub_$stub
+    incr stub
+  }
+}
+puts "CTS $stub buffers on long clock stubs"
 detailed_placement
 
 # TIMING AFTER THE TREE

@@ -22,7 +22,7 @@ proc net_pins {net} {
 
 # PARASITICS OF THE ROUTED WIRES
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_route.spef
+  read_spef -corner $corner $build_dir/6_route_${corner}.spef
 }
 report_corners eco_before
 
@@ -37,9 +37,9 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 repair_design
-# Sign-off extracts the slow corner with maximum RC, which read 0.6 ns worse
-# on the equalizer's reciprocal paths than this extraction, hence the margin.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -verbose
+# The parasitics carry the corners' capacitance spread, as sign-off's do. The
+# margin covers what a reroute of the repaired nets adds.
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
 unset_case_analysis [get_ports {test_mode scan_en}]
 unset_path_exceptions -hold -to [get_pins */SCD]
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.1 -max_buffer_percent 2 -verbose
@@ -112,10 +112,6 @@ if {$rerouted > 0} {
 check_antennas -report_file $report_dir/antenna_eco.txt
 write_db $build_dir/6_eco.odb
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_eco.spef
-}
+source [file dirname [info script]]/extract.tcl
+extract_corners 6_eco
 report_corners eco

@@ -18,14 +18,8 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
   $build_dir/final.v
 
 # TIMING WITH EXTRACTED PARASITICS
-# The extracted values go through a SPEF into each corner, since the
-# extractor annotates one corner only.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/final.spef
-}
+source [file dirname [info script]]/extract.tcl
+extract_corners final
 set report $report_dir/final_timing.txt
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
 report_checks -corner slow -path_delay min -group_path_count 10 -digits 3 >> $report

@@ -336,6 +336,52 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 remove_io_rows
+
+# SIGNAL PORTS ON TOPMETAL1
+# place_bondpad puts each port on its bond pad's TopMetal2, above the
+# specification's top signal layer (TopMetal1; TopMetal2 is for supplies only).
+# A signal port's pin is moved onto its pad cell's own 'pad' pin shape on
+# TopMetal1, the outer 70 x 3 um strip that the bond pad joins from above.
+set top1 [[ord::get_db_tech] findLayer TopMetal1]
+set moved 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set pad_iterm ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad" && [string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      set pad_iterm $iterm
+    }
+  }
+  if {$pad_iterm eq ""} {
+    error "signal port [$bterm getName] has no pad"
+  }
+  # The kit draws the 'pad' pin as one rectangle on every layer from Metal2 to
+  # TopMetal2, so the pin's placed outline is its TopMetal1 shape; check that.
+  set mterm_box [[$pad_iterm getMTerm] getBBox]
+  set found 0
+  foreach mpin [[$pad_iterm getMTerm] getMPins] {
+    foreach geom [$mpin getGeometry] {
+      if {[$geom getTechLayer] eq $top1 && [$geom xMin] == [$mterm_box xMin] && [$geom yMin] == [$mterm_box yMin]
+          && [$geom xMax] == [$mterm_box xMax] && [$geom yMax] == [$mterm_box yMax]} {
+        set found 1
+      }
+    }
+  }
+  if {!$found} {
+    error "pad of port [$bterm getName] has no TopMetal1 pin shape spanning its pin"
+  }
+  set box [$pad_iterm getBBox]
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $top1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+  incr moved
+}
+puts "FLOORPLAN $moved signal ports moved onto their pads' TopMetal1 pin shapes"
 global_connect
 
 write_db $build_dir/1_floorplan.odb

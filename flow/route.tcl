@@ -60,14 +60,9 @@ check_antennas -report_file $report_dir/antenna.txt
 write_db $build_dir/6_route.odb
 
 # PARASITICS OF THE ROUTED WIRES
-# Extraction drops the router's patches, so it follows the checkpoint. The
-# extractor annotates one corner only, so its values reach both through a SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_route.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/6_route.spef
-}
+# Extraction drops the router's patches, so it follows the checkpoint.
+source [file dirname [info script]]/extract.tcl
+extract_corners 6_route
 report_corners route
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
   > $report_dir/route_timing.txt

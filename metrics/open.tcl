@@ -40,15 +40,14 @@ proc source_line {} {
 }
 
 # PARASITICS
-# A routed database is read with the SPEF that metrics/extract.tcl wrote from
-# it, a placed one with the placement estimate.
+# A routed database is read with the SPEFs that metrics/extract.tcl wrote from
+# it, one for each corner, a placed one with the placement estimate.
 proc load_parasitics {} {
-  set spef $::env(METRICS_RUN)/parasitics.spef
-  if {[file exists $spef]} {
+  if {[file exists $::env(METRICS_RUN)/parasitics_slow.spef]} {
     foreach corner $::corners {
-      read_spef -corner $corner $spef
+      read_spef -corner $corner $::env(METRICS_RUN)/parasitics_$corner.spef
     }
-    return "extracted parasitics (OpenRCX, nominal rules)"
+    return "extracted parasitics (OpenRCX, nominal rules, capacitance by corner)"
   }
   estimate_parasitics -placement
   return "placement parasitics estimate"

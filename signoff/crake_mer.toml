@@ -113,6 +113,12 @@ what = "latch"
 names = ["*lockup*"]
 reason = "a lockup latch sits wherever a scan chain changes clock domain"
 
+# DECKS
+# The kit's extra rules run over an hour on this die; a release leaves them out
+# above 10,000 cells, and so do the working runs.
+[decks]
+extra_rules = false
+
 # POWER
 # The bench's sustained cell stream at 27.43 MHz gives the activity.
 [power]
