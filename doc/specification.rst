@@ -539,6 +539,11 @@ tree and repair about 20%, so we plan on 0.816 mm² of cells and a core of
 it). The pad ring, bond pads and seal ring add 393.12 um on each side, and the
 die is 3,417.12 um square.
 
+Each signal port's pin is its pad cell's ``pad`` pin shape on TopMetal1, the
+70 x 3 um strip at the cell's outer edge that the bond pad joins from
+TopMetal2. TopMetal1 is the top signal layer; the supply ports keep their
+pins on the bond pads' TopMetal2, the top supply layer.
+
 The SRAMs have all their pins on the south edge in R0, so each strip is
 oriented to face its pins into a logic channel. From north to south:
 

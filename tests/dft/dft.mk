@@ -15,7 +15,7 @@ DFT_SRAM_MODELS := $(addprefix $(DFT_KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_102
 DFT_CELL_MODELS := $(BUILD)/dft/sg13g2_stdcell_q.v $(DFT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 DFT_NETLIST_MODELS := $(DFT_CELL_MODELS) $(DFT_KIT)/sg13g2_io/verilog/sg13g2_io.v $(DFT_SRAM_MODELS)
 DFT_RTL_MODELS := tests/dft/rtl_pads.v $(DFT_CELL_MODELS) $(DFT_SRAM_MODELS)
-DFT_IVERILOG := iverilog -g2012 -DFUNCTIONAL
+DFT_IVERILOG := iverilog -g2012 -DFUNCTIONAL -I tests/dft
 
 .PHONY: dft dft-netlist dft-scan dft-bist dft-reset-x dft-reset-x-rtl dft-reset-x-netlist
 
