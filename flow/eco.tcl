@@ -77,13 +77,36 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# Signal nets that the routing stage's router left with a marker are routed
+# again too.
+set marked_count 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set report [open $report_dir/route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> marked_name]} {
+          set marked_net [$block findNet $marked_name]
+          if {$marked_net ne "NULL" && [$marked_net getSigType] ni {POWER GROUND} && ![info exists marked($marked_name)]} {
+            set marked($marked_name) 1
+            incr marked_count
+          }
+        }
+      }
+    }
+  }
+  close $report
+}
+puts "ECO $marked_count signal nets with router markers"
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set name [$net getName]
-  set moved [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]}]
+  set moved [expr {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]
+    || [info exists marked($name)]}]
   foreach iterm [$net getITerms] {
     if {[info exists moved_cell([[$iterm getInst] getName])]} {
       set moved 1
