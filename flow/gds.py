@@ -66,6 +66,16 @@ chip.cleanup([top.cell_index()])
 
 
 # FILL
+# The kit's density rules ask for 35% of Activ, Metal1 and Metal2 over the
+# die and 25% of every metal in each 800 um window. Standard-cell rows are
+# mostly filler cells, whose only Metal1 is the supply rails, and routed
+# areas leave narrow gaps, so each metal is filled in passes, each 0.42 um
+# from every drawn shape and from the fill before it: on Metal1 rectangles of
+# 5 x 2 um on the rows' own grid (they sit between the rails); then squares of
+# 4 um at a 5 um pitch (5.5 um on Metal5, whose straps cross the macros), so
+# that open ground stays under the kit's 75% in any window; then squares of
+# 1.6 um for the gaps between wires. Shapes stay 1 to 5 um wide, the kit's
+# fill widths. Activ tiles are 4.6 x 3.4 um.
 def layer(number, datatype=0):
     return chip.layer(number, datatype)
 
@@ -78,8 +88,13 @@ def is_block(name):
     return name.startswith(("RM_IHPSG13", "sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad"))
 
 
+def is_pad(name):
+    return is_block(name) and not name.startswith("RM_IHPSG13")
+
+
 # Macros and pads are kept clear by their outlines, everything else by its
-# drawn shapes, which saves flattening the SRAM arrays.
+# drawn shapes, which saves flattening the SRAM arrays. The SRAMs draw nothing
+# on Metal5 and above, so those layers are filled over them too.
 block_cells = [cell.cell_index() for cell in chip.each_cell() if is_block(cell.name)]
 
 
@@ -97,38 +112,63 @@ def outlines(names):
     return region.merged()
 
 
-def fill(region, number, width, height, pitch_x, pitch_y, name):
+# Each shape must lie inside the free region; neighbours stand a pitch apart.
+def fill(region, number, box, pitch_x, pitch_y, origin, name):
     cell = chip.create_cell(name)
-    cell.shapes(layer(number, 22)).insert(pya.DBox(0, 0, width, height))
-    top.fill_region(region, cell.cell_index(), pya.DBox(0, 0, pitch_x, pitch_y).to_itype(chip.dbu), pya.Point(0, 0))
-    print(f"FILL {name} {region.area() * chip.dbu ** 2 / 1e6:.3f} mm2 of free area")
+    cell.shapes(layer(number, 22)).insert(box)
+    top.fill_region(region, cell.cell_index(), box.to_itype(chip.dbu), pya.Vector(microns(pitch_x), 0),
+                    pya.Vector(0, microns(pitch_y)), origin, None, pya.Vector(), None, pya.Box())
+    shapes = pya.Region(top.begin_shapes_rec(layer(number, 22)))
+    print(f"FILL {name} {region.area() * chip.dbu ** 2 / 1e6:.3f} mm2 of free area, "
+          f"layer fill now {shapes.area() * chip.dbu ** 2 / 1e6:.3f} mm2")
+    return shapes
 
 
 seal = pya.Region(top.shapes(layer(39, 0))).merged()
 inside = pya.Region(seal.holes().bbox()).sized(-microns(5.0))
 blocks = outlines(is_block).sized(microns(3.0))
+pads = outlines(is_pad).sized(microns(3.0))
 cells = outlines(lambda name: not name.startswith("VIA_"))
 
-# Metal1 to Metal5: squares of 4 um, 0.42 um from any drawn shape of the layer.
+# The rows start at the core's corner, which the DEF gives as the first row.
+row_origin = None
+for instance in top.each_inst():
+    if instance.cell.name.startswith("sg13g2_") and not is_block(instance.cell.name):
+        box = instance.bbox()
+        if row_origin is None or (box.bottom, box.left) < (row_origin.y, row_origin.x):
+            row_origin = pya.Point(box.left, box.bottom)
+row_height = 3.78
+rail_clear = 0.22 + 0.42
+
 for level, number in ((1, 8), (2, 10), (3, 30), (4, 50), (5, 67)):
-    keep_out = (drawn(number, 0) + drawn(number, 2)).sized(microns(0.42)) + blocks
-    fill(inside - keep_out, number, 4.0, 4.0, 5.5, 5.5, f"crake_mer_fill_metal{level}")
+    keep_out = (drawn(number, 0) + drawn(number, 2)).sized(microns(0.42)) + (pads if level == 5 else blocks)
+    free = inside - keep_out
+    if level == 1:
+        origin = pya.Point(row_origin.x, row_origin.y + microns(rail_clear + 0.25))
+        done = fill(free, number, pya.DBox(0, 0, 5.0, 2.0), 5.6, row_height, origin, f"crake_mer_fill_metal{level}_rows")
+        free -= done.sized(microns(0.42))
+    size, pitch = (4.0, 5.5) if level == 5 else (4.0, 5.0)
+    done = fill(free, number, pya.DBox(0, 0, size, size), pitch, pitch, pya.Point(0, 0), f"crake_mer_fill_metal{level}")
+    free -= done.sized(microns(0.42))
+    fill(free, number, pya.DBox(0, 0, 1.6, 1.6), 2.2, 2.2, pya.Point(0, 0), f"crake_mer_fill_metal{level}_small")
 
 # TopMetal1 and TopMetal2: 5 x 10 um, 3 um from the supply mesh and pads.
 for name, number in (("topmetal1", 126), ("topmetal2", 134)):
     keep_out = (drawn(number, 0) + drawn(number, 2)).sized(microns(3.0)) + blocks
-    fill(inside - keep_out, number, 5.0, 10.0, 8.05, 13.05, f"crake_mer_fill_{name}")
+    fill(inside - keep_out, number, pya.DBox(0, 0, 5.0, 10.0), 8.05, 13.05, pya.Point(0, 0), f"crake_mer_fill_{name}")
 
-# Activ and GatPoly: squares of Activ with a GatPoly bar above each, never over
+# Activ and GatPoly: tiles of Activ with a GatPoly bar above each, never over
 # a cell and 2 um from every outline, since the cells' wells reach their edges.
 device_free = inside - cells.sized(microns(2.0))
 for number in (1, 5, 6, 31):
     device_free -= pya.Region(top.shapes(layer(number, 0))).sized(microns(1.1))
 cell = chip.create_cell("crake_mer_fill_activ")
-cell.shapes(layer(1, 22)).insert(pya.DBox(0, 0, 3.4, 3.4))
-cell.shapes(layer(5, 22)).insert(pya.DBox(0, 4.5, 3.4, 5.9))
-top.fill_region(device_free, cell.cell_index(), pya.DBox(0, 0, 5.0, 7.0).to_itype(chip.dbu), pya.Point(0, 0))
-print(f"FILL crake_mer_fill_activ {device_free.area() * chip.dbu ** 2 / 1e6:.3f} mm2 of free area")
+cell.shapes(layer(1, 22)).insert(pya.DBox(0, 0, 4.6, 3.4))
+cell.shapes(layer(5, 22)).insert(pya.DBox(0, 4.5, 4.6, 5.9))
+top.fill_region(device_free, cell.cell_index(), pya.DBox(0, 0, 4.6, 5.9).to_itype(chip.dbu), pya.Vector(microns(6.2), 0),
+                pya.Vector(0, microns(7.0)), pya.Point(0, 0), None, pya.Vector(), None, pya.Box())
+print(f"FILL crake_mer_fill_activ {device_free.area() * chip.dbu ** 2 / 1e6:.3f} mm2 of free area, "
+      f"{pya.Region(top.begin_shapes_rec(layer(1, 22))).area() * chip.dbu ** 2 / 1e6:.3f} mm2 of Activ fill")
 
 # STREAM
 save = pya.SaveLayoutOptions()
