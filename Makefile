@@ -105,13 +105,15 @@ clean:
 	rm -rf $(BUILD)
 
 # SIGN-OFF
-# The whole chain from a clean checkout to GDS, then the sign-off command and
-# the project's own simulations and figures on the final database. Every part
-# runs, and the target fails if any part failed.
+# The whole chain from a clean checkout to GDS, then the sign-off command and,
+# beside it, the project's own simulations and figures on the final database.
+# Every part runs, and the target fails if any part failed.
 signoff: gds
 	status=0; \
+	( $(MAKE) --no-print-directory -k dft metrics > $(LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) --no-print-directory -k dft metrics || status=1; \
+	wait $$own || status=1; \
+	cat $(LOGS)/dft_metrics.log; \
 	exit $$status
 
 # Clock tree, routing, finishing and ECO stages, the netlist simulations of
