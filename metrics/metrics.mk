@@ -63,14 +63,14 @@ $(METRICS_RUN)/netlist.v: $(METRICS_RUN)/database.stamp tests/dft/write_netlist.
 	  || (tail -20 $(@D)/netlist.log; exit 1)
 
 # ACTIVITY WINDOWS
-$(METRICS_RUN)/shift.vcd: $(METRICS_RUN)/netlist.v metrics/shift_window.v tests/dft/scan_shift_tb.sv $(NETLIST_MODELS)
-	$(IVERILOG) -s scan_shift_tb -s shift_window -o $(@D)/shift.vvp tests/dft/scan_shift_tb.sv metrics/shift_window.v \
-	  $< $(NETLIST_MODELS) > $(@D)/shift_compile.log 2>&1 || (grep -v sorry $(@D)/shift_compile.log | head -20; exit 1)
+$(METRICS_RUN)/shift.vcd: $(METRICS_RUN)/netlist.v metrics/shift_window.v tests/dft/scan_shift_tb.sv $(DFT_NETLIST_MODELS)
+	$(DFT_IVERILOG) -s scan_shift_tb -s shift_window -o $(@D)/shift.vvp tests/dft/scan_shift_tb.sv metrics/shift_window.v \
+	  $< $(DFT_NETLIST_MODELS) > $(@D)/shift_compile.log 2>&1 || (grep -v sorry $(@D)/shift_compile.log | head -20; exit 1)
 	vvp -n $(@D)/shift.vvp +chains=$(@D)/chains.txt +vcd=$@ > $(@D)/shift_sim.log 2>&1; grep '^WINDOW' $(@D)/shift_sim.log
 
-$(METRICS_RUN)/bist.vcd: $(METRICS_RUN)/netlist.v metrics/bist_window.v tests/dft/bist_tb.sv $(NETLIST_MODELS)
-	$(IVERILOG) -s bist_tb -s bist_window -o $(@D)/bist.vvp tests/dft/bist_tb.sv metrics/bist_window.v \
-	  $< $(NETLIST_MODELS) > $(@D)/bist_compile.log 2>&1 || (grep -v sorry $(@D)/bist_compile.log | head -20; exit 1)
+$(METRICS_RUN)/bist.vcd: $(METRICS_RUN)/netlist.v metrics/bist_window.v tests/dft/bist_tb.sv $(DFT_NETLIST_MODELS)
+	$(DFT_IVERILOG) -s bist_tb -s bist_window -o $(@D)/bist.vvp tests/dft/bist_tb.sv metrics/bist_window.v \
+	  $< $(DFT_NETLIST_MODELS) > $(@D)/bist_compile.log 2>&1 || (grep -v sorry $(@D)/bist_compile.log | head -20; exit 1)
 	vvp -n $(@D)/bist.vvp +vcd=$@ > $(@D)/bist_sim.log 2>&1; grep '^WINDOW' $(@D)/bist_sim.log
 
 # IR DROP BY MODE

@@ -76,9 +76,9 @@ reason = "chip and TAP resets and the ring's soft resets, each released through 
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "tap_trst_n", "*core_soft_reset", "*fe_soft_reset"]
+from = ["rst_n"]
 modes = ["shift", "capture"]
-reason = "with test_mode high every reset synchronizer passes rst_n straight through, so the tester drives the reset of every flop directly"
+reason = "with test_mode high every reset synchronizer passes rst_n straight through, so the tester drives the reset of every flop directly, and the TAP and soft resets reach no flop"
 
 [[crossing]]
 scheme = "synchroniser"
