@@ -54,7 +54,8 @@ Plan review
        negative time.
      - Output delay against the falling edge (``-clock_fall``), reason beside
        the constraint.
-     - sign-off timing of ``tap_tdo`` in every mode (run r4, no miss);
+     - sign-off timing of ``tap_tdo`` in every mode (runs r4 and r6, no
+       miss);
        ``bist`` (tester-style TDO sampling)
    * - R5
      - Macro strips in front of signal pads
@@ -93,14 +94,16 @@ Plan review
      - A chain entering the closed channel crosses a strip, at least 376 um.
      - The channel opens through the west column; chains are stitched through
        registers there.
-     - scan stitching, the floorplan check in CI, ``make dft-scan``
+     - scan stitching, the floorplan check in CI, ``make dft-scan``;
+       ``make metrics-floorplan`` on the routed r6 database finds one scan
+       net of 305.3 um after repair buffering (a listed miss)
    * - R10
      - Front-end input hold binds at the slow corner
      - medium
      - A 3.0 ns ``fe_clk`` tree at slow fails hold by about 1 ns on 23 inputs.
      - About 2.0 ns of insertion at slow, or delay cells on the inputs.
-     - sign-off hold at slow and fast on the ``fe_`` inputs (run r4, no
-       miss); ``make metrics-insertion``
+     - sign-off hold at slow and fast on the ``fe_`` inputs (runs r4 and r6,
+       no miss); ``make metrics-insertion``
    * - R11
      - ``core_cycles_per_cell`` cannot be measured in the sustained run
      - medium

@@ -15,4 +15,5 @@ r2     see record  placement        -30.97     -36.50     --        --        --
 r3     see record  placement        -0.238     -1.257     -0.258    --        --   0.742 mm²  :doc:`r2_placement`
 r4     b337204     routed, GDS      -1.486     -51.31     -0.097    0         0    0.824 mm²  :doc:`r4_first_signoff`
 r5     b337204     routed, ECO      -0.179     -0.329     -0.026    0         0    0.815 mm²  :doc:`r5_backend_pass2`
+r6     d06b059     routed, GDS      +0.106     0          -0.098    0         0    0.819 mm²  :doc:`r6_frozen_rtl`
 =====  ==========  ===============  =========  =========  ========  ========  ===  =========  ========================================

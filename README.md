@@ -12,62 +12,70 @@ through an IEEE 1149.1 TAP, and is one flat sign-off level, `crake_mer`.
 
 ![Routed chip: macros in blue, pads in grey, standard cells coloured by unit](runs/layout.png)
 
-The design is not signed off. The first full `signoff run` on a routed
-database and its GDS (run r4) passes 21 checks, LVS among them, and fails six (antenna,
-crossings, electrical, slack, clocks, routing); each stands in
-`signoff/pending` with its figure and cause. RTL freeze is at commit a3f9a6c.
+The design is not signed off. The layout was rebuilt at the frozen RTL (commit
+a3f9a6c) and its routed database went through the whole `signoff run` in every
+mode at slow, typical and fast (run r6, scripts of commit d06b059): setup is
+met everywhere, routing, clocks, power and DRC-free fill are in place, and the
+misses are hold on SRAM data inputs, slew and capacitance after routing, one
+antenna net and a test-mode crossing entry since corrected. Each stands in
+`signoff/pending` with its figure. That run read the database before its ECO;
+the ECO stage, written for exactly these misses, did not converge in its
+detailed routing within this pass and was stopped. RTL freeze is at commit
+a3f9a6c.
 
 ## Targets and results
 
 Each figure names the run that made it; run records are in `runs/`. Bench
-figures come from this commit's RTL; layout figures from r4 (RTL of b337204,
-before the reset-synchronizer change), so the layout has to be rebuilt.
+figures come from the frozen RTL; layout figures from r6 unless marked.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 2.0 core cycles per cell | 1.913 | bench `throughput` |
-| memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL), 10,312 (placed netlist) | bench `bist`; `make dft-bist` on a placement of a3f9a6c |
-| bench on RTL | every run passes | 9 of 9 | `signoff run --only bench` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `signoff run --only mutants` |
-| coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | `signoff run --only coverage` |
-| gate-level bench, equivalence | pass | pass on both netlists; equivalence 6 of 6 | r4 |
-| size | at most 64,000 cells | 38,110 logic cells (49,548 with ABC buffers) | r1 |
-| setup, func, slow | no negative slack | -0.238 ns placed (r3); -1.486 ns routed, 70 endpoints (r4) | r3, r4 |
-| hold, every mode and corner | no negative slack | -0.097 ns at slow, -0.079 at fast, 2 and 13 endpoints in func (r4) | r4 |
-| scan shift timing | no negative slack | removal and hold misses in shift (r4), fixed in RTL and constraints, not rebuilt | r4 |
-| core utilization | square core, 52% | 51.9% routed, without fillers | r4 |
-| insertion delay | under 3.5 ns | core_clk 2.689 ns at slow | `make metrics-insertion` on the routed database of r4 |
-| hold buffers | under 10% of cell area | 2.21% | `make metrics-hold` on the same |
-| static IR drop, sustained workload | 1.6% | 0.55% on VDD | r4 |
-| static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.78% / 0.54%; BIST 2.84% on VDD at one spot (miss) | `make metrics-ir`, see the analysis notes |
-| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386 flops (1.04%), 111 lockups, longest scan net 197.9 um at placement; all 16 shift correctly on a netlist | floorplan check in CI on this commit; `make dft-scan` on a placement of a3f9a6c |
+| throughput | at most 2.0 core cycles per cell | 1.913 | bench `throughput` (r6) |
+| memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL); BIST PASS on the routed netlist | bench `bist`; `make dft-bist` on r6 |
+| bench on RTL | every run passes | 15 of 15 items | r6 `bench` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | r6 `mutants` |
+| coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | r6 `coverage` |
+| gate-level bench, equivalence | pass | 18 of 18 on both netlists; equivalence 6 of 6 | r6 |
+| size | at most 64,000 cells | 38,124 logic cells (49,644 with ABC buffers) | r6 synthesis |
+| setup, every mode, slow | no negative slack | +0.106 ns (func, capture, bist, tap); shift +4.547 ns | r6 |
+| hold, every mode and corner | no negative slack | -0.047 ns slow, -0.057 typical, -0.098 fast (1, 11, 19 endpoints, SRAM `A_DIN`); shift +0.003 ns at fast | r6 |
+| electrical | Liberty's slew, capacitance, fanout 8 | slew 27 pins, capacitance 22 pins at slow; fanout met | r6 |
+| antennas | clean | 1 net (ratio 347 against 200) | r6 |
+| routing | signals on Metal2 to TopMetal1, no marker | pass (57 signal ports on the pads' TopMetal1) | r6 |
+| clocks | built tree, clock-pin slew 150 ps at typical, port skew | pass | r6 |
+| crossings | every crossing listed | 13 of 14 in r6; 14 of 14 with the corrected entry | r6, `--only crossings` |
+| core utilization | square core, 52% | 51.9% routed, without fillers | r6, `make metrics-utilization` |
+| insertion delay | under 3.5 ns | 2.930 ns worst (core_clk at slow, at an SRAM's BIST clock pin) | `make metrics-insertion` on r6 |
+| hold buffers | under 10% of cell area | 1.34% | `make metrics-hold` on r6 |
+| static IR drop, sustained workload | 1.6% | see the r6 record | r6 `ir` |
+| static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.53% / 0.56%; BIST see the r6 record | `make metrics-ir` on r6 |
+| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386 flops (1.04%), 111 lockups; longest scan net 197.9 um placed, 305.3 um routed (miss); all 16 shift on the routed netlist | floorplan check in CI; `make metrics-floorplan` and `make dft-scan` on r6 |
 | keep-out of signal pads | 100 um | 101.3 um | floorplan check |
-| LVS | clean | 27 of 27 items pass | r4 |
-| DRC | clean | not finished in r4 | open |
-| antennas | clean | 121 nets (r4) | r4 |
+| LVS | clean | see the r6 record | r6 |
+| DRC | clean | main deck and density pass on the earlier layout with the new fill; r6 see its record | `--only drc` (filltest), r6 |
 
 ## What is closed and what is open
 
 Closed: the specification and its review table, the reference model, the RTL
 (frozen), the self-checking testbench with coverage and mutants, constraints
-for every mode, the flow from RTL to GDS with its CI checks, and the project's
-own simulations and figures with their bad-input demonstrations.
+for every mode, the flow from RTL to GDS with its CI checks, a routed and
+filled layout at the frozen RTL with its full sign-off run (r6), and the
+project's own simulations and figures with their bad-input demonstrations.
 
 Open:
 
-- The layout after the RTL freeze: rebuild and run `make signoff`, which also
-  gives DRC. The back-end chain with its ECO stage has not yet run end to end
-  at this commit.
-- The misses of r4 listed in `signoff/pending`: post-route repair of slew,
-  capacitance and the two small clock roots; antenna rounds; setup in the
-  frame tracker's configuration latch; ports onto the pads' TopMetal1 shapes.
-- All-macro BIST static drop on VDD at one spot (2.84% at 1.25 times its
-  power).
+- The ECO stage on r6: its detailed routing of 165 rerouted nets stalled at
+  9 to 71 markers after 34 iterations and was stopped. Until it runs clean,
+  the r6 misses stand: hold on SRAM `A_DIN` (-0.098 ns at fast), slew and
+  capacitance on repair buffers and two SRAM BIST inputs, one antenna net.
+- One scan net of 305.3 um on the routed database (target 300 um).
 - Per-dimension slicing cannot read rotated 64- and 256-QAM below about 42 and
   48 dB. This follows from the slicer the requirements fix; the specification
   states the valid range, and the model's test of it is an expected failure.
 - Two one-sided FIFO resets (a read side reset with its own domain alone) are
   not visible at the ports and have no test; the design review table says so.
+- The kit's extra DRC rules are left out of the working runs, as a release
+  leaves them out above 10,000 cells.
 
 ## Layout of the repository
 
@@ -97,14 +105,15 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It took 17 minutes 43 seconds from a clean clone of this commit on this machine
-(15 cores, other runs beside it). It
+Through `.ci/run` with an empty HOME it passed in 811 seconds from a clean
+clone of commit d946df1 on this machine (15 cores, other runs beside it). It
 runs the model's tests, `signoff run signoff/crake_mer.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its checks (constraints, macros, supplies, scan enables, floorplan and scan
 targets), and `signoff run --early` on that database. `make signoff` rebuilds
-everything from a clean checkout to GDS and runs the sign-off command, the
-netlist simulations (`make dft`) and the project's figures (`make metrics`);
-it takes hours. `make place-modes` times the placed database in every mode,
+everything from a clean checkout to GDS and runs the sign-off command with,
+beside it, the netlist simulations (`make dft`) and the project's figures
+(`make metrics`); it takes hours (about 4 for the chain to GDS, 1.5 for the
+command). `make place-modes` times the placed database in every mode,
 and `python3 tests/make_cases.py` regenerates the bench's cases from the
 model.
