@@ -164,6 +164,34 @@ more of the mode's power.
 Results
 -------
 
+On the routed and finished database of run r6 (the frozen RTL, before its
+ECO stage), ``make -k dft metrics`` with ``METRICS_DB`` and ``DFT_DB`` set to
+it gave these figures, with parasitics extracted at 1.12, 1.0 and 0.88 times
+the nominal capacitance at slow, typical and fast:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - figure
+     - r6, finished database
+   * - insertion delay
+     - PASS, worst 2.930 ns at slow (``core_clk``, mean 2.348 ns, at an
+       SRAM's ``A_BIST_CLK``); ``fe_clk`` 1.553 ns, ``ring_clk`` 1.334 ns,
+       ``tap_tck`` 1.159 ns at slow
+   * - hold buffers
+     - PASS, 674 delay cells of 11,006 um², 1.34%
+   * - utilization
+     - PASS, 51.9% (−0.1 points), square
+   * - IR drop, scan shift
+     - PASS, 29.8 mW; VDD 0.53%, VSS 0.56% at 1.25 times
+   * - IR drop, BIST
+     - PASS, 169.3 mW (120.3 mW in the macros); VDD 1.71%, VSS 1.67% at
+       1.25 times, worst at a ``core_clk`` tree buffer near (1748, 1213) um
+
+The finishing step connects every cell's supply pins, so no connection edit
+was needed. The figures below are the earlier ones, kept for the record.
+
 These figures come from ``make -k metrics`` at commit b337204, with the
 clock-tree, routing and measurement scripts not yet committed. The routed
 database ``6_route.odb`` (before fill and the finishing step's global

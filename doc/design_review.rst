@@ -96,7 +96,8 @@ Plan review
        registers there.
      - scan stitching, the floorplan check in CI, ``make dft-scan``;
        ``make metrics-floorplan`` on the routed r6 database finds one scan
-       net of 305.3 um after repair buffering (a listed miss)
+       net of 305.3 um, where hold repair put a delay cell at the driver's
+       end (a listed miss)
    * - R10
      - Front-end input hold binds at the slow corner
      - medium

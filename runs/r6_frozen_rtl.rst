@@ -125,4 +125,10 @@ target                      last line
 ``metrics-floorplan``       FAIL a scan net is longer than 300 um (305.3 um,
                             chain 1 into ``u_ring.u_registers.control[0]``)
 ``metrics-ir-shift``        IR DROP SHIFT PASS: VDD 0.53%, VSS 0.56% at 1.25x
+``metrics-ir-bist``         IR DROP BIST PASS: VDD 1.71%, VSS 1.67% at 1.25x
+                            (worst at a ``core_clk`` tree buffer near
+                            (1748, 1213) um)
 ==========================  ====================================================
+
+``metrics-ir`` ran after the fix of commit 907adc2; before it the activity
+simulations never compiled (see that commit).
