@@ -65,6 +65,8 @@ sdc            PASS      50 of 50
 gatesim        PASS      18 of 18
 power          PASS      6 of 6
 mutants        PASS      2 of 2
+ir             PASS      worst 0.47% on VDD (5.60 mV), 5.68 mV on VSS; limit 1.6%
+rtl            PASS      7 of 7, final netlist against the RTL
 routing        PASS      every item but the stale pending row for the top layer
 clocks         PASS      every item but the stale pending row for clock-pin slew
 crossings      FAIL      13 of 14: the 'other' entry for the test modes named

@@ -47,7 +47,7 @@ figures come from the frozen RTL; layout figures from r6 unless marked.
 | core utilization | square core, 52% | 51.9% routed, without fillers | r6, `make metrics-utilization` |
 | insertion delay | under 3.5 ns | 2.930 ns worst (core_clk at slow, at an SRAM's BIST clock pin) | `make metrics-insertion` on r6 |
 | hold buffers | under 10% of cell area | 1.34% | `make metrics-hold` on r6 |
-| static IR drop, sustained workload | 1.6% | see the r6 record | r6 `ir` |
+| static IR drop, sustained workload | 1.6% | 0.47% on VDD (5.60 mV), 5.68 mV on VSS | r6 `ir` |
 | static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.53% / 0.56%; BIST 1.71% / 1.67% (VDD / VSS) | `make metrics-ir` on r6 |
 | scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386 flops (1.04%), 111 lockups; longest scan net 197.9 um placed, 305.3 um routed (miss); all 16 shift on the routed netlist | floorplan check in CI; `make metrics-floorplan` and `make dft-scan` on r6 |
 | keep-out of signal pads | 100 um | 101.3 um | floorplan check |
