@@ -9,8 +9,12 @@ corners' capacitance spread. ``make gds`` ran synthesis through routing in
 ``build/``. The sign-off run below read the routed database before its ECO:
 ``flow/finish.tcl`` and ``flow/gds.py`` finished ``6_route.odb`` in a scratch
 folder, and ``signoff run`` read that folder through a copy of the project's
-configuration with only ``[files]`` changed. The ECO stage was still running
-on the same database; its result is not yet measured.
+configuration with only ``[files]`` changed. The ECO stage on the same
+database was stopped when its detailed routing stalled (9 to 71 markers after
+34 iterations). A second run of the unchanged script in a scratch folder
+routed the 165 repaired nets clean in 6 iterations; the stall comes in the
+antenna round after it, where 27 diodes for 15 nets start the router again
+with about 200 markers.
 
 Flow figures
 ------------

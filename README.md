@@ -64,10 +64,14 @@ project's own simulations and figures with their bad-input demonstrations.
 
 Open:
 
-- The ECO stage on r6: its detailed routing of 165 rerouted nets stalled at
-  9 to 71 markers after 34 iterations and was stopped. Until it runs clean,
-  the r6 misses stand: hold on SRAM `A_DIN` (-0.098 ns at fast), slew and
-  capacitance on repair buffers and two SRAM BIST inputs, one antenna net.
+- The ECO stage on r6 was stopped when its detailed routing stalled (9 to 71
+  markers after 34 iterations). A second run of the same script shows where:
+  the routing of its 165 repaired nets ends clean in 6 iterations, and the
+  stall is in the round that follows, after 27 diodes for 15 antenna nets.
+  Until the stage runs clean (diodes before its detailed route, as the
+  routing stage does, is the next thing to try), the r6 misses stand: hold on
+  SRAM `A_DIN` (-0.098 ns at fast), slew and capacitance on repair buffers
+  and two SRAM BIST inputs, one antenna net.
 - One scan net of 305.3 um on the routed database (target 300 um).
 - Per-dimension slicing cannot read rotated 64- and 256-QAM below about 42 and
   48 dB. This follows from the slicer the requirements fix; the specification
