@@ -71,6 +71,14 @@ power          PASS      6 of 6
 mutants        PASS      2 of 2
 ir             PASS      worst 0.47% on VDD (5.60 mV), 5.68 mV on VSS; limit 1.6%
 rtl            PASS      7 of 7, final netlist against the RTL
+lvs            PASS      27 of 27, extracted from the GDS
+drc            PASS      3 of 3: the kit's main deck and density, no counted marker
+                         (1,030 Pad.fR markers where the kit's bond pad meets its
+                         I/O cell are not counted); extra rules left out
+goals          PASS      1.913 core cycles a cell, 10,313 BIST cycles
+record         ERROR     runs/signoff.csv has no row yet: it is written by a full
+                         run with ``--record``, to be made from the layout that
+                         follows the ECO
 routing        PASS      every item but the stale pending row for the top layer
 clocks         PASS      every item but the stale pending row for clock-pin slew
 crossings      FAIL      13 of 14: the 'other' entry for the test modes named
@@ -111,7 +119,8 @@ Setup now passes in every mode and corner; at r4 it missed by 1.486 ns. The
 flow's extraction with the corners' capacitance gave the same worst setup
 slack as the command (+0.106 ns). What remains is what the ECO stage is
 written for: hold on SRAM data inputs, repair of slew and capacitance after
-routing, and one antenna net.
+routing, and one antenna net. The command's figures: power 53.9 mW on the
+sustained workload, 3,156 mm of signal wire, 49,608 cells in synthesis.
 
 The project's own scripts on the same database
 ----------------------------------------------

@@ -15,8 +15,8 @@ through an IEEE 1149.1 TAP, and is one flat sign-off level, `crake_mer`.
 The design is not signed off. The layout was rebuilt at the frozen RTL (commit
 a3f9a6c) and its routed database went through the whole `signoff run` in every
 mode at slow, typical and fast (run r6, scripts of commit d06b059): setup is
-met everywhere, routing, clocks, power and DRC-free fill are in place, and the
-misses are hold on SRAM data inputs, slew and capacitance after routing, one
+met everywhere, and DRC, LVS, routing, clocks, power and IR pass; the misses
+are hold on SRAM data inputs, slew and capacitance after routing, one
 antenna net and a test-mode crossing entry since corrected. Each stands in
 `signoff/pending` with its figure. That run read the database before its ECO;
 the ECO stage, written for exactly these misses, did not converge in its
@@ -51,8 +51,9 @@ figures come from the frozen RTL; layout figures from r6 unless marked.
 | static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.53% / 0.56%; BIST 1.71% / 1.67% (VDD / VSS) | `make metrics-ir` on r6 |
 | scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386 flops (1.04%), 111 lockups; longest scan net 197.9 um placed, 305.3 um routed (miss); all 16 shift on the routed netlist | floorplan check in CI; `make metrics-floorplan` and `make dft-scan` on r6 |
 | keep-out of signal pads | 100 um | 101.3 um | floorplan check |
-| LVS | clean | see the r6 record | r6 |
-| DRC | clean | main deck and density pass on the earlier layout with the new fill; r6 see its record | `--only drc` (filltest), r6 |
+| LVS | clean | 27 of 27 items pass | r6 |
+| DRC | clean | pass: no counted marker in the main deck and density (extra rules left out) | r6 |
+| power, sustained workload | reported | 53.9 mW | r6 `power` |
 
 ## What is closed and what is open
 
@@ -73,6 +74,8 @@ Open:
   SRAM `A_DIN` (-0.098 ns at fast), slew and capacitance on repair buffers
   and two SRAM BIST inputs, one antenna net.
 - One scan net of 305.3 um on the routed database (target 300 um).
+- The `record` check needs `runs/signoff.csv`, written by a full run with
+  `--record`; none has been made yet (r6 reports it as an error).
 - Per-dimension slicing cannot read rotated 64- and 256-QAM below about 42 and
   48 dB. This follows from the slicer the requirements fix; the specification
   states the valid range, and the model's test of it is an expected failure.
