@@ -46,7 +46,7 @@ define stamp
 endef
 
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,flow/synth.tcl $(COMMON) design.json $(RTL_FILES),$(RTL_FILES))
+	$(call stamp,flow/synth.tcl $(COMMON) $(RTL_FILES),$(RTL_FILES))
 $(BUILD)/floorplan.stamp: $(BUILD)/synth.v FORCE
 	$(call stamp,flow/floorplan.tcl $(OPEN) $(BUILD)/synth.v,$(THREADS))
 $(BUILD)/scan.stamp: $(BUILD)/1_floorplan.odb FORCE
@@ -105,13 +105,15 @@ clean:
 	rm -rf $(BUILD)
 
 # SIGN-OFF
-# The whole chain from a clean checkout to GDS, then the sign-off command and,
-# beside it, the project's own simulations and figures on the final database.
+# The whole chain from a clean checkout to GDS and the hand-off views, then the
+# sign-off command and, beside it, the project's own simulations and figures on
+# the final database.
 # Every part runs, and the target fails if any part failed.
-signoff: gds
+# SIGNOFF_CORES caps the command's cores when another run shares the machine.
+signoff: gds views
 	status=0; \
 	( $(MAKE) --no-print-directory -k dft metrics > $(LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out build/signoff/$(DESIGN) || status=1; \
 	wait $$own || status=1; \
 	cat $(LOGS)/dft_metrics.log; \
 	exit $$status
@@ -119,5 +121,6 @@ signoff: gds
 # Clock tree, routing, finishing and ECO stages, the netlist simulations of
 # scan and BIST, and the project's own figures
 include flow/backend.mk
+include flow/views.mk
 include tests/dft/dft.mk
 include metrics/metrics.mk

@@ -6,8 +6,11 @@ PYTHON_EXE ?= python3
 # the kit's own cell library, which klayout finds through KLAYOUT_PATH.
 BACKEND_THREADS := 8
 BACKEND_SDC := $(sort $(FLOW_SDC) $(SDC) constraints/at_speed.sdc)
+# The ECO and finishing stages time slow, typical and fast
+CORNERS := $(COMMON) flow/corners.tcl flow/layers.tcl
+ECO_SCRIPTS := flow/eco_common.tcl flow/extract_db.tcl $(CORNERS) $(BACKEND_SDC)
 
-.PHONY: cts route eco finish gds picture
+.PHONY: cts route eco finish gds picture channel
 
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
@@ -20,10 +23,16 @@ $(BUILD)/cts.stamp: $(BUILD)/4_place.odb FORCE
 	$(call stamp,flow/cts.tcl $(OPEN) $(BUILD)/4_place.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(FLOW_SDC) $(SDC))
 $(BUILD)/route.stamp: $(BUILD)/5_cts.odb FORCE
 	$(call stamp,flow/route.tcl flow/extract.tcl $(OPEN) $(BUILD)/5_cts.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
-$(BUILD)/eco.stamp: $(BUILD)/6_route.odb FORCE
-	$(call stamp,flow/eco.tcl flow/extract.tcl $(OPEN) $(BUILD)/6_route.odb $(BUILD)/6_route_slow.spef $(BUILD)/6_route_fast.spef $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
+$(BUILD)/eco1.stamp: $(BUILD)/6_route.odb FORCE
+	$(call stamp,flow/eco_structure.tcl $(ECO_SCRIPTS) $(BUILD)/6_route.odb $(BUILD)/reports/route_drc.rpt,$(BACKEND_THREADS) $(SDC))
+$(BUILD)/eco2.stamp: $(BUILD)/6_eco1.odb FORCE
+	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco1.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC))
+$(BUILD)/eco3.stamp: $(BUILD)/6_eco2.odb FORCE
+	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco2.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC))
+$(BUILD)/eco.stamp: $(BUILD)/6_eco3.odb FORCE
+	$(call stamp,flow/eco_antenna.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco3.odb,$(BACKEND_THREADS) $(SDC))
 $(BUILD)/finish.stamp: $(BUILD)/6_eco.odb FORCE
-	$(call stamp,flow/finish.tcl flow/extract.tcl $(OPEN) $(BUILD)/6_eco.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
+	$(call stamp,flow/finish.tcl $(CORNERS) $(BUILD)/6_eco.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
 $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
 	$(call stamp,flow/gds.py $(BUILD)/final.def,)
 
@@ -34,10 +43,22 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 $(BUILD)/6_route.odb: $(BUILD)/route.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 
-# The ECO repairs what the extracted routes still miss, and passes a clean
-# database through unchanged.
+# The ECO in four sessions: structure, two timing rounds on the extracted
+# routes (a clean database passes through unchanged), then the antennas that
+# the router left
+$(BUILD)/6_eco1.odb: $(BUILD)/eco1.stamp
+	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_structure.tcl > $(LOGS)/eco1.log 2>&1 || (tail -20 $(LOGS)/eco1.log; exit 1)
+
+$(BUILD)/6_eco2.odb: $(BUILD)/eco2.stamp
+	ECO_IN=6_eco1.odb ECO_OUT=6_eco2.odb THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco2.log 2>&1 \
+	  || (tail -20 $(LOGS)/eco2.log; exit 1)
+
+$(BUILD)/6_eco3.odb: $(BUILD)/eco3.stamp
+	ECO_IN=6_eco2.odb ECO_OUT=6_eco3.odb THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco3.log 2>&1 \
+	  || (tail -20 $(LOGS)/eco3.log; exit 1)
+
 $(BUILD)/6_eco.odb: $(BUILD)/eco.stamp
-	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_antenna.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 
 $(BUILD)/final.odb: $(BUILD)/finish.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
@@ -48,3 +69,8 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 
 picture: $(BUILD)/final.odb
 	$(PYTHON_EXE) flow/layout_picture.py $(BUILD)/final.def $(BUILD)/reports/layout.png
+
+# The densest channel: the first gcell that global routing found over
+# capacity, drawn from the final GDS
+channel: $(BUILD)/final.gds
+	$(PYTHON_EXE) flow/channel_picture.py $(BUILD)/final.gds $(BUILD)/reports/congestion.rpt $(BUILD)/reports/channel.png

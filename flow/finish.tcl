@@ -1,5 +1,5 @@
 set checkpoint 6_eco.odb
-source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/corners.tcl
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
@@ -18,12 +18,12 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
   $build_dir/final.v
 
 # TIMING WITH EXTRACTED PARASITICS
-source [file dirname [info script]]/extract.tcl
 extract_corners final
 set report $report_dir/final_timing.txt
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $report
-report_checks -corner slow -path_delay min -group_path_count 10 -digits 3 >> $report
-report_checks -corner fast -path_delay min -group_path_count 10 -digits 3 >> $report
+foreach corner $corners {
+  report_checks -corner $corner -path_delay min -group_path_count 10 -digits 3 >> $report
+}
 report_clock_latency -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 check_antennas -report_file $report_dir/antenna_final.txt
@@ -48,7 +48,7 @@ foreach inst [$block getInsts] {
   }
 }
 set summary [open $report_dir/final.txt w]
-foreach corner {slow fast} {
+foreach corner $corners {
   puts $summary [format "%s wns_ns %.3f tns_ns %.3f hold_ns %.3f" $corner \
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner]]

@@ -124,3 +124,18 @@ extra_rules = false
 [power]
 workload = "test=workload"
 mode = "func"
+
+# HAND-OFF VIEWS
+# The committed LEF, Liberty and pinout are copies of the views that make
+# views writes from the final database (make views-update refreshes them).
+[[rebuilt]]
+committed = "views/crake_mer.lef"
+built = "build/crake_mer/views/crake_mer.lef"
+
+[[rebuilt]]
+committed = "views/crake_mer_*.lib"
+built = "build/crake_mer/views/crake_mer_*.lib"
+
+[[rebuilt]]
+committed = "doc/pinout.rst"
+built = "build/crake_mer/views/pinout.rst"

@@ -1,0 +1,151 @@
+set checkpoint 6_route.odb
+source [file dirname [info script]]/eco_common.tcl
+
+# STRUCTURE: THE BIST FAN-OUT PER STRIP
+# The sequencer's address, read enable and write enable reach every macro.
+# Each strip of macros gets a buffer at the centre of its pin edge, and each
+# macro a buffer beside its pins, so that a macro pin sees a short stub. The
+# strips are found by query: macros sharing a row and an orientation. The
+# trunk from the sequencer to the strip buffers is left to repair_design,
+# which holds it to the capacitance and slew limits.
+proc bist_fanout {} {
+  set roots {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^A_BIST_(ADDR\[\d+\]|REN|WEN)$} $pin] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driver [driver_of $net]
+      while {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [driver_of $net]
+      }
+      if {[lsearch -exact $roots $net] < 0} {
+        lappend roots $net
+      }
+    }
+  }
+  foreach root $roots {
+    # The present buffers of this fan-out go; their loads return to the root
+    set loads {}
+    set buffers {}
+    set queue [list $root]
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+          lappend buffers $inst
+          lappend queue [[$inst findITerm X] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    foreach inst $buffers {
+      set out [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out
+    }
+    set strips {}
+    foreach iterm $loads {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getType] ne "BLOCK"} {
+        $iterm connect $root
+        continue
+      }
+      set box [$inst getBBox]
+      dict lappend strips "[$box yMin] [$inst getOrient]" $iterm
+    }
+    dict for {key pins} $strips {
+      # Leaves below a south pin edge or above a north one, clear of the halo
+      set leaves {}
+      foreach iterm $pins {
+        set box [[$iterm getInst] getBBox]
+        lassign [pin_center $iterm] x y
+        set south [expr {abs($y - [$box yMin]) < abs($y - [$box yMax])}]
+        set leaf_y [expr {$south ? [$box yMin] - 26 * $::dbu : [$box yMax] + 22 * $::dbu}]
+        set strip_y [expr {$south ? $leaf_y - 8 * $::dbu : $leaf_y + 8 * $::dbu}]
+        set leaf [new_inst sg13g2_buf_4 bist_leaf $x $leaf_y]
+        set stub [new_net bist_leaf]
+        [$leaf findITerm X] connect $stub
+        $iterm connect $stub
+        lappend leaves [list $x $leaf]
+        incr ::leaf_buffers
+      }
+      set leaves [lsort -integer -index 0 $leaves]
+      set middle [lindex $leaves [expr {[llength $leaves] / 2}] 0]
+      set strip [new_inst sg13g2_buf_8 bist_strip $middle $strip_y]
+      set branch [new_net bist_strip]
+      [$strip findITerm X] connect $branch
+      [$strip findITerm A] connect $root
+      foreach leaf $leaves {
+        [[lindex $leaf 1] findITerm A] connect $branch
+      }
+      incr ::strip_buffers
+    }
+  }
+  puts "ECO BIST fan-out: [llength $roots] signals, $::strip_buffers strip buffers, $::leaf_buffers leaf buffers"
+}
+set strip_buffers 0
+set leaf_buffers 0
+
+# Signal nets that the routing stage's router left with a marker are routed
+# again in the first round.
+proc read_markers {} {
+  set count 0
+  if {[file exists $::report_dir/route_drc.rpt]} {
+    set report [open $::report_dir/route_drc.rpt]
+    foreach line [split [read $report] "\n"] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            set net [$::block findNet $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![info exists ::marked($name)]} {
+              set ::marked($name) 1
+              incr count
+            }
+          }
+        }
+      }
+    }
+    close $report
+  }
+  puts "ECO $count signal nets with router markers"
+}
+
+# STRUCTURE
+read_markers
+begin_round
+bist_fanout
+scan_delay_cells_to_sinks
+
+# Nets from the input pads cross the pad ring's clearance into the core on
+# lower metal: each gate they drive gets a diode.
+foreach pad [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$pad getMaster] getName]]} {
+    set p2c [$pad findITerm p2c]
+    if {$p2c ne "NULL" && [$p2c getNet] ne "NULL" && ![has_diode [$p2c getNet]]} {
+      foreach iterm [[$p2c getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getType] ne "BLOCK" &&
+            [[$iterm getNet] getSigType] ne "CLOCK"} {
+          add_diode $iterm
+        }
+      }
+    }
+  }
+}
+end_round structure
+write_db $build_dir/6_eco1.odb

@@ -1,0 +1,50 @@
+set checkpoint $::env(ECO_IN)
+source [file dirname [info script]]/eco_common.tcl
+
+# TIMING REPAIR
+# Setup in mission mode with margin for the reroute, then hold on the
+# mode-free constraints and in scan shift, at every corner.
+proc timing_repair {} {
+  repair_design
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  unset_path_exceptions -hold -to [get_pins */SCD]
+  repair_timing -hold -hold_margin 0.04 -setup_margin 0.1 -max_buffer_percent 2 -verbose
+  # Scan shift times every clock together, so the chain hops and soft resets
+  # between domains keep their hold and removal checks there. The at-speed
+  # cuts between clocks are lifted for one more pass in that mode.
+  set clocks {core_clk fe_clk ring_clk tap_tck}
+  foreach from $clocks {
+    foreach to [lsearch -all -inline -not -exact $clocks $from] {
+      unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+    }
+  }
+  read_sdc constraints/shift.sdc
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin 0.04 -setup_margin 0.1 -max_buffer_percent 2 -verbose
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc timing_clean {} {
+  foreach corner $::corners {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+      return 0
+    }
+  }
+  return [expr {[electrical_violators] == 0}]
+}
+
+# ONE ROUND
+# A database that meets every corner and limit passes through unchanged.
+set stage [file rootname $::env(ECO_OUT)]
+extract_apart ${stage}_in
+report_corners ${stage}_in
+puts "ECO $stage: [electrical_violators] slew and capacitance misses before repair"
+if {![timing_clean]} {
+  begin_round
+  timing_repair
+  scan_delay_cells_to_sinks
+  end_round $stage
+}
+write_db $build_dir/$::env(ECO_OUT)
