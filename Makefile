@@ -109,11 +109,12 @@ clean:
 # sign-off command and, beside it, the project's own simulations and figures on
 # the final database.
 # Every part runs, and the target fails if any part failed.
-# SIGNOFF_CORES caps the command's cores when another run shares the machine.
+# SIGNOFF_CORES caps the command's cores when another run shares the machine,
+# and SIGNOFF_ARGS adds options such as --record.
 signoff: gds views
 	status=0; \
 	( $(MAKE) --no-print-directory -k dft metrics > $(LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
-	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	wait $$own || status=1; \
 	cat $(LOGS)/dft_metrics.log; \
 	exit $$status
