@@ -24,7 +24,7 @@ OPENROAD ?= openroad -no_init -exit
 COMMON := flow/config.tcl
 OPEN := $(COMMON) flow/open.tcl flow/layers.tcl
 
-.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci signoff check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci bench-fifo signoff check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -95,8 +95,31 @@ flow-ci: $(BUILD)/4_1_global.odb
 ci:
 	python3 -m pytest -q model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory bench-fifo
 	$(MAKE) --no-print-directory flow-ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_1_global.odb --out build/signoff/ci-early
+
+# FIFO STATE CHECKS
+# Every bench run again on an RTL build with tb/mer_fe_fifo_check.sv bound into
+# both FIFOs. The sign-off bench may not reach inside the design, so this
+# build is our own.
+BENCH_FIFO_DIR := build/bench_fifo
+BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD_NS := 9.943
+
+bench-fifo:
+	@mkdir -p $(BENCH_FIFO_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_FIFO_DIR)/obj --cc --main --exe \
+	  --top-module crake_mer_tb -o bench --x-initial unique --x-assign unique --build -j 4 -Itb -Irtl -I. \
+	  $(DFT_SRAM_MODELS) tests/dft/rtl_pads.v tb/bench_cells.sv $(RTL_FILES) tb/crake_mer_tb.sv tb/mer_fe_fifo_check.sv > $(BENCH_FIFO_DIR)/build.log 2>&1 \
+	  || (tail -20 $(BENCH_FIFO_DIR)/build.log; exit 1)
+	status=0; for test in $(BENCH_TESTS); do \
+	  log=$(BENCH_FIFO_DIR)/$${test#+test=}.log; \
+	  $(BENCH_FIFO_DIR)/obj/bench +verilator+seed+1 $$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log; then echo "$$test pass"; \
+	  else echo "$$test FAIL, see $$log"; grep -m 3 '%Error\|FAIL' $$log; status=1; fi; \
+	done; exit $$status
 
 check-floorplan:
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0

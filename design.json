@@ -81,7 +81,9 @@
       "+test=reset_core",
       "+test=reset_fe",
       "+test=window",
-      "+test=frame"
+      "+test=frame",
+      "+test=phases",
+      "+test=reset_fifo"
     ]
   },
   "spec": "doc/specification.rst",

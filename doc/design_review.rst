@@ -30,7 +30,7 @@ Plan review
      - Clean-symbol count restarts at every history break; symbols are taken
        only once it reaches the threshold; writes act at a symbol mark; sweep
        after core reset; the header reports the counts.
-     - ``window``, ``reset_core``, ``reset_chip``
+     - ``window``, ``reset_core``, ``reset_chip``, ``phases``
    * - R2
      - Handshakes across a one-sided reset replay or lose commands
      - high
@@ -46,7 +46,7 @@ Plan review
        consumed cells are replayed.
      - Both FIFOs clear both pointer sets on either reset; ``fe_hold`` high and
        ``fe_res_valid`` low until both sides are out of reset.
-     - ``reset_core``, ``reset_fe`` (see the note below)
+     - ``reset_core``, ``reset_fe``, ``reset_fifo`` (see the note below)
    * - R4
      - ``tap_tdo`` cannot meet a 50% budget against the rising edge
      - high
@@ -163,15 +163,70 @@ Second review cases
        the reported count.
      - Delayed pilots add no error; the header gives the count per pilot
        phase.
-     - ``frame``
+     - ``frame``, ``phases``
 
-A FIFO pointer set reset on one side alone was tried on copies of the RTL.
-``reset_core`` catches the cell FIFO's write side reset with the front end
-alone (stale cells relock the tracker), and ``reset_fe`` the result FIFO's
-write side reset with the core alone. The two read sides reset with their own
-domain alone pass every run: the read side drains until it meets the cleared
-write pointer, which no port shows. Those two cases rest on the crossing
-structure and are not covered by a test.
+A FIFO side reset with its own domain alone was tried on four copies of the
+RTL, one for each side of the two FIFOs. When a write side keeps its pointer
+through the other domain's reset, the cleared read side reads stale words
+after the reset. ``reset_core`` catches this for the cell FIFO (stale cells
+relock the tracker) and ``reset_fe`` for the result FIFO.
+
+When a read side keeps its pointer, it drains the stale words during the
+reset, while the logic behind it is still held, so no port shows it as long
+as both clocks run. ``reset_fifo`` therefore stops the other domain's clock
+across each such reset:
+
+* ``fe_clk`` stops during a core soft reset in mid-readout. The result FIFO's
+  stale words then come out after the reset as words outside any readout.
+* ``core_clk`` stops during a front-end soft reset with a frame mark waiting in
+  the cell FIFO. A kept read pointer then hands the mark to the tracker, and
+  the chip reports a frame lock that the model does not have.
+
+``reset_fifo`` also repeats both write-side cases. After each of its four
+resets the stream is running when ``fe_hold`` falls, so a cell is presented in
+the first ``fe_clk`` cycle of the open port, and a ring frame follows the
+release at once. After the last reset that first cell is a frame mark, and a
+copy of the RTL that drops the first cell after a reset fails on the
+``FRAME_LOCKED`` read that follows. ``reset_chip``, ``reset_core`` and
+``reset_fe`` resume the stream a few cycles later and pass on that copy.
+
+Two checks on the FIFOs' internal state (``tb/mer_fe_fifo_check.sv``) are bound
+into both FIFOs in an RTL build of the bench, outside the sign-off bench,
+which may not reach inside the design:
+
+* at every edge of either clock, both pointer sets are 0 while either side is
+  in reset;
+* every word read is the oldest one written since the last reset.
+
+Every run passes with them on the RTL. On the four copies ``reset_fifo`` fails
+at its ports and in both checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - side that keeps its pointer
+     - runs that fail
+     - port failure in ``reset_fifo``
+     - first failure of the word check
+   * - cell FIFO write side
+     - ``reset_core``, ``reset_fifo``
+     - ``FRAME_LOCKED`` set after the core soft reset
+     - word 0 read with nothing written
+   * - cell FIFO read side
+     - ``reset_fifo``
+     - ``FRAME_LOCKED`` set after the front-end soft reset
+     - word 6 read with nothing written
+   * - result FIFO write side
+     - ``reset_fe``, ``reset_fifo``
+     - word 0x0000 where a readout should begin
+     - word 0 read with nothing written
+   * - result FIFO read side
+     - ``reset_fifo``
+     - word 0x003C where a readout should begin
+     - word 2 read with nothing written
+
+The pointer check fails on every copy at the reset itself.
 
 Found while writing the specification
 -------------------------------------
@@ -225,3 +280,51 @@ Found while writing the specification
        specification states the valid range; the host measures such a
        transmitter with its rotation off.
      - model test (expected failure, listed)
+
+Mutants that survive
+--------------------
+
+The sign-off mutant draw leaves five survivors, and the bench still catches 27
+of 30 over all modules and 18 of 20 in control logic. None of the five can be
+caught at the chip's ports:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 55
+
+   * - #
+     - change
+     - reason
+   * - 8
+     - ``u_acc.u_chan[0]`` macro enabled during scan shift
+     - A channel bank is used during shift only by traffic or a sweep, and the
+       ``rst_n`` that must end every shift (scan chains leave every register
+       unknown on a netlist) sweeps both accumulator memories before any output
+       can show the difference. The host tables, which ``rst_n`` keeps, are
+       written during shift in ``reset_chip``. Only a netlist run that
+       watches the macro pins during shift can see it.
+   * - 21
+     - ``u_acc.u_err[1]`` collar compare never enabled
+     - The collar only reports a failing macro, and the macro model never
+       fails, so BIST passes either way. Only a BIST run with a fault placed
+       in that macro can see it.
+   * - 23
+     - phase counts cleared in state ``WORDS`` instead of ``FINISH``
+     - Equivalent in every reachable case. The result port has no
+       back-pressure and at least one symbol passes between readouts, so the
+       result FIFO is empty when a readout starts, every readout reaches its
+       first carrier with no word pending, and the mutant clears the counts
+       there, after the header has sent them and while no symbol is taken.
+       ``phases`` runs two periods back to back, so counts left uncleared
+       after a readout fail there (tried on a copy of the RTL).
+   * - 96
+     - any two error-sum updates taken as a bank conflict
+     - Every second data cell then waits one cycle for its read, which the
+       two-cycle cell slot absorbs, so every sum and output is unchanged.
+   * - 99
+     - arrival flags cleared in every cycle without a cell
+     - Only a cell that waits on a bank conflict is lost. Two cells of one bank
+       meet only across a symbol boundary, and the 80 cells outside the
+       processing range put at least 160 core cycles between them, so no
+       stream within the specification raises a conflict. A monitor on both
+       conflict signals saw none in any run of the bench.

@@ -30,6 +30,7 @@ module crake_mer_tb;
   localparam logic [7:0] OP_CORE_CLOCK = 8'h13;
   localparam logic [7:0] OP_STALL = 8'h14;
   localparam logic [7:0] OP_IGNORE_HOLD = 8'h15;
+  localparam logic [7:0] OP_FE_CLOCK = 8'h16;
 
   // RING OPERATIONS AND STATUS
   localparam logic [3:0] RING_NOP = 4'd0;
@@ -131,6 +132,7 @@ module crake_mer_tb;
   int current_action = 0;
   bit trace = 1'b0;
   bit core_clock_on = 1'b1;
+  bit fe_clock_on = 1'b1;
   int ignore_left = 0;
   bit core_soft_reset = 1'b0;
   bit fe_soft_reset = 1'b0;
@@ -186,7 +188,7 @@ module crake_mer_tb;
   end
 
   // CLOCKS
-  // core_clk stops low while core_clock_on is clear.
+  // core_clk and fe_clk stop low while their flags are clear.
   initial begin
     wait (started);
     forever begin
@@ -200,7 +202,12 @@ module crake_mer_tb;
   initial begin
     wait (started);
     #1.3;
-    forever #(fe_period / 2.0) fe_clk = ~fe_clk;
+    forever begin
+      #(fe_period / 2.0);
+      if (fe_clock_on || fe_clk) begin
+        fe_clk = ~fe_clk;
+      end
+    end
   end
 
   initial begin
@@ -333,6 +340,14 @@ module crake_mer_tb;
       return;
     end
     want = expected[at][16:0];
+
+    // The first word is judged at once, because a stray word would otherwise
+    // pass as the start of a readout that a later reset cuts short.
+    if (words_in_readout == 0 && {last, data} != want) begin
+      report($sformatf("result word 0x%05h (bit 16 last) where readout %0d should begin with 0x%05h", {last, data}, readouts_done,
+                       want));
+      return;
+    end
     if ({last, data} != want) begin
       if (readout_errors < 12) begin
         differences[readout_errors] = $sformatf("readout %0d word %0d (%s): got 0x%05h, expected 0x%05h (bit 16 last)",
@@ -858,6 +873,14 @@ module crake_mer_tb;
       OP_CORE_CLOCK: begin
         core_clock_on = op[16];
         #(4.0 * core_period);
+      end
+
+      // The delay lets a concurrent action restart fe_clk behind a ring
+      // frame, which waits for fe_clk edges once it releases a soft reset.
+      OP_FE_CLOCK: begin
+        #(real'(arg));
+        fe_clock_on = op[16];
+        #(4.0 * fe_period);
       end
 
       // With the core taking nothing, fe_hold may rise at ten used words at

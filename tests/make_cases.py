@@ -46,6 +46,7 @@ TEST_PINS = 0x12
 CORE_CLOCK = 0x13
 STALL = 0x14
 IGNORE_HOLD = 0x15
+FE_CLOCK = 0x16
 
 PAUSE = 1 << 8
 CONCURRENT = 1 << 9
@@ -160,6 +161,12 @@ class Case:
         if outside < OUTSIDE_CELLS:
             raise RuntimeError(f"{self.name}: symbol {n} has {outside} cells outside the processing range, "
                                f"fewer than {OUTSIDE_CELLS}")
+
+    def queue_cells(self, sig, n, count, tail=0):
+        """count cells of symbol n from cell tail on, for the chip alone, which a reset is to drop."""
+        for k, (re, im, mark, frame) in enumerate(sig.symbol(n).cells()):
+            if tail <= k < tail + count:
+                self.cells.append(frame << 21 | mark << 20 | (re & 0x3FF) << 10 | (im & 0x3FF))
 
     def queue_marks(self, count):
         """Cells that all carry a frame mark, for the chip alone: a reset is to drop them."""
@@ -309,6 +316,12 @@ class Case:
 
     def ignore_hold(self, count, comment=""):
         self.act(IGNORE_HOLD, count=count, comment=comment or f"the FPGA ignores fe_hold for {count} cells")
+
+    def fe_clock(self, running, delay_ns=0, concurrent=False, comment=""):
+        """fe_clk stops or runs again, delay_ns after the action starts."""
+        self.extra_ns += delay_ns
+        self.act(FE_CLOCK, delay_ns, count=int(running), pause=not concurrent, concurrent=concurrent,
+                 comment=comment or f"fe_clk {'runs' if running else 'stops'}")
 
     def bist_end(self, select=ALL_MACROS):
         """The model's end of BIST, which clears every macro, less the tables left out of the run."""
@@ -744,6 +757,138 @@ def reset_fe():
     return case
 
 
+def phases():
+    """Dy = 4 periods with unequal pilot-phase counts, back to back and after restarts by host writes and BIST."""
+    case = Case("phases")
+    sig = signal.Signal(symbol_cells=320, dx=4, dy=4, amplitude=4 / 3, order=16, gain=100.0,
+                        taps=((0, 1.0), (5, 0.25 - 0.2j, 0.02)), snr_db=31, frame_len=100, seed=111)
+    values = dict(sig.register_values(), WINDOW_START=80)
+
+    # six symbols: two each of phases 0 and 1, one each of 2 and 3
+    case.configure(sig, start=80, period=6)
+    case.send(sig, 0, 15)
+
+    # The next period follows the readout without a break, so its counts
+    # (two each of phases 3 and 0) show whether the readout cleared them.
+    case.send(sig, 15, 7)
+
+    # A rewrite of a history register breaks the period at the mark where the
+    # stream waits. Each of the four reaches its mark after a different number
+    # of core cycles.
+    symbol = 22
+    for name in ("PILOT_GAIN", "FRAME_PN", "PRBS_INIT", "WINDOW_START"):
+        while case.chip.count == 0:
+            case.send(sig, symbol)
+            symbol += 1
+        case.write(getattr(model, name), values[name], comment=f"rewrite {name} in mid-period")
+        case.send(sig, symbol)
+        symbol += 1
+        case.read(model.EVENTS, mask=model.PERIOD_RESTARTED, comment="the period restarted")
+        case.clear_events(model.PERIOD_RESTARTED, comment="clear PERIOD_RESTARTED")
+
+    # The end of a BIST run without the tables breaks the history at the next
+    # mark, and u_acc alone abandons the period.
+    case.hold()
+    subset = ALL_MACROS & ~(LEVEL_MACRO | CLASS_MACRO)
+    case.act(BIST_RUN, subset, BIST_PASS | BIST_DONE, mask=0x3FFFF, pause=True, comment="BIST without the tables")
+    case.bist_end(subset)
+    case.clear_events(model.BIST_DONE | model.PERIOD_RESTARTED | model.TABLES_STALE,
+                      comment="clear BIST_DONE, PERIOD_RESTARTED and TABLES_STALE")
+    case.write(model.PERIOD, 5)
+    case.write(model.CONTROL, model.RUN)
+    case.send(sig, symbol, 2)
+    case.read(model.EVENTS, mask=model.PERIOD_RESTARTED, comment="no restart at the first mark after BIST")
+
+    # five symbols: two of one phase, one each of the others
+    case.send(sig, symbol + 2, 12)
+    case.finish()
+    return case
+
+
+def reset_fifo():
+    """Every FIFO side reset in traffic, with the other clock stopped where it would hide a kept pointer."""
+    case = Case("reset_fifo")
+    sig = signal.Signal(symbol_cells=288, dx=8, dy=2, amplitude=7 / 3, order=16, gain=100.0,
+                        taps=((0, 1.0), (3, 0.2 - 0.1j, 0.01)), snr_db=32, frame_len=8, seed=101)
+    # no readout before the first reset
+    case.configure(sig, start=80, period=20)
+    case.send(sig, 0, 8)
+    case.send(sig, 8, cells=14)
+
+    # Core soft reset in mid-traffic, a few cells after a frame mark. A cell
+    # FIFO write side that kept its pointer would hand the mark on again.
+    # After every reset below the stream runs again before fe_hold falls, so
+    # that a cell is presented in the first fe_clk cycle with fe_hold low.
+    case.soft_reset(core=True, early=150, comment="core soft reset after a frame mark")
+    case.read(model.ID, status=CORE_IN_RESET, comment="ring frame during the reset")
+    case.fe_hold(1, comment="no cell is taken during the reset")
+    case.soft_reset(pause=False, concurrent=True, comment="release")
+    case.read(model.ID, pause=False, concurrent=True, comment="ring frame at once")
+    case.configure(sig, start=80, period=2, pause=False)
+    case.send(sig, 8, cells=60, tail=14)
+    case.join()
+    case.read(model.STATUS, mask=model.FRAME_LOCKED, comment="not locked before the next frame mark")
+    case.send(sig, 8, tail=60)
+    case.send(sig, 9, 14)
+
+    # Core soft reset in mid-readout with fe_clk stopped. A result FIFO read
+    # side that kept its pointer would send stale words once fe_clk runs. The
+    # cut at 610 words leaves that pointer near the start of its 32-word lap,
+    # where it has the most stale words to send.
+    case.cut_readout(610)
+    case.chip.abandon_readout()
+    case.fe_clock(False)
+    case.soft_reset(core=True, comment="core soft reset in mid-readout, fe_clk stopped")
+    case.read(model.ID, status=CORE_IN_RESET, comment="ring frame during the reset")
+    case.fe_clock(True, delay_ns=7000, concurrent=True, comment="fe_clk runs once the reset is released")
+    case.soft_reset(pause=False, concurrent=True, comment="release")
+    case.read(model.ID, pause=False, concurrent=True, comment="ring frame at once")
+    case.configure(sig, start=80, period=2, pause=False)
+
+    # The 296 cells after the reset leave the cell FIFO's read pointer at 8, so
+    # a pointer kept through the next reset would read all 16 words again.
+    case.send(sig, 22, tail=276)
+    case.send(sig, 23, cells=284)
+    case.join()
+
+    # Front-end soft reset with core_clk stopped and a frame mark waiting in
+    # the cell FIFO. A read side that kept its pointer would take the mark.
+    case.wait_core(50, comment="the cell FIFO drains")
+    case.core_clock(False)
+    case.stall(case.next_cell + 32, comment="cells wait in the cell FIFO")
+    case.queue_cells(sig, 23, 4, tail=284)
+    case.queue_cells(sig, 24, 28)
+    case.soft_reset(fe=True, comment="front-end soft reset, core_clk stopped")
+    case.fe_hold(1, comment="no cell is taken during the reset")
+    case.soft_reset(comment="release")
+    case.core_clock(True)
+    case.read(model.STATUS, mask=model.FRAME_LOCKED, pause=False, concurrent=True,
+              comment="at once: the waiting frame mark was dropped")
+    case.send(sig, 24, tail=28)
+    case.join()
+    case.send(sig, 25, 14)
+
+    # Front-end soft reset in mid-readout. A result FIFO write side that kept
+    # its pointer would send stale words after the reset. The stream resumes
+    # with a frame mark, so the cell taken in the first cycle decides where the
+    # tracker locks.
+    case.cut_readout(700)
+    case.chip.abandon_readout()
+    case.soft_reset(fe=True, comment="front-end soft reset in mid-readout")
+    case.read(model.ID, comment="the ring works during the reset")
+    case.fe_hold(1, comment="no cell is taken during the reset")
+    case.soft_reset(pause=False, concurrent=True, comment="release")
+    case.read(model.ID, pause=False, concurrent=True, comment="ring frame at once")
+    case.send(sig, 40, 1)
+    case.join()
+    case.read(model.STATUS, mask=model.FRAME_LOCKED, comment="locked at the frame mark")
+    case.read(model.EVENTS, mask=model.READOUT_ABANDONED | model.PERIOD_RESTARTED)
+    case.clear_events(model.READOUT_ABANDONED | model.PERIOD_RESTARTED, comment="clear the events")
+    case.send(sig, 41, 6)
+    case.finish()
+    return case
+
+
 def window():
     """Dx = 24 and 32 at both window edges, a second pass moved to in mid-period."""
     case = Case("window")
@@ -810,6 +955,8 @@ RUNS = {
     "reset_fe": reset_fe,
     "window": window,
     "frame": frame,
+    "phases": phases,
+    "reset_fifo": reset_fifo,
 }
 
 

@@ -1,0 +1,24 @@
+// Functional models of the two standard cells that the RTL instantiates.
+module sg13g2_mux2_1 (
+  output wire X,
+  input wire A0,
+  input wire A1,
+  input wire S
+);
+  assign X = S ? A1 : A0;
+endmodule
+
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input wire CLK,
+  input wire GATE,
+  input wire SCE
+);
+  logic enable;
+
+  always_latch begin
+    if (!CLK) enable = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable;
+endmodule
