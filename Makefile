@@ -103,16 +103,22 @@ ci:
 # Every bench run again on an RTL build with tb/mer_fe_fifo_check.sv bound into
 # both FIFOs. The sign-off bench may not reach inside the design, so this
 # build is our own.
-BENCH_FIFO_DIR := build/bench_fifo
+# BENCH_FIFO_PATCH names a patch of tests/cases/fifo/ that the build applies to
+# a copy of the RTL, to see the checks fail.
+BENCH_FIFO_PATCH ?=
+BENCH_FIFO_DIR := build/bench_fifo$(if $(BENCH_FIFO_PATCH),-$(basename $(notdir $(BENCH_FIFO_PATCH))))
+BENCH_FIFO_RTL = $(if $(BENCH_FIFO_PATCH),$(addprefix $(BENCH_FIFO_DIR)/,$(RTL_FILES)),$(RTL_FILES))
 BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_PERIOD_NS := 9.943
 
 bench-fifo:
 	@mkdir -p $(BENCH_FIFO_DIR)
+	$(if $(BENCH_FIFO_PATCH),rm -rf $(BENCH_FIFO_DIR)/rtl && cp -r rtl $(BENCH_FIFO_DIR)/rtl \
+	  && patch -s -d $(BENCH_FIFO_DIR) -p1 < $(BENCH_FIFO_PATCH))
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_FIFO_DIR)/obj --cc --main --exe \
 	  --top-module crake_mer_tb -o bench --x-initial unique --x-assign unique --build -j 4 -Itb -Irtl -I. \
-	  $(DFT_SRAM_MODELS) tests/dft/rtl_pads.v tb/bench_cells.sv $(RTL_FILES) tb/crake_mer_tb.sv tb/mer_fe_fifo_check.sv > $(BENCH_FIFO_DIR)/build.log 2>&1 \
+	  $(DFT_SRAM_MODELS) tests/dft/rtl_pads.v tb/bench_cells.sv $(BENCH_FIFO_RTL) tb/crake_mer_tb.sv tb/mer_fe_fifo_check.sv > $(BENCH_FIFO_DIR)/build.log 2>&1 \
 	  || (tail -20 $(BENCH_FIFO_DIR)/build.log; exit 1)
 	status=0; for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_FIFO_DIR)/$${test#+test=}.log; \
