@@ -26,9 +26,9 @@ $(BUILD)/route.stamp: $(BUILD)/5_cts.odb FORCE
 $(BUILD)/eco1.stamp: $(BUILD)/6_route.odb FORCE
 	$(call stamp,flow/eco_structure.tcl $(ECO_SCRIPTS) $(BUILD)/6_route.odb $(BUILD)/reports/route_drc.rpt,$(BACKEND_THREADS) $(SDC))
 $(BUILD)/eco2.stamp: $(BUILD)/6_eco1.odb FORCE
-	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco1.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC))
+	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco1.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC) electrical)
 $(BUILD)/eco3.stamp: $(BUILD)/6_eco2.odb FORCE
-	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco2.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC))
+	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco2.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC) timing)
 $(BUILD)/eco.stamp: $(BUILD)/6_eco3.odb FORCE
 	$(call stamp,flow/eco_antenna.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco3.odb,$(BACKEND_THREADS) $(SDC))
 $(BUILD)/finish.stamp: $(BUILD)/6_eco.odb FORCE
@@ -43,18 +43,18 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 $(BUILD)/6_route.odb: $(BUILD)/route.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 
-# The ECO in four sessions: structure, two timing rounds on the extracted
-# routes (a clean database passes through unchanged), then the antennas that
-# the router left
+# The ECO in four sessions: structure, slew and capacitance, setup and hold on
+# the extracted routes (a clean database passes through unchanged), then the
+# antennas that the router left
 $(BUILD)/6_eco1.odb: $(BUILD)/eco1.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_structure.tcl > $(LOGS)/eco1.log 2>&1 || (tail -20 $(LOGS)/eco1.log; exit 1)
 
 $(BUILD)/6_eco2.odb: $(BUILD)/eco2.stamp
-	ECO_IN=6_eco1.odb ECO_OUT=6_eco2.odb THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco2.log 2>&1 \
+	ECO_IN=6_eco1.odb ECO_OUT=6_eco2.odb ECO_REPAIR=electrical THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco2.log 2>&1 \
 	  || (tail -20 $(LOGS)/eco2.log; exit 1)
 
 $(BUILD)/6_eco3.odb: $(BUILD)/eco3.stamp
-	ECO_IN=6_eco2.odb ECO_OUT=6_eco3.odb THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco3.log 2>&1 \
+	ECO_IN=6_eco2.odb ECO_OUT=6_eco3.odb ECO_REPAIR=timing THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco3.log 2>&1 \
 	  || (tail -20 $(LOGS)/eco3.log; exit 1)
 
 $(BUILD)/6_eco.odb: $(BUILD)/eco.stamp

@@ -5,9 +5,10 @@ source [file dirname [info script]]/eco_common.tcl
 # The sequencer's address, read enable and write enable reach every macro.
 # Each strip of macros gets a buffer at the centre of its pin edge, and each
 # macro a buffer beside its pins, so that a macro pin sees a short stub. The
-# strips are found by query: macros sharing a row and an orientation. The
-# trunk from the sequencer to the strip buffers is left to repair_design,
-# which holds it to the capacitance and slew limits.
+# strips are found by query: macros sharing a row and an orientation. A trunk
+# buffer beside the sequencer's register drives the strip buffers, so that the
+# register's own logic keeps a short net; the next round's repair_design holds
+# the trunk to the capacitance and slew limits.
 proc bist_fanout {} {
   set roots {}
   foreach inst [$::block getInsts] {
@@ -59,6 +60,13 @@ proc bist_fanout {} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $out
     }
+    lassign [pin_center [driver_of $root]] x y
+    set trunk_buffer [new_inst sg13g2_buf_16 bist_trunk $x $y]
+    set trunk [new_net bist_trunk]
+    [$trunk_buffer findITerm A] connect $root
+    [$trunk_buffer findITerm X] connect $trunk
+    incr ::trunk_buffers
+
     set strips {}
     foreach iterm $loads {
       set inst [$iterm getInst]
@@ -90,15 +98,17 @@ proc bist_fanout {} {
       set strip [new_inst sg13g2_buf_8 bist_strip $middle $strip_y]
       set branch [new_net bist_strip]
       [$strip findITerm X] connect $branch
-      [$strip findITerm A] connect $root
+      [$strip findITerm A] connect $trunk
       foreach leaf $leaves {
         [[lindex $leaf 1] findITerm A] connect $branch
       }
       incr ::strip_buffers
     }
   }
-  puts "ECO BIST fan-out: [llength $roots] signals, $::strip_buffers strip buffers, $::leaf_buffers leaf buffers"
+  puts "ECO BIST fan-out: [llength $roots] signals, $::trunk_buffers trunk buffers, $::strip_buffers strip buffers,\
+    $::leaf_buffers leaf buffers"
 }
+set trunk_buffers 0
 set strip_buffers 0
 set leaf_buffers 0
 

@@ -1,11 +1,25 @@
 set checkpoint $::env(ECO_IN)
 source [file dirname [info script]]/eco_common.tcl
 
+# ELECTRICAL REPAIR
+# Nets that repair_design creates or splits have no extracted parasitics, and
+# without any it sizes their buffers for no wire at all (a buf_1 left driving
+# 0.48 pF of trunk). This round therefore repairs on placement estimates of
+# every net, with margin for the difference to extraction.
+proc electrical_repair {} {
+  estimate_parasitics -placement
+  repair_design -slew_margin 15 -cap_margin 15
+}
+
+proc electrical_clean {} {
+  return [expr {[electrical_violators] == 0}]
+}
+
 # TIMING REPAIR
 # Setup in mission mode with margin for the reroute, then hold on the
-# mode-free constraints and in scan shift, at every corner.
+# mode-free constraints and in scan shift, at every corner, on the extracted
+# parasitics of the previous round.
 proc timing_repair {} {
-  repair_design
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
   unset_case_analysis [get_ports {test_mode scan_en}]
   unset_path_exceptions -hold -to [get_pins */SCD]
@@ -32,18 +46,20 @@ proc timing_clean {} {
       return 0
     }
   }
-  return [expr {[electrical_violators] == 0}]
+  return 1
 }
 
 # ONE ROUND
-# A database that meets every corner and limit passes through unchanged.
+# ECO_REPAIR is electrical or timing. A database that needs no repair of that
+# kind passes through unchanged.
 set stage [file rootname $::env(ECO_OUT)]
+set repair $::env(ECO_REPAIR)
 extract_apart ${stage}_in
 report_corners ${stage}_in
 puts "ECO $stage: [electrical_violators] slew and capacitance misses before repair"
-if {![timing_clean]} {
+if {![${repair}_clean]} {
   begin_round
-  timing_repair
+  ${repair}_repair
   scan_delay_cells_to_sinks
   end_round $stage
 }
