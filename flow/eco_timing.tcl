@@ -5,10 +5,27 @@ source [file dirname [info script]]/eco_common.tcl
 # Nets that repair_design creates or splits have no extracted parasitics, and
 # without any it sizes their buffers for no wire at all (a buf_1 left driving
 # 0.48 pF of trunk). This round therefore repairs on placement estimates of
-# every net, with margin for the difference to extraction.
+# every net, with margin for the difference to extraction. repair_design
+# counts antenna diodes as fan-out, and split a net of five gates and nine
+# diodes into buf_1 chains across the die: the diodes are parked off their nets
+# while it runs.
 proc electrical_repair {} {
+  set parked {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      set iterm [$inst findITerm A]
+      if {[$iterm getNet] ne "NULL"} {
+        lappend parked $iterm [$iterm getNet]
+        $iterm disconnect
+      }
+    }
+  }
   estimate_parasitics -placement
   repair_design -slew_margin 15 -cap_margin 15
+  foreach {iterm net} $parked {
+    $iterm connect $net
+  }
+  puts "ECO [expr {[llength $parked] / 2}] diodes parked during repair_design"
 }
 
 proc electrical_clean {} {
@@ -18,9 +35,11 @@ proc electrical_clean {} {
 # TIMING REPAIR
 # Setup in mission mode with margin for the reroute, then hold on the
 # mode-free constraints and in scan shift, at every corner, on the extracted
-# parasitics of the previous round.
+# parasitics of the previous round. Buffer removal is skipped: it rebuilds a
+# net from its global route, which a net routed in an earlier session lacks
+# (RSZ-0074).
 proc timing_repair {} {
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -verbose
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal -verbose
   unset_case_analysis [get_ports {test_mode scan_en}]
   unset_path_exceptions -hold -to [get_pins */SCD]
   repair_timing -hold -hold_margin 0.04 -setup_margin 0.1 -max_buffer_percent 2 -verbose
