@@ -67,9 +67,17 @@ proc bist_fanout {} {
     [$trunk_buffer findITerm X] connect $trunk
     incr ::trunk_buffers
 
+    # The old fan-out's diodes sit where its buffers were, across the die,
+    # and would keep the root net that long: they go, and the round gives the
+    # new nets their own.
     set strips {}
     foreach iterm $loads {
       set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        odb::dbInst_destroy $inst
+        incr ::old_diodes
+        continue
+      }
       if {[[$inst getMaster] getType] ne "BLOCK"} {
         $iterm connect $root
         continue
@@ -106,8 +114,9 @@ proc bist_fanout {} {
     }
   }
   puts "ECO BIST fan-out: [llength $roots] signals, $::trunk_buffers trunk buffers, $::strip_buffers strip buffers,\
-    $::leaf_buffers leaf buffers"
+    $::leaf_buffers leaf buffers, $::old_diodes old diodes removed"
 }
+set old_diodes 0
 set trunk_buffers 0
 set strip_buffers 0
 set leaf_buffers 0

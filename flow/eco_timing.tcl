@@ -57,6 +57,57 @@ proc timing_repair {} {
   repair_timing -hold -hold_margin 0.04 -setup_margin 0.1 -max_buffer_percent 2 -verbose
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+  size_up_drivers
+}
+
+# DRIVERS OF THE LAST SLEW AND CAPACITANCE MISSES
+# Misses left after the electrical round are small ones on extracted wire,
+# mostly flops into SRAM data pins. The driver of each takes the next drive
+# strength, which keeps its net's extracted parasitics valid.
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  return $inst
+}
+
+proc size_up_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set resized 0
+  array unset done
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name] || $pin_name eq "pad"} {
+      continue
+    }
+    set inst [find_inst $inst_name]
+    if {$inst eq "NULL"} {
+      error "electrical report names an unknown instance $inst_name"
+    }
+    set net [[$inst findITerm $pin_name] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[info exists done([$cell getName])] || ![regexp {^(sg13g2_.*)_(\d+)$} $master -> family size]
+        || [string match sg13g2_IOPad* $master]} {
+      continue
+    }
+    set done([$cell getName]) 1
+    foreach larger {2 4 8 16} {
+      set candidate [$::db findMaster ${family}_$larger]
+      if {$larger > $size && $candidate ne "NULL" && "${family}_$larger" ne "sg13g2_dfrbp_2"} {
+        $cell swapMaster $candidate
+        incr resized
+        break
+      }
+    }
+  }
+  puts "ECO $resized drivers of slew and capacitance misses sized up"
 }
 
 proc timing_clean {} {
@@ -65,7 +116,7 @@ proc timing_clean {} {
       return 0
     }
   }
-  return 1
+  return [electrical_clean]
 }
 
 # ONE ROUND
