@@ -39,6 +39,7 @@ proc electrical_clean {} {
 # net from its global route, which a net routed in an earlier session lacks
 # (RSZ-0074).
 proc timing_repair {} {
+  size_up_drivers
   repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal -verbose
   unset_case_analysis [get_ports {test_mode scan_en}]
   unset_path_exceptions -hold -to [get_pins */SCD]
@@ -57,13 +58,34 @@ proc timing_repair {} {
   repair_timing -hold -hold_margin 0.04 -setup_margin 0.1 -max_buffer_percent 2 -verbose
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
-  size_up_drivers
 }
 
 # DRIVERS OF THE LAST SLEW AND CAPACITANCE MISSES
 # Misses left after the electrical round are small ones on extracted wire,
 # mostly flops into SRAM data pins. The driver of each takes the next drive
-# strength, which keeps its net's extracted parasitics valid.
+# strength, which keeps its net's extracted parasitics valid, before setup and
+# hold are repaired. A macro output or a gate without a larger size gets a
+# buffer beside it instead, placed clear of a macro's halo as the BIST leaves
+# are.
+proc buffer_driver {driver} {
+  set net [$driver getNet]
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lassign [pin_center $driver] x y
+    set south [expr {abs($y - [$box yMin]) < abs($y - [$box yMax])}]
+    set y [expr {$south ? [$box yMin] - 26 * $::dbu : [$box yMax] + 22 * $::dbu}]
+  } else {
+    lassign [$inst getLocation] x y
+  }
+  set buffer [new_inst sg13g2_buf_4 drive $x $y]
+  set stub [new_net drive]
+  $driver disconnect
+  $driver connect $stub
+  [$buffer findITerm A] connect $stub
+  [$buffer findITerm X] connect $net
+}
+
 proc find_inst {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
@@ -77,6 +99,7 @@ proc size_up_drivers {} {
   report_check_types -max_slew -max_capacitance -violators
   set text [sta::redirect_string_end]
   set resized 0
+  set buffered 0
   array unset done
   foreach line [split $text "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name] || $pin_name eq "pad"} {
@@ -93,21 +116,32 @@ proc size_up_drivers {} {
     }
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
-    if {[info exists done([$cell getName])] || ![regexp {^(sg13g2_.*)_(\d+)$} $master -> family size]
-        || [string match sg13g2_IOPad* $master]} {
+    set key "[$cell getName]/[[$driver getMTerm] getName]"
+    if {[info exists done($key)] || [string match sg13g2_IOPad* $master]} {
       continue
     }
-    set done([$cell getName]) 1
+    if {[[$cell getMaster] getType] eq "BLOCK" || ![regexp {^(sg13g2_.*)_(\d+)$} $master -> family size]} {
+      set family none
+      set size 16
+    }
+    set done($key) 1
+    set larger_master NULL
     foreach larger {2 4 8 16} {
       set candidate [$::db findMaster ${family}_$larger]
       if {$larger > $size && $candidate ne "NULL" && "${family}_$larger" ne "sg13g2_dfrbp_2"} {
-        $cell swapMaster $candidate
-        incr resized
+        set larger_master $candidate
         break
       }
     }
+    if {$larger_master ne "NULL"} {
+      $cell swapMaster $larger_master
+      incr resized
+    } else {
+      buffer_driver $driver
+      incr buffered
+    }
   }
-  puts "ECO $resized drivers of slew and capacitance misses sized up"
+  puts "ECO $resized drivers of slew and capacitance misses sized up, $buffered buffered"
 }
 
 proc timing_clean {} {
