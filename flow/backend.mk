@@ -29,8 +29,12 @@ $(BUILD)/eco2.stamp: $(BUILD)/6_eco1.odb FORCE
 	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco1.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC) electrical)
 $(BUILD)/eco3.stamp: $(BUILD)/6_eco2.odb FORCE
 	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco2.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC) timing)
-$(BUILD)/eco.stamp: $(BUILD)/6_eco3.odb FORCE
-	$(call stamp,flow/eco_antenna.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco3.odb,$(BACKEND_THREADS) $(SDC))
+$(BUILD)/eco4.stamp: $(BUILD)/6_eco3.odb FORCE
+	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco3.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC) timing)
+$(BUILD)/eco5.stamp: $(BUILD)/6_eco4.odb FORCE
+	$(call stamp,flow/eco_antenna.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco4.odb,$(BACKEND_THREADS) $(SDC) 1)
+$(BUILD)/eco.stamp: $(BUILD)/6_eco5.odb FORCE
+	$(call stamp,flow/eco_antenna.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco5.odb,$(BACKEND_THREADS) $(SDC) 2)
 $(BUILD)/finish.stamp: $(BUILD)/6_eco.odb FORCE
 	$(call stamp,flow/finish.tcl $(CORNERS) $(BUILD)/6_eco.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
 $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
@@ -43,9 +47,10 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 $(BUILD)/6_route.odb: $(BUILD)/route.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 
-# The ECO in four sessions: structure, slew and capacitance, setup and hold on
-# the extracted routes (a clean database passes through unchanged), then the
-# antennas that the router left
+# The ECO in six sessions: structure, slew and capacitance, two of setup and
+# hold on the extracted routes (a clean database passes through unchanged),
+# then two of the markers and antennas that the router left. A stage removes
+# its marker report first, so that the next never reads a stale one.
 $(BUILD)/6_eco1.odb: $(BUILD)/eco1.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_structure.tcl > $(LOGS)/eco1.log 2>&1 || (tail -20 $(LOGS)/eco1.log; exit 1)
 
@@ -57,8 +62,20 @@ $(BUILD)/6_eco3.odb: $(BUILD)/eco3.stamp
 	ECO_IN=6_eco2.odb ECO_OUT=6_eco3.odb ECO_REPAIR=timing THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco3.log 2>&1 \
 	  || (tail -20 $(LOGS)/eco3.log; exit 1)
 
+$(BUILD)/6_eco4.odb: $(BUILD)/eco4.stamp
+	rm -f $(BUILD)/reports/eco_drc_6_eco4.rpt
+	ECO_IN=6_eco3.odb ECO_OUT=6_eco4.odb ECO_REPAIR=timing THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco4.log 2>&1 \
+	  || (tail -20 $(LOGS)/eco4.log; exit 1)
+
+$(BUILD)/6_eco5.odb: $(BUILD)/eco5.stamp
+	rm -f $(BUILD)/reports/eco_drc_antenna1.rpt
+	ECO_IN=6_eco4.odb ECO_OUT=6_eco5.odb ECO_ROUND=1 ECO_MARKERS=eco_drc_6_eco4.rpt THREADS=$(BACKEND_THREADS) \
+	  $(OPENROAD) flow/eco_antenna.tcl > $(LOGS)/eco5.log 2>&1 || (tail -20 $(LOGS)/eco5.log; exit 1)
+
 $(BUILD)/6_eco.odb: $(BUILD)/eco.stamp
-	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_antenna.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	rm -f $(BUILD)/reports/eco_drc_antenna2.rpt
+	ECO_IN=6_eco5.odb ECO_OUT=6_eco.odb ECO_ROUND=2 ECO_MARKERS=eco_drc_antenna1.rpt THREADS=$(BACKEND_THREADS) \
+	  $(OPENROAD) flow/eco_antenna.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 
 $(BUILD)/final.odb: $(BUILD)/finish.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)
