@@ -32,9 +32,9 @@ $(BUILD)/eco3.stamp: $(BUILD)/6_eco2.odb FORCE
 $(BUILD)/eco4.stamp: $(BUILD)/6_eco3.odb FORCE
 	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco3.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC) timing)
 $(BUILD)/eco5.stamp: $(BUILD)/6_eco4.odb FORCE
-	$(call stamp,flow/eco_antenna.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco4.odb,$(BACKEND_THREADS) $(SDC) 1)
+	$(call stamp,flow/eco_antenna.tcl flow/eco_drivers.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco4.odb,$(BACKEND_THREADS) $(SDC) 1)
 $(BUILD)/eco.stamp: $(BUILD)/6_eco5.odb FORCE
-	$(call stamp,flow/eco_antenna.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco5.odb,$(BACKEND_THREADS) $(SDC) 2)
+	$(call stamp,flow/eco_antenna.tcl flow/eco_drivers.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco5.odb,$(BACKEND_THREADS) $(SDC) 2)
 $(BUILD)/finish.stamp: $(BUILD)/6_eco.odb FORCE
 	$(call stamp,flow/finish.tcl $(CORNERS) $(BUILD)/6_eco.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
 $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE

@@ -1,12 +1,13 @@
 set checkpoint $::env(ECO_IN)
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/eco_drivers.tcl
 set stage [file rootname $::env(ECO_OUT)]
 set round $::env(ECO_ROUND)
+extract_apart ${stage}_in
 
-# MARKERS AND ANTENNAS LEFT BY THE ROUTER
+# MARKERS LEFT BY THE ROUTER
 # A detailed route that ends with markers on a net is routed again in a fresh
-# session, with the antenna round if there is one. The previous stage leaves
-# no marker report when it routed nothing.
+# session. The previous stage leaves no marker report when it routed nothing.
 set marked_nets 0
 set markers $report_dir/$::env(ECO_MARKERS)
 if {[file exists $markers]} {
@@ -27,8 +28,59 @@ if {[file exists $markers]} {
   close $report
 }
 puts "ECO $marked_nets signal nets with router markers"
-if {[antenna_round $round] == 0 && $marked_nets > 0} {
+
+# ANTENNA GATES
+# A gate over the ratio gets a diode. Where its net has a diode already, a
+# diode has not been enough (a hold buffer at ratio 462 kept it through two
+# rounds), and a buf_8 beside the gate takes the long wire on an input of
+# 6.6 times the delay cell's gate area instead.
+set antenna_report $report_dir/antenna_${stage}_in.txt
+check_antennas -report_file $antenna_report
+set violations {}
+set file [open $antenna_report]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^Net:\s+(\S+)} $line -> net_name]} {
+    set pin ""
+  } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+  } elseif {[string match *VIOLATED* $line] && $pin ne ""} {
+    dict set violations $pin 1
+  }
+}
+close $file
+puts "ECO [dict size $violations] gates over the antenna ratio, [electrical_violators] slew and capacitance misses"
+
+proc buffer_gate {iterm} {
+  set net [$iterm getNet]
+  lassign [pin_center $iterm] x y
+  set buffer [new_inst sg13g2_buf_8 antenna $x $y]
+  set stub [new_net antenna]
+  $iterm disconnect
+  $iterm connect $stub
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $stub
+}
+
+if {[dict size $violations] > 0 || $marked_nets > 0 || [electrical_violators] > 0} {
   begin_round
+  size_up_drivers
+  set diodes 0
+  set buffers 0
+  foreach pin [dict keys $violations] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "antenna report names an unknown instance in $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {[has_diode [$iterm getNet]]} {
+      buffer_gate $iterm
+      incr buffers
+    } else {
+      add_diode $iterm
+      incr diodes
+    }
+  }
+  puts "ECO antenna round $round: $diodes diodes, $buffers gates buffered"
   end_round antenna$round
 }
 check_antennas -report_file $report_dir/antenna_${stage}.txt
