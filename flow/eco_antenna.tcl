@@ -49,6 +49,48 @@ foreach line [split [read $file] "\n"] {
 close $file
 puts "ECO [dict size $violations] gates over the antenna ratio, [electrical_violators] slew and capacitance misses"
 
+# SCAN HOPS
+# A scan input more than 290 um from the cell that drives its net gets a scan
+# repeater halfway, as the stitching gives its long hops. The clock tree's hold
+# repair put a delay cell on a functional net that also carries chain 1, at the
+# far end from the scan input (305 um).
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc long_scan_hops {} {
+  set hops {}
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![scan_sink_pin $iterm] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set driver [driver_of [$iterm getNet]]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [inst_center [$driver getInst]] x0 y0
+      lassign [inst_center $inst] x1 y1
+      if {[um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]] > 290} {
+        lappend hops [list $iterm [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      }
+    }
+  }
+  return $hops
+}
+
+proc scan_repeater {hop} {
+  lassign $hop iterm x y
+  set net [$iterm getNet]
+  set repeater [new_inst sg13g2_buf_2 scan_rep $x $y]
+  set branch [new_net scan_rep]
+  $iterm disconnect
+  $iterm connect $branch
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $branch
+}
+
 proc buffer_gate {iterm} {
   set net [$iterm getNet]
   lassign [pin_center $iterm] x y
@@ -60,9 +102,14 @@ proc buffer_gate {iterm} {
   [$buffer findITerm X] connect $stub
 }
 
-if {[dict size $violations] > 0 || $marked_nets > 0 || [electrical_violators] > 0} {
+set hops [long_scan_hops]
+puts "ECO [llength $hops] scan hops over 290 um"
+if {[dict size $violations] > 0 || $marked_nets > 0 || [electrical_violators] > 0 || [llength $hops] > 0} {
   begin_round
   size_up_drivers
+  foreach hop $hops {
+    scan_repeater $hop
+  }
   set diodes 0
   set buffers 0
   foreach pin [dict keys $violations] {
