@@ -137,12 +137,13 @@ clean:
 # The whole chain from a clean checkout to GDS and the hand-off views, then the
 # sign-off command and, beside it, the project's own simulations and figures on
 # the final database.
-# Every part runs, and the target fails if any part failed.
+# Every part runs, and the target fails if any part failed. The simulations
+# run six at a time, since the timed ones take up to an hour or more each.
 # SIGNOFF_CORES caps the command's cores when another run shares the machine,
 # and SIGNOFF_ARGS adds options such as --record.
 signoff: gds views
 	status=0; \
-	( $(MAKE) --no-print-directory -k dft metrics > $(LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
+	( $(MAKE) --no-print-directory -j 6 -O -k dft metrics > $(LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
 	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	wait $$own || status=1; \
 	cat $(LOGS)/dft_metrics.log; \

@@ -13,6 +13,12 @@ We simulate both procedures on the netlist written from the layout database,
 with the kit's cell, pad and SRAM models, and we check that no control output
 is unknown after reset.
 
+No ATPG tool is installed on our machines. The scan patterns in this document
+and in the simulations are random states that show the procedure and the
+netlist at work. Production patterns and their fault coverage are not
+generated or measured here, and must come from an ATPG run on the final
+netlist with the capture order and timing below.
+
 Scan test
 ---------
 
@@ -32,20 +38,44 @@ pin                               setting
 ``fe_cell_re[9:0]``               scan inputs of chains 0 to 9
 ``fe_cell_im[5:0]``               scan inputs of chains 10 to 15
 ``fe_res_data[15:0]``             scan outputs, bit n for chain n
-other inputs                      held at 0
+other inputs                      held at 0 in shift, the pattern's values
+                                  in capture
 ================================  ==========================================
 
 With ``test_mode`` and ``scan_en`` high, the muxes at the ``fe_res_data`` pads
 select the chain outputs, the clock gates are open and both SRAM ports are
 disabled, so the macros keep their contents through shift.
 
-Shift timing
-~~~~~~~~~~~~
+Tester timing
+~~~~~~~~~~~~~
 
-Each shift cycle is 40 ns with the clocks rising at 0 ns and falling at 20 ns.
-The tester changes the scan inputs at 20 ns, in the middle of the cycle, and
-strobes the scan outputs at 30 ns. This matches the shift-mode constraints,
-which allow 20 ns of input delay and 20 ns of output delay.
+Every tester cycle is 40 ns, in shift and in capture. The four clocks come
+from one timing generator and are in phase: a pulsed clock rises at 0 ns and
+falls at 20 ns. The lockup latches depend on this (see below).
+
+================================  ==============  ============================
+pin                               drive or        time in the 40 ns cycle
+                                  strobe
+================================  ==============  ============================
+``core_clk``, ``fe_clk``,         drive           rise 0 ns, fall 20 ns, every
+``ring_clk``, ``tap_tck``                         cycle in shift, one domain a
+                                                  cycle in capture
+scan inputs (``fe_cell_re``,      drive           20 ns
+``fe_cell_im[5:0]``)
+functional inputs in capture      drive           20 ns of the cycle before
+                                                  the first capture pulse
+``scan_en``                       drive           0 ns of a cycle without a
+                                                  clock pulse
+``test_mode``, ``rst_n``,         drive           static for the whole test
+``tap_trst_n``
+``fe_res_data[15:0]`` in shift    strobe          30 ns
+every output in capture           strobe          30 ns after each pulse
+================================  ==============  ============================
+
+The inputs change with the falling clock edge, half a period before the next
+rising edge, and the outputs are strobed 10 ns before it. This matches the
+shift-mode constraints, which allow 20 ns of input delay and 20 ns of output
+delay against the 40 ns clocks.
 
 Chains
 ~~~~~~
@@ -86,17 +116,48 @@ Shift and capture
 
 A pattern runs as follows:
 
-* Set ``test_mode`` and ``scan_en`` high and shift 386 cycles, the longest
-  chain, to load the pattern. Shorter chains take their first bits
-  unobserved, so the tester pads them at the start.
-* Set ``scan_en`` low. The capture pulses come at each clock's own period, as
-  the ATPG tool orders them for the capture mode.
-* Set ``scan_en`` high again and shift the next pattern in while the captured
-  response comes out. In a chain of n flops, the bit captured by flop k
-  (counted from the scan input) reaches the scan output after n - k shift
-  clocks, so the last flop's bit is there before the first.
+* In a cycle without clock pulses, set ``scan_en`` high. The strobe of that
+  cycle sees the last flop of every chain.
+* Shift 386 cycles, the longest chain, to load the pattern. Shorter chains
+  take padding bits first, which fall off their ends.
+* In a cycle without clock pulses, set ``scan_en`` low and apply the
+  pattern's values to the functional inputs at 20 ns.
+* Capture with one pulse for each domain, one domain a cycle, in this order:
+  ``fe_clk``, ``core_clk``, ``ring_clk``, ``tap_tck``. The outputs are
+  strobed after each pulse.
+* Set ``scan_en`` high again and shift the next pattern in while the
+  captured response comes out. In a chain of n flops, the bit captured by
+  flop k (counted from the scan input) reaches the scan output after n - k
+  shift clocks, so the last flop's bit is there before the first.
 
-One load takes 386 x 40 ns = 15.44 us, and loads and unloads overlap.
+The domains meet only at synchronizers and at the FIFO memories. With one
+pulse a cycle, a flop that samples another domain takes that domain's value
+after the pulses before its own, so the response depends on the order. The
+ATPG model must use the same order. No path between two domains is timed in
+capture, and each capture pulse follows the last shift edge by at least one
+tester cycle, so the simulated capture checks logic and not speed. The
+at-speed paths are left to the capture-mode timing.
+
+One pattern takes 392 tester cycles (15.68 us): the ``scan_en`` cycle, 386
+shift cycles, the ``scan_en`` cycle and four capture cycles. Loads and unloads
+overlap.
+
+Waveform of one pattern, cycle by cycle (``P`` a pulse, ``-`` no pulse):
+
+=========  ========  ========  =========  ========  ===================  ==================
+cycle      core      fe        ring       tck       ``scan_en``          strobe
+=========  ========  ========  =========  ========  ===================  ==================
+0          ``-``     ``-``     ``-``      ``-``     rises at 0 ns        last flop of each
+                                                                         chain
+1 to 386   ``P``     ``P``     ``P``      ``P``     1                    previous response,
+                                                                         one flop a cycle
+387        ``-``     ``-``     ``-``      ``-``     falls at 0 ns,       none
+                                                    inputs at 20 ns
+388        ``-``     ``P``     ``-``      ``-``     0                    every output
+389        ``P``     ``-``     ``-``      ``-``     0                    every output
+390        ``-``     ``-``     ``P``      ``-``     0                    every output
+391        ``-``     ``-``     ``-``      ``P``     0                    every output
+=========  ========  ========  =========  ========  ===================  ==================
 
 Lockup latches and the falling-edge flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -104,7 +165,7 @@ Lockup latches and the falling-edge flop
 A chain that passes from one clock to another goes through a lockup latch
 (``sg13g2_dllrq_1``, named ``scan_lockup_*``, 111 in all). The latch is open
 while the clock of the flop before it is low, so it hands on that flop's bit of
-the previous cycle and adds no shift stage. This holds because the tester
+the previous cycle and adds no shift stage. This assumes that the tester
 drives all four clocks in phase. A skew between the clock pins at the tester
 eats into the half period that the latches give.
 
@@ -157,6 +218,22 @@ The tag in bits 55:48 is free. In simulation the first ``STATUS`` read after
 ``rst_n`` already shows 0x00000021 (``HELD`` and ``TABLES_STALE``), the sweep
 of the accumulator memories having ended.
 
+Instructions and registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The instruction register has 4 bits and captures 0001.
+
+==============  ======  ==========  ==========================================
+instruction     code    register    contents
+==============  ======  ==========  ==========================================
+IDCODE          0010    32 bits     0x0C3E5001, selected after
+                                    Test-Logic-Reset
+BIST_CONTROL    1000    16 bits     13:0 macro select, 14 start
+BIST_STATUS     1001    18 bits     13:0 fail per macro, 14 done, 15
+                                    running, 16 refused, 17 pass
+BYPASS          others  1 bit
+==============  ======  ==========  ==========================================
+
 TAP sequences
 ~~~~~~~~~~~~~
 
@@ -194,10 +271,21 @@ bits        field                       pass value
 ==========  ==========================  ======================================
 
 A good device reads 0x24000. A done word without pass names the failing
-macros in bits 13:0, numbered as in the interface document (3:0
-``u_ti.u_cell[0..3]``, 5:4 ``u_ti.u_pilot[0..1]``, 7:6 ``u_acc.u_chan[0..1]``,
-11:8 ``u_acc.u_err[0..3]``, 12 ``u_eq.u_level``, 13 ``u_fe.u_class``). A
-refused start means that the hold was not established, a readout or the sweep
+macros in bits 13:0, one bit per macro. Each bit is the sticky compare of that
+macro's collar, so a faulty macro fails alone and the others still pass.
+
+=====  ============================
+bit    macro
+=====  ============================
+0..3   ``u_ti.u_cell[0..3]``
+4, 5   ``u_ti.u_pilot[0..1]``
+6, 7   ``u_acc.u_chan[0..1]``
+8..11  ``u_acc.u_err[0..3]``
+12     ``u_eq.u_level``
+13     ``u_fe.u_class``
+=====  ============================
+
+A refused start means that the hold was not established, a readout or the sweep
 was running, or the core was in reset, and the run must be repeated after the
 hold step.
 
@@ -205,8 +293,9 @@ Expected time
 ~~~~~~~~~~~~~
 
 A run on all macros takes 10,312 core cycles from the Update-DR of the start to
-the status capture that first shows done, against the specification's limit of
-25,000. A status scan takes 25 ``tap_tck`` cycles (about 250 core cycles), so
+the status capture that first shows done, 41% of the specification's limit of
+25,000. March C- itself takes 10 x 1,024 = 10,240 cycles, and the rest is the
+guard cycles, the handshake and the polling. A status scan takes 25 ``tap_tck`` cycles (about 250 core cycles), so
 the figure includes up to one polling interval. From the release of ``rst_n``
 the whole procedure takes about 130 us.
 
@@ -223,115 +312,241 @@ Simulations
 
 The simulations run in Icarus Verilog on the netlist that OpenROAD writes from
 the database, with the kit's standard cell, pad and SRAM models (``FUNCTIONAL``
-behavioural SRAMs). Every flop and latch model gets a 0.1 ns output delay in a
-copy made at build time. With zero delays, Icarus can let a flop behind more
-clock buffers take its neighbour's new value, which would read as a broken
-chain. The netlist writer traces the chains from the database itself,
-following each scan input through buffers to the ``SCD`` pins, lockup latches
-and scan-out muxes, and stops if a chain forks, breaks or leaves a scan flop
-off.
+behavioural SRAMs in the zero-delay runs). Every flop and latch model gets a
+0.1 ns output delay in a copy made at build time. With zero delays, Icarus can
+let a flop behind more clock buffers take its neighbour's new value, which
+would read as a broken chain. The netlist writer traces the chains from the
+database itself, following each scan input through buffers and inverters to
+the ``SCD`` pins, lockup latches and scan-out muxes, and stops if a chain
+forks, breaks or leaves a scan flop off. ``chains.txt`` gives every member
+with its clock, edge and the number of inversions before it.
 
-===========================  ====================================================
-make target                  what it does
-===========================  ====================================================
-``dft-netlist``              writes ``netlist.v`` and ``chains.txt`` from
-                             ``DFT_DB`` (default ``final.odb``) into
-                             ``build/crake_mer/dft/NAME``
-``dft-scan``                 shifts an alternating 0011 sequence through every
-                             chain, then one walking one per chain, and checks
-                             every scan output in every cycle against its input
-                             delayed by the traced length
-``dft-bist``                 the BIST procedure above through the pins, with the
-                             cycle count
-``dft-reset-x``              the RTL and the netlist for about 1,000 core
-                             cycles after reset with all clocks running,
-                             defined inputs and an IDCODE scan, checking that
-                             ``fe_hold``, ``fe_res_valid``, ``fe_res_last``,
-                             ``irq``, ``ring_sdo`` and ``tap_tdo`` are never X
-                             or Z (``dft-reset-x-rtl`` and
-                             ``dft-reset-x-netlist`` run one each)
-``dft``                      all three
-===========================  ====================================================
+==========================  =====================================================
+make target                 what it does
+==========================  =====================================================
+``dft-netlist``             writes ``netlist.v`` and ``chains.txt`` from
+                            ``DFT_DB`` (default ``final.odb``) into
+                            ``build/crake_mer/dft/NAME``
+``dft-scan``                shifts an alternating 0011 sequence through every
+                            chain, then one walking one per chain, and checks
+                            every scan output in every cycle against its input
+                            delayed by the traced length
+``dft-scan-macros``         the same shift with every macro filled beforehand:
+                            no clock edge of ``A_CLK`` or ``A_BIST_CLK`` may
+                            find ``A_MEN`` or ``A_BIST_MEN`` other than 0, and
+                            no word may change
+``dft-capture``             two random patterns by the procedure above, each
+                            response compared with the reference below, with
+                            every output after each capture pulse and with the
+                            macro contents at the end
+``dft-bist``                the BIST procedure above through the pins, with the
+                            cycle count
+``dft-bist-fault``          the same with one memory cell of one macro stuck
+                            (``DFT_STUCK_MACRO``, default ``u_ti.u_pilot[1]``,
+                            ``DFT_STUCK_CELL``, default word 613 bit 37 at 1);
+                            passes when the status is done with that macro's
+                            fail bit alone
+``dft-reset-x``             the RTL and the netlist for about 1,000 core
+                            cycles after reset with all clocks running,
+                            defined inputs and an IDCODE scan, checking that
+                            ``fe_hold``, ``fe_res_valid``, ``fe_res_last``,
+                            ``irq``, ``ring_sdo`` and ``tap_tdo`` are never X
+                            or Z
+``dft-timed``               shift, capture and BIST at slow and fast with the
+                            delays of the database (``dft-scan-slow`` to
+                            ``dft-bist-fast`` run one each)
+``dft``                     all of the above
+==========================  =====================================================
 
-``DFT_DB=build/crake_mer/4_place.odb`` selects the placed database. Each run
-prints its result line (``SCAN PASS``, ``BIST PASS``, ``RESET X PASS`` or the
-failure) and exits non-zero on failure.
+Each run prints its result line (``SCAN PASS``, ``SCAN MACROS PASS``,
+``CAPTURE PASS``, ``BIST PASS``, ``BIST FAULT DETECTED``, ``RESET X PASS`` or
+the failure) and exits non-zero on failure.
+
+Capture reference
+~~~~~~~~~~~~~~~~~
+
+The capture run compares the chip with a second simulation of the synthesized
+netlist before scan insertion (``synth.v``, ``DFT_SYNTH``). In a copy of it,
+every ``sg13g2_dfrbpq_1`` is replaced by ``reference_flop``, which keeps the
+kit's flop and lets the bench load a value into it through its own clock. Both
+netlists start from the same macro contents and read data. After each load the
+bench loads the same state into the reference's flops by name, applies the
+same inputs and the same capture pulses, and expects the unloaded chains, the
+outputs and the macros to match it. The reference never shifts, so a fault in
+the stitching, a lockup latch, the scan muxes or the test-mode logic shows as
+a difference. An unknown expected value counts as a failure.
+
+The stuck memory cell
+~~~~~~~~~~~~~~~~~~~~~
+
+The kit's SRAM model is left as it is. The fault run writes the stuck value
+back into the chosen cell of the named instance just after every clock edge of
+that macro, so every later read returns it. March C- reads every cell with
+both values, so one stuck bit makes the collar's compare fail.
+
+Timed runs
+~~~~~~~~~~
+
+For each corner, OpenSTA reads that corner's Liberty, the database and the
+SPEF that the finishing stage wrote beside it (``final_slow.spef``,
+``final_fast.spef``), with the board's slews and loads from the at-speed
+constraints, and writes an SDF, one corner a session. Icarus takes the largest
+value of each delay triple at slow and the smallest at fast. A run fails when
+the annotation reports an error, whatever its bench says. The SRAMs are
+compiled from their timing view, so that their read paths take the SDF.
+
+Icarus cannot take every construct of the SDF, so ``bench_names.py sdf``
+rewrites it as follows:
+
+===============================  =============================================
+construct                        what we do and why
+===============================  =============================================
+``VOLTAGE``, ``PROCESS`` and     left out; they have no typical value, which
+``TEMPERATURE``                  Icarus reads as an error
+``TIMINGCHECK`` on every cell    left out; Icarus runs no timing check, and
+and macro                        turns each ``$setuphold`` into a plain copy
+                                 of its signals
+``COND`` entries on               left out; Icarus cannot parse their ``&``
+``sg13g2_sdfrbpq``, ``o21ai``,   expressions. OpenSTA writes an unconditional
+``a21oi``, ``xor2``, ``xnor2``,  arc beside each, which is kept
+``mux2`` and other cells
+wires to the pads' ``pad`` pins  left out; Icarus cannot delay an inout pin,
+and to the bond pads             and the bond pads are not in the netlist
+wires from tie cells             left out; they have no delay, and Icarus
+                                 cannot place one on a macro bus pin that a
+                                 tie drives on several bits
+``A_CLK`` to ``A_DOUT[n]`` of    joined into one arc to the whole bus with
+each SRAM                        the largest delay of its bits, because
+                                 Icarus reads no bit index on an ``IOPATH``
+                                 port
+``A_BIST_CLK`` to ``A_DOUT``     added with the ``A_CLK`` delay. The kit's
+                                 Liberty times ``A_DOUT`` from ``A_CLK``
+                                 alone, the model has a path from both, and
+                                 both pins are on one net
+===============================  =============================================
+
+The main gap is the timing checks: a setup or hold violation in a timed run
+shows only where it changes a captured value, and never as a violation. The
+sign-off timing of the shift, capture and bist modes covers them.
 
 Results
 ~~~~~~~
 
-The last runs used the placed database (``4_place.odb``) of commit a3f9a6c,
-built in a scratch folder, because ``final.odb`` did not exist yet. The runs
-must be repeated on ``final.odb``.
+The runs below used a ``final.odb`` and its SPEFs copied into a scratch
+folder from a chip build whose RTL, constraints and scan scripts are those of
+commit 8448115. The ECO scripts changed while that build ran (up to commit
+63b8a27), so the runs must be repeated on the next complete build. The
+zero-delay runs also passed on ``4_place.odb`` of the same build. Times are
+for the simulation alone, one thread each, with three runs side by side.
 
-=================  ==========================================  ==========
-run                result                                      run time
-=================  ==========================================  ==========
-``dft-scan``       pass, 16 chains of 382 to 386 flops,        42 s
-                   1,060 shift cycles
-``dft-bist``       pass, status 0x24000, 10,312 core cycles    71 s
-``dft-reset-x``    pass on RTL and netlist, 1,013 core         1 s, 8 s
-                   cycles, no unknown control output
-=================  ==========================================  ==========
+=====================  ================================================  ==========
+run                    result on ``final.odb``                           run time
+=====================  ================================================  ==========
+``dft-scan``           pass, 16 chains of 382 to 386 flops, 1,060        30 s
+                       shift cycles
+``dft-scan-macros``    pass, 2,120 clock edges of each macro with        29 s
+                       both enables low, no word changed
+``dft-capture``        pass, 2 patterns, 12,286 responses, 8 strobes     45 s
+                       of 22 outputs, 5 macro words written in capture,
+                       all as the reference
+``dft-bist``           pass, status 0x24000, 10,312 core cycles          70 s
+``dft-bist-fault``     pass, status 0x04020 (done, ``u_ti.u_pilot[1]``   49 s
+                       alone failing)
+``dft-reset-x``        pass on RTL and netlist, 1,013 core cycles, no    1 s, 8 s
+                       unknown control output
+``dft-scan-fast``      pass, no annotation error                         1,668 s
+``dft-scan-slow``      pass, no annotation error                         1,566 s
+``dft-capture-slow``   pass, 2 patterns, every response as the           1,928 s
+                       zero-delay reference
+``dft-capture-fast``   not run
+``dft-bist-slow``      not run to its end (stopped after a few minutes)
+``dft-bist-fast``      not run
+=====================  ================================================  ==========
 
-The three ran side by side, one thread each. The times are for the
-simulation alone, and compiling the netlist adds about 6 s. On the routed
-database of the commit before (``6_route.odb``, with its clock tree and 1,112
-hold buffers) BIST took 127 s.
+A timed run spends about 2 minutes reading the SDF and then runs about 50
+times slower than the zero-delay run, so a timed shift takes about 28 minutes
+and a timed BIST, with three times the simulated time, well over an hour.
+``dft-timed`` therefore takes several hours, and its BIST and fast capture runs
+were not completed in this round. These are misses until they have run.
 
-Before commit a3f9a6c the scan run failed in two chains, on the placed, clock
-tree and routed databases alike. Shifting a one through the ring's
-``core_soft_reset`` and ``fe_soft_reset`` flops cleared the 14 reset
-synchronizer flops behind them in mid-chain, because those flops took the
-soft resets in test mode too. With their resets tied inactive in a copy of the
-database, all 16 chains passed. The synchronizer flops now clear from ``rst_n``
-alone in test mode.
+On the routed database before its ECO (``6_route.odb`` of the same build),
+the timed shift passed at slow (1,690 s) and failed at fast in one chain::
+
+    chain  4  fe_cell_re[4]  -> fe_res_data[4]    382 flops   8 lockup latches  450 errors, first at cycle 381: 1, expected 0
+    SCAN FAIL 1 of 16 chains
+
+The chain loses two stages at ``u_fe.u_cell_fifo.write_gray[4]`` and
+``u_fe.u_cell_fifo.g_read_pointer_sync[1].u_sync.meta``, the two endpoints
+with the least shift hold slack at fast (0.02 ns). Their clock arrives 0.24 ns
+after that of the flop before them, whose output changes 0.15 ns after its
+clock, so the new bit reaches ``SCD`` 0.09 ns before the capturing edge. The
+timer accepts this because the kit's Liberty gives the pin a hold time of
+-0.10 ns. The kit's Verilog model has no hold window, and Icarus could not
+apply one anyway, so the simulation takes the new bit. The timed simulation is
+therefore pessimistic by the negative hold time of the scan flops. On
+``final.odb``, after the ECO, the fast shift passes.
 
 Bad inputs
 ~~~~~~~~~~
 
-Each simulation was seen to fail on a changed input. The case scripts change
-the database after the chains are traced, so the netlist no longer matches its
-description.
+Each zero-delay check was seen to fail on a changed input. The case scripts in
+``tests/cases/dft`` change the database after the chains are traced
+(``DFT_EDIT``), so the netlist no longer matches its description or its
+reference. These ran on ``4_place.odb``.
 
-* Scan, with the SCD of the 200th flop of chain 5 moved to the net feeding the
-  199th::
+===================  ===============================  ========================================
+check                case                             result line
+===================  ===============================  ========================================
+``dft-scan``         ``skipped_flop.tcl``, the SCD    ``SCAN FAIL 1 of 16 chains``, chain 5
+                     of the 200th flop of chain 5     with 228 errors from cycle 383
+                     moved to the net feeding the
+                     199th
+``dft-scan-macros``  ``macro_enabled_in_shift.tcl``,  ``SCAN MACROS FAIL 1 of 14 macros
+                     ``A_MEN`` of ``u_eq.u_level``    enabled or written in shift``, with
+                     tied high                        2,120 of 2,120 clock edges enabled and
+                                                      2 words changed
+``dft-capture``      ``inverted_d_pin.tcl``, an       ``CAPTURE FAIL 1 of 16 chains``, flop
+                     inverter in front of the D pin   100 of chain 7 unloaded 1 where the
+                     of the 100th flop of chain 7     reference captured 0
+``dft-bist``         ``stuck_read_bit.tcl``, read     ``BIST FAIL status 0x04200 done
+                     data bit 7 of                    fail:u_acc.u_err[1]``
+                     ``u_acc.u_err[1]`` tied low
+``dft-bist-fault``   ``blind_collar.tcl``, the D pin  ``BIST FAULT MISSED status 0x24000 pass
+                     of the ``u_ti.u_pilot[1]``       done``, where 0x04020 was expected
+                     collar's fail flop tied low
+``dft-reset-x``      the reset of ``irq`` removed     ``RESET X FAIL 1 unknown values on the
+                     from a copy of                   control outputs``, after ``irq is x``
+                     ``mer_ring_registers.sv``
+===================  ===============================  ========================================
 
-    make dft-scan DFT_DB=build/crake_mer/4_place.odb DFT_EDIT=tests/cases/dft/skipped_flop.tcl
+A case runs as, for example::
 
-  which printed::
+    make dft-capture DFT_DB=build/crake_mer/4_place.odb DFT_EDIT=tests/cases/dft/inverted_d_pin.tcl
 
-    chain  5  fe_cell_re[5]  -> fe_res_data[5]    384 flops   2 lockup latches  228 errors, first at cycle 383: 1, expected 0
-    SCAN FAIL 1 of 16 chains
-
-* BIST, with read data bit 7 of ``u_acc.u_err[1]`` tied low::
-
-    make dft-bist DFT_DB=build/crake_mer/4_place.odb DFT_EDIT=tests/cases/dft/stuck_read_bit.tcl
-
-  which printed::
-
-    BIST_STATUS 0x04200 done fail:u_acc.u_err[1] after 45 reads
-    BIST FAIL status 0x04200 done fail:u_acc.u_err[1], expected 0x24000 (pass and done, no fail bit)
-
-* Reset, with the reset of the ``irq`` register removed from a copy of
-  ``mer_ring_registers.sv``::
+The reset case replaces one RTL file::
 
     mkdir -p build/crake_mer/dft/cases
     sed '/^      irq <= 1.b0;$/d' rtl/mer_ring_registers.sv > build/crake_mer/dft/cases/mer_ring_registers.sv
     make dft-reset-x-rtl DFT_RTL_DIR=build/crake_mer/dft/rtl-irq_without_reset \
       DFT_RTL_FILES='$(subst rtl/mer_ring_registers.sv,build/crake_mer/dft/cases/mer_ring_registers.sv,$(RTL_FILES))'
 
-  which printed::
-
-    400.5 ns: irq is x
-    RESET X FAIL 1 unknown values on the control outputs
+The timed check has no case script of its own. Its failure on the routed
+database before the ECO (above) shows that the annotated delays reach the
+chains and that a hold race breaks the comparison.
 
 What the simulations leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* They run with zero cell delays, so timing is left to sign-off.
-* Scan is simulated in shift only. Capture and the patterns themselves come
-  from ATPG.
+* No ATPG. The patterns are random, so the runs show the procedure and the
+  netlist, not fault coverage.
+* Capture pulses come one tester cycle apart, so the simulated capture is not
+  at speed.
+* Icarus runs no timing checks, so the timed runs find a violation only where
+  it changes a value.
 * The SRAM models are the kit's behavioural ones, so BIST shows the
-  sequencer, collars and status path, and finds a stuck read bit, but says
+  sequencer, collars and status path, and a stuck cell or read bit, but says
   nothing about the macros' own faults.
+* The timed BIST at both corners and the timed capture at fast did not run
+  to their end in this round.
+* The scan flops' negative hold times are not modelled, so a timed shift can
+  fail where the timer passes (see Timed runs).

@@ -21,6 +21,24 @@ module bist_tb;
 
   `include "mission_harness.svh"
 
+  initial begin
+    string path;
+
+    if ($value$plusargs("sdf=%s", path)) begin
+      $sdf_annotate(path, dut);
+    end
+  end
+
+  // FAULTY MACRO
+  // A stuck memory cell in one macro, from dft.mk's fault run, must make that
+  // macro alone fail
+`ifdef STUCK_CELL
+  `include "stuck_cell.svh"
+`else
+  localparam string STUCK_MACRO = "";
+  localparam string STUCK_FAULT = "";
+`endif
+
   longint core_cycles = 0;
 
   always @(posedge core_clk) begin
@@ -210,11 +228,30 @@ module bist_tb;
     // Result
     $display("BIST_STATUS %s after %0d reads", decode(captured[17:0]), polls);
     $display("bist_core_cycles %0d from the start's Update-DR to the capture that shows done", cycles);
-    if (captured[17:0] !== 18'h24000) begin
-      fail($sformatf("status %s, expected 0x24000 (pass and done, no fail bit)", decode(captured[17:0])));
+    for (int m = 0; m < 14; m++) begin
+      $display("macro %2d  %-16s %s", m, macro_name(m), captured[m] === 1'b0 ? "pass" : "fail");
     end
     if (cycles >= CYCLE_LIMIT) begin
       fail($sformatf("%0d core cycles, not under %0d", cycles, CYCLE_LIMIT));
+    end
+    if (STUCK_MACRO != "") begin
+      logic [17:0] wanted;
+
+      wanted = 18'h04000;
+      for (int m = 0; m < 14; m++) begin
+        wanted[m] = macro_name(m) == STUCK_MACRO;
+      end
+      $display("%s of %s from the bench", STUCK_FAULT, STUCK_MACRO);
+      if (captured[17:0] !== wanted) begin
+        $display("BIST FAULT MISSED status %s, expected 0x%05h (done, %s alone failing)", decode(captured[17:0]), wanted,
+                 STUCK_MACRO);
+        $fatal(1);
+      end
+      $display("BIST FAULT DETECTED");
+      $finish;
+    end
+    if (captured[17:0] !== 18'h24000) begin
+      fail($sformatf("status %s, expected 0x24000 (pass and done, no fail bit)", decode(captured[17:0])));
     end
     $display("BIST PASS");
     $finish;

@@ -17,9 +17,10 @@ DFT_NETLIST_MODELS := $(DFT_CELL_MODELS) $(DFT_KIT)/sg13g2_io/verilog/sg13g2_io.
 DFT_RTL_MODELS := tests/dft/rtl_pads.v $(DFT_CELL_MODELS) $(DFT_SRAM_MODELS)
 DFT_IVERILOG := iverilog -g2012 -DFUNCTIONAL -I tests/dft
 
-.PHONY: dft dft-netlist dft-scan dft-bist dft-reset-x dft-reset-x-rtl dft-reset-x-netlist
+.PHONY: dft dft-netlist dft-scan dft-scan-macros dft-capture dft-bist dft-bist-fault dft-reset-x dft-reset-x-rtl \
+  dft-reset-x-netlist dft-timed
 
-dft: dft-scan dft-bist dft-reset-x
+dft: dft-scan dft-scan-macros dft-capture dft-bist dft-bist-fault dft-reset-x dft-timed
 dft-netlist: $(DFT_DIR)/netlist.v
 dft-reset-x: dft-reset-x-rtl dft-reset-x-netlist
 
@@ -38,9 +39,11 @@ $(DFT_DIR)/netlist.v: $(DFT_DB) tests/dft/write_netlist.tcl $(DFT_EDIT)
 	  status=$$?; grep '^DFT' $(DFT_DIR)/netlist.log; exit $$status
 
 # Compile a bench with its sources, run it and keep its log: bench, output
-# folder, sources, plusargs, the line that passes
+# folder, sources, plusargs, the line that passes, and the compiler if not the
+# zero-delay one
 define dft_run
-	$(DFT_IVERILOG) -s $(1) -o $(2)/$(1).vvp tests/dft/$(1).sv $(3) > $(2)/$(1).compile.log 2>&1 \
+	@mkdir -p $(2)
+	$(or $(6),$(DFT_IVERILOG)) -s $(1) -o $(2)/$(1).vvp tests/dft/$(1).sv $(3) > $(2)/$(1).compile.log 2>&1 \
 	  || (grep -v 'sorry' $(2)/$(1).compile.log | head -20; exit 1)
 	start=$$SECONDS; vvp -n $(2)/$(1).vvp $(4) > $(2)/$(1).log 2>&1; status=$$?; \
 	  echo "run time $$((SECONDS - start)) s" >> $(2)/$(1).log; \
@@ -60,3 +63,95 @@ dft-reset-x-netlist: $(DFT_DIR)/netlist.v $(DFT_NETLIST_MODELS)
 dft-reset-x-rtl: $(DFT_RTL_FILES) $(DFT_RTL_MODELS)
 	@mkdir -p $(DFT_RTL_DIR)
 	$(call dft_run,reset_x_tb,$(DFT_RTL_DIR),$(DFT_RTL_FILES) $(DFT_RTL_MODELS),,RESET X PASS)
+
+# CAPTURE
+# The reference is the synthesized netlist before scan insertion, with each
+# flop behind a wrapper that lets the bench load the scan state into it.
+DFT_SYNTH ?= $(BUILD)/synth.v
+DFT_CAPTURE_SOURCES = $(DFT_DIR)/reference.v tests/dft/reference_flop.v $(DFT_NETLIST_MODELS)
+
+$(DFT_DIR)/reference.v: $(DFT_SYNTH)
+	@mkdir -p $(@D)
+	sed -e 's/^module crake_mer(/module crake_mer_reference(/' -e 's/^\( *\)sg13g2_dfrbpq_1 /\1reference_flop /' $< > $@
+	grep -q '^module crake_mer_reference(' $@
+	! grep -q '^ *sg13g2_s*df' $@
+
+$(DFT_DIR)/capture_tables.svh: $(DFT_DIR)/netlist.v tests/dft/bench_names.py
+	python3 tests/dft/bench_names.py capture $(DFT_DIR)/chains.txt $< $@
+
+dft-capture: $(DFT_DIR)/netlist.v $(DFT_DIR)/capture_tables.svh $(DFT_DIR)/reference.v $(DFT_NETLIST_MODELS)
+	$(call dft_run,scan_capture_tb,$(DFT_DIR),$(DFT_DIR)/netlist.v $(DFT_CAPTURE_SOURCES) -I $(DFT_DIR),,CAPTURE PASS)
+
+# BIST WITH A FAULTY MACRO
+# One memory cell of one macro is held stuck from the bench, and the run passes
+# when BIST reports that macro alone as failing
+DFT_STUCK_MACRO ?= u_ti.u_pilot[1]
+DFT_STUCK_CELL ?= 613 37 1
+
+$(DFT_DIR)/fault/stuck_cell.svh: $(DFT_DIR)/netlist.v tests/dft/bench_names.py
+	@mkdir -p $(@D)
+	python3 tests/dft/bench_names.py stuck $< '$(DFT_STUCK_MACRO)' $(DFT_STUCK_CELL) $@
+
+dft-bist-fault: $(DFT_DIR)/netlist.v $(DFT_DIR)/fault/stuck_cell.svh $(DFT_NETLIST_MODELS)
+	$(call dft_run,bist_tb,$(DFT_DIR)/fault,$(DFT_DIR)/netlist.v $(DFT_NETLIST_MODELS) -DSTUCK_CELL -I $(DFT_DIR)/fault,,BIST FAULT DETECTED)
+
+# MACROS IN SHIFT
+# The shift run again with every macro filled beforehand and watched: no clock
+# edge may find A_MEN or A_BIST_MEN high, and no word may change
+$(DFT_DIR)/macros/macro_watch.svh: $(DFT_DIR)/netlist.v tests/dft/bench_names.py
+	@mkdir -p $(@D)
+	python3 tests/dft/bench_names.py watch $< $@
+
+dft-scan-macros: $(DFT_DIR)/netlist.v $(DFT_DIR)/macros/macro_watch.svh $(DFT_NETLIST_MODELS)
+	$(call dft_run,scan_shift_tb,$(DFT_DIR)/macros,$(DFT_DIR)/netlist.v $(DFT_NETLIST_MODELS) -DMACRO_WATCH -I $(DFT_DIR)/macros,+chains=$(DFT_DIR)/chains.txt,SCAN MACROS PASS)
+
+# TIMED RUNS
+# Shift, capture and BIST again with the delays of the routed database, one SDF
+# a corner, each written by OpenSTA in a session of its own after reading that
+# corner's SPEF. The macros' timing view is compiled in place of FUNCTIONAL so
+# that their clock-to-output paths take the SDF too. Icarus takes the largest
+# delay of each triple at slow and the smallest at fast. It drops COND entries
+# and every TIMINGCHECK, see doc/test_procedures.rst.
+DFT_CORNERS := slow fast
+DFT_DELAY_slow := max
+DFT_DELAY_fast := min
+DFT_TIMED_DIR ?= $(DFT_DIR)/timed
+DFT_TIMED_IVERILOG = iverilog -g2012 -gspecify -ginterconnect -T$(DFT_DELAY_$(1)) -I tests/dft
+
+$(DFT_TIMED_DIR)/netlist.v: $(DFT_DIR)/netlist.v tests/dft/bench_names.py
+	@mkdir -p $(@D)
+	python3 tests/dft/bench_names.py timed $< $@
+
+$(DFT_TIMED_DIR)/%.sdf: $(DFT_DB) $(DFT_DB:.odb=_%.spef) tests/dft/write_sdf.tcl tests/dft/bench_names.py
+	@mkdir -p $(@D)
+	DFT_CORNER=$* DFT_DB=$(DFT_DB) DFT_SPEF=$(DFT_DB:.odb=_$*.spef) DFT_SDF=$(@D)/$*_opensta.sdf \
+	  $(OPENROAD) tests/dft/write_sdf.tcl > $(@D)/sdf_$*.log 2>&1 || (tail -20 $(@D)/sdf_$*.log; exit 1)
+	grep '^DFT' $(@D)/sdf_$*.log
+	python3 tests/dft/bench_names.py sdf $(@D)/$*_opensta.sdf $@
+	rm $(@D)/$*_opensta.sdf
+
+$(DFT_TIMED_DIR)/capture_tables.svh: $(DFT_TIMED_DIR)/netlist.v tests/dft/bench_names.py
+	python3 tests/dft/bench_names.py capture $(DFT_DIR)/chains.txt $< $@
+
+# A run whose annotation left out an entry fails, even when its bench passed
+define dft_annotated
+	! grep -m 5 'SDF ERROR\|SDF WARNING\|VPI error' $(1)
+endef
+
+define dft_timed
+.PHONY: dft-scan-$(1) dft-capture-$(1) dft-bist-$(1)
+dft-timed: dft-scan-$(1) dft-capture-$(1) dft-bist-$(1)
+
+dft-scan-$(1): $(DFT_TIMED_DIR)/netlist.v $(DFT_TIMED_DIR)/$(1).sdf $(DFT_NETLIST_MODELS)
+	$$(call dft_run,scan_shift_tb,$(DFT_TIMED_DIR)/$(1),$(DFT_TIMED_DIR)/netlist.v $(DFT_NETLIST_MODELS),+chains=$(DFT_DIR)/chains.txt +sdf=$(DFT_TIMED_DIR)/$(1).sdf,SCAN PASS,$(call DFT_TIMED_IVERILOG,$(1)))
+	$$(call dft_annotated,$(DFT_TIMED_DIR)/$(1)/scan_shift_tb.log)
+
+dft-capture-$(1): $(DFT_TIMED_DIR)/netlist.v $(DFT_TIMED_DIR)/$(1).sdf $(DFT_TIMED_DIR)/capture_tables.svh $(DFT_DIR)/reference.v $(DFT_NETLIST_MODELS)
+	$$(call dft_run,scan_capture_tb,$(DFT_TIMED_DIR)/$(1),$(DFT_TIMED_DIR)/netlist.v $(DFT_CAPTURE_SOURCES) -I $(DFT_TIMED_DIR),+sdf=$(DFT_TIMED_DIR)/$(1).sdf,CAPTURE PASS,$(call DFT_TIMED_IVERILOG,$(1)))
+	$$(call dft_annotated,$(DFT_TIMED_DIR)/$(1)/scan_capture_tb.log)
+
+dft-bist-$(1): $(DFT_TIMED_DIR)/netlist.v $(DFT_TIMED_DIR)/$(1).sdf $(DFT_NETLIST_MODELS)
+	$$(call dft_run,bist_tb,$(DFT_TIMED_DIR)/$(1),$(DFT_TIMED_DIR)/netlist.v $(DFT_NETLIST_MODELS),+sdf=$(DFT_TIMED_DIR)/$(1).sdf,BIST PASS,$(call DFT_TIMED_IVERILOG,$(1)))
+	$$(call dft_annotated,$(DFT_TIMED_DIR)/$(1)/bist_tb.log)
+endef
+$(foreach corner,$(DFT_CORNERS),$(eval $(call dft_timed,$(corner))))

@@ -50,6 +50,14 @@ module scan_shift_tb;
     .scan_en(scan_en)
   );
 
+  initial begin
+    string path;
+
+    if ($value$plusargs("sdf=%s", path)) begin
+      $sdf_annotate(path, dut);
+    end
+  end
+
   // CHAIN DESCRIPTION
   int length [CHAINS];
   int scan_in [CHAINS];
@@ -138,6 +146,26 @@ module scan_shift_tb;
     end
   endfunction
 
+  // MACROS IN SHIFT
+  // With test_mode and scan_en high, no macro may see an enabled clock edge,
+  // so every word filled at the start must still be there at the end
+`ifdef MACRO_WATCH
+  function automatic logic [63:0] watch_word(input int macro, input int address);
+    logic [63:0] x;
+
+    x = 64'h9E37_79B9_7F4A_7C15 * (64'(macro) * 64'h1_0000 + 64'(address + 1));
+    x = x ^ (x >> 31);
+    x = x * 64'hBF58_476D_1CE4_E5B9;
+    return x ^ (x >> 29);
+  endfunction
+
+  `include "macro_watch.svh"
+
+  initial begin
+    fill_watched_macros();
+  end
+`endif
+
   // CHECK
   int errors [CHAINS];
   int first_error [CHAINS];
@@ -214,11 +242,31 @@ module scan_shift_tb;
                  lockups[c], result);
       end
       $display("%0d shift cycles at %0.0f ns, %0d flops on %0d chains", total_cycles, PERIOD, flop_total, CHAINS);
+`ifdef MACRO_WATCH
+      begin
+        int written;
+
+        count_changed_words();
+        written = 0;
+        for (int m = 0; m < WATCHED_MACROS; m++) begin
+          $display("macro %-34s %0d of %0d clock edges enabled, %0d words changed", watched_names[m],
+                   enabled_edges[m], clock_edges[m], changed_words[m]);
+          written += (enabled_edges[m] != 0 || changed_words[m] != 0) ? 1 : 0;
+        end
+        if (written != 0) begin
+          $display("SCAN MACROS FAIL %0d of %0d macros enabled or written in shift", written, WATCHED_MACROS);
+          $fatal(1);
+        end
+      end
+`endif
       if (failed != 0) begin
         $display("SCAN FAIL %0d of %0d chains", failed, CHAINS);
         $fatal(1);
       end
       $display("SCAN PASS");
+`ifdef MACRO_WATCH
+      $display("SCAN MACROS PASS");
+`endif
       $finish;
     end
   end

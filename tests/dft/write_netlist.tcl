@@ -183,12 +183,12 @@ foreach port $scan_inputs {
     if {[string match sg13g2_sdf* $master]} {
       incr flops
       lassign [clock_source [[$inst findITerm CLK] getNet]] clock edge
-      lappend members [list flop $name $clock $edge]
+      lappend members [list flop $name $clock $edge $inverted]
       set net [[$inst findITerm Q] getNet]
     } else {
       incr lockups
       lassign [clock_source [[$inst findITerm GATE_N] getNet]] clock edge
-      lappend members [list lockup $name $clock $edge]
+      lappend members [list lockup $name $clock $edge $inverted]
       set net [[$inst findITerm Q] getNet]
     }
     if {$net eq "NULL"} {
@@ -212,8 +212,9 @@ if {$on_chains != $flop_total} {
 }
 
 # CHAIN DESCRIPTION
-# The scan testbench reads the summary lines, and the member lines are for
-# people.
+# The scan testbench reads the summary lines. A member line gives the clock and
+# edge of a flop or latch and the number of inversions, modulo 2, between the
+# scan input and its scan pin.
 set file [open $out_dir/chains.txt w]
 puts $file "database $::env(DFT_DB)"
 foreach chain $chains {
@@ -224,12 +225,12 @@ foreach chain $chains {
   puts $file "chain $number in $in_number $port out $out_number $out_port flops $flops lockups $lockups inverted $inverted"
   set position 0
   foreach member $members {
-    lassign $member kind name clock edge
+    lassign $member kind name clock edge polarity
     if {$kind eq "flop"} {
       incr position
-      puts $file "  $position $name $clock $edge"
+      puts $file "  $position $name $clock $edge $polarity"
     } else {
-      puts $file "  - $name $clock $edge"
+      puts $file "  - $name $clock $edge $polarity"
     }
   }
 }
