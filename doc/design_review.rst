@@ -54,7 +54,7 @@ Plan review
        negative time.
      - Output delay against the falling edge (``-clock_fall``), reason beside
        the constraint.
-     - sign-off timing of ``tap_tdo`` in every mode (runs r4 and r6, no
+     - sign-off timing of ``tap_tdo`` in every mode (runs r4, r6 and r7, no
        miss);
        ``bist`` (tester-style TDO sampling)
    * - R5
@@ -95,16 +95,16 @@ Plan review
      - The channel opens through the west column; chains are stitched through
        registers there.
      - scan stitching, the floorplan check in CI, ``make dft-scan``;
-       ``make metrics-floorplan`` on the routed r6 database finds one scan
-       net of 305.3 um, where hold repair put a delay cell at the driver's
-       end (a listed miss)
+       ``make metrics-floorplan`` on the final database (r7: longest scan
+       net 223.5 um; r6 had 305.3 um where hold repair put a delay cell at
+       the driver's end, which the ECO's scan repeater now splits)
    * - R10
      - Front-end input hold binds at the slow corner
      - medium
      - A 3.0 ns ``fe_clk`` tree at slow fails hold by about 1 ns on 23 inputs.
      - About 2.0 ns of insertion at slow, or delay cells on the inputs.
-     - sign-off hold at slow and fast on the ``fe_`` inputs (runs r4 and r6,
-       no miss); ``make metrics-insertion``
+     - sign-off hold at slow, typical and fast on the ``fe_`` inputs (runs
+       r4, r6 and r7, no miss); ``make metrics-insertion``
    * - R11
      - ``core_cycles_per_cell`` cannot be measured in the sustained run
      - medium
