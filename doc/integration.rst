@@ -9,8 +9,8 @@ reaches the IEEE 1149.1 TAP for memory BIST. The chip is one die in IHP SG13G2
 with a 79-pad ring, a 1.2 V core and 3.3 V pads.
 
 Figures measured on the layout name the run that gave them. They come from
-run r6, the layout built at the frozen RTL, which is not signed off (see Known
-limits). Other figures are the specification's.
+run r7, the layout that the committed chain builds from a clean checkout.
+Other figures are the specification's.
 
 Supplies and pads
 -----------------
@@ -40,9 +40,7 @@ board. Three of the five I/O supply pairs sit on the south edge, next to the
 19 front-end output drivers. Bond pad positions and the test role of every pin
 are given in the Crake-MER pinout document.
 
-.. r6 figure
-
-The die is 3,417.12 um square, with a core of 2,630.88 um square (r6).
+The die is 3,417.12 um square, with a core of 2,630.88 um square (r7).
 
 Test pins on the board
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -63,24 +61,22 @@ shift at 25 MHz and BIST on all 14 macros. The sign-off run solves the
 sustained stream at its own power against 1.6% (2% / 1.25). We solve scan
 shift and BIST at 1.25 times their power against 2%.
 
-.. r6 figure
+The figures are of run r7.
 
 =======================  ==========  ==========  ================  =======
 case                     core power  scaled to   drop, VDD / VSS   limit
 =======================  ==========  ==========  ================  =======
 sustained cell stream    53.9 mW     1.0 times   0.47% (5.60 mV)   1.6%
                                                  / 5.68 mV
-scan shift at 25 MHz     see below   1.25 times  0.53% / 0.56%     2%
-BIST on all 14 macros    see below   1.25 times  1.71% / 1.67%     2%
+scan shift at 25 MHz     30.0 mW     1.25 times  0.53% / 0.56%     2%
+BIST on all 14 macros    169.5 mW    1.25 times  1.71% / 1.67%     2%
 =======================  ==========  ==========  ================  =======
 
-.. r6 figure
-
 In the sustained stream at 27.43 Mcells/s the core draws about 45 mA from
-``VDD`` (53.9 mW at 1.2 V, r6). BIST gives by far the largest drop of the
-three cases, and the ``VDD`` regulator should be sized for its current. The
-power behind the scan shift and BIST drops is given in the analysis notes
-(Results).
+``VDD`` (53.9 mW at 1.2 V, r7). Scan shift at 25 MHz draws 30.0 mW and BIST
+on all 14 macros 169.5 mW, of which 120.3 mW in the macros (r7). BIST gives
+by far the largest drop of the three cases, and the ``VDD`` regulator should
+be sized for its current of about 141 mA.
 
 Only the core grid is solved. The pads' own power, which they draw mostly
 from ``IOVDD``, has no figure from any run, and dynamic drop is not computed.
@@ -117,11 +113,19 @@ the board. The specification's limit is 3.5 ns on every clock, measured from
 the edge at the pad to the latest register or macro clock pin, the input pad
 included.
 
-.. r6 figure
+Insertion delay from the clock pad to the latest sink (r7):
 
-The latest clock arrival of any clock is 2.930 ns, on ``core_clk`` at the slow
-corner at an SRAM's ``A_BIST_CLK`` (r6). The other three clocks arrive
-earlier. Per-clock figures are in the analysis notes (Results).
+==========  =====  =========  ========
+clock       slow   typical    fast
+==========  =====  =========  ========
+core_clk    2.930  1.941      1.328
+fe_clk      1.552  1.006      0.670
+ring_clk    1.332  0.855      0.561
+tap_tck     1.159  0.740      0.482
+==========  =====  =========  ========
+
+Figures are in ns. The latest ``core_clk`` sink at slow is an SRAM's
+``A_BIST_CLK``.
 
 Resets
 ------
@@ -204,12 +208,11 @@ and the inputs have about 11 ns of setup slack for delay cells beyond that.
 The 30 mA output pad takes about 4.1 ns of the output share into 10 pF at the
 slow corner.
 
-.. r6 figure
-
-In r6 setup is met in every mode at the slow corner, with a worst slack of
-+0.106 ns in every at-speed mode and +4.547 ns in scan shift. The hold misses
-(-0.047 ns at slow, -0.057 ns at typical, -0.098 ns at fast) are all at SRAM
-data inputs, so the front-end ports meet both budgets.
+In r7 setup and hold are met in every mode at slow, typical and fast with
+these budgets on the ports. The worst setup slack is +0.095 ns at slow in
+every at-speed mode (+4.535 ns in scan shift), and the worst hold slack
++0.031 ns at slow, +0.046 ns at typical and +0.034 ns at fast, all inside the
+chip.
 
 Only the cells have flow control:
 
@@ -349,10 +352,9 @@ device reads 0x24000 in ``BIST_STATUS``. BIST overwrites every macro, so at its
 end ``TABLES_STALE`` and ``BIST_DONE`` are set and the host reloads both
 tables and clears ``TABLES_STALE`` before it releases ``HOLD``.
 
-.. r6 figure
-
-A run on all 14 macros took 10,313 core cycles in the sign-off run of r6,
-about 103 us at 100.57 MHz, against the specification's limit of 25,000.
+A run on all 14 macros takes 10,313 core cycles in the RTL bench, about
+103 us at 100.57 MHz, against the specification's limit of 25,000. The same
+run passes on the final netlist of r7.
 
 Known limits
 ------------
