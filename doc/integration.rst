@@ -382,10 +382,3 @@ Known limits
   the clock-to-output.
 * Only the core's static drop has been computed. The I/O supply has no power
   or drop figure.
-
-.. r6 figure
-
-* The layout of r6 is not signed off. It misses hold at SRAM data inputs
-  (-0.098 ns at fast), slew on 27 pins and capacitance on 22 pins at slow,
-  one antenna net, and one scan net of 305.3 um against the specification's
-  300 um. The next run replaces every r6 figure in these notes.

@@ -224,3 +224,42 @@ target                      result
 ``dft-bist-fault``          BIST FAULT DETECTED, ``u_ti.u_pilot[1]`` alone fails
 ``dft-reset-x``             RESET X PASS on the RTL and on the netlist
 ==========================  ====================================================
+
+Sign-off runs on the way
+------------------------
+
+All on the final database of the chain, in the clean clone:
+
+==========================  =======  ===========================================
+run                         commit   verdict and classes
+==========================  =======  ===========================================
+``make signoff``            7346a32  SIGNOFF ERROR at once: the command refuses
+``--release --record``               to record in a release run. Its
+                                     ``make dft metrics`` part ran and passed.
+``--record --only slack,``  00c01e7  PARTIAL: 5 passed (placement, slack 99,
+``clocks,placement,``                clocks 55, routing 6, power 6); wrote 8
+``routing,power``                    figures to ``runs/signoff.csv``
+``--release`` (first)       00c01e7  FAIL: 29 passed, 1 failed (``record``: 9 main
+                                     figures of bench and constraints were not
+                                     in the record); lock, frozen, levels and
+                                     faults N/A
+``--record --only bench,``  00c01e7  PARTIAL: 4 passed (bench 17, constrained
+                                     40, sdc 50, exceptions 3); with ``--only
+                                     size`` one more; 9 figures added
+``sdc,constrained,``
+``exceptions``
+``--release`` (second)      1bf2f57  SIGNOFF PASS: 30 passed, record 19 of 19;
+                                     lock, frozen, levels and faults N/A
+==========================  =======  ===========================================
+
+The first release run passed every class but the record: DRC 3 of 3, LVS 27
+of 27, antenna, electrical 46 of 46, slack 99 of 99, crossings 14 of 14, IR
+0.47% on VDD (5.60 mV) and 5.68 mV on VSS, gate-level simulation 22 of 22,
+equivalence 6 of 6 and the final netlist against the RTL 7 of 7.
+
+The second release run (``build/signoff/crake_mer`` of the clean clone, 50
+minutes) ended in SIGNOFF PASS on ``crake_mer`` with an empty pending list.
+Lock reads N/A there because the clean clone has no locked copy beside it;
+``signoff run --only lock`` in the project passes 2 of 2. Its verdict line::
+
+    SIGNOFF PASS crake_mer: 30 passed; not applicable: lock, frozen, levels, faults

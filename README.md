@@ -14,23 +14,26 @@ through an IEEE 1149.1 TAP, and is one flat sign-off level, `crake_mer`.
 
 ## Status
 
-The chain rebuilt the chip from a clean clone (run r7): synthesis through
-routing at the frozen RTL, an ECO stage of six sessions that closes hold,
-slew, capacitance, antennas and the scan net length on the routed database,
-finishing, GDS and the hand-off views, all from committed scripts (commit
-9fa3e7b). On that database the sign-off command's timing, clock, routing,
-placement and power checks pass in every mode at slow, typical and fast
-(`build/signoff/record`, commit 00c01e7, which wrote `runs/signoff.csv`), and
-every project script passes: `make dft` and `make metrics`. The full release
-run, `signoff run signoff/crake_mer.toml --release`, was started on the same
-database at commit 00c01e7 and had not ended at this commit; until it ends
-with SIGNOFF PASS the design is not signed off. Release 1.0 is not declared.
+Release 1.0 is at commit 1bf2f57. The chain rebuilt the chip from a clean clone
+(run r7): synthesis through routing at the frozen RTL, an ECO stage of six
+sessions that closes hold, slew, capacitance, antennas and the scan net
+length on the routed database, finishing and GDS, all from committed scripts
+(commit 9fa3e7b). On that database `signoff run signoff/crake_mer.toml
+--release` ended in SIGNOFF PASS on `crake_mer` in every mode (`func`,
+`shift`, `capture`, `bist`, `tap`) at slow, typical and fast, with an empty
+pending list (run at commit 1bf2f57, 50 minutes, `build/signoff/crake_mer`
+of the clean clone). The project's own simulations and figures (`make dft`,
+timed runs included, and `make metrics`) passed on the same database. The
+record of the main figures, `runs/signoff.csv`, was written by a run of its
+own before the release run, which compared against it.
 
 ## Targets and results
 
 Each figure names the run that made it; run records are in `runs/`. Bench
 figures come from the frozen RTL (commit a3f9a6c), layout figures from run r7
-(the chain of commit 9fa3e7b built from a clean clone).
+(the chain of commit 9fa3e7b built from a clean clone). "r7 release run" is
+`signoff run signoff/crake_mer.toml --release` on that database at commit
+1bf2f57.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,48 +43,63 @@ figures come from the frozen RTL (commit a3f9a6c), layout figures from run r7
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI at 4fa724b |
 | coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | CI at 4fa724b |
 | size | at most 64,000 cells | 38,124 logic cells (49,644 with ABC buffers) | r7 synthesis |
-| setup, every mode, slow, typical, fast | no negative slack | +0.095 ns (func, capture, bist, tap at slow); shift +4.535 ns | r7 `build/signoff/record` |
-| hold, every mode and corner | no negative slack | +0.031 ns slow, +0.046 typical, +0.034 fast; shift +0.039 fast | r7 `build/signoff/record` |
-| electrical | Liberty's slew, capacitance, fanout 8 | flow's timer: no slew or capacitance miss at any corner | r7 ECO reports |
-| antennas | clean | flow's check: no net over the ratio | r7 ECO reports |
-| routing | signals on Metal2 to TopMetal1, no marker | pass, 6 of 6 | r7 `build/signoff/record` |
-| clocks | built tree, clock-pin slew, port skew | pass, 55 of 55 | r7 `build/signoff/record` |
-| die area | at most 11,680,000 um2 | 11,676,700 um2 (3,417.12 um square) | r7 |
+| setup, every mode, slow, typical, fast | no negative slack | +0.095 ns (func, capture, bist, tap at slow); shift +4.535 ns | r7 release run |
+| hold, every mode and corner | no negative slack | +0.031 ns slow, +0.046 typical, +0.034 fast; shift +0.039 fast | r7 release run |
+| electrical | Liberty's slew, capacitance, fanout 8 | 46 of 46 items: no pin over at slow, typical or fast | r7 release run |
+| antennas | clean | no net over the ratio | r7 release run |
+| routing | signals on Metal2 to TopMetal1, no marker | pass, 6 of 6 | r7 release run |
+| clocks | built tree, clock-pin slew, port skew | pass, 55 of 55 (clock-pin slew 143.6 ps) | r7 release run |
+| crossings | every crossing listed | 14 of 14 | r7 release run |
+| gate-level bench, equivalence | pass | gate-level 22 of 22; equivalence 6 of 6; final netlist against the RTL 7 of 7 | r7 release run |
+| LVS | clean | 27 of 27 items, extracted from the GDS | r7 release run |
+| DRC | clean | 3 of 3: no counted marker in the kit's main deck (591 rules) and density; extra rules left out above 10,000 cells | r7 release run |
+| die area | at most 11,680,000 um2 | 11,676,709 um2 (3,417.12 um square) | r7 release run `goals` |
 | core utilization | square core, 52% | 52.0%, core 2,630.88 um square | `make metrics-utilization` on r7 |
 | insertion delay | under 3.5 ns every clock and corner | 2.930 ns `core_clk`, 1.552 `fe_clk`, 1.332 `ring_clk`, 1.159 `tap_tck` (slow) | `make metrics-insertion` on r7 |
 | hold buffers | under 10% of cell area | 1.47% (742 cells) | `make metrics-hold` on r7 |
-| static IR drop, sustained workload | 1.6% | see the release run | r7 release run |
+| static IR drop, sustained workload | 1.6% | 0.47% on VDD (5.60 mV), 0.47% on VSS (5.68 mV) | r7 release run |
 | static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.53% / 0.56%; BIST 1.71% / 1.67% (VDD / VSS) | `make metrics-ir` on r7 |
 | scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386 flops (1.04%), 111 lockups, longest scan net 223.5 um; shift, capture and macro quiet pass on the final netlist | `make metrics-floorplan dft-scan dft-capture dft-scan-macros` on r7 |
 | keep-out of signal pads | 100 um | 101.3 um | floorplan check |
-| power, sustained workload | reported | 53.9 mW | r7 `build/signoff/record` |
+| power, sustained workload | reported | 53.9 mW | r7 release run |
 
 ## What is closed and what is open
 
 Closed: the specification and its review table, the reference model, the RTL
 (frozen), the self-checking testbench with coverage and mutants, the FIFO
 state checks, constraints for every mode, the chain from RTL to GDS with its
-ECO stage and CI checks, the hand-off views and pinout, the scan and BIST
-procedures with their netlist simulations, and the integration notes.
+ECO stage and CI checks, sign-off of the chip in every mode and corner with
+an empty pending list, the hand-off views and pinout, the scan and BIST
+procedures with their netlist simulations (zero-delay and timed), and the
+integration notes.
 
 Open:
 
-- The release run of r7 had not ended at this commit (see Status). DRC, LVS,
-  equivalence, crossings, gate-level simulation, IR of the sustained workload,
-  antennas and electrical rules are judged by the sign-off command only in
-  that run; the flow's own reports show no antenna, slew or capacitance miss.
-- The timed netlist simulations (`make dft-timed`, SDF at slow and fast) take
-  up to an hour or more each; on the final database they were still running at
-  this commit. On an earlier r7 database timed shift passed at both corners
-  and timed capture at slow.
+- No single `make signoff` invocation ran end to end. The chain to GDS ran in
+  one clean clone at the final scripts' content (stages are redone by content,
+  so the ECO fixes reran only from the stage that changed), `make views` and
+  the sign-off command ran as their own commands, and the one `make signoff`
+  run (with `SIGNOFF_ARGS="--release --record"`) stopped its sign-off part at
+  once, because the command refuses to record in a release run; its `make dft
+  metrics` part ran and passed. The times are in Running.
 - Five mutants survive the bench; the design review gives each reason.
 - Per-dimension slicing cannot read rotated 64- and 256-QAM below about 42 and
   48 dB. This follows from the slicer the requirements fix; the specification
   states the valid range, and the model's test of it is an expected failure.
-- The kit's extra DRC rules are left out of the working runs, as a release
-  leaves them out above 10,000 cells.
-- The lock check compares the project with a locked copy that the clean clone
-  has no access to; it reads N/A there.
+- The kit's extra DRC rules are left out, as a release leaves them out above
+  10,000 cells.
+- The lock check reads N/A in the clean clone, which has no locked copy beside
+  it; `signoff run --only lock` in the project passes 2 of 2.
+- The kit's LEF gives the output pads' core-side inputs no antenna gate area,
+  so no antenna check covers the nets into them; the kit's antenna deck with
+  diodes counted strictly was not run on the GDS.
+- No ATPG tool is on the machines: scan patterns are random states, and
+  pattern generation and fault coverage are not done here (see the test
+  procedures).
+- `flow/eco_drivers.tcl` repeats the driver procs of `flow/eco_timing.tcl`,
+  so that adding them to the antenna rounds did not rebuild the timing rounds;
+  they are to be folded into `flow/eco_common.tcl` at the next change of the
+  ECO scripts.
 
 ## Hand-off views
 
@@ -148,7 +166,10 @@ database.
 included, builds the hand-off views, and runs the sign-off command with,
 beside it, the netlist simulations (`make dft`) and the project's figures
 (`make metrics`). From a clean clone the chain to GDS took 2 h 42 min of stage time at eight
-threads (routing 66 min, the ECO stage 76 min, GDS 9 min); the views take a minute and
-the sign-off command about an hour and a half beside the simulations. `make place-modes` times the placed database in
+threads (routing 66 min, the ECO stage 76 min, GDS 9 min). The views take a
+minute, the sign-off command 50 minutes, and the simulations and figures
+beside it 31 minutes, six at a time (each timed simulation takes about 25
+minutes), so `make signoff` from a clean checkout takes about three and a
+half hours on this machine. `make place-modes` times the placed database in
 every mode, and `python3 tests/make_cases.py` regenerates the bench's cases
 from the model.
