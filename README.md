@@ -154,8 +154,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-Through `.ci/run` with an empty HOME it passed in 423 seconds from a clean
-clone of commit 4fa724b on this machine (15 cores). It runs the model's tests,
+Through `.ci/run` with an empty HOME it passed in 428 seconds from a clean
+clone of commit b8d09b9 on this machine (15 cores). It runs the model's tests,
 `signoff run signoff/crake_mer.toml --only lock,design,bench,coverage,mutants`,
 the bench again with the FIFO state checks bound in (`make bench-fifo`), the
 flow through global placement with its checks (constraints, macros, supplies,
