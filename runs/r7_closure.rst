@@ -263,3 +263,41 @@ Lock reads N/A there because the clean clone has no locked copy beside it;
 ``signoff run --only lock`` in the project passes 2 of 2. Its verdict line::
 
     SIGNOFF PASS crake_mer: 30 passed; not applicable: lock, frozen, levels, faults
+
+Antenna deck with diodes counted strictly
+-----------------------------------------
+
+The sign-off command's help (closing, IHP SG13G2) says that its antenna
+check does not see gates inside a hardened block, and that the kit's own
+antenna deck counts a driver as protection even where only a higher metal
+joins it; the kit's LEF also gives the output pads' core-side inputs no gate
+area. As a probe outside sign-off, the kit's
+``antenna.drc`` was run once on the final GDS of r7 in a stricter form that
+counts only real diode area: a copy made at run time outside the repository
+by the ``sed`` line of that help section, nothing of it committed::
+
+    klayout -b -r strict.drc -rd input=build/crake_mer/final.gds \
+      -rd topcell=crake_mer -rd report=antenna.lyrdb
+
+It took 20 minutes (one thread, 3.3 GB). The GDS holds the pad cells' full
+layout (the output pads' gate poly included), so their core-side inputs were
+judged. Result: three gates over the ratio of 200, all inside two SRAM
+macros near their address inputs, and none in a pad or a standard cell:
+
+=================================  ======================  ===================
+macro                              gate (um, GDS origin)    cumulative ratio
+=================================  ======================  ===================
+``u_eq.u_level.u_macro``           1690.95, 1782.5          216.6 (to Metal4)
+``u_acc.u_err[0].u_sram.u_macro``  2696.55, 1291.0          212.8 (Metal2)
+``u_acc.u_err[0].u_sram.u_macro``  2722.05, 1291.0          202.8 (Metal2)
+=================================  ======================  ===================
+
+Each gate lies 44 um inside its macro, in line with the pins ``A_ADDR[6]``,
+``A_ADDR[7]`` and ``A_BIST_ADDR[6]`` (``u_eq.u_level``) and ``A_ADDR[4]`` to
+``A_ADDR[5]``, ``A_ADDR[9]`` and their BIST twins (``u_acc.u_err[0]``); the
+probe did not trace them to one net. The same deck on the two macros' own
+GDS alone gives no marker, so the ratio comes from the top-level wire on
+those inputs. The same help section lets a ratio up to 220 stand under this
+stricter reading; all three are below it, and they are listed as a weakness
+rather than fixed. OpenROAD's ``check_antennas`` on the same database finds
+no violation, its worst net at 199.2 against 200 (``net14556``, Metal5).

@@ -91,8 +91,13 @@ Open:
 - The lock check reads N/A in the clean clone, which has no locked copy beside
   it; `signoff run --only lock` in the project passes 2 of 2.
 - The kit's LEF gives the output pads' core-side inputs no antenna gate area,
-  so no antenna check covers the nets into them; the kit's antenna deck with
-  diodes counted strictly was not run on the GDS.
+  so the sign-off command's antenna check does not cover the nets into them.
+  As a probe, the kit's antenna deck with only real diodes counted ran once
+  on the r7 GDS (pad layouts included): no marker in a pad or standard cell,
+  and three gates inside two SRAMs (`u_eq.u_level`, `u_acc.u_err[0]`) at
+  ratios of 202.8 to 216.6 against 200, on address inputs, below the 220
+  that the command's closing notes let stand under that reading. They are
+  listed, not fixed; see `runs/r7_closure.rst`.
 - No ATPG tool is on the machines: scan patterns are random states, and
   pattern generation and fault coverage are not done here (see the test
   procedures).
