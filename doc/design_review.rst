@@ -307,7 +307,11 @@ caught at the chip's ports:
      - ``u_acc.u_err[1]`` collar compare never enabled
      - The collar only reports a failing macro, and the macro model never
        fails, so BIST passes either way. Only a BIST run with a fault placed
-       in that macro can see it.
+       in that macro can see it. ``make dft-bist-fault-all`` is that run on
+       the final netlist, once for every macro: a stuck cell in
+       ``u_acc.u_err[1]`` gave status 0x04200, that macro alone failing, and
+       each of the other 13 macros was reported alone in the same way (r7
+       database). The bench on the RTL still lets the mutant through.
    * - 23
      - phase counts cleared in state ``WORDS`` instead of ``FINISH``
      - Equivalent in every reachable case. The result port has no

@@ -346,6 +346,10 @@ make target                 what it does
                             ``DFT_STUCK_CELL``, default word 613 bit 37 at 1);
                             passes when the status is done with that macro's
                             fail bit alone
+``dft-bist-fault-all``      the same once for each of the 14 macros
+                            (``dft-bist-fault-0`` to ``-13``), each with its
+                            own cell and stuck value inside 256 words of 32
+                            bits; not part of ``dft``
 ``dft-reset-x``             the RTL and the netlist for about 1,000 core
                             cycles after reset with all clocks running,
                             defined inputs and an IDCODE scan, checking that

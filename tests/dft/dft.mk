@@ -95,6 +95,22 @@ $(DFT_DIR)/fault/stuck_cell.svh: $(DFT_DIR)/netlist.v tests/dft/bench_names.py
 dft-bist-fault: $(DFT_DIR)/netlist.v $(DFT_DIR)/fault/stuck_cell.svh $(DFT_NETLIST_MODELS)
 	$(call dft_run,bist_tb,$(DFT_DIR)/fault,$(DFT_DIR)/netlist.v $(DFT_NETLIST_MODELS) -DSTUCK_CELL -I $(DFT_DIR)/fault,,BIST FAULT DETECTED)
 
+# The same run once for every macro, each with its own cell and stuck value,
+# so that every macro's collar compare is seen to report its own fault. Words
+# and bits stay inside the smallest macro (256 words of 32 bits).
+DFT_FAULT_MACROS := u_ti.u_cell[0] u_ti.u_cell[1] u_ti.u_cell[2] u_ti.u_cell[3] u_ti.u_pilot[0] u_ti.u_pilot[1] \
+  u_acc.u_chan[0] u_acc.u_chan[1] u_acc.u_err[0] u_acc.u_err[1] u_acc.u_err[2] u_acc.u_err[3] u_eq.u_level u_fe.u_class
+DFT_FAULT_NUMBERS := 0 1 2 3 4 5 6 7 8 9 10 11 12 13
+
+.PHONY: dft-bist-fault-all $(addprefix dft-bist-fault-,$(DFT_FAULT_NUMBERS))
+dft-bist-fault-all: $(addprefix dft-bist-fault-,$(DFT_FAULT_NUMBERS))
+
+$(addprefix dft-bist-fault-,$(DFT_FAULT_NUMBERS)): dft-bist-fault-%: $(DFT_DIR)/netlist.v tests/dft/bench_names.py $(DFT_NETLIST_MODELS)
+	@mkdir -p $(DFT_DIR)/fault_$*
+	python3 tests/dft/bench_names.py stuck $< '$(word $(shell echo $$(($* + 1))),$(DFT_FAULT_MACROS))' \
+	  $$(( (97 * $* + 13) % 256 )) $$(( (7 * $* + 3) % 32 )) $$(( $* % 2 )) $(DFT_DIR)/fault_$*/stuck_cell.svh
+	$(call dft_run,bist_tb,$(DFT_DIR)/fault_$*,$(DFT_DIR)/netlist.v $(DFT_NETLIST_MODELS) -DSTUCK_CELL -I $(DFT_DIR)/fault_$*,,BIST FAULT DETECTED)
+
 # MACROS IN SHIFT
 # The shift run again with every macro filled beforehand and watched: no clock
 # edge may find A_MEN or A_BIST_MEN high, and no word may change
