@@ -24,7 +24,7 @@ OPENROAD ?= openroad -no_init -exit
 COMMON := flow/config.tcl
 OPEN := $(COMMON) flow/open.tcl flow/layers.tcl
 
-.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci bench-fifo signoff check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci bench-fifo bench-macros signoff check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -90,12 +90,14 @@ flow-ci: $(BUILD)/4_1_global.odb
 	$(OPENROAD) flow/flow_checks.tcl 2>&1 | tee $(LOGS)/flow_checks.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) --no-print-directory check-floorplan
 
-# The test command: model tests, the bench with its mutants, the flow through
-# global placement with its checks, and the early sign-off of that database.
+# The test command: model tests, the bench with its mutants, the own bench
+# builds with the FIFO and SRAM wrapper checks, the flow through global
+# placement with its checks, and the early sign-off of that database.
 ci:
 	python3 -m pytest -q model
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory bench-fifo
+	$(MAKE) --no-print-directory bench-macros
 	$(MAKE) --no-print-directory flow-ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_1_global.odb --out build/signoff/ci-early
 
@@ -123,6 +125,37 @@ bench-fifo:
 	status=0; for test in $(BENCH_TESTS); do \
 	  log=$(BENCH_FIFO_DIR)/$${test#+test=}.log; \
 	  $(BENCH_FIFO_DIR)/obj/bench +verilator+seed+1 $$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log; then echo "$$test pass"; \
+	  else echo "$$test FAIL, see $$log"; grep -m 3 '%Error\|FAIL' $$log; status=1; fi; \
+	done; exit $$status
+
+# SRAM WRAPPER CHECKS
+# An RTL build with tb/mer_sram_check.sv bound into every SRAM wrapper, which
+# watches the macro pins in scan shift and can hold a read bit of every macro
+# stuck. It runs the sign-off runs that shift and test the memories
+# (reset_chip, bist) and two of its own: scan_macros (the bank sweep, traffic
+# and a BIST start in shift) and bist_collars with +read_fault, in which BIST
+# must report all 14 macros failing.
+# BENCH_MACROS_PATCH names a patch of tests/cases/macros/ that the build
+# applies to a copy of the RTL, to see the checks fail.
+BENCH_MACROS_PATCH ?=
+BENCH_MACROS_DIR := build/bench_macros$(if $(BENCH_MACROS_PATCH),-$(basename $(notdir $(BENCH_MACROS_PATCH))))
+BENCH_MACROS_RTL = $(if $(BENCH_MACROS_PATCH),$(addprefix $(BENCH_MACROS_DIR)/,$(RTL_FILES)),$(RTL_FILES))
+BENCH_MACROS_TESTS := reset_chip bist scan_macros bist_collars
+
+bench-macros:
+	@mkdir -p $(BENCH_MACROS_DIR)
+	$(if $(BENCH_MACROS_PATCH),rm -rf $(BENCH_MACROS_DIR)/rtl && cp -r rtl $(BENCH_MACROS_DIR)/rtl \
+	  && patch -s -d $(BENCH_MACROS_DIR) -p1 < $(BENCH_MACROS_PATCH))
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_MACROS_DIR)/obj --cc --main --exe \
+	  --top-module crake_mer_tb -o bench --x-initial unique --x-assign unique --build -j 4 -Itb -Irtl -I. \
+	  $(DFT_SRAM_MODELS) tests/dft/rtl_pads.v tb/bench_cells.sv $(BENCH_MACROS_RTL) tb/crake_mer_tb.sv tb/mer_sram_check.sv > $(BENCH_MACROS_DIR)/build.log 2>&1 \
+	  || (tail -20 $(BENCH_MACROS_DIR)/build.log; exit 1)
+	status=0; for test in $(BENCH_MACROS_TESTS); do \
+	  log=$(BENCH_MACROS_DIR)/$$test.log; \
+	  $(BENCH_MACROS_DIR)/obj/bench +verilator+seed+1 +test=$$test \
+	    $$( [ $$test = bist_collars ] && echo +read_fault ) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
 	  if grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log; then echo "$$test pass"; \
 	  else echo "$$test FAIL, see $$log"; grep -m 3 '%Error\|FAIL' $$log; status=1; fi; \
 	done; exit $$status

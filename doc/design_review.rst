@@ -301,17 +301,24 @@ caught at the chip's ports:
        ``rst_n`` that must end every shift (scan chains leave every register
        unknown on a netlist) sweeps both accumulator memories before any output
        can show the difference. The host tables, which ``rst_n`` keeps, are
-       written during shift in ``reset_chip``. Only a netlist run that
-       watches the macro pins during shift can see it.
+       written during shift in ``reset_chip``. The macro pins show it: the
+       SRAM wrapper checks below catch the same change (a patch that gives
+       ``u_chan[0]`` a scan_shift of 0) in ``reset_chip`` and ``scan_macros``,
+       and ``dft-scan-macros`` watches the pins of the final netlist in
+       shift. The sign-off bench, which sees only the ports, still lets the
+       mutant through.
    * - 21
      - ``u_acc.u_err[1]`` collar compare never enabled
      - The collar only reports a failing macro, and the macro model never
        fails, so BIST passes either way. Only a BIST run with a fault placed
-       in that macro can see it. ``make dft-bist-fault-all`` is that run on
-       the final netlist, once for every macro: a stuck cell in
+       in that macro can see it. ``bist_collars`` of the SRAM wrapper checks
+       below is that run on the RTL, with a stuck read bit in every macro: a
+       patch that turns off the compare of the four ``u_err`` collars fails
+       it with status 0x070ff for 0x07fff. ``make dft-bist-fault-all`` is the
+       same on the final netlist, once for every macro: a stuck cell in
        ``u_acc.u_err[1]`` gave status 0x04200, that macro alone failing, and
        each of the other 13 macros was reported alone in the same way (r7
-       database). The bench on the RTL still lets the mutant through.
+       database). The sign-off bench still lets the mutant through.
    * - 23
      - phase counts cleared in state ``WORDS`` instead of ``FINISH``
      - Equivalent in every reachable case. The result port has no
@@ -332,3 +339,34 @@ caught at the chip's ports:
        processing range put at least 160 core cycles between them, so no
        stream within the specification raises a conflict. A monitor on both
        conflict signals saw none in any run of the bench.
+
+SRAM wrapper checks
+-------------------
+
+``tb/mer_sram_check.sv`` is bound into every SRAM wrapper in an RTL build of
+the bench of its own (``make bench-macros``, part of ``make ci``), outside
+the sign-off bench, which sees only the chip's ports. It flags any macro
+clock edge that finds ``A_MEN`` or ``A_BIST_MEN`` high while the
+``test_mode`` and ``scan_en`` pins are both high, and with ``+read_fault``
+holds ``A_DOUT[0]`` of every macro at 0. The build runs ``reset_chip`` and
+``bist`` of the sign-off bench and two cases of its own: ``scan_macros``
+(``rst_n`` released in shift, so that the bank sweep runs there, a BIST start
+in shift, and traffic into the accumulators when shift begins) and
+``bist_collars`` with ``+read_fault``, whose BIST must report all 14 macros
+failing (status 0x07fff). All four pass on the RTL. Each patch in
+``tests/cases/macros`` makes it fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - patch
+     - result
+   * - ``chan0_enabled_in_shift.patch``, ``u_chan[0]`` given a scan_shift
+       of 0
+     - ``reset_chip`` and ``scan_macros`` fail: a clock edge in scan shift
+       finds ``A_MEN`` 1 at ``u_acc.u_chan[0]``
+   * - ``err_collars_never_compare.patch``, the compare of the
+       ``mer_sram_1024x32`` collar turned off
+     - ``bist_collars`` fails: BIST status 0x070ff, expected 0x07fff
+

@@ -586,6 +586,45 @@ def reset_chip():
     return case
 
 
+
+# CASES OF THE OWN BENCH BUILD
+# Run only by make bench-macros, with tb/mer_sram_check.sv bound into every
+# SRAM wrapper; the sign-off bench does not run them.
+
+def scan_macros():
+    """The bank sweep, traffic and a BIST start while scan_en and test_mode are high, every macro pin watched."""
+    case = Case("scan_macros")
+    sig = signal.Signal(symbol_cells=384, dx=8, dy=2, amplitude=7 / 3, order=4, gain=110.0,
+                        taps=((0, 1.0), (2, 0.2 - 0.3j)), snr_db=34, frame_len=20, seed=43)
+
+    # rst_n ends in shift, so the sweep of both accumulator banks runs there
+    case.chip_reset(pins=TEST_MODE | SCAN_EN, comment="rst_n released in scan shift: the bank sweep runs")
+    case.bist_start(comment="BIST start in shift")
+    case.wait_core(3000, comment="sweep and BIST time in shift")
+    case.chip_reset(pins=0, comment="rst_n, then scan_en and test_mode fall")
+
+    # traffic into the accumulators when shift begins; no period ends in it
+    case.configure(sig, start=80, period=8)
+    case.send(sig, 0, 2)
+    case.test_pins(TEST_MODE | SCAN_EN, comment="scan shift in mid-traffic")
+    case.send(sig, 2, 2)
+    case.wait_core(2000, comment="traffic in shift")
+    case.chip_reset(pins=0, comment="rst_n, then scan_en and test_mode fall")
+    case.poll(model.STATUS, model.HELD, model.HELD, comment="held after rst_n")
+    case.end()
+    return case
+
+
+def bist_collars():
+    """With +read_fault: read bit 0 of every macro stuck at 0, and BIST reports all 14 macros failing."""
+    case = Case("bist_collars")
+    case.hold()
+    case.act(BIST_RUN, ALL_MACROS, BIST_DONE | ALL_MACROS, mask=0x3FFFF, pause=True,
+             comment="BIST on all 14 macros, each with a stuck read bit")
+    case.bist_end()
+    case.end()
+    return case
+
 def reset_tap():
     """tap_trst_n alone, in mid-traffic and during a BIST run."""
     case = Case("reset_tap")
@@ -957,6 +996,8 @@ RUNS = {
     "frame": frame,
     "phases": phases,
     "reset_fifo": reset_fifo,
+    "scan_macros": scan_macros,
+    "bist_collars": bist_collars,
 }
 
 

@@ -39,7 +39,7 @@ figures come from the frozen RTL (commit a3f9a6c), layout figures from run r7
 |---|---|---|---|
 | throughput | at most 2.0 core cycles per cell | 1.913 | bench `throughput`, CI at 4fa724b |
 | memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL); BIST PASS on the final netlist; a stuck cell in `u_ti.u_pilot[1]` is reported for that macro alone | bench `bist`; `make dft-bist dft-bist-fault` on r7 |
-| bench on RTL | every run passes | 17 of 17 items; `make bench-fifo` 11 of 11 with FIFO checks | CI at 4fa724b |
+| bench on RTL | every run passes | 17 of 17 items; `make bench-fifo` 11 of 11 with FIFO checks; `make bench-macros` 4 of 4 with SRAM wrapper checks | CI at 4fa724b; `bench-macros` at 1c0ffee |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI at 4fa724b |
 | coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | CI at 4fa724b |
 | size | at most 64,000 cells | 38,124 logic cells (49,644 with ABC buffers) | r7 synthesis |
@@ -163,7 +163,8 @@ Through `.ci/run` with an empty HOME it passed in 428 seconds from a clean
 clone of commit b8d09b9 on this machine (15 cores). It runs the model's tests,
 `signoff run signoff/crake_mer.toml --only lock,design,bench,coverage,mutants`,
 the bench again with the FIFO state checks bound in (`make bench-fifo`), the
-flow through global placement with its checks (constraints, macros, supplies,
+SRAM wrapper checks (`make bench-macros`: macro pins quiet in scan shift,
+and BIST with a stuck read bit in every macro), the flow through global placement with its checks (constraints, macros, supplies,
 scan enables, floorplan and scan targets), and `signoff run --early` on that
 database.
 
