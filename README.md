@@ -39,7 +39,7 @@ figures come from the frozen RTL (commit a3f9a6c), layout figures from run r7
 |---|---|---|---|
 | throughput | at most 2.0 core cycles per cell | 1.913 | bench `throughput`, CI at 4fa724b |
 | memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL); BIST PASS on the final netlist; a stuck cell in `u_ti.u_pilot[1]` is reported for that macro alone | bench `bist`; `make dft-bist dft-bist-fault` on r7 |
-| bench on RTL | every run passes | 17 of 17 items; `make bench-fifo` 11 of 11 with FIFO checks; `make bench-macros` 4 of 4 with SRAM wrapper checks | CI at 4fa724b; `bench-macros` at 1c0ffee |
+| bench on RTL | every run passes | 17 of 17 items; `make bench-fifo` 11 of 11 with FIFO checks; `make bench-macros` 4 of 4 with SRAM wrapper checks | CI at 4fa724b; `make bench-macros` at 3080604 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI at 4fa724b |
 | coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | CI at 4fa724b |
 | size | at most 64,000 cells | 38,124 logic cells (49,644 with ABC buffers) | r7 synthesis |
