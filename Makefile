@@ -101,64 +101,62 @@ ci:
 	$(MAKE) --no-print-directory flow-ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_1_global.odb --out build/signoff/ci-early
 
-# FIFO STATE CHECKS
-# Every bench run again on an RTL build with tb/mer_fe_fifo_check.sv bound into
-# both FIFOs. The sign-off bench may not reach inside the design, so this
-# build is our own.
-# BENCH_FIFO_PATCH names a patch of tests/cases/fifo/ that the build applies to
-# a copy of the RTL, to see the checks fail.
-BENCH_FIFO_PATCH ?=
-BENCH_FIFO_DIR := build/bench_fifo$(if $(BENCH_FIFO_PATCH),-$(basename $(notdir $(BENCH_FIFO_PATCH))))
-BENCH_FIFO_RTL = $(if $(BENCH_FIFO_PATCH),$(addprefix $(BENCH_FIFO_DIR)/,$(RTL_FILES)),$(RTL_FILES))
+# OWN BENCH BUILDS
+# The sign-off bench may not reach inside the design, so checks on internal
+# state are bound in RTL builds of the bench of our own. A build's patch, if
+# any, is applied to a copy of the RTL in its folder, to see the checks fail.
 BENCH_TESTS = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_PERIOD_NS := 9.943
 
-bench-fifo:
-	@mkdir -p $(BENCH_FIFO_DIR)
-	$(if $(BENCH_FIFO_PATCH),rm -rf $(BENCH_FIFO_DIR)/rtl && cp -r rtl $(BENCH_FIFO_DIR)/rtl \
-	  && patch -s -d $(BENCH_FIFO_DIR) -p1 < $(BENCH_FIFO_PATCH))
+# Folder of a build: name, patch
+bench_dir = build/$(1)$(if $(2),-$(basename $(notdir $(2))))
+
+# Copy and patch the RTL if a patch is named, then build: folder, patch, checker files
+define bench_build
+	@mkdir -p $(1)
+	$(if $(2),rm -rf $(1)/rtl && cp -r rtl $(1)/rtl && patch -s -d $(1) -p1 < $(2))
 	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_FIFO_DIR)/obj --cc --main --exe \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(1)/obj --cc --main --exe \
 	  --top-module crake_mer_tb -o bench --x-initial unique --x-assign unique --build -j 4 -Itb -Irtl -I. \
-	  $(DFT_SRAM_MODELS) tests/dft/rtl_pads.v tb/bench_cells.sv $(BENCH_FIFO_RTL) tb/crake_mer_tb.sv tb/mer_fe_fifo_check.sv > $(BENCH_FIFO_DIR)/build.log 2>&1 \
-	  || (tail -20 $(BENCH_FIFO_DIR)/build.log; exit 1)
-	status=0; for test in $(BENCH_TESTS); do \
-	  log=$(BENCH_FIFO_DIR)/$${test#+test=}.log; \
-	  $(BENCH_FIFO_DIR)/obj/bench +verilator+seed+1 $$test +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log; then echo "$$test pass"; \
-	  else echo "$$test FAIL, see $$log"; grep -m 3 '%Error\|FAIL' $$log; status=1; fi; \
+	  $(DFT_SRAM_MODELS) tests/dft/rtl_pads.v tb/bench_cells.sv $(if $(2),$(addprefix $(1)/,$(RTL_FILES)),$(RTL_FILES)) \
+	  tb/crake_mer_tb.sv $(3) > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
+endef
+
+# Run each test and pass only if all end in BENCH PASS with no error: folder,
+# tests as +test=NAME, with any further plusargs joined by commas
+define bench_run
+	status=0; for test in $(2); do \
+	  log=$(1)/$$(echo $${test#+test=} | cut -d, -f1).log; \
+	  $(1)/obj/bench +verilator+seed+1 $${test//,/ } +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  if grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log; then echo "$${test//,/ } pass"; \
+	  else echo "$${test//,/ } FAIL, see $$log"; grep -m 3 '%Error\|FAIL' $$log; status=1; fi; \
 	done; exit $$status
+endef
+
+# FIFO STATE CHECKS
+# Every sign-off run again with tb/mer_fe_fifo_check.sv bound into both FIFOs.
+# BENCH_FIFO_PATCH names a patch of tests/cases/fifo/.
+BENCH_FIFO_PATCH ?=
+BENCH_FIFO_DIR := $(call bench_dir,bench_fifo,$(BENCH_FIFO_PATCH))
+
+bench-fifo:
+	$(call bench_build,$(BENCH_FIFO_DIR),$(BENCH_FIFO_PATCH),tb/mer_fe_fifo_check.sv)
+	$(call bench_run,$(BENCH_FIFO_DIR),$(BENCH_TESTS))
 
 # SRAM WRAPPER CHECKS
-# An RTL build with tb/mer_sram_check.sv bound into every SRAM wrapper, which
-# watches the macro pins in scan shift and can hold a read bit of every macro
-# stuck. It runs the sign-off runs that shift and test the memories
-# (reset_chip, bist) and two of its own: scan_macros (the bank sweep, traffic
-# and a BIST start in shift) and bist_collars with +read_fault, in which BIST
-# must report all 14 macros failing.
-# BENCH_MACROS_PATCH names a patch of tests/cases/macros/ that the build
-# applies to a copy of the RTL, to see the checks fail.
+# tb/mer_sram_check.sv bound into every SRAM wrapper watches the macro pins in
+# scan shift and can hold a read bit of every macro stuck. The build runs the
+# sign-off runs that shift and test the memories (reset_chip, bist) and two of
+# its own: scan_macros (the bank sweep, traffic and a BIST start in shift) and
+# bist_collars with +read_fault, in which BIST must report all 14 macros
+# failing. BENCH_MACROS_PATCH names a patch of tests/cases/macros/.
 BENCH_MACROS_PATCH ?=
-BENCH_MACROS_DIR := build/bench_macros$(if $(BENCH_MACROS_PATCH),-$(basename $(notdir $(BENCH_MACROS_PATCH))))
-BENCH_MACROS_RTL = $(if $(BENCH_MACROS_PATCH),$(addprefix $(BENCH_MACROS_DIR)/,$(RTL_FILES)),$(RTL_FILES))
-BENCH_MACROS_TESTS := reset_chip bist scan_macros bist_collars
+BENCH_MACROS_DIR := $(call bench_dir,bench_macros,$(BENCH_MACROS_PATCH))
+BENCH_MACROS_TESTS := +test=reset_chip +test=bist +test=scan_macros +test=bist_collars,+read_fault
 
 bench-macros:
-	@mkdir -p $(BENCH_MACROS_DIR)
-	$(if $(BENCH_MACROS_PATCH),rm -rf $(BENCH_MACROS_DIR)/rtl && cp -r rtl $(BENCH_MACROS_DIR)/rtl \
-	  && patch -s -d $(BENCH_MACROS_DIR) -p1 < $(BENCH_MACROS_PATCH))
-	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(BENCH_MACROS_DIR)/obj --cc --main --exe \
-	  --top-module crake_mer_tb -o bench --x-initial unique --x-assign unique --build -j 4 -Itb -Irtl -I. \
-	  $(DFT_SRAM_MODELS) tests/dft/rtl_pads.v tb/bench_cells.sv $(BENCH_MACROS_RTL) tb/crake_mer_tb.sv tb/mer_sram_check.sv > $(BENCH_MACROS_DIR)/build.log 2>&1 \
-	  || (tail -20 $(BENCH_MACROS_DIR)/build.log; exit 1)
-	status=0; for test in $(BENCH_MACROS_TESTS); do \
-	  log=$(BENCH_MACROS_DIR)/$$test.log; \
-	  $(BENCH_MACROS_DIR)/obj/bench +verilator+seed+1 +test=$$test \
-	    $$( [ $$test = bist_collars ] && echo +read_fault ) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
-	  if grep -q '^BENCH PASS' $$log && ! grep -q '%Error' $$log; then echo "$$test pass"; \
-	  else echo "$$test FAIL, see $$log"; grep -m 3 '%Error\|FAIL' $$log; status=1; fi; \
-	done; exit $$status
+	$(call bench_build,$(BENCH_MACROS_DIR),$(BENCH_MACROS_PATCH),tb/mer_sram_check.sv)
+	$(call bench_run,$(BENCH_MACROS_DIR),$(BENCH_MACROS_TESTS))
 
 check-floorplan:
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0
