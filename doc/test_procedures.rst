@@ -436,44 +436,45 @@ sign-off timing of the shift, capture and bist modes covers them.
 Results
 ~~~~~~~
 
-The runs below used a ``final.odb`` and its SPEFs copied into a scratch
-folder from a chip build whose RTL, constraints and scan scripts are those of
-commit 8448115. The ECO scripts changed while that build ran (up to commit
-63b8a27), so the runs must be repeated on the next complete build. The
-zero-delay runs also passed on ``4_place.odb`` of the same build. Times are
-for the simulation alone, one thread each, with three runs side by side.
+The runs below are those of run r8: ``make signoff`` from a clean checkout
+of commit a321ef1 ran ``make -j 6 -k dft metrics`` on its own ``final.odb``
+and SPEFs, beside the sign-off command. Times are for the simulation alone,
+one thread each, six runs side by side.
 
 =====================  ================================================  ==========
 run                    result on ``final.odb``                           run time
 =====================  ================================================  ==========
-``dft-scan``           pass, 16 chains of 382 to 386 flops, 1,060        30 s
+``dft-scan``           pass, 16 chains of 382 to 386 flops, 1,060        27 s
                        shift cycles
-``dft-scan-macros``    pass, 2,120 clock edges of each macro with        29 s
-                       both enables low, no word changed
-``dft-capture``        pass, 2 patterns, 12,286 responses, 8 strobes     45 s
+``dft-scan-macros``    pass, 0 of 2,120 clock edges of each macro with   26 s
+                       an enable high, no word changed
+``dft-capture``        pass, 2 patterns, 12,286 responses, 8 strobes     35 s
                        of 22 outputs, 5 macro words written in capture,
                        all as the reference
-``dft-bist``           pass, status 0x24000, 10,312 core cycles          70 s
-``dft-bist-fault``     pass, status 0x04020 (done, ``u_ti.u_pilot[1]``   49 s
+``dft-bist``           pass, status 0x24000, 10,312 core cycles          43 s
+``dft-bist-fault``     pass, status 0x04020 (done, ``u_ti.u_pilot[1]``   45 s
                        alone failing)
-``dft-reset-x``        pass on RTL and netlist, 1,013 core cycles, no    1 s, 8 s
+``dft-reset-x``        pass on RTL and netlist, 1,013 core cycles, no    0 s, 6 s
                        unknown control output
-``dft-scan-fast``      pass, no annotation error                         1,668 s
-``dft-scan-slow``      pass, no annotation error                         1,566 s
-``dft-capture-slow``   pass, 2 patterns, every response as the           1,928 s
+``dft-scan-slow``      pass, no annotation error                         1,644 s
+``dft-scan-fast``      pass, no annotation error                         1,571 s
+``dft-capture-slow``   pass, 2 patterns, every response as the           1,934 s
                        zero-delay reference
-``dft-capture-fast``   not run
-``dft-bist-slow``      not run to its end (stopped after a few minutes)
-``dft-bist-fast``      not run
+``dft-capture-fast``   pass, as at slow                                  1,841 s
+``dft-bist-slow``      pass, status 0x24000                              1,790 s
+``dft-bist-fast``      pass, status 0x24000                              2,000 s
 =====================  ================================================  ==========
 
-A timed run spends about 2 minutes reading the SDF and then runs about 50
-times slower than the zero-delay run, so a timed shift takes about 28 minutes
-and a timed BIST, with three times the simulated time, well over an hour.
-``dft-timed`` therefore takes several hours, and its BIST and fast capture runs
-were not completed in this round. These are misses until they have run.
+``make dft-bist-fault-all``, run by hand on the same netlist (r7 database),
+passed for all 14 macros: each stuck cell gave that macro's fail bit alone,
+from 0x04001 (``u_ti.u_cell[0]``) to 0x06000 (``u_fe.u_class``), in 3 min
+45 s with four runs side by side.
 
-On the routed database before its ECO (``6_route.odb`` of the same build),
+A timed run spends about 2 minutes reading the SDF and then runs about 40
+to 50 times slower than the zero-delay run.
+
+On the routed database before its ECO (``6_route.odb`` of an earlier build
+from commit 8448115, whose scripts up to routing are those of r8),
 the timed shift passed at slow (1,690 s) and failed at fast in one chain::
 
     chain  4  fe_cell_re[4]  -> fe_res_data[4]    382 flops   8 lockup latches  450 errors, first at cycle 381: 1, expected 0
@@ -550,7 +551,5 @@ What the simulations leave out
 * The SRAM models are the kit's behavioural ones, so BIST shows the
   sequencer, collars and status path, and a stuck cell or read bit, but says
   nothing about the macros' own faults.
-* The timed BIST at both corners and the timed capture at fast did not run
-  to their end in this round.
 * The scan flops' negative hold times are not modelled, so a timed shift can
   fail where the timer passes (see Timed runs).

@@ -17,4 +17,5 @@ r4     b337204     routed, GDS      -1.486     -51.31     -0.097    0         0 
 r5     b337204     routed, ECO      -0.179     -0.329     -0.026    0         0    0.815 mm²  :doc:`r5_backend_pass2`
 r6     d06b059     routed, GDS      +0.106     0          -0.098    0         0    0.819 mm²  :doc:`r6_frozen_rtl`
 r7     9fa3e7b     ECO, GDS         +0.095     0          +0.031    0         0    0.826 mm²  :doc:`r7_closure`
+r8     a321ef1     make signoff     +0.095     0          +0.031    0         0    0.826 mm²  :doc:`r8_clean_signoff`
 =====  ==========  ===============  =========  =========  ========  ========  ===  =========  ========================================
