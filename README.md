@@ -14,54 +14,58 @@ through an IEEE 1149.1 TAP, and is one flat sign-off level, `crake_mer`.
 
 ## Status
 
-Release 1.0 is at commit 1bf2f57. The chain rebuilt the chip from a clean clone
-(run r7): synthesis through routing at the frozen RTL, an ECO stage of six
-sessions that closes hold, slew, capacitance, antennas and the scan net
-length on the routed database, finishing and GDS, all from committed scripts
-(commit 9fa3e7b). On that database `signoff run signoff/crake_mer.toml
---release` ended in SIGNOFF PASS on `crake_mer` in every mode (`func`,
-`shift`, `capture`, `bist`, `tap`) at slow, typical and fast, with an empty
-pending list (run at commit 1bf2f57, 50 minutes, `build/signoff/crake_mer`
-of the clean clone). The project's own simulations and figures (`make dft`,
-timed runs included, and `make metrics`) passed on the same database. The
-record of the main figures, `runs/signoff.csv`, was written by a run of its
-own before the release run, which compared against it.
+Release 1.0 is at commit 1bf2f57, and the chip is signed off. One `make
+signoff SIGNOFF_ARGS=--release` from a clean clone of commit a321ef1 (run r8)
+built synthesis, floorplan, scan, grid, placement, clock tree, routing, an
+ECO stage of six sessions that closes hold, slew, capacitance, antennas and
+the scan net length on the routed database, finishing, GDS and the hand-off
+views, all from committed scripts, and then ran `signoff run
+signoff/crake_mer.toml --release` on that database: SIGNOFF PASS on
+`crake_mer` in every mode (`func`, `shift`, `capture`, `bist`, `tap`) at
+slow, typical and fast, with an empty pending list and the record of
+`runs/signoff.csv` matched 19 of 19. The project's own simulations and
+figures (`make dft`, timed runs included, and `make metrics`) passed beside
+it on the same database. The whole command took 3 h 9 min and exited with
+status 0. Its database is the one of run r7 (the same `final.odb`; the GDS
+differs only in its date fields), so r7's figures and path reports stand.
+Commits after a321ef1 change no input of the chain.
 
 ## Targets and results
 
 Each figure names the run that made it; run records are in `runs/`. Bench
-figures come from the frozen RTL (commit a3f9a6c), layout figures from run r7
-(the chain of commit 9fa3e7b built from a clean clone). "r7 release run" is
-`signoff run signoff/crake_mer.toml --release` on that database at commit
-1bf2f57.
+figures come from the frozen RTL (commit a3f9a6c), layout figures from run r8
+(`make signoff` from a clean clone of commit a321ef1, the chain of commit
+9fa3e7b), which rebuilt the database of run r7 exactly. "r8 release run" is
+the sign-off command that `make signoff` ran there with the release bars,
+and "on r8" names its `make dft metrics` beside it.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | at most 2.0 core cycles per cell | 1.913 | bench `throughput`, CI at 4fa724b |
-| memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL); BIST PASS on the final netlist; a stuck cell in `u_ti.u_pilot[1]` is reported for that macro alone | bench `bist`; `make dft-bist dft-bist-fault` on r7 |
+| memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL); BIST PASS on the final netlist; a stuck cell in `u_ti.u_pilot[1]`, and in each macro in turn, is reported for that macro alone | bench `bist`; `make dft-bist dft-bist-fault` on r8; `make dft-bist-fault-all` (every macro in turn) on r7 |
 | bench on RTL | every run passes | 17 of 17 items; `make bench-fifo` 11 of 11 with FIFO checks; `make bench-macros` 4 of 4 with SRAM wrapper checks | CI at 4fa724b; `make bench-macros` at 3080604 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI at 4fa724b |
 | coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | CI at 4fa724b |
-| size | at most 64,000 cells | 38,124 logic cells (49,644 with ABC buffers) | r7 synthesis |
-| setup, every mode, slow, typical, fast | no negative slack | +0.095 ns (func, capture, bist, tap at slow); shift +4.535 ns | r7 release run |
-| hold, every mode and corner | no negative slack | +0.031 ns slow, +0.046 typical, +0.034 fast; shift +0.039 fast | r7 release run |
-| electrical | Liberty's slew, capacitance, fanout 8 | 46 of 46 items: no pin over at slow, typical or fast | r7 release run |
-| antennas | clean | no net over the ratio | r7 release run |
-| routing | signals on Metal2 to TopMetal1, no marker | pass, 6 of 6 | r7 release run |
-| clocks | built tree, clock-pin slew, port skew | pass, 55 of 55 (clock-pin slew 143.6 ps) | r7 release run |
-| crossings | every crossing listed | 14 of 14 | r7 release run |
-| gate-level bench, equivalence | pass | gate-level 22 of 22; equivalence 6 of 6; final netlist against the RTL 7 of 7 | r7 release run |
-| LVS | clean | 27 of 27 items, extracted from the GDS | r7 release run |
-| DRC | clean | 3 of 3: no counted marker in the kit's main deck (591 rules) and density; extra rules left out above 10,000 cells | r7 release run |
-| die area | at most 11,680,000 um2 | 11,676,709 um2 (3,417.12 um square) | r7 release run `goals` |
-| core utilization | square core, 52% | 52.0%, core 2,630.88 um square | `make metrics-utilization` on r7 |
-| insertion delay | under 3.5 ns every clock and corner | 2.930 ns `core_clk`, 1.552 `fe_clk`, 1.332 `ring_clk`, 1.159 `tap_tck` (slow) | `make metrics-insertion` on r7 |
-| hold buffers | under 10% of cell area | 1.47% (742 cells) | `make metrics-hold` on r7 |
-| static IR drop, sustained workload | 1.6% | 0.47% on VDD (5.60 mV), 0.47% on VSS (5.68 mV) | r7 release run |
-| static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.53% / 0.56%; BIST 1.71% / 1.67% (VDD / VSS) | `make metrics-ir` on r7 |
-| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386 flops (1.04%), 111 lockups, longest scan net 223.5 um; shift, capture and macro quiet pass on the final netlist | `make metrics-floorplan dft-scan dft-capture dft-scan-macros` on r7 |
+| size | at most 64,000 cells | 49,608 cells in the synthesized netlist, 38,120 of them logic | r8 release run `size` |
+| setup, every mode, slow, typical, fast | no negative slack | +0.095 ns (func, capture, bist, tap at slow); shift +4.535 ns | r8 release run |
+| hold, every mode and corner | no negative slack | +0.031 ns slow, +0.046 typical, +0.034 fast; shift +0.039 fast | r8 release run |
+| electrical | Liberty's slew, capacitance, fanout 8 | 46 of 46 items: no pin over at slow, typical or fast | r8 release run |
+| antennas | clean | no net over the ratio | r8 release run |
+| routing | signals on Metal2 to TopMetal1, no marker | pass, 6 of 6 | r8 release run |
+| clocks | built tree, clock-pin slew, port skew | pass, 55 of 55 (clock-pin slew 143.6 ps) | r8 release run |
+| crossings | every crossing listed | 14 of 14 | r8 release run |
+| gate-level bench, equivalence | pass | gate-level 22 of 22; equivalence 6 of 6; final netlist against the RTL 7 of 7 | r8 release run |
+| LVS | clean | 27 of 27 items, extracted from the GDS | r8 release run |
+| DRC | clean | 3 of 3: no counted marker in the kit's main deck (591 rules) and density; extra rules left out above 10,000 cells, and clean in a probe run with them (3 of 3, 66 min) | r8 release run; probe on r7's GDS |
+| die area | at most 11,680,000 um2 | 11,676,709 um2 (3,417.12 um square) | r8 release run `goals` |
+| core utilization | square core, 52% | 52.0%, core 2,630.88 um square | `make metrics-utilization` on r8 |
+| insertion delay | under 3.5 ns every clock and corner | 2.930 ns `core_clk`, 1.552 `fe_clk`, 1.332 `ring_clk`, 1.159 `tap_tck` (slow) | `make metrics-insertion` on r8 |
+| hold buffers | under 10% of cell area | 1.47% (742 cells) | `make metrics-hold` on r8 |
+| static IR drop, sustained workload | 1.6% | 0.47% on VDD (5.60 mV), 0.47% on VSS (5.68 mV) | r8 release run |
+| static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.53% / 0.56%; BIST 1.71% / 1.67% (VDD / VSS) | `make metrics-ir` on r8 |
+| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386 flops (1.04%), 111 lockups, longest scan net 223.5 um; shift, capture and macro quiet pass on the final netlist | `make metrics-floorplan dft-scan dft-capture dft-scan-macros` on r8 |
 | keep-out of signal pads | 100 um | 101.3 um | floorplan check |
-| power, sustained workload | reported | 53.9 mW | r7 release run |
+| power, sustained workload | reported | 53.9 mW | r8 release run |
 
 ## What is closed and what is open
 
@@ -69,25 +73,26 @@ Closed: the specification and its review table, the reference model, the RTL
 (frozen), the self-checking testbench with coverage and mutants, the FIFO
 state checks, constraints for every mode, the chain from RTL to GDS with its
 ECO stage and CI checks, sign-off of the chip in every mode and corner with
-an empty pending list, the hand-off views and pinout, the scan and BIST
+an empty pending list by one `make signoff` from a clean checkout, the
+hand-off views and pinout, the scan and BIST
 procedures with their netlist simulations (zero-delay and timed), and the
 integration notes.
 
 Open:
 
-- No single `make signoff` invocation ran end to end. The chain to GDS ran in
-  one clean clone at the final scripts' content (stages are redone by content,
-  so the ECO fixes reran only from the stage that changed), `make views` and
-  the sign-off command ran as their own commands, and the one `make signoff`
-  run (with `SIGNOFF_ARGS="--release --record"`) stopped its sign-off part at
-  once, because the command refuses to record in a release run; its `make dft
-  metrics` part ran and passed. The times are in Running.
-- Five mutants survive the bench; the design review gives each reason.
+- Five mutants survive the sign-off bench, which sees only the ports; the
+  design review gives each reason. The changes of two of them (a channel
+  bank enabled in scan shift, an error bank's collar compare off) are caught
+  by the SRAM wrapper checks of `make bench-macros`, an RTL build of our own
+  that watches the macro pins; the other three change no output within the
+  specification.
 - Per-dimension slicing cannot read rotated 64- and 256-QAM below about 42 and
   48 dB. This follows from the slicer the requirements fix; the specification
   states the valid range, and the model's test of it is an expected failure.
-- The kit's extra DRC rules are left out, as a release leaves them out above
-  10,000 cells.
+- The kit's extra DRC rules are left out of the sign-off configuration, as a
+  release leaves them out above 10,000 cells. A probe run of the command
+  with an uncommitted copy that turns them on passed DRC 3 of 3 on the r7
+  GDS (66 minutes at six cores); it is no sign-off run.
 - The lock check reads N/A in the clean clone, which has no locked copy beside
   it; `signoff run --only lock` in the project passes 2 of 2.
 - The kit's LEF gives the output pads' core-side inputs no antenna gate area,
@@ -95,7 +100,7 @@ Open:
   As a probe, the kit's antenna deck with only real diodes counted ran once
   on the r7 GDS (pad layouts included): no marker in a pad or standard cell,
   and three gates inside two SRAMs (`u_eq.u_level`, `u_acc.u_err[0]`) at
-  ratios of 202.8 to 216.6 against 200, on address inputs, below the 220
+  ratios of 202.8 to 216.6 against 200, near their address inputs, below the 220
   that the command's closing notes let stand under that reading. They are
   listed, not fixed; see `runs/r7_closure.rst`.
 - No ATPG tool is on the machines: scan patterns are random states, and
@@ -171,11 +176,12 @@ database.
 `make signoff` rebuilds everything from a clean checkout to GDS, ECO stages
 included, builds the hand-off views, and runs the sign-off command with,
 beside it, the netlist simulations (`make dft`) and the project's figures
-(`make metrics`). From a clean clone the chain to GDS took 2 h 42 min of stage time at eight
-threads (routing 66 min, the ECO stage 76 min, GDS 9 min). The views take a
-minute, the sign-off command 50 minutes, and the simulations and figures
-beside it 31 minutes, six at a time (each timed simulation takes about 25
-minutes), so `make signoff` from a clean checkout takes about three and a
-half hours on this machine. `make place-modes` times the placed database in
+(`make metrics`); `SIGNOFF_ARGS=--release` applies the release bars and
+`SIGNOFF_CORES` caps the command's cores. From a clean clone of commit
+a321ef1 (run r8) it took 3 h 9 min on this machine: the chain to GDS 2 h 24
+min at eight threads (detailed routing 56 min, the ECO stage 66 min, GDS 9
+min), the views a minute, and the sign-off command 44.5 minutes at nine
+cores with the simulations and figures beside it (37 minutes, six at a
+time; each timed simulation takes 26 to 33 minutes). `make place-modes` times the placed database in
 every mode, and `python3 tests/make_cases.py` regenerates the bench's cases
 from the model.
