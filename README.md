@@ -41,11 +41,11 @@ and "on r8" names its `make dft metrics` beside it.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at most 2.0 core cycles per cell | 1.913 | bench `throughput`, CI at 4fa724b |
+| throughput | at most 2.0 core cycles per cell | 1.913 | bench `throughput`, CI at 22b703c |
 | memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL); BIST PASS on the final netlist; a stuck cell in `u_ti.u_pilot[1]`, and in each macro in turn, is reported for that macro alone | bench `bist`; `make dft-bist dft-bist-fault` on r8; `make dft-bist-fault-all` (every macro in turn) on r7 |
-| bench on RTL | every run passes | 17 of 17 items; `make bench-fifo` 11 of 11 with FIFO checks; `make bench-macros` 4 of 4 with SRAM wrapper checks | CI at 4fa724b; `make bench-macros` at 3080604 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI at 4fa724b |
-| coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | CI at 4fa724b |
+| bench on RTL | every run passes | 17 of 17 items; `make bench-fifo` 11 of 11 with FIFO checks; `make bench-macros` 4 of 4 with SRAM wrapper checks | CI at 22b703c |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | CI at 22b703c |
+| coverage | 90% of lines and branches | 98.3% lines, 95.3% branches | CI at 22b703c |
 | size | at most 64,000 cells | 49,608 cells in the synthesized netlist, 38,120 of them logic | r8 release run `size` |
 | setup, every mode, slow, typical, fast | no negative slack | +0.095 ns (func, capture, bist, tap at slow); shift +4.535 ns | r8 release run |
 | hold, every mode and corner | no negative slack | +0.031 ns slow, +0.046 typical, +0.034 fast; shift +0.039 fast | r8 release run |
@@ -164,8 +164,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-Through `.ci/run` with an empty HOME it passed in 428 seconds from a clean
-clone of commit b8d09b9 on this machine (15 cores). It runs the model's tests,
+Through `.ci/run` with an empty HOME it passed in 405 seconds from a clean
+clone of commit 22b703c on this machine (15 cores). It runs the model's tests,
 `signoff run signoff/crake_mer.toml --only lock,design,bench,coverage,mutants`,
 the bench again with the FIFO state checks bound in (`make bench-fifo`), the
 SRAM wrapper checks (`make bench-macros`: macro pins quiet in scan shift,
