@@ -184,6 +184,11 @@ view                            bytes        SHA-256
 The ``func``, ``bist`` and ``tap`` SDCs are the same file, since those modes
 differ in name only (see their constraints).
 
+These sums cover every byte of each file. Those of ``final.gds`` and the
+three SPEF files include the time of writing (the GDS's BGNLIB and BGNSTR
+dates, the SPEF's ``*DATE`` line), so a rebuild gives other sums. The sums
+without those fields, which r8 repeated, are in the r8 record.
+
 Densest channel
 ---------------
 

@@ -53,7 +53,26 @@ commit 9fa3e7b in another clean clone), and so have ``6_route.odb`` and
 ``6_eco1.odb``. ``final.gds`` has the same size; of its 128,991,912 bytes,
 2,322 differ, all inside the date fields of its BGNLIB and BGNSTR records.
 The rebuilt LEF and the three Liberty views equal the committed ones below
-their first line. Every figure of r7 therefore stands for r8, and the
+their first line.
+
+Plain SHA-256 sums of ``final.gds`` and of the SPEF files cannot repeat from
+one build to the next, since the GDS's BGNLIB and BGNSTR records and the
+SPEF's ``*DATE`` line hold the time of writing. ``flow/content_sha256.py``
+hashes the GDS with those date fields set to zero and the SPEF without its
+``*DATE`` line. Run on the r7 and the r8 files, it gives the same sums:
+
+==============================  ================================================================
+file                            SHA-256 without date fields
+==============================  ================================================================
+``final.gds``                   81277c2f2759237c638f0aaa2f7e3cbb30019c315eb7ec409859078e82dd58ab
+``crake_mer_slow.spef``         4171f6ce558b29e1fd772ecc9c5bb2328b64e9e6c6b62a3036b4fb86e615fe86
+``crake_mer_typical.spef``      ab16929beb1cb387d4d04fafd41b9a21f411d41c48a21e5dbd69dd1e63078cb6
+``crake_mer_fast.spef``         72240e9c943ea555e7225ad64faf6075901bd00e651ffaa12eaa606bc12e1913
+==============================  ================================================================
+
+Command, from the build folder::
+
+    python3 flow/content_sha256.py final.gds views/crake_mer_{slow,typical,fast}.spef Every figure of r7 therefore stands for r8, and the
 sign-off record compared 19 of 19 main figures with ``runs/signoff.csv``
 without a difference.
 
@@ -87,6 +106,19 @@ goals           3 of 3    0            record         19 of 19  0
 Not applicable: ``lock`` (no locked copy beside the clone; ``signoff run
 --only lock`` in the project passes 2 of 2), ``frozen``, ``levels`` and
 ``faults``.
+
+The ``rtl`` check passed its 7 items with two notes, which its report gives
+as follows:
+
+* "compared only with scan_en = 0, test_mode = 0". The comparison of the
+  final netlist with the RTL covers the mission mode only. The scan and test
+  logic is covered by the scan, capture and BIST simulations below.
+* "not a full proof: 26 of 21713 compare points rest on 20000 random cycles
+  (u_eq.error_square[12], u_eq.error_square[13], u_eq.error_square[14] and 23
+  more)". Its ``registers`` item proved 6,131 of 6,157 next states, and the
+  remaining 26 (``u_eq.error_square``, ``u_eq.h_square`` and
+  ``u_eq.product_low`` bits of the squarers) showed no difference in 64
+  random runs of 20,000 cycles. These points are not proven equal.
 
 Worst slack from its report, in ns (setup / hold):
 

@@ -54,7 +54,7 @@ and "on r8" names its `make dft metrics` beside it.
 | routing | signals on Metal2 to TopMetal1, no marker | pass, 6 of 6 | r8 release run |
 | clocks | built tree, clock-pin slew, port skew | pass, 55 of 55 (clock-pin slew 143.6 ps) | r8 release run |
 | crossings | every crossing listed | 14 of 14 | r8 release run |
-| gate-level bench, equivalence | pass | gate-level 22 of 22; equivalence 6 of 6; final netlist against the RTL 7 of 7 | r8 release run |
+| gate-level bench, equivalence | pass | gate-level 22 of 22; equivalence 6 of 6; final netlist against the RTL 7 of 7, compared only with `scan_en` and `test_mode` at 0, and not a full proof: 26 of 21,713 compare points (`u_eq.error_square[12]` to `[14]` and 23 more squarer bits) rest on 64 random runs of 20,000 cycles, as the command reports | r8 release run |
 | LVS | clean | 27 of 27 items, extracted from the GDS | r8 release run |
 | DRC | clean | 3 of 3: no counted marker in the kit's main deck (591 rules) and density; extra rules left out above 10,000 cells, and clean in a probe run with them (3 of 3, 66 min) | r8 release run; probe on r7's GDS |
 | die area | at most 11,680,000 um2 | 11,676,709 um2 (3,417.12 um square) | r8 release run `goals` |
@@ -133,7 +133,10 @@ The written SDCs are 0.8 MB each, since `write_sdc` spells out every pin that
 a mode's case analysis and exceptions reach, so they are not committed; their
 sources are `constraints/*.sdc`. The chip's Liberty gives supplies as plain
 pins, setup and hold as scalars, and the mission mode only. Sizes and SHA-256
-of the large views are in `runs/r7_closure.rst`.
+of the large views are in `runs/r7_closure.rst`. Those of the GDS and the
+SPEF files change with every build, since the files hold their time of
+writing; `flow/content_sha256.py` gives sums without those date fields, and
+they are in `runs/r8_clean_signoff.rst` (equal for r7 and r8).
 
 ## Layout of the repository
 
