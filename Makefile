@@ -90,11 +90,13 @@ flow-ci: $(BUILD)/4_1_global.odb
 	$(OPENROAD) flow/flow_checks.tcl 2>&1 | tee $(LOGS)/flow_checks.log; test $${PIPESTATUS[0]} -eq 0
 	$(MAKE) --no-print-directory check-floorplan
 
-# The test command: model tests, the bench with its mutants, the own bench
+# The test command: model tests, the ATPG program's own tests on its small
+# circuits, the bench with its mutants, the own bench
 # builds with the FIFO and SRAM wrapper checks, the flow through global
 # placement with its checks, and the early sign-off of that database.
 ci:
 	python3 -m pytest -q model
+	python3 -m pytest -q atpg
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory bench-fifo
 	$(MAKE) --no-print-directory bench-macros
@@ -167,14 +169,14 @@ clean:
 # SIGN-OFF
 # The whole chain from a clean checkout to GDS and the hand-off views, then the
 # sign-off command and, beside it, the project's own simulations and figures on
-# the final database.
+# the final database, and the stuck-at ATPG with its pattern simulations.
 # Every part runs, and the target fails if any part failed. The simulations
 # run six at a time, since the timed ones take up to an hour or more each.
 # SIGNOFF_CORES caps the command's cores when another run shares the machine,
 # and SIGNOFF_ARGS adds options such as --record.
 signoff: gds views
 	status=0; \
-	( $(MAKE) --no-print-directory -j 6 -O -k dft metrics > $(LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
+	( $(MAKE) --no-print-directory -j 6 -O -k dft metrics atpg > $(LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
 	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	wait $$own || status=1; \
 	cat $(LOGS)/dft_metrics.log; \
@@ -186,3 +188,4 @@ include flow/backend.mk
 include flow/views.mk
 include tests/dft/dft.mk
 include metrics/metrics.mk
+include atpg/run.mk

@@ -1,0 +1,1668 @@
+#include "sat.hpp"
+
+#include <cadical.hpp>
+
+#include <algorithm>
+#include <climits>
+#include <functional>
+#include <queue>
+#include <stdexcept>
+
+namespace atpg {
+
+namespace {
+
+// STATIC VALUES
+// The value that a node has in every assignment of the free inputs: 0, 1 or
+// X, or SV when it varies
+constexpr uint8_t S0 = 0, S1 = 1, SX = 2, SV = 3;
+
+uint8_t static_not(uint8_t value) { return value == S0 ? S1 : value == S1 ? S0 : value; }
+
+template <typename Fanin>
+uint8_t static_gate(Op op, int count, Fanin fanin) {
+  switch (op) {
+    case Op::C0: return S0;
+    case Op::C1: return S1;
+    case Op::BUF: return fanin(0);
+    case Op::NOT: return static_not(fanin(0));
+    case Op::AND:
+    case Op::NAND:
+    case Op::OR:
+    case Op::NOR: {
+      bool is_and = op == Op::AND || op == Op::NAND;
+      uint8_t controlling = is_and ? S0 : S1;
+      bool varies = false, unknown = false;
+      for (int i = 0; i < count; i++) {
+        uint8_t value = fanin(i);
+        if (value == controlling) return op == Op::AND || op == Op::OR ? controlling : static_not(controlling);
+        varies |= value == SV;
+        unknown |= value == SX;
+      }
+      uint8_t result = varies ? SV : unknown ? SX : static_not(controlling);
+      return op == Op::NAND || op == Op::NOR ? static_not(result) : result;
+    }
+    case Op::XOR:
+    case Op::XNOR: {
+      uint8_t result = op == Op::XOR ? S0 : S1;
+      bool varies = false;
+      for (int i = 0; i < count; i++) {
+        uint8_t value = fanin(i);
+        if (value == SX) return SX;
+        if (value == SV) varies = true;
+        else if (value == S1) result = static_not(result);
+      }
+      return varies ? SV : result;
+    }
+    default: return SV;
+  }
+}
+
+// Three-valued update of one storage element at an event of the test model
+// (values S0, S1, SX; `enable`, `clear`, `preset` are -1 when absent), as the
+// simulator does it: clear, then preset
+uint8_t update_value(bool latch, bool clocked, int enable, uint8_t next, uint8_t state, int clear, int preset) {
+  uint8_t value = state;
+  if (latch) {
+    value = next;
+  } else if (clocked) {
+    if (enable < 0 || enable == S1) value = next;
+    else if (enable == S0) value = state;
+    else value = next == state && next != SX ? state : SX;
+  }
+  if (clear == S1) value = S0;
+  else if (clear == SX && value != S0) value = SX;
+  if (preset == S1) value = S1;
+  else if (preset == SX && value != S1) value = SX;
+  return value;
+}
+
+// Static update: enumerates the varying inputs over 0, 1 and X
+uint8_t static_update(bool latch, bool clocked, int enable, uint8_t next, uint8_t state, int clear, int preset) {
+  int inputs[5] = {enable, next, state, clear, preset};
+  int varying[5], count = 0;
+  for (int i = 0; i < 5; i++)
+    if (inputs[i] == SV) varying[count++] = i;
+  int combinations = 1;
+  for (int i = 0; i < count; i++) combinations *= 3;
+  int result = -1;
+  for (int combination = 0; combination < combinations; combination++) {
+    int code = combination;
+    for (int i = 0; i < count; i++) {
+      inputs[varying[i]] = code % 3;
+      code /= 3;
+    }
+    uint8_t value = update_value(latch, clocked, inputs[0], uint8_t(inputs[1]), uint8_t(inputs[2]), inputs[3], inputs[4]);
+    if (result < 0) result = value;
+    else if (result != value) return SV;
+  }
+  return uint8_t(result);
+}
+
+// DUAL RAIL
+// A value is a pair of literals (is 1, is 0); X has both false. Literal 1 is
+// the constant true.
+constexpr int TRUE = 1;
+
+struct Rails {
+  int one = -TRUE;
+  int zero = -TRUE;
+  bool binary() const { return zero == -one; }
+  bool operator==(const Rails &other) const { return one == other.one && zero == other.zero; }
+  bool operator!=(const Rails &other) const { return !(*this == other); }
+};
+
+Rails static_rails(uint8_t value) {
+  if (value == S0) return {-TRUE, TRUE};
+  if (value == S1) return {TRUE, -TRUE};
+  return {-TRUE, -TRUE};
+}
+
+enum : uint8_t { HAS_GOOD = 1, IN_DIFF = 2, QUEUED = 4 };
+
+struct Entry {
+  Rails good;
+  Rails faulty;
+  int path = 0;
+  uint8_t flags = 0;
+};
+
+// An element's state after the events that follow a clock setting, as the
+// single-frame models observe it
+struct ElemObservation {
+  int elem;
+  int frame;
+  Rails good;
+  Rails faulty;
+};
+
+enum class DefKind : uint8_t { CONSTANT, INPUT, FREE, AND, XOR };
+
+struct Def {
+  DefKind kind;
+  int first = 0;  // INPUT: cube index; AND, XOR: offset into the literal pool
+  int count = 0;
+};
+
+class ConflictCounter : public CaDiCaL::Learner {
+ public:
+  int64_t learned = 0;
+  bool learning(int) override {
+    learned++;
+    return false;
+  }
+  void learn(int) override {}
+};
+
+// The procedure models (test, held) have a frame for each evaluation of the
+// capture procedure and an epoch for each event. The single-frame models
+// (relaxed, held-frame) have a frame for each clock setting and one epoch,
+// so their states are shared by all settings.
+struct Context {
+  bool single = false;
+  bool free_macros = false;                      // XS two-valued: fresh in each frame, or shared if single
+  bool macros_observed = false;
+  int frames = 1;
+  int epochs = 1;
+  std::vector<int> frame_epoch;                  // per frame
+  std::vector<int> frame_event;                  // per frame: event evaluated on it, or -1
+  std::vector<std::vector<int8_t>> pi_values;    // per frame: V0, V1, VX, VP
+  std::vector<uint8_t> strobed;                  // per frame: a strobe reads the primary outputs
+  std::vector<std::vector<uint64_t>> following;  // per setting: edges of each event that follows it
+  std::vector<std::vector<uint8_t>> reach;       // [frame][node] reaches what the frame is read for
+  std::vector<std::vector<uint8_t>> value;       // [frame][node] static value
+  std::vector<std::vector<uint8_t>> rep;         // [frame][node] earliest frame with the same value
+  std::vector<std::vector<uint8_t>> state_value; // [epoch][elem]
+  std::vector<std::vector<uint8_t>> state_rep;   // [epoch][elem]
+};
+
+struct Event {
+  int frame;
+  uint64_t edges;  // bit 2 * clock + fall
+};
+
+bool listed(uint64_t edges, const Elem &elem) {
+  return elem.kind == ElemKind::FF && ((edges >> (2 * elem.clock + (elem.fall ? 1 : 0))) & 1);
+}
+
+struct SizeLimit {};
+
+}  // namespace
+
+struct SatAtpg::Impl {
+  const Model &model;
+  int node_count;
+  int elem_count;
+  SatStats stats;
+  int64_t variable_limit = -1;
+
+  // MODEL STRUCTURE
+  Context test, held, relaxed, held_frame;
+  std::vector<Event> events;
+  std::vector<int> strobe_frames;
+  std::vector<int> unload_epochs;
+  std::vector<uint8_t> unloaded_epoch;
+  bool init_pattern = false;
+  std::vector<std::vector<int8_t>> setting_clocks;   // per clock setting: clock input values
+  std::vector<uint8_t> setting_strobed;
+  std::vector<std::vector<uint64_t>> setting_events;
+  std::vector<int> elem_use_offset;   // CSR: elems that read a node as next, enable, clear or preset
+  std::vector<int> elem_use;
+  std::vector<int> scan_index;        // elem: cube index or -1
+  std::vector<int> pi_cube_index;     // pi: cube index or -1
+  std::vector<uint8_t> observed_node; // bit 0: primary output, bit 1: macro input pin
+  std::vector<uint8_t> is_clock_pi;
+  std::vector<int8_t> held_value;     // pi: held value or -1
+  std::vector<uint8_t> latch_observable;  // elem: its update is observed in the single-frame models
+  std::vector<uint8_t> feeds_blocker;     // node: a fault there observes every latch
+
+  // CALL STATE
+  const Context *context = nullptr;
+  SatModel kind = SatModel::TEST;
+  int site = -1;
+  Rails stuck;
+  const Cube *fixed = nullptr;
+  uint32_t stamp = 0;
+  std::vector<uint32_t> node_stamp;
+  std::vector<int> node_slot;
+  std::vector<Entry> node_entries;
+  int slots = 0;
+  std::vector<uint32_t> state_stamp;
+  std::vector<Entry> state_entries;
+  std::vector<std::vector<int>> diff_elems;  // per epoch
+  std::vector<std::pair<int, int>> diff_nodes;  // node, frame
+  std::vector<ElemObservation> elem_observations;
+  std::vector<uint32_t> held_stamp;
+  std::vector<uint32_t> candidate_stamp;
+  std::vector<int> candidates;
+  std::vector<uint32_t> input_stamp;
+  std::vector<int> input_var;
+
+  // CNF
+  int vars = 0;
+  int64_t clause_count = 0;
+  std::vector<int> clauses;
+  std::vector<Def> defs;
+  std::vector<int> pool;
+  std::vector<int> table;
+  std::vector<int> table_used;
+  size_t table_mask = 0;
+  std::vector<int> scratch;
+
+  struct Item {
+    bool state;
+    bool expanded;
+    int id;
+    int time;
+  };
+  std::vector<Item> stack;
+  std::vector<Rails> fanin_rails;
+
+  explicit Impl(const Model &m);
+  void build_structure();
+  void walk_procedure();
+  void build_procedure_context(Context &ctx, bool macros);
+  void build_single_context(Context &ctx, bool hold);
+  void find_observable_latches(const Context &ctx);
+  void propagate_reach(std::vector<uint8_t> &targets) const;
+
+  SatResult solve(int fault, SatModel model_kind, int64_t conflict_limit, Cube *cube, const Cube *fixed_inputs);
+  void collect_procedure(std::vector<int> &observed);
+  void collect_setting(int frame, std::vector<int> &observed);
+
+  // CNF helpers
+  void reset_cnf();
+  int new_var(DefKind def_kind, int first, int count);
+  void clause(std::initializer_list<int> lits);
+  int find(DefKind def_kind, const int *lits, int count, uint64_t hash);
+  void insert(int var, uint64_t hash);
+  int and_of(std::vector<int> &lits);
+  int and2(int a, int b);
+  int or_of(std::vector<int> &lits);
+  int or2(int a, int b);
+  int xor2(int a, int b);
+
+  Rails gate(Op op, const std::vector<Rails> &in);
+  Rails update(const Elem &elem, bool clocked, Rails enable, Rails next, Rails state, Rails clear, Rails preset);
+  Rails detection(Rails good, Rails faulty);
+
+  // Lazy good machine
+  int entry_index(int node, int frame);
+  const Entry *find_entry(int node, int frame) const;
+  Entry &state_entry(int elem, int epoch);
+  const Entry *find_state(int elem, int epoch) const;
+  bool good_ready(int node, int frame, Rails &rails) const;
+  bool state_ready(int elem, int epoch, Rails &rails) const;
+  Rails good(int node, int frame);
+  Rails good_state(int elem, int epoch);
+  void run_stack();
+  Rails input(int index);
+  Rails source(int node, int frame);
+  bool clocked(int event, int elem) const;
+
+  // Faulty machine
+  Rails faulty(int node, int frame);
+  Rails faulty_state(int elem, int epoch);
+  bool differs(int node, int frame) const;
+  Rails post_state(int elem, int frame, bool is_clocked, bool faulty_machine);
+  void add_candidate(int elem);
+  void mark(int node, int frame, Rails rails, std::priority_queue<int, std::vector<int>, std::greater<int>> &queue);
+  void difference_frame(int frame);
+  void difference_event(int event);
+  bool is_held(int elem) const { return held_stamp[elem] == stamp; }
+  bool node_observed(int node, int frame) const;
+
+  void implies_difference(int path, Rails good_rails, Rails faulty_rails);
+  void add_path_clauses();
+  void justify(CaDiCaL::Solver &solver, int literal, Cube &cube);
+};
+
+// STRUCTURE
+
+SatAtpg::Impl::Impl(const Model &m) : model(m) {
+  node_count = int(model.nodes.size());
+  elem_count = int(model.elems.size());
+  build_structure();
+  walk_procedure();
+  build_procedure_context(test, false);
+  build_procedure_context(held, true);
+  build_single_context(relaxed, false);
+  build_single_context(held_frame, true);
+  find_observable_latches(held_frame);
+
+  node_stamp.assign(node_count, 0);
+  node_slot.assign(node_count, 0);
+  state_stamp.assign(size_t(test.epochs) * elem_count, 0);
+  state_entries.resize(size_t(test.epochs) * elem_count);
+  held_stamp.assign(elem_count, 0);
+  candidate_stamp.assign(elem_count, 0);
+  input_stamp.assign(model.pattern_width(), 0);
+  input_var.assign(model.pattern_width(), 0);
+}
+
+void SatAtpg::Impl::build_structure() {
+  scan_index.assign(elem_count, -1);
+  for (size_t i = 0; i < model.scan_elems.size(); i++)
+    scan_index[model.scan_elems[i]] = int(model.pattern_pis.size() + i);
+  pi_cube_index.assign(model.pi_names.size(), -1);
+  for (size_t i = 0; i < model.pattern_pis.size(); i++) pi_cube_index[model.pattern_pis[i]] = int(i);
+  is_clock_pi.assign(model.pi_names.size(), 0);
+  for (int pi : model.clock_pi) is_clock_pi[pi] = 1;
+  held_value.assign(model.pi_names.size(), -1);
+  for (auto &hold : model.holds) held_value[hold.first] = int8_t(hold.second);
+
+  observed_node.assign(node_count, 0);
+  for (int node : model.po_nodes) observed_node[node] |= 1;
+  for (const MacroIn &pin : model.macro_ins) observed_node[pin.node] |= 2;
+
+  // Elems reading each node
+  std::vector<int> count(node_count + 1, 0);
+  auto inputs_of = [&](const Elem &elem, auto visit) {
+    visit(elem.next);
+    if (elem.enable >= 0) visit(elem.enable);
+    if (elem.clear >= 0) visit(elem.clear);
+    if (elem.preset >= 0 && elem.preset != elem.clear) visit(elem.preset);
+  };
+  for (const Elem &elem : model.elems) inputs_of(elem, [&](int node) { count[node + 1]++; });
+  for (int i = 0; i < node_count; i++) count[i + 1] += count[i];
+  elem_use_offset = count;
+  elem_use.assign(count[node_count], 0);
+  std::vector<int> fill(count.begin(), count.end() - 1);
+  for (int e = 0; e < elem_count; e++) inputs_of(model.elems[e], [&](int node) { elem_use[fill[node]++] = e; });
+}
+
+void SatAtpg::Impl::propagate_reach(std::vector<uint8_t> &targets) const {
+  for (int node = node_count - 1; node >= 0; node--)
+    for (int out : model.fanout[node]) targets[node] |= targets[out];
+}
+
+// Frames, events, strobes and unloads of the capture procedure, and the clock
+// setting of every frame that an event or a strobe evaluates
+void SatAtpg::Impl::walk_procedure() {
+  const Procedure &procedure = model.procedure("capture");
+  Context &ctx = test;
+  ctx.frames = 0;
+  std::vector<int8_t> current(model.pi_names.size(), VX);
+  for (int pi : model.clock_pi) current[pi] = V0;
+  bool dirty = true;
+  int epoch = 0;
+  auto frame_now = [&]() {
+    if (dirty) {
+      ctx.pi_values.push_back(current);
+      ctx.frame_epoch.push_back(epoch);
+      ctx.frame_event.push_back(-1);
+      ctx.frames++;
+      dirty = false;
+    }
+    return ctx.frames - 1;
+  };
+  auto setting_now = [&]() {
+    std::vector<int8_t> clocks;
+    for (int pi : model.clock_pi) clocks.push_back(current[pi]);
+    auto found = std::find(setting_clocks.begin(), setting_clocks.end(), clocks);
+    if (found != setting_clocks.end()) return int(found - setting_clocks.begin());
+    setting_clocks.push_back(clocks);
+    setting_strobed.push_back(0);
+    setting_events.push_back({});
+    return int(setting_clocks.size()) - 1;
+  };
+  for (const Step &step : procedure.steps) {
+    switch (step.kind) {
+      case StepKind::INIT: init_pattern = step.value == VP; break;
+      case StepKind::PI:
+        if (current[step.pi] != step.value) {
+          current[step.pi] = step.value;
+          dirty = true;
+        }
+        break;
+      case StepKind::EVENT: {
+        int frame = frame_now();
+        int setting = setting_now();
+        Event event{frame, 0};
+        for (const ClockEdge &edge : step.edges) {
+          if (edge.clock >= 32) throw std::runtime_error("more than 32 clocks");
+          event.edges |= uint64_t(1) << (2 * edge.clock + (edge.fall ? 1 : 0));
+          current[model.clock_pi[edge.clock]] = edge.fall ? V0 : V1;
+        }
+        std::vector<uint64_t> &following = setting_events[setting];
+        if (std::find(following.begin(), following.end(), event.edges) == following.end()) following.push_back(event.edges);
+        ctx.frame_event[frame] = int(events.size());
+        events.push_back(event);
+        epoch++;
+        dirty = true;
+        break;
+      }
+      case StepKind::STROBE:
+        strobe_frames.push_back(frame_now());
+        setting_strobed[setting_now()] = 1;
+        break;
+      case StepKind::UNLOAD: unload_epochs.push_back(epoch); break;
+    }
+  }
+  if (ctx.frames == 0) frame_now();
+  ctx.epochs = epoch + 1;
+  if (ctx.frames > 255 || ctx.epochs > 255) throw std::runtime_error("capture has more than 255 frames");
+  if (setting_clocks.size() > 255) throw std::runtime_error("capture has more than 255 clock settings");
+  unloaded_epoch.assign(ctx.epochs, 0);
+  for (int epoch : unload_epochs) unloaded_epoch[epoch] = 1;
+}
+
+// Test and held: the frames of the procedure. Held has every macro output a
+// fresh free variable in each frame, and observes every macro input pin in
+// every frame.
+void SatAtpg::Impl::build_procedure_context(Context &ctx, bool macros) {
+  if (&ctx != &test) {
+    ctx.frames = test.frames;
+    ctx.epochs = test.epochs;
+    ctx.frame_epoch = test.frame_epoch;
+    ctx.frame_event = test.frame_event;
+    ctx.pi_values = test.pi_values;
+  }
+  ctx.single = false;
+  ctx.free_macros = macros;
+  ctx.macros_observed = macros;
+  ctx.strobed.assign(ctx.frames, 0);
+  for (int frame : strobe_frames) ctx.strobed[frame] = 1;
+
+  // A frame's values are read only by its strobe, its event and, in held,
+  // the macro input pins, so a difference that reaches none is dropped there
+  ctx.reach.assign(ctx.frames, std::vector<uint8_t>(node_count, 0));
+  for (int frame = 0; frame < ctx.frames; frame++) {
+    std::vector<uint8_t> &targets = ctx.reach[frame];
+    if (ctx.strobed[frame])
+      for (int node : model.po_nodes) targets[node] = 1;
+    if (macros)
+      for (const MacroIn &pin : model.macro_ins) targets[pin.node] = 1;
+    int event = ctx.frame_event[frame];
+    if (event >= 0)
+      for (int e = 0; e < elem_count; e++) {
+        const Elem &elem = model.elems[e];
+        if (elem.kind == ElemKind::LATCH || clocked(event, e)) {
+          targets[elem.next] = 1;
+          if (elem.enable >= 0) targets[elem.enable] = 1;
+        }
+        if (elem.clear >= 0) targets[elem.clear] = 1;
+        if (elem.preset >= 0) targets[elem.preset] = 1;
+      }
+    propagate_reach(targets);
+  }
+
+  // Static values and frame sharing
+  ctx.value.assign(ctx.frames, std::vector<uint8_t>(node_count, SV));
+  ctx.rep.assign(ctx.frames, std::vector<uint8_t>(node_count, 0));
+  ctx.state_value.assign(ctx.epochs, std::vector<uint8_t>(elem_count, SX));
+  ctx.state_rep.assign(ctx.epochs, std::vector<uint8_t>(elem_count, 0));
+  for (int e = 0; e < elem_count; e++)
+    if (init_pattern && scan_index[e] >= 0) ctx.state_value[0][e] = SV;
+
+  for (int frame = 0; frame < ctx.frames; frame++) {
+    int k = ctx.frame_epoch[frame];
+    std::vector<uint8_t> &value = ctx.value[frame];
+    std::vector<uint8_t> &rep = ctx.rep[frame];
+    for (int node = 0; node < node_count; node++) {
+      const Node &n = model.nodes[node];
+      if (n.op == Op::PI) {
+        int8_t v = model.node_pi[node] >= 0 ? ctx.pi_values[frame][model.node_pi[node]] : int8_t(VX);
+        value[node] = v == V0 ? S0 : v == V1 ? S1 : v == VX ? SX : SV;
+      } else if (n.op == Op::ST) {
+        int elem = model.node_elem[node];
+        value[node] = elem >= 0 ? ctx.state_value[k][elem] : SX;
+      } else if (n.op == Op::XS) {
+        value[node] = macros ? SV : SX;
+      } else {
+        value[node] = static_gate(n.op, int(n.fanin.size()), [&](int i) { return value[n.fanin[i]]; });
+      }
+      if (frame == 0) {
+        rep[node] = 0;
+        continue;
+      }
+      const std::vector<uint8_t> &before = ctx.value[frame - 1];
+      const std::vector<uint8_t> &rep_before = ctx.rep[frame - 1];
+      bool same;
+      if (value[node] != SV || before[node] != SV) {
+        same = value[node] == before[node];
+      } else if (n.op == Op::PI) {
+        int pi = model.node_pi[node];
+        same = ctx.pi_values[frame][pi] == ctx.pi_values[frame - 1][pi];
+      } else if (n.op == Op::ST) {
+        int elem = model.node_elem[node];
+        same = elem < 0 || ctx.state_rep[k][elem] == ctx.state_rep[ctx.frame_epoch[frame - 1]][elem];
+      } else if (n.op == Op::XS) {
+        same = false;
+      } else {
+        same = true;
+        for (int in : n.fanin)
+          if (rep[in] != rep_before[in]) {
+            same = false;
+            break;
+          }
+      }
+      rep[node] = same ? rep_before[node] : uint8_t(frame);
+    }
+
+    int event = ctx.frame_event[frame];
+    if (event < 0) continue;
+    for (int e = 0; e < elem_count; e++) {
+      const Elem &elem = model.elems[e];
+      bool latch = elem.kind == ElemKind::LATCH;
+      bool is_clocked = clocked(event, e);
+      int enable = elem.enable >= 0 ? value[elem.enable] : -1;
+      int clear = elem.clear >= 0 ? value[elem.clear] : -1;
+      int preset = elem.preset >= 0 ? value[elem.preset] : -1;
+      uint8_t before = ctx.state_value[k][e];
+      uint8_t after = static_update(latch, is_clocked, enable, value[elem.next], before, clear, preset);
+      ctx.state_value[k + 1][e] = after;
+      bool trivial = !latch && (!is_clocked || enable == S0) && (clear < 0 || clear == S0) && (preset < 0 || preset == S0);
+      ctx.state_rep[k + 1][e] = trivial ? ctx.state_rep[k][e] : uint8_t(k + 1);
+    }
+  }
+}
+
+// Relaxed and held-frame: one frame for each clock setting, with every state,
+// macro output and input other than the clocks free (held-frame keeps the
+// held inputs at their values), the same variables in every setting
+void SatAtpg::Impl::build_single_context(Context &ctx, bool hold) {
+  int frames = int(setting_clocks.size());
+  ctx.single = true;
+  ctx.free_macros = true;
+  ctx.macros_observed = true;
+  ctx.frames = frames;
+  ctx.epochs = 1;
+  ctx.frame_epoch.assign(frames, 0);
+  ctx.frame_event.assign(frames, -1);
+  ctx.strobed = setting_strobed;
+  ctx.following = setting_events;
+  ctx.pi_values.assign(frames, std::vector<int8_t>(model.pi_names.size(), VP));
+  for (int frame = 0; frame < frames; frame++) {
+    std::vector<int8_t> &pis = ctx.pi_values[frame];
+    for (size_t k = 0; k < model.clock_pi.size(); k++) pis[model.clock_pi[k]] = setting_clocks[frame][k];
+    if (hold)
+      for (size_t pi = 0; pi < pis.size(); pi++)
+        if (!is_clock_pi[pi] && held_value[pi] >= 0) pis[pi] = held_value[pi] ? V1 : V0;
+  }
+
+  // Reach: the primary outputs if strobed, the macro input pins, and the
+  // inputs of every element that the following events update
+  ctx.reach.assign(frames, std::vector<uint8_t>(node_count, 0));
+  for (int frame = 0; frame < frames; frame++) {
+    std::vector<uint8_t> &targets = ctx.reach[frame];
+    if (ctx.strobed[frame])
+      for (int node : model.po_nodes) targets[node] = 1;
+    for (const MacroIn &pin : model.macro_ins) targets[pin.node] = 1;
+    uint64_t any = 0;
+    for (uint64_t edges : ctx.following[frame]) any |= edges;
+    if (ctx.following[frame].empty()) {
+      propagate_reach(targets);
+      continue;
+    }
+    for (const Elem &elem : model.elems) {
+      if (elem.kind == ElemKind::LATCH || listed(any, elem)) {
+        targets[elem.next] = 1;
+        if (elem.enable >= 0) targets[elem.enable] = 1;
+      }
+      if (elem.clear >= 0) targets[elem.clear] = 1;
+      if (elem.preset >= 0) targets[elem.preset] = 1;
+    }
+    propagate_reach(targets);
+  }
+
+  // Static values; a node shares the variables of the first setting in
+  // which its fanins do
+  ctx.value.assign(frames, std::vector<uint8_t>(node_count, SV));
+  ctx.rep.assign(frames, std::vector<uint8_t>(node_count, 0));
+  ctx.state_value.assign(1, std::vector<uint8_t>(elem_count, SV));
+  ctx.state_rep.assign(1, std::vector<uint8_t>(elem_count, 0));
+  for (int frame = 0; frame < frames; frame++) {
+    std::vector<uint8_t> &value = ctx.value[frame];
+    std::vector<uint8_t> &rep = ctx.rep[frame];
+    for (int node = 0; node < node_count; node++) {
+      const Node &n = model.nodes[node];
+      int pi = model.node_pi[node];
+      if (n.op == Op::PI) {
+        int8_t v = pi >= 0 ? ctx.pi_values[frame][pi] : int8_t(VX);
+        value[node] = v == V0 ? S0 : v == V1 ? S1 : v == VX ? SX : SV;
+      } else if (n.op == Op::ST) {
+        value[node] = model.node_elem[node] >= 0 ? SV : SX;
+      } else if (n.op == Op::XS) {
+        value[node] = SV;
+      } else {
+        value[node] = static_gate(n.op, int(n.fanin.size()), [&](int i) { return value[n.fanin[i]]; });
+      }
+      rep[node] = uint8_t(frame);
+      for (int earlier = 0; earlier < frame; earlier++) {
+        if (ctx.rep[earlier][node] != earlier) continue;
+        uint8_t other = ctx.value[earlier][node];
+        bool same;
+        if (value[node] != SV || other != SV) {
+          same = value[node] == other;
+        } else if (n.op == Op::PI) {
+          same = ctx.pi_values[frame][pi] == ctx.pi_values[earlier][pi];
+        } else if (n.op == Op::ST || n.op == Op::XS) {
+          same = true;
+        } else {
+          same = true;
+          for (int in : n.fanin)
+            if (rep[in] != ctx.rep[earlier][in]) {
+              same = false;
+              break;
+            }
+        }
+        if (same) {
+          rep[node] = uint8_t(earlier);
+          break;
+        }
+      }
+    }
+  }
+}
+
+// The fanin of `gate` other than `from` whose static value in the frame
+// keeps a difference on `from` from passing as a binary difference, or -1
+static int blocking_input(const Node &gate, const std::vector<uint8_t> &value, int from) {
+  uint8_t controlling;
+  switch (gate.op) {
+    case Op::AND:
+    case Op::NAND: controlling = S0; break;
+    case Op::OR:
+    case Op::NOR: controlling = S1; break;
+    case Op::XOR:
+    case Op::XNOR: controlling = SX; break;
+    default: return -1;
+  }
+  for (int in : gate.fanin)
+    if (in != from && (value[in] == SX || value[in] == controlling)) return in;
+  return -1;
+}
+
+// A latch's update is observed only if its state can reach an observation
+// of some setting (least fixpoint over latches feeding latches), with the
+// held inputs at their values as in every frame of the procedure. A lockup
+// latch behind the held scan enable, for example, is never seen in capture,
+// and observing its update would credit the single-frame models with a
+// detection that no capture order gives. The static values that block the
+// other latches are those of the good machine, so a fault that can change
+// one of them (feeds_blocker) observes every latch. Relaxed and held-frame
+// share the rule, so that held-frame never detects what relaxed does not.
+void SatAtpg::Impl::find_observable_latches(const Context &ctx) {
+  std::vector<uint8_t> &observable = latch_observable;
+  observable.assign(elem_count, 0);
+  std::vector<uint8_t> blocker(node_count, 0), targets(node_count);
+  bool changed = true;
+  while (changed) {
+    changed = false;
+    for (int frame = 0; frame < ctx.frames; frame++) {
+      const std::vector<uint8_t> &value = ctx.value[frame];
+      std::fill(targets.begin(), targets.end(), 0);
+      if (ctx.strobed[frame])
+        for (int node : model.po_nodes) targets[node] = 1;
+      for (const MacroIn &pin : model.macro_ins) targets[pin.node] = 1;
+      uint64_t any = 0;
+      for (uint64_t edges : ctx.following[frame]) any |= edges;
+      if (!ctx.following[frame].empty())
+        for (int e = 0; e < elem_count; e++) {
+          const Elem &elem = model.elems[e];
+          if (elem.kind == ElemKind::LATCH && !observable[e]) continue;
+          if (elem.kind == ElemKind::LATCH || listed(any, elem)) {
+            targets[elem.next] = 1;
+            if (elem.enable >= 0) targets[elem.enable] = 1;
+          }
+          if (elem.clear >= 0) targets[elem.clear] = 1;
+          if (elem.preset >= 0) targets[elem.preset] = 1;
+        }
+      for (int node = node_count - 1; node >= 0; node--) {
+        if (targets[node]) continue;
+        for (int out : model.fanout[node]) {
+          if (!targets[out]) continue;
+          int side = blocking_input(model.nodes[out], value, node);
+          if (side < 0) {
+            targets[node] = 1;
+            break;
+          }
+          blocker[side] = 1;
+        }
+      }
+      for (int e = 0; e < elem_count; e++)
+        if (model.elems[e].kind == ElemKind::LATCH && !observable[e] && targets[model.elems[e].state]) {
+          observable[e] = 1;
+          changed = true;
+        }
+    }
+  }
+  feeds_blocker = blocker;
+  for (int node = node_count - 1; node >= 0; node--)
+    if (feeds_blocker[node])
+      for (int in : model.nodes[node].fanin) feeds_blocker[in] = 1;
+}
+
+bool SatAtpg::Impl::clocked(int event, int elem) const { return listed(events[event].edges, model.elems[elem]); }
+
+// CNF
+
+void SatAtpg::Impl::reset_cnf() {
+  vars = 0;
+  clause_count = 0;
+  clauses.clear();
+  defs.clear();
+  pool.clear();
+  for (int slot : table_used) table[slot] = 0;
+  table_used.clear();
+  if (table.empty()) {
+    table.assign(1 << 16, 0);
+    table_mask = table.size() - 1;
+  }
+  defs.push_back({DefKind::CONSTANT});
+  new_var(DefKind::CONSTANT, 0, 0);
+  clause({TRUE});
+}
+
+int SatAtpg::Impl::new_var(DefKind def_kind, int first, int count) {
+  if (variable_limit >= 0 && vars >= variable_limit) throw SizeLimit();
+  vars++;
+  defs.push_back({def_kind, first, count});
+  return vars;
+}
+
+void SatAtpg::Impl::clause(std::initializer_list<int> lits) {
+  clauses.insert(clauses.end(), lits.begin(), lits.end());
+  clauses.push_back(0);
+  clause_count++;
+}
+
+static uint64_t hash_lits(DefKind kind, const int *lits, int count) {
+  uint64_t hash = uint64_t(kind) * 0x9E3779B97F4A7C15ull;
+  for (int i = 0; i < count; i++) {
+    hash ^= uint64_t(uint32_t(lits[i])) + 0x9E3779B97F4A7C15ull + (hash << 6) + (hash >> 2);
+    hash *= 0xBF58476D1CE4E5B9ull;
+  }
+  return hash ^ (hash >> 31);
+}
+
+int SatAtpg::Impl::find(DefKind def_kind, const int *lits, int count, uint64_t hash) {
+  for (size_t slot = hash & table_mask;; slot = (slot + 1) & table_mask) {
+    int var = table[slot];
+    if (!var) return 0;
+    const Def &def = defs[var];
+    if (def.kind == def_kind && def.count == count && std::equal(lits, lits + count, pool.begin() + def.first))
+      return var;
+  }
+}
+
+void SatAtpg::Impl::insert(int var, uint64_t hash) {
+  if (table_used.size() * 2 >= table.size()) {
+    std::vector<int> old;
+    old.swap(table);
+    table.assign(old.size() * 2, 0);
+    table_mask = table.size() - 1;
+    table_used.clear();
+    for (int other : old)
+      if (other) {
+        const Def &def = defs[other];
+        uint64_t h = hash_lits(def.kind, pool.data() + def.first, def.count);
+        size_t slot = h & table_mask;
+        while (table[slot]) slot = (slot + 1) & table_mask;
+        table[slot] = other;
+        table_used.push_back(int(slot));
+      }
+  }
+  size_t slot = hash & table_mask;
+  while (table[slot]) slot = (slot + 1) & table_mask;
+  table[slot] = var;
+  table_used.push_back(int(slot));
+}
+
+int SatAtpg::Impl::and_of(std::vector<int> &lits) {
+  size_t kept = 0;
+  for (int lit : lits) {
+    if (lit == TRUE) continue;
+    if (lit == -TRUE) return -TRUE;
+    lits[kept++] = lit;
+  }
+  lits.resize(kept);
+  std::sort(lits.begin(), lits.end(), [](int a, int b) { return std::abs(a) != std::abs(b) ? std::abs(a) < std::abs(b) : a < b; });
+  lits.erase(std::unique(lits.begin(), lits.end()), lits.end());
+  for (size_t i = 1; i < lits.size(); i++)
+    if (lits[i] == -lits[i - 1]) return -TRUE;
+  if (lits.empty()) return TRUE;
+  if (lits.size() == 1) return lits[0];
+
+  int count = int(lits.size());
+  uint64_t hash = hash_lits(DefKind::AND, lits.data(), count);
+  if (int var = find(DefKind::AND, lits.data(), count, hash)) return var;
+  int first = int(pool.size());
+  pool.insert(pool.end(), lits.begin(), lits.end());
+  int var = new_var(DefKind::AND, first, count);
+  insert(var, hash);
+  for (int lit : lits) clause({-var, lit});
+  for (int lit : lits) clauses.push_back(-lit);
+  clauses.push_back(var);
+  clauses.push_back(0);
+  clause_count++;
+  return var;
+}
+
+int SatAtpg::Impl::and2(int a, int b) {
+  if (a == TRUE || a == b) return b;
+  if (b == TRUE) return a;
+  if (a == -TRUE || b == -TRUE || a == -b) return -TRUE;
+  if (std::abs(a) > std::abs(b)) std::swap(a, b);
+  int lits[2] = {a, b};
+  uint64_t hash = hash_lits(DefKind::AND, lits, 2);
+  if (int var = find(DefKind::AND, lits, 2, hash)) return var;
+  int first = int(pool.size());
+  pool.push_back(a);
+  pool.push_back(b);
+  int var = new_var(DefKind::AND, first, 2);
+  insert(var, hash);
+  clause({-var, a});
+  clause({-var, b});
+  clause({var, -a, -b});
+  return var;
+}
+
+int SatAtpg::Impl::or_of(std::vector<int> &lits) {
+  for (int &lit : lits) lit = -lit;
+  return -and_of(lits);
+}
+
+int SatAtpg::Impl::or2(int a, int b) { return -and2(-a, -b); }
+
+int SatAtpg::Impl::xor2(int a, int b) {
+  if (a == TRUE) return -b;
+  if (a == -TRUE) return b;
+  if (b == TRUE) return -a;
+  if (b == -TRUE) return a;
+  if (a == b) return -TRUE;
+  if (a == -b) return TRUE;
+  bool negate = false;
+  if (a < 0) {
+    a = -a;
+    negate = !negate;
+  }
+  if (b < 0) {
+    b = -b;
+    negate = !negate;
+  }
+  if (a > b) std::swap(a, b);
+  int lits[2] = {a, b};
+  uint64_t hash = hash_lits(DefKind::XOR, lits, 2);
+  int var = find(DefKind::XOR, lits, 2, hash);
+  if (!var) {
+    int first = int(pool.size());
+    pool.push_back(a);
+    pool.push_back(b);
+    var = new_var(DefKind::XOR, first, 2);
+    insert(var, hash);
+    clause({-var, a, b});
+    clause({-var, -a, -b});
+    clause({var, -a, b});
+    clause({var, a, -b});
+  }
+  return negate ? -var : var;
+}
+
+// Pessimistic three-valued primitives on dual rails. Where every input is
+// binary the rails come out as one variable and its negation, because OR is
+// built as a negated AND and the AND is hashed.
+Rails SatAtpg::Impl::gate(Op op, const std::vector<Rails> &in) {
+  Rails out;
+  switch (op) {
+    case Op::C0: return static_rails(S0);
+    case Op::C1: return static_rails(S1);
+    case Op::BUF: return in[0];
+    case Op::NOT: return {in[0].zero, in[0].one};
+    case Op::AND:
+    case Op::NAND:
+    case Op::OR:
+    case Op::NOR: {
+      bool is_and = op == Op::AND || op == Op::NAND;
+      scratch.clear();
+      for (const Rails &r : in) scratch.push_back(is_and ? r.one : r.zero);
+      int all = and_of(scratch);
+      scratch.clear();
+      for (const Rails &r : in) scratch.push_back(is_and ? r.zero : r.one);
+      int any = or_of(scratch);
+      out = is_and ? Rails{all, any} : Rails{any, all};
+      if (op == Op::NAND || op == Op::NOR) std::swap(out.one, out.zero);
+      return out;
+    }
+    case Op::XOR:
+    case Op::XNOR: {
+      out = in[0];
+      for (size_t i = 1; i < in.size(); i++) {
+        const Rails &b = in[i];
+        if (out.binary() && b.binary()) {
+          int var = xor2(out.one, b.one);
+          out = {var, -var};
+        } else {
+          int one = or2(and2(out.one, b.zero), and2(out.zero, b.one));
+          int zero = or2(and2(out.one, b.one), and2(out.zero, b.zero));
+          out = {one, zero};
+        }
+      }
+      if (op == Op::XNOR) std::swap(out.one, out.zero);
+      return out;
+    }
+    default: throw std::logic_error("gate called on a source");
+  }
+}
+
+// Storage element update at an event, as update_value: clear, then preset,
+// in every model. Absent inputs are passed as constant rails (enable 1,
+// clear and preset 0).
+Rails SatAtpg::Impl::update(const Elem &elem, bool is_clocked, Rails enable, Rails next, Rails state, Rails clear, Rails preset) {
+  Rails value = state;
+  if (elem.kind == ElemKind::LATCH) {
+    value = next;
+  } else if (is_clocked) {
+    if (enable.one == TRUE) {
+      value = next;
+    } else if (enable.zero == TRUE) {
+      value = state;
+    } else if (enable.binary() && next.binary() && state.binary()) {
+      int var = or2(and2(enable.one, next.one), and2(-enable.one, state.one));
+      value = {var, -var};
+    } else {
+      std::vector<int> ones = {and2(enable.one, next.one), and2(enable.zero, state.one), and2(next.one, state.one)};
+      std::vector<int> zeros = {and2(enable.one, next.zero), and2(enable.zero, state.zero), and2(next.zero, state.zero)};
+      value = {or_of(ones), or_of(zeros)};
+    }
+  }
+  bool has_clear = clear.one != -TRUE || clear.zero != TRUE;
+  bool has_preset = preset.one != -TRUE || preset.zero != TRUE;
+  if (has_clear) value = {and2(clear.zero, value.one), or2(clear.one, value.zero)};
+  if (has_preset) value = {or2(preset.one, value.one), and2(preset.zero, value.zero)};
+  return value;
+}
+
+// Good and faulty both binary and different
+Rails SatAtpg::Impl::detection(Rails good_rails, Rails faulty_rails) {
+  int lit;
+  if (good_rails.binary() && faulty_rails.binary()) lit = xor2(good_rails.one, faulty_rails.one);
+  else lit = or2(and2(good_rails.one, faulty_rails.zero), and2(good_rails.zero, faulty_rails.one));
+  return {lit, -lit};
+}
+
+// LAZY GOOD MACHINE
+
+int SatAtpg::Impl::entry_index(int node, int frame) {
+  if (node_stamp[node] != stamp) {
+    node_stamp[node] = stamp;
+    node_slot[node] = slots++;
+    node_entries.resize(size_t(slots) * context->frames);
+  }
+  return node_slot[node] * context->frames + frame;
+}
+
+const Entry *SatAtpg::Impl::find_entry(int node, int frame) const {
+  if (node_stamp[node] != stamp) return nullptr;
+  return &node_entries[size_t(node_slot[node]) * context->frames + frame];
+}
+
+Entry &SatAtpg::Impl::state_entry(int elem, int epoch) {
+  size_t index = size_t(epoch) * elem_count + elem;
+  if (state_stamp[index] != stamp) {
+    state_stamp[index] = stamp;
+    state_entries[index] = Entry();
+  }
+  return state_entries[index];
+}
+
+const Entry *SatAtpg::Impl::find_state(int elem, int epoch) const {
+  size_t index = size_t(epoch) * elem_count + elem;
+  return state_stamp[index] == stamp ? &state_entries[index] : nullptr;
+}
+
+bool SatAtpg::Impl::good_ready(int node, int frame, Rails &rails) const {
+  uint8_t value = context->value[frame][node];
+  if (value != SV) {
+    rails = static_rails(value);
+    return true;
+  }
+  const Entry *entry = find_entry(node, context->rep[frame][node]);
+  if (entry && (entry->flags & HAS_GOOD)) {
+    rails = entry->good;
+    return true;
+  }
+  return false;
+}
+
+bool SatAtpg::Impl::state_ready(int elem, int epoch, Rails &rails) const {
+  uint8_t value = context->state_value[epoch][elem];
+  if (value != SV) {
+    rails = static_rails(value);
+    return true;
+  }
+  const Entry *entry = find_state(elem, context->state_rep[epoch][elem]);
+  if (entry && (entry->flags & HAS_GOOD)) {
+    rails = entry->good;
+    return true;
+  }
+  return false;
+}
+
+Rails SatAtpg::Impl::good(int node, int frame) {
+  Rails rails;
+  if (good_ready(node, frame, rails)) return rails;
+  stack.push_back({false, false, node, context->rep[frame][node]});
+  run_stack();
+  good_ready(node, frame, rails);
+  return rails;
+}
+
+Rails SatAtpg::Impl::good_state(int elem, int epoch) {
+  Rails rails;
+  if (state_ready(elem, epoch, rails)) return rails;
+  stack.push_back({true, false, elem, context->state_rep[epoch][elem]});
+  run_stack();
+  state_ready(elem, epoch, rails);
+  return rails;
+}
+
+Rails SatAtpg::Impl::input(int index) {
+  if (fixed && (*fixed)[index] >= 0) return static_rails((*fixed)[index] ? S1 : S0);
+  if (input_stamp[index] != stamp) {
+    input_stamp[index] = stamp;
+    input_var[index] = new_var(DefKind::INPUT, index, 0);
+  }
+  return {input_var[index], -input_var[index]};
+}
+
+// Sources that vary: pattern inputs in the procedure models, macro outputs in
+// held, and every input, state and macro output in the single-frame models
+Rails SatAtpg::Impl::source(int node, int frame) {
+  const Node &n = model.nodes[node];
+  if (!context->single) {
+    if (n.op == Op::PI) {
+      int pi = model.node_pi[node];
+      if (pi >= 0 && context->pi_values[frame][pi] == VP && pi_cube_index[pi] >= 0) return input(pi_cube_index[pi]);
+      return static_rails(SX);
+    }
+    if (n.op != Op::XS || !context->free_macros) return static_rails(SX);
+  }
+  int var = new_var(DefKind::FREE, 0, 0);
+  return {var, -var};
+}
+
+// Post-order walk over (node, frame) and (elem, epoch) items; each item's time
+// is already its representative frame or epoch
+void SatAtpg::Impl::run_stack() {
+  Rails rails;
+  while (!stack.empty()) {
+    Item item = stack.back();
+    if (!item.state) {
+      int node = item.id, frame = item.time;
+      const Node &n = model.nodes[node];
+      if (good_ready(node, frame, rails)) {
+        stack.pop_back();
+        continue;
+      }
+      if (!item.expanded) {
+        stack.back().expanded = true;
+        if (n.op == Op::ST) {
+          int elem = model.node_elem[node];
+          int epoch = context->frame_epoch[frame];
+          if (elem >= 0 && !state_ready(elem, epoch, rails))
+            stack.push_back({true, false, elem, context->state_rep[epoch][elem]});
+        } else {
+          for (int in : n.fanin)
+            if (!good_ready(in, frame, rails)) stack.push_back({false, false, in, context->rep[frame][in]});
+        }
+        continue;
+      }
+      stack.pop_back();
+      Rails result;
+      if (n.op == Op::ST) {
+        int elem = model.node_elem[node];
+        result = static_rails(SX);
+        if (elem >= 0) state_ready(elem, context->frame_epoch[frame], result);
+      } else if (n.op == Op::PI || n.op == Op::XS) {
+        result = source(node, frame);
+      } else {
+        fanin_rails.resize(n.fanin.size());
+        for (size_t i = 0; i < n.fanin.size(); i++) good_ready(n.fanin[i], frame, fanin_rails[i]);
+        result = gate(n.op, fanin_rails);
+      }
+      int index = entry_index(node, frame);
+      node_entries[index].good = result;
+      node_entries[index].flags |= HAS_GOOD;
+      continue;
+    }
+
+    int elem = item.id, epoch = item.time;
+    const Elem &e = model.elems[elem];
+    if (state_ready(elem, epoch, rails)) {
+      stack.pop_back();
+      continue;
+    }
+    if (epoch == 0) {
+      stack.pop_back();
+      Rails result;
+      if (!context->single) {
+        result = init_pattern && scan_index[elem] >= 0 ? input(scan_index[elem]) : static_rails(SX);
+      } else {
+        int var = new_var(DefKind::FREE, 0, 0);
+        result = {var, -var};
+      }
+      Entry &entry = state_entry(elem, epoch);
+      entry.good = result;
+      entry.flags |= HAS_GOOD;
+      continue;
+    }
+    int event = epoch - 1;
+    int frame = events[event].frame;
+    int before = context->frame_epoch[frame];
+    int nodes[4] = {e.next, e.enable, e.clear, e.preset};
+    if (!item.expanded) {
+      stack.back().expanded = true;
+      for (int node : nodes)
+        if (node >= 0 && !good_ready(node, frame, rails)) stack.push_back({false, false, node, context->rep[frame][node]});
+      if (!state_ready(elem, before, rails)) stack.push_back({true, false, elem, context->state_rep[before][elem]});
+      continue;
+    }
+    stack.pop_back();
+    Rails in[4];
+    for (int i = 0; i < 4; i++) {
+      in[i] = i == 1 ? static_rails(S1) : static_rails(S0);
+      if (nodes[i] >= 0) good_ready(nodes[i], frame, in[i]);
+    }
+    Rails state;
+    state_ready(elem, before, state);
+    Rails result = update(e, clocked(event, elem), in[1], in[0], state, in[2], in[3]);
+    Entry &entry = state_entry(elem, epoch);
+    entry.good = result;
+    entry.flags |= HAS_GOOD;
+  }
+}
+
+// FAULTY MACHINE
+// Faulty values exist only where they differ from the good ones: the site and
+// whatever a difference reaches, frame by frame, through nodes that reach
+// what the frame is read for.
+
+Rails SatAtpg::Impl::faulty(int node, int frame) {
+  const Entry *entry = find_entry(node, frame);
+  if (entry && (entry->flags & IN_DIFF)) return entry->faulty;
+  return good(node, frame);
+}
+
+Rails SatAtpg::Impl::faulty_state(int elem, int epoch) {
+  const Entry *entry = find_state(elem, epoch);
+  if (entry && (entry->flags & IN_DIFF)) return entry->faulty;
+  return good_state(elem, epoch);
+}
+
+void SatAtpg::Impl::add_candidate(int elem) {
+  if (candidate_stamp[elem] == stamp) return;
+  candidate_stamp[elem] = stamp;
+  candidates.push_back(elem);
+}
+
+void SatAtpg::Impl::mark(int node, int frame, Rails rails,
+                         std::priority_queue<int, std::vector<int>, std::greater<int>> &queue) {
+  int index = entry_index(node, frame);
+  node_entries[index].faulty = rails;
+  node_entries[index].flags |= IN_DIFF;
+  diff_nodes.push_back({node, frame});
+  for (int i = elem_use_offset[node]; i < elem_use_offset[node + 1]; i++) add_candidate(elem_use[i]);
+  const std::vector<uint8_t> &reach = context->reach[frame];
+  for (int out : model.fanout[node]) {
+    if (!reach[out]) continue;
+    int out_index = entry_index(out, frame);
+    if (node_entries[out_index].flags & QUEUED) continue;
+    node_entries[out_index].flags |= QUEUED;
+    queue.push(out);
+  }
+}
+
+void SatAtpg::Impl::difference_frame(int frame) {
+  for (int elem : candidates) candidate_stamp[elem] = 0;
+  candidates.clear();
+  std::priority_queue<int, std::vector<int>, std::greater<int>> queue;
+  if (stuck != good(site, frame)) mark(site, frame, stuck, queue);
+  for (int elem : diff_elems[context->frame_epoch[frame]]) {
+    int node = model.elems[elem].state;
+    if (node == site) continue;
+    mark(node, frame, faulty_state(elem, context->frame_epoch[frame]), queue);
+  }
+  std::vector<Rails> in;
+  while (!queue.empty()) {
+    int node = queue.top();
+    queue.pop();
+    if (node == site) continue;
+    const Node &n = model.nodes[node];
+    in.resize(n.fanin.size());
+    for (size_t i = 0; i < n.fanin.size(); i++) in[i] = faulty(n.fanin[i], frame);
+    Rails rails = gate(n.op, in);
+    if (rails != good(node, frame)) mark(node, frame, rails, queue);
+  }
+}
+
+void SatAtpg::Impl::difference_event(int event) {
+  int frame = events[event].frame;
+  int epoch = context->frame_epoch[frame];
+  for (int elem : diff_elems[epoch]) add_candidate(elem);
+  for (int elem : model.clock_path_elems[site])
+    if (clocked(event, elem)) add_candidate(elem);
+  std::vector<int> list;
+  list.swap(candidates);
+  std::sort(list.begin(), list.end());
+  for (int elem : list) candidate_stamp[elem] = 0;
+
+  for (int elem : list) {
+    const Elem &e = model.elems[elem];
+    bool good_clocked = clocked(event, elem);
+    bool held_flop = is_held(elem);
+    bool faulty_clocked = good_clocked && !held_flop;
+    const Entry *prior = find_state(elem, epoch);
+    bool differs = (prior && (prior->flags & IN_DIFF)) || (held_flop && good_clocked);
+    int nodes[4] = {e.next, e.enable, e.clear, e.preset};
+    bool reads[4] = {e.kind == ElemKind::LATCH || faulty_clocked, faulty_clocked, true, true};
+    for (int i = 0; i < 4 && !differs; i++) {
+      if (nodes[i] < 0 || !reads[i]) continue;
+      const Entry *entry = find_entry(nodes[i], frame);
+      differs = entry && (entry->flags & IN_DIFF);
+    }
+    if (!differs) continue;
+
+    Rails in[4];
+    for (int i = 0; i < 4; i++) {
+      in[i] = i == 1 ? static_rails(S1) : static_rails(S0);
+      if (nodes[i] >= 0 && reads[i]) in[i] = faulty(nodes[i], frame);
+    }
+    Rails rails = update(e, faulty_clocked, in[1], in[0], faulty_state(elem, epoch), in[2], in[3]);
+    if (rails == good_state(elem, epoch + 1)) continue;
+    Entry &entry = state_entry(elem, epoch + 1);
+    entry.faulty = rails;
+    entry.flags |= IN_DIFF;
+    diff_elems[epoch + 1].push_back(elem);
+  }
+}
+
+bool SatAtpg::Impl::differs(int node, int frame) const {
+  const Entry *entry = find_entry(node, frame);
+  return entry && (entry->flags & IN_DIFF);
+}
+
+// An element's state after an event of a single-frame model, from the
+// setting's values and the shared state. Only the inputs that the update
+// reads are built.
+Rails SatAtpg::Impl::post_state(int elem, int frame, bool is_clocked, bool faulty_machine) {
+  const Elem &e = model.elems[elem];
+  bool latch = e.kind == ElemKind::LATCH;
+  auto read = [&](int node, uint8_t absent) {
+    if (node < 0) return static_rails(absent);
+    return faulty_machine ? faulty(node, frame) : good(node, frame);
+  };
+  Rails next = latch || is_clocked ? read(e.next, S0) : static_rails(S0);
+  Rails enable = !latch && is_clocked ? read(e.enable, S1) : static_rails(S1);
+  bool reads_state = !latch && (!is_clocked || enable.one != TRUE);
+  Rails state = reads_state ? good_state(elem, 0) : static_rails(SX);
+  Rails clear = read(e.clear, S0), preset = read(e.preset, S0);
+  return update(e, is_clocked, enable, next, state, clear, preset);
+}
+
+// SENSITIZED PATHS
+// Every detection has a chain of binary differences from the fault site (or
+// from a flop that the fault keeps from being clocked) to an observation,
+// because the primitives and the state update are monotone in X. A path
+// variable on every difference item asks for such a chain: the item differs,
+// and unless it is observed, one of its successors carries the path on. The
+// clauses keep every detection and steer the solver along the fault's cone.
+
+void SatAtpg::Impl::implies_difference(int path, Rails good_rails, Rails faulty_rails) {
+  if (good_rails.binary() && faulty_rails.binary()) {
+    clause({-path, good_rails.one, faulty_rails.one});
+    clause({-path, -good_rails.one, -faulty_rails.one});
+    return;
+  }
+  clause({-path, good_rails.one, good_rails.zero});
+  clause({-path, faulty_rails.one, faulty_rails.zero});
+  clause({-path, good_rails.one, faulty_rails.one});
+  clause({-path, good_rails.zero, faulty_rails.zero});
+}
+
+bool SatAtpg::Impl::node_observed(int node, int frame) const {
+  return ((observed_node[node] & 1) && context->strobed[frame]) || ((observed_node[node] & 2) && context->macros_observed);
+}
+
+void SatAtpg::Impl::add_path_clauses() {
+  // One path variable per node and pair of good and faulty values, shared
+  // by the frames (or epochs) in which the pair repeats, with the successors
+  // of all of them. A shared variable can close a cycle through a state that
+  // keeps its difference; that only weakens the guidance, since the
+  // detection clause stays.
+  std::vector<int> item_var;
+  std::vector<uint8_t> item_observed;
+  auto new_item = [&](Rails good_rails, Rails faulty_rails) {
+    int var = new_var(DefKind::FREE, 0, 0);
+    implies_difference(var, good_rails, faulty_rails);
+    item_var.push_back(var);
+    item_observed.push_back(0);
+    return int(item_var.size());
+  };
+
+  // State items
+  for (int epoch = 1; epoch < context->epochs; epoch++)
+    for (int elem : diff_elems[epoch]) {
+      Rails good_rails = good_state(elem, epoch);
+      Entry &entry = state_entry(elem, epoch);
+      for (int before = epoch - 1; before >= 1 && !entry.path; before--) {
+        const Entry *other = find_state(elem, before);
+        if (other && (other->flags & IN_DIFF) && other->faulty == entry.faulty && good_state(elem, before) == good_rails)
+          entry.path = other->path;
+      }
+      if (!entry.path) entry.path = new_item(good_rails, entry.faulty);
+      if (unloaded_epoch[epoch] && scan_index[elem] >= 0) item_observed[entry.path - 1] = 1;
+    }
+
+  // Node items; a differing ST node is its state's item
+  for (auto &item : diff_nodes) {
+    int node = item.first, frame = item.second;
+    Rails good_rails = good(node, frame);
+    int index = entry_index(node, frame);
+    const Node &n = model.nodes[node];
+    int path = 0;
+    if (n.op == Op::ST && model.node_elem[node] >= 0 && context->frame_epoch[frame] > 0) {
+      const Entry *state = find_state(model.node_elem[node], context->frame_epoch[frame]);
+      if (state && (state->flags & IN_DIFF)) path = state->path;
+    }
+    for (int before = frame - 1; before >= 0 && !path; before--) {
+      size_t other = size_t(node_slot[node]) * context->frames + before;
+      if ((node_entries[other].flags & IN_DIFF) && node_entries[other].faulty == node_entries[index].faulty &&
+          good(node, before) == good_rails)
+        path = node_entries[other].path;
+    }
+    if (!path) path = new_item(good_rails, node_entries[index].faulty);
+    node_entries[index].path = path;
+    if (node_observed(node, frame)) item_observed[path - 1] = 1;
+  }
+
+  // Element observations of the single-frame models, by frame and element
+  std::vector<int> observation_path(elem_observations.size());
+  std::vector<std::pair<int64_t, int>> observation_key;
+  for (size_t i = 0; i < elem_observations.size(); i++) {
+    const ElemObservation &item = elem_observations[i];
+    observation_path[i] = new_item(item.good, item.faulty);
+    item_observed[observation_path[i] - 1] = 1;
+    observation_key.push_back({int64_t(item.frame) * elem_count + item.elem, int(i)});
+  }
+  std::sort(observation_key.begin(), observation_key.end());
+
+  // Successors
+  std::vector<std::pair<int, int>> edges;
+  auto node_path = [&](int node, int frame) {
+    const Entry *entry = find_entry(node, frame);
+    return entry && (entry->flags & IN_DIFF) ? entry->path : 0;
+  };
+  auto state_path = [&](int elem, int epoch) {
+    const Entry *entry = find_state(elem, epoch);
+    return entry && (entry->flags & IN_DIFF) ? entry->path : 0;
+  };
+  auto link = [&](int from, int to) {
+    if (to && to != from && !item_observed[from - 1]) edges.push_back({from, to});
+  };
+  for (auto &item : diff_nodes) {
+    int node = item.first, frame = item.second;
+    int from = node_path(node, frame);
+    for (int out : model.fanout[node]) link(from, node_path(out, frame));
+    for (int i = elem_use_offset[node]; i < elem_use_offset[node + 1]; i++) {
+      int elem = elem_use[i];
+      if (context->single) {
+        int64_t key = int64_t(frame) * elem_count + elem;
+        auto at = std::lower_bound(observation_key.begin(), observation_key.end(), std::make_pair(key, -1));
+        for (; at != observation_key.end() && at->first == key; ++at) link(from, observation_path[at->second]);
+      } else if (context->frame_event[frame] >= 0) {
+        link(from, state_path(elem, context->frame_epoch[frame] + 1));
+      }
+    }
+  }
+  for (int epoch = 1; epoch + 1 < context->epochs; epoch++)
+    for (int elem : diff_elems[epoch]) link(state_path(elem, epoch), state_path(elem, epoch + 1));
+
+  std::sort(edges.begin(), edges.end());
+  edges.erase(std::unique(edges.begin(), edges.end()), edges.end());
+  size_t next = 0;
+  for (int item = 1; item <= int(item_var.size()); item++) {
+    if (item_observed[item - 1]) continue;
+    clauses.push_back(-item_var[item - 1]);
+    for (; next < edges.size() && edges[next].first == item; next++) clauses.push_back(item_var[edges[next].second - 1]);
+    clauses.push_back(0);
+    clause_count++;
+  }
+
+  // Starts
+  std::vector<int> starts;
+  for (int frame = 0; frame < context->frames; frame++)
+    if (int start = node_path(site, frame)) starts.push_back(item_var[start - 1]);
+  for (size_t i = 0; i < elem_observations.size(); i++)
+    if (is_held(elem_observations[i].elem)) starts.push_back(item_var[observation_path[i] - 1]);
+  for (int elem : model.clock_path_elems[site]) {
+    if (context->single) continue;
+    for (size_t event = 0; event < events.size(); event++)
+      if (clocked(int(event), elem))
+        if (int start = state_path(elem, int(event) + 1)) starts.push_back(item_var[start - 1]);
+  }
+  if (starts.empty()) return;
+  std::sort(starts.begin(), starts.end());
+  starts.erase(std::unique(starts.begin(), starts.end()), starts.end());
+  clauses.insert(clauses.end(), starts.begin(), starts.end());
+  clauses.push_back(0);
+  clause_count++;
+}
+
+// CUBE
+// Walks the definitions back from the detecting literal and keeps only the
+// inputs that fix its value: one false input is enough for a false AND.
+void SatAtpg::Impl::justify(CaDiCaL::Solver &solver, int literal, Cube &cube) {
+  std::vector<uint8_t> seen(vars + 1, 0);
+  std::vector<int> work = {std::abs(literal)};
+  while (!work.empty()) {
+    int var = work.back();
+    work.pop_back();
+    if (seen[var]) continue;
+    seen[var] = 1;
+    const Def &def = defs[var];
+    bool value = solver.val(var) > 0;
+    switch (def.kind) {
+      case DefKind::CONSTANT:
+      case DefKind::FREE: break;
+      case DefKind::INPUT: cube[def.first] = value ? 1 : 0; break;
+      case DefKind::XOR:
+        work.push_back(pool[def.first]);
+        work.push_back(pool[def.first + 1]);
+        break;
+      case DefKind::AND: {
+        if (value) {
+          for (int i = 0; i < def.count; i++) work.push_back(std::abs(pool[def.first + i]));
+          break;
+        }
+        int chosen = 0;
+        for (int i = 0; i < def.count && !chosen; i++) {
+          int lit = pool[def.first + i];
+          if (solver.val(lit) < 0 && seen[std::abs(lit)]) chosen = lit;
+        }
+        for (int i = 0; i < def.count && !chosen; i++) {
+          int lit = pool[def.first + i];
+          if (solver.val(lit) < 0) chosen = lit;
+        }
+        work.push_back(std::abs(chosen));
+        break;
+      }
+    }
+  }
+}
+
+// OBSERVATIONS
+
+// Test and held: the strobed outputs and the unloaded scan flops; held also
+// every macro input pin in every frame
+void SatAtpg::Impl::collect_procedure(std::vector<int> &observed) {
+  for (int frame = 0; frame < context->frames; frame++) {
+    difference_frame(frame);
+    if (context->frame_event[frame] >= 0) difference_event(context->frame_event[frame]);
+  }
+  for (int frame : strobe_frames)
+    for (int node : model.po_nodes) {
+      const Entry *entry = find_entry(node, frame);
+      if (!entry || !(entry->flags & IN_DIFF)) continue;
+      Rails faulty_rails = entry->faulty;
+      observed.push_back(detection(good(node, frame), faulty_rails).one);
+    }
+  for (int epoch : unload_epochs)
+    for (int elem : diff_elems[epoch])
+      if (scan_index[elem] >= 0) observed.push_back(detection(good_state(elem, epoch), faulty_state(elem, epoch)).one);
+  if (!context->macros_observed) return;
+  for (int frame = 0; frame < context->frames; frame++)
+    for (const MacroIn &pin : model.macro_ins) {
+      const Entry *entry = find_entry(pin.node, frame);
+      if (!entry || !(entry->flags & IN_DIFF)) continue;
+      Rails faulty_rails = entry->faulty;
+      observed.push_back(detection(good(pin.node, frame), faulty_rails).one);
+    }
+}
+
+// Relaxed and held-frame, one clock setting: the outputs if a strobe follows
+// it, every macro input pin, and the state of every element after each
+// event that follows it. A flop that some event clocks is observed clocked
+// (held in the faulty machine if the fault is on its clock path), and one
+// that some event leaves alone is observed through its clear and preset.
+// A latch is observed where find_observable_latches allows it.
+void SatAtpg::Impl::collect_setting(int frame, std::vector<int> &observed) {
+  difference_frame(frame);
+  if (context->strobed[frame])
+    for (int node : model.po_nodes)
+      if (differs(node, frame)) observed.push_back(detection(good(node, frame), faulty(node, frame)).one);
+  for (const MacroIn &pin : model.macro_ins)
+    if (differs(pin.node, frame)) observed.push_back(detection(good(pin.node, frame), faulty(pin.node, frame)).one);
+
+  const std::vector<uint64_t> &following = context->following[frame];
+  if (following.empty()) return;
+  uint64_t any = 0, all = ~uint64_t(0);
+  for (uint64_t edges : following) {
+    any |= edges;
+    all &= edges;
+  }
+  for (int elem : model.clock_path_elems[site]) add_candidate(elem);
+  std::vector<int> list;
+  list.swap(candidates);
+  std::sort(list.begin(), list.end());
+  for (int elem : list) candidate_stamp[elem] = 0;
+
+  auto observe = [&](int elem, bool good_clocked, bool faulty_clocked) {
+    Rails good_post = post_state(elem, frame, good_clocked, false);
+    Rails faulty_post = post_state(elem, frame, faulty_clocked, true);
+    if (good_post == faulty_post) return;
+    elem_observations.push_back({elem, frame, good_post, faulty_post});
+    observed.push_back(detection(good_post, faulty_post).one);
+  };
+  for (int elem : list) {
+    const Elem &e = model.elems[elem];
+    bool asynchronous = (e.clear >= 0 && differs(e.clear, frame)) || (e.preset >= 0 && differs(e.preset, frame));
+    if (e.kind == ElemKind::LATCH) {
+      bool seen = latch_observable[elem] || feeds_blocker[site];
+      if (seen && (asynchronous || differs(e.next, frame))) observe(elem, false, false);
+      continue;
+    }
+    bool held_flop = is_held(elem);
+    bool synchronous = differs(e.next, frame) || (e.enable >= 0 && differs(e.enable, frame));
+    if (listed(any, e) && (synchronous || asynchronous || held_flop)) observe(elem, true, !held_flop);
+    if (!listed(all, e) && asynchronous) observe(elem, false, false);
+  }
+}
+
+// SOLVE
+
+SatResult SatAtpg::Impl::solve(int fault, SatModel model_kind, int64_t conflict_limit, Cube *cube, const Cube *fixed_inputs) {
+  stats.calls++;
+  const Fault &f = model.faults.at(fault);
+  kind = model_kind;
+  context = kind == SatModel::TEST ? &test : kind == SatModel::HELD ? &held : kind == SatModel::RELAXED ? &relaxed : &held_frame;
+  site = f.node;
+  stuck = static_rails(f.value ? S1 : S0);
+  fixed = kind == SatModel::TEST ? fixed_inputs : nullptr;
+  if (++stamp == 0) {
+    std::fill(node_stamp.begin(), node_stamp.end(), 0);
+    std::fill(state_stamp.begin(), state_stamp.end(), 0);
+    std::fill(held_stamp.begin(), held_stamp.end(), 0);
+    std::fill(candidate_stamp.begin(), candidate_stamp.end(), 0);
+    std::fill(input_stamp.begin(), input_stamp.end(), 0);
+    stamp = 1;
+  }
+  slots = 0;
+  node_entries.clear();
+  candidates.clear();
+  stack.clear();
+  diff_elems.assign(context->epochs, {});
+  diff_nodes.clear();
+  elem_observations.clear();
+  for (int elem : model.clock_path_elems[site]) held_stamp[elem] = stamp;
+  reset_cnf();
+  if (context->frames == 0) return SatResult::UNSAT;
+
+  // The variable limit stops the build by an exception from new_var
+  std::vector<int> observed;
+  try {
+    if (context->single)
+      for (int frame = 0; frame < context->frames; frame++) collect_setting(frame, observed);
+    else
+      collect_procedure(observed);
+    observed.erase(std::remove(observed.begin(), observed.end(), -TRUE), observed.end());
+    if (!observed.empty()) add_path_clauses();
+  } catch (const SizeLimit &) {
+    stats.size_aborts++;
+    stats.variables += vars;
+    stats.clauses += clause_count;
+    return SatResult::ABORT;
+  }
+  stats.variables += vars;
+  stats.clauses += clause_count + (observed.empty() ? 0 : 1);
+  if (observed.empty()) return SatResult::UNSAT;
+
+  stats.solver_calls++;
+  CaDiCaL::Solver solver;
+  ConflictCounter counter;
+  solver.set("quiet", 1);
+  // Path variables then start false, and the solver opens only the path
+  // that it needs instead of first trying the whole cone
+  solver.set("phase", 0);
+  solver.connect_learner(&counter);
+  solver.reserve(vars);
+  for (int lit : clauses) solver.add(lit);
+  for (int lit : observed) solver.add(lit);
+  solver.add(0);
+  if (conflict_limit >= 0) solver.limit("conflicts", int(std::min<int64_t>(conflict_limit, INT_MAX)));
+  int status = solver.solve();
+  stats.conflicts += counter.learned;
+  solver.disconnect_learner();
+  if (status == 20) return SatResult::UNSAT;
+  if (status != 10) return SatResult::ABORT;
+
+  if (kind == SatModel::TEST && cube) {
+    if (fixed)
+      for (size_t i = 0; i < fixed->size(); i++)
+        if ((*fixed)[i] >= 0) (*cube)[i] = (*fixed)[i];
+    for (int lit : observed)
+      if (solver.val(lit) > 0) {
+        justify(solver, lit, *cube);
+        break;
+      }
+  }
+  return SatResult::SAT;
+}
+
+// PUBLIC
+
+SatAtpg::SatAtpg(const Model &model) : impl_(new Impl(model)) {}
+SatAtpg::SatAtpg(SatAtpg &&other) noexcept = default;
+SatAtpg &SatAtpg::operator=(SatAtpg &&other) noexcept = default;
+SatAtpg::~SatAtpg() = default;
+
+SatResult SatAtpg::solve(int fault, SatModel model, int64_t conflict_limit, Cube *cube, const Cube *fixed) {
+  return impl_->solve(fault, model, conflict_limit, cube, fixed);
+}
+
+void SatAtpg::set_variable_limit(int64_t variables) { impl_->variable_limit = variables; }
+
+const SatStats &SatAtpg::stats() const { return impl_->stats; }
+
+}  // namespace atpg
