@@ -189,3 +189,4 @@ include flow/views.mk
 include tests/dft/dft.mk
 include metrics/metrics.mk
 include atpg/run.mk
+include atpg/prove.mk

@@ -662,10 +662,17 @@ class Model:
                 if pin in instance.nodes:
                     union(fid(instance.nodes[pin], value), fid(instance.nodes[output], result))
 
-        # stems with a single branch, and antenna pins
+        # stems with a single branch, and antenna pins. An antenna on a net
+        # whose driver is no fault site (a macro output) takes its stuck value
+        # on the net's node itself, since its pin is that net.
+        redirect = {}
         for net, sinks in self.sinks.items():
             stem_node = self.driver.get(net)
             if stem_node not in index_of:
+                if stem_node is not None:
+                    for sink in sinks:
+                        if sink[0] != "po" and sink[0].cell.kind == "passive":
+                            redirect[sink[0].nodes[sink[1]]] = stem_node
                 continue
             branches = []
             blocked = False
@@ -691,7 +698,7 @@ class Model:
         for index, (node, instance, pin) in enumerate(sites):
             for value in (0, 1):
                 number = 2 * index + value
-                self.faults.append((number, node, value, find(number), instance.unit))
+                self.faults.append((number, redirect.get(node, node), value, find(number), instance.unit))
 
     # PROCEDURES
 

@@ -173,6 +173,7 @@ def main():
     by_unit = defaultdict(Counter)
     groups = Counter()
     macro_groups = Counter()
+    chain_proofs = 0
     for fid, node, value, rep, unit in faults:
         cls = classes[rep]
         total[cls] += 1
@@ -186,6 +187,8 @@ def main():
                 groups[group_of(sites[fid], node, graph, held)] += 1
         if cls == "ML":
             macro_groups[macro_group(node, graph)] += 1
+        if cls == "DC" and notes[rep] == "chain-proof":
+            chain_proofs += 1
     if total["ND"]:
         raise SystemExit(f"report: {total['ND']} faults without a class")
 
@@ -273,6 +276,7 @@ def main():
               "item                                value",
               "==================================  =================="]
     items = [
+        ("chain test faults proven by SAT", f"{chain_proofs:,} of {total['DC']:,}"),
         ("patterns (random + SAT)", f"{pattern_count:,} ({patterns['random']:,} + {patterns['sat']:,})"),
         ("chain test cycles", f"{chain_cycles:,}"),
         ("pattern cycles", f"{pattern_cycles:,}"),
@@ -283,7 +287,9 @@ def main():
         ("SAT calls, conflicts", f"{int(engine['sat_calls']):,}, {int(engine['sat_conflicts']):,}"),
         ("budget, test model", f"{int(engine['test_conflicts']):,} conflicts"),
         ("budget, pattern merging", f"{int(engine['merge_conflicts']):,} conflicts"),
-        ("budget, relaxed and held models", f"{int(engine['proof_conflicts']):,} conflicts"),
+        ("budget, relaxed, held and chain", f"{int(engine['proof_conflicts']):,} conflicts"),
+        ("variable limit, chain proofs", f"{int(engine['chain_variables']):,}"),
+        ("chain proofs aborted", f"{int(engine['chain_proof_aborts']):,}"),
         ("threads, seed", f"{engine['threads']}, {engine['seed']}"),
         ("pattern file SHA-256", pattern_hash[:16] + "..."),
     ]

@@ -42,8 +42,10 @@ def test_sat(tmp_path):
     binary = build(tmp_path, "test_sat", ["model.cpp", "sat.cpp"], ["-lcadical"])
     cases = sorted(str(path) for path in MODELS.glob("sat_*.model"))
     assert cases, "no SAT cases"
-    result = subprocess.run([str(binary), "--random", "300"] + cases, capture_output=True, text=True, timeout=600)
+    result = subprocess.run([str(binary), "--random", "300", "--chain-random", "300"] + cases, capture_output=True,
+                            text=True, timeout=600)
     assert result.returncode == 0, result.stdout[-3000:] + result.stderr[-3000:]
+    assert "PASS chain random" in result.stdout
 
 
 def test_sat_fails_on_wrong_expectation(tmp_path):
@@ -52,3 +54,12 @@ def test_sat_fails_on_wrong_expectation(tmp_path):
                             capture_output=True, text=True, timeout=600)
     assert result.returncode != 0, "the SAT test passed with a wrong expectation"
     assert "FAIL" in result.stdout + result.stderr
+
+
+def test_sat_chain_fails_on_wrong_expectation(tmp_path):
+    binary = build(tmp_path, "test_sat", ["model.cpp", "sat.cpp"], ["-lcadical"])
+    result = subprocess.run([str(binary), str(MODELS / "bad" / "sat_chain_wrong_expectation.model")],
+                            capture_output=True, text=True, timeout=600)
+    assert result.returncode != 0, "the SAT test passed with a wrong chain expectation"
+    assert "chain gives SAT, expected UNSAT" in result.stdout
+    assert "no chain result" in result.stdout

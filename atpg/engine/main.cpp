@@ -30,6 +30,7 @@ struct Settings {
   int64_t test_conflicts = 20000;
   int64_t merge_conflicts = 2000;
   int64_t proof_conflicts = 100000;
+  int64_t chain_variables = 2000000;
   int merge_tries = 200;          // SAT merges tried for one pattern
   int batch_per_thread = 400;
   int guard_seconds = 0;          // whole-run guard, 0 none
@@ -100,6 +101,7 @@ int main(int argc, char **argv) {
     else if (arg == "--test-conflicts") settings.test_conflicts = std::stoll(value());
     else if (arg == "--merge-conflicts") settings.merge_conflicts = std::stoll(value());
     else if (arg == "--proof-conflicts") settings.proof_conflicts = std::stoll(value());
+    else if (arg == "--chain-variables") settings.chain_variables = std::stoll(value());
     else if (arg == "--merge-tries") settings.merge_tries = std::stoi(value());
     else if (arg == "--batch-per-thread") settings.batch_per_thread = std::stoi(value());
     else if (arg == "--guard-seconds") settings.guard_seconds = std::stoi(value());
@@ -226,7 +228,7 @@ int main(int argc, char **argv) {
   std::vector<int> sat_order = remaining();
   uint64_t order_state = settings.seed ^ 0x5A5A5A5Aull;
   for (size_t i = sat_order.size(); i > 1; i--) std::swap(sat_order[i - 1], sat_order[splitmix(order_state) % i]);
-  int64_t sat_mismatches = 0, sat_targets = 0;
+  int64_t sat_mismatches = 0, sat_targets = 0, chain_aborts = 0;
   while (true) {
     std::vector<int> list;
     for (int id : sat_order)
@@ -242,6 +244,7 @@ int main(int argc, char **argv) {
       std::vector<std::pair<int, Class>> decided;
       std::vector<std::pair<int, std::string>> aborted;
       std::vector<std::pair<int, std::string>> notes;
+      int64_t chain_aborts = 0;
     };
     std::vector<ThreadOut> outs(settings.threads);
     std::vector<std::thread> workers;
@@ -279,6 +282,20 @@ int main(int argc, char **argv) {
           } else if (held == SatResult::SAT) {
             out.decided.push_back({fault, ML});
           } else {
+            // The flush may still fail every die although three-valued
+            // simulation left the fault unknown. The variable limit keeps a
+            // fault at the root of the scan enable tree from taking the
+            // machine's memory.
+            solver.set_variable_limit(settings.chain_variables);
+            SatResult chain = solver.solve(fault, SatModel::CHAIN, settings.proof_conflicts, nullptr, nullptr);
+            solver.set_variable_limit(-1);
+            if (chain == SatResult::UNSAT) {
+              out.decided.push_back({fault, DC});
+              out.notes.push_back({fault, "chain-proof"});
+              continue;
+            }
+            if (chain == SatResult::ABORT) out.chain_aborts++;
+
             // Untestable only through the capture order or the clock edges
             // when a single frame with the held inputs still detects it
             SatResult frame = solver.solve(fault, SatModel::HELD_FRAME, settings.proof_conflicts, nullptr, nullptr);
@@ -336,6 +353,7 @@ int main(int argc, char **argv) {
       }
       for (auto &[fault, cls] : outs[t].decided) results[fault].cls = cls;
       for (auto &[fault, note] : outs[t].notes) results[fault].observation = note;
+      chain_aborts += outs[t].chain_aborts;
       for (auto &[fault, where] : outs[t].aborted) {
         results[fault].cls = AB;
         results[fault].observation = where;
@@ -359,6 +377,7 @@ int main(int argc, char **argv) {
   }
   counts["sat_targets"] = sat_targets;
   counts["sat_not_confirmed"] = sat_mismatches;
+  counts["chain_proof_aborts"] = chain_aborts;
   times["sat"] = seconds_since(phase_start);
 
   // STATIC COMPACTION
@@ -489,7 +508,7 @@ int main(int argc, char **argv) {
   stats << "threads " << settings.threads << "\nseed " << settings.seed << "\nrandom_blocks " << settings.random_blocks
         << "\nrandom_stop " << settings.random_stop << "\ntest_conflicts " << settings.test_conflicts
         << "\nmerge_conflicts " << settings.merge_conflicts << "\nproof_conflicts " << settings.proof_conflicts
-        << "\nmerge_tries " << settings.merge_tries << "\nbatch_per_thread " << settings.batch_per_thread << "\n";
+        << "\nchain_variables " << settings.chain_variables << "\nmerge_tries " << settings.merge_tries << "\nbatch_per_thread " << settings.batch_per_thread << "\n";
   stats << "sat_calls " << total.calls << "\nsat_conflicts " << total.conflicts << "\nsat_variables " << total.variables
         << "\nsat_clauses " << total.clauses << "\n";
   for (auto &[name, value] : counts) stats << name << " " << value << "\n";

@@ -5,8 +5,12 @@
 #include <algorithm>
 #include <climits>
 #include <functional>
+#include <map>
+#include <memory>
+#include <mutex>
 #include <queue>
 #include <stdexcept>
+#include <unordered_map>
 
 namespace atpg {
 
@@ -187,6 +191,402 @@ bool listed(uint64_t edges, const Elem &elem) {
 
 struct SizeLimit {};
 
+// CHAIN TEST RUN
+// The good machine of the chain test, simulated once for every instance on
+// a model. Each node and state has a three-valued value, which decides the
+// strobes that the tester compares, and a code over the unknowns: a
+// constant, a literal of one unknown (2 * source + 1 if negated), or some
+// other function of them. Sources are the initial states (source = elem)
+// and, in each frame, the macro outputs and unknown inputs. A state of the
+// last kind carries the epoch of its last change, so that the epochs that
+// keep it share its variables.
+constexpr int32_t CODE_OTHER = -1, CODE_ZERO = -2, CODE_ONE = -3;
+
+int32_t code_changed(int epoch) { return -4 - epoch; }
+int code_epoch(int32_t code) { return -4 - code; }
+int32_t code_not(int32_t code) {
+  return code == CODE_ZERO ? CODE_ONE : code == CODE_ONE ? CODE_ZERO : code >= 0 ? (code ^ 1) : CODE_OTHER;
+}
+
+// Exact on constants and on a literal with constants or with itself, so at
+// least as precise as the three-valued primitives
+template <typename Fanin>
+int32_t code_gate(Op op, int count, Fanin fanin) {
+  constexpr int32_t NONE = INT32_MIN;
+  switch (op) {
+    case Op::C0: return CODE_ZERO;
+    case Op::C1: return CODE_ONE;
+    case Op::BUF: return fanin(0);
+    case Op::NOT: return code_not(fanin(0));
+    case Op::AND:
+    case Op::NAND:
+    case Op::OR:
+    case Op::NOR: {
+      bool is_and = op == Op::AND || op == Op::NAND;
+      int32_t controlling = is_and ? CODE_ZERO : CODE_ONE;
+      int32_t result = is_and ? CODE_ONE : CODE_ZERO;
+      int32_t literal = NONE;
+      bool other = false;
+      for (int i = 0; i < count && result != controlling; i++) {
+        int32_t code = fanin(i);
+        if (code == controlling) result = controlling;
+        else if (code == code_not(controlling)) continue;
+        else if (code < 0) other = true;
+        else if (literal == NONE) literal = code;
+        else if (literal == (code ^ 1)) result = controlling;
+        else if (literal != code) other = true;
+      }
+      if (result != controlling) result = other ? CODE_OTHER : literal != NONE ? literal : result;
+      return op == Op::NAND || op == Op::NOR ? code_not(result) : result;
+    }
+    case Op::XOR:
+    case Op::XNOR: {
+      int parity = op == Op::XNOR ? 1 : 0;
+      int32_t literal = NONE;
+      for (int i = 0; i < count; i++) {
+        int32_t code = fanin(i);
+        if (code == CODE_ONE) parity ^= 1;
+        else if (code == CODE_ZERO) continue;
+        else if (code < 0) return CODE_OTHER;
+        else if (literal == NONE) literal = code;
+        else if ((literal >> 1) == (code >> 1)) {
+          parity ^= (literal ^ code) & 1;
+          literal = NONE;
+        } else {
+          return CODE_OTHER;
+        }
+      }
+      if (literal == NONE) return parity ? CODE_ONE : CODE_ZERO;
+      return literal ^ parity;
+    }
+    default: return CODE_OTHER;
+  }
+}
+
+// The update of update_value on codes; `enable`, `clear` and `preset` are
+// CODE_ONE, CODE_ZERO and CODE_ZERO when absent
+int32_t code_update(bool latch, bool clocked, int32_t enable, int32_t next, int32_t state, int32_t clear,
+                    int32_t preset, int epoch_after) {
+  int32_t value = state;
+  if (latch) {
+    value = next;
+  } else if (clocked) {
+    if (enable == CODE_ONE) value = next;
+    else if (enable != CODE_ZERO) value = next == state && next != CODE_OTHER ? state : CODE_OTHER;
+  }
+  if (clear == CODE_ONE) value = CODE_ZERO;
+  else if (clear != CODE_ZERO && value != CODE_ZERO) value = CODE_OTHER;
+  if (preset == CODE_ONE) value = CODE_ONE;
+  else if (preset != CODE_ZERO && value != CODE_ONE) value = CODE_OTHER;
+  return value == CODE_OTHER ? code_changed(epoch_after) : value;
+}
+
+// A strobe of a scan output or an unloaded scan flop whose good value is
+// binary in the three-valued run
+struct ChainObservation {
+  int frame;  // strobe frame, -1 for an unload
+  int epoch;
+  int node;   // primary output or ST node
+  int elem;   // unloaded element, -1 for a strobe
+  uint8_t value;
+};
+
+struct ChainRun {
+  int node_count = 0;
+  int elem_count = 0;
+  int frames = 0;
+  int epochs = 1;
+  int free_count = 0;
+  int last_frame = -1;                       // last frame that an observation needs
+  std::vector<int> frame_epoch;
+  std::vector<int> frame_event;              // event evaluated on the frame, or -1
+  std::vector<int> frame_kind;               // index into reach
+  std::vector<int> frame_table;              // index into tables
+  std::vector<uint64_t> event_edges;
+  std::vector<int> event_frame;
+  std::vector<std::vector<uint64_t>> tables; // 2 bits a node: 0, 1, or 2 for any other code
+  std::vector<int32_t> state_code;           // epochs x elems
+  std::vector<int> free_index;               // node: index among the sources of a frame, or -1
+  std::vector<std::vector<uint64_t>> reach;  // per frame kind: nodes that reach what the frame is read for
+  std::vector<uint8_t> shift_value;          // node: S0, S1 or SX in every frame, with states unknown
+  std::vector<ChainObservation> strobes;     // in frame order
+  std::vector<ChainObservation> unloads;     // in epoch order
+  std::vector<int> observed_nodes;
+
+  uint8_t table_value(int frame, int node) const {
+    return (tables[frame_table[frame]][node >> 5] >> (2 * (node & 31))) & 3;
+  }
+  int64_t free_source(int frame, int index) const { return elem_count + int64_t(frame) * free_count + index; }
+};
+
+ChainRun build_chain_run(const Model &model) {
+  const Procedure &procedure = model.procedure("chaintest");
+  ChainRun run;
+  int count = int(model.nodes.size()), elems = int(model.elems.size());
+  run.node_count = count;
+  run.elem_count = elems;
+  run.free_index.assign(count, -1);
+  for (int node = 0; node < count; node++) {
+    Op op = model.nodes[node].op;
+    if (op == Op::PI || op == Op::XS || (op == Op::ST && model.node_elem[node] < 0)) run.free_index[node] = run.free_count++;
+  }
+  std::vector<int> scan_outputs;
+  for (const Chain &chain : model.chains) scan_outputs.push_back(model.po_nodes[chain.scan_out]);
+  std::sort(scan_outputs.begin(), scan_outputs.end());
+  scan_outputs.erase(std::unique(scan_outputs.begin(), scan_outputs.end()), scan_outputs.end());
+
+  std::vector<int8_t> pis(model.pi_names.size(), VX);
+  for (int pi : model.clock_pi) pis[pi] = V0;
+  std::vector<uint8_t> pi_seen(pis.size(), 0);  // bit 0: 0 in a frame, bit 1: 1, bit 2: X
+  std::vector<uint8_t> value(count), state(elems, SX), after(elems);
+  std::vector<int32_t> code(count), state_codes(elems), codes_after(elems);
+  for (int e = 0; e < elems; e++) state_codes[e] = 2 * e;
+  run.state_code = state_codes;
+  std::vector<uint8_t> frame_strobed;
+  std::unordered_map<uint64_t, std::vector<int>> table_hash;
+  std::vector<uint64_t> packed((count + 31) / 32);
+  bool dirty = true, started = false;
+  int epoch = 0;
+
+  // Frames
+  auto evaluate = [&]() {
+    int frame = run.frames++;
+    if (run.free_source(frame + 1, 0) * 2 >= INT32_MAX) throw std::runtime_error("chaintest has too many frames");
+    for (size_t pi = 0; pi < pis.size(); pi++) pi_seen[pi] |= pis[pi] == V0 ? 1 : pis[pi] == V1 ? 2 : 4;
+    auto free_literal = [&](int node) { return int32_t(2 * run.free_source(frame, run.free_index[node])); };
+    for (int node = 0; node < count; node++) {
+      const Node &n = model.nodes[node];
+      if (n.op == Op::PI) {
+        int pi = model.node_pi[node];
+        int8_t v = pi >= 0 ? pis[pi] : int8_t(VX);
+        value[node] = v == V0 ? S0 : v == V1 ? S1 : SX;
+        code[node] = v == V0 ? CODE_ZERO : v == V1 ? CODE_ONE : free_literal(node);
+      } else if (n.op == Op::ST && model.node_elem[node] >= 0) {
+        int elem = model.node_elem[node];
+        value[node] = state[elem];
+        code[node] = state_codes[elem] <= code_changed(0) ? CODE_OTHER : state_codes[elem];
+      } else if (n.op == Op::ST || n.op == Op::XS) {
+        value[node] = SX;
+        code[node] = free_literal(node);
+      } else {
+        value[node] = static_gate(n.op, int(n.fanin.size()), [&](int i) { return value[n.fanin[i]]; });
+        code[node] = code_gate(n.op, int(n.fanin.size()), [&](int i) { return code[n.fanin[i]]; });
+      }
+    }
+    std::fill(packed.begin(), packed.end(), 0);
+    for (int node = 0; node < count; node++) {
+      uint64_t bits = code[node] == CODE_ZERO ? 0 : code[node] == CODE_ONE ? 1 : 2;
+      packed[node >> 5] |= bits << (2 * (node & 31));
+    }
+    uint64_t hash = 0x9E3779B97F4A7C15ull;
+    for (uint64_t word : packed) hash = (hash ^ word) * 0xBF58476D1CE4E5B9ull + (hash >> 29);
+    int table = -1;
+    for (int other : table_hash[hash])
+      if (run.tables[other] == packed) table = other;
+    if (table < 0) {
+      table = int(run.tables.size());
+      run.tables.push_back(packed);
+      table_hash[hash].push_back(table);
+    }
+    run.frame_table.push_back(table);
+    run.frame_epoch.push_back(epoch);
+    run.frame_event.push_back(-1);
+    frame_strobed.push_back(0);
+  };
+
+  for (const Step &step : procedure.steps) {
+    switch (step.kind) {
+      case StepKind::INIT:
+        if (started || step.value == VP) throw std::runtime_error("chaintest must begin with init X");
+        dirty = true;
+        break;
+      case StepKind::PI:
+        if (step.value == VP) throw std::runtime_error("chaintest takes no pattern values");
+        pis[step.pi] = step.value;
+        dirty = true;
+        break;
+      case StepKind::EVENT:
+      case StepKind::STROBE: {
+        started = true;
+        if (dirty) evaluate();
+        dirty = false;
+        int frame = run.frames - 1;
+        if (step.kind == StepKind::STROBE) {
+          frame_strobed[frame] = 1;
+          for (int node : scan_outputs)
+            if (value[node] != SX) run.strobes.push_back({frame, epoch, node, -1, value[node]});
+          break;
+        }
+        uint64_t edges = 0;
+        for (const ClockEdge &edge : step.edges) {
+          if (edge.clock >= 32) throw std::runtime_error("more than 32 clocks");
+          edges |= uint64_t(1) << (2 * edge.clock + (edge.fall ? 1 : 0));
+        }
+        run.frame_event[frame] = int(run.event_edges.size());
+        run.event_edges.push_back(edges);
+        run.event_frame.push_back(frame);
+        for (int e = 0; e < elems; e++) {
+          const Elem &elem = model.elems[e];
+          bool latch = elem.kind == ElemKind::LATCH;
+          bool is_clocked = listed(edges, elem);
+          after[e] = update_value(latch, is_clocked, elem.enable >= 0 ? value[elem.enable] : -1, value[elem.next], state[e],
+                                  elem.clear >= 0 ? value[elem.clear] : -1, elem.preset >= 0 ? value[elem.preset] : -1);
+          codes_after[e] = code_update(latch, is_clocked, elem.enable >= 0 ? code[elem.enable] : CODE_ONE, code[elem.next],
+                                       state_codes[e], elem.clear >= 0 ? code[elem.clear] : CODE_ZERO,
+                                       elem.preset >= 0 ? code[elem.preset] : CODE_ZERO, epoch + 1);
+        }
+        state.swap(after);
+        state_codes.swap(codes_after);
+        run.state_code.insert(run.state_code.end(), state_codes.begin(), state_codes.end());
+        epoch++;
+        for (const ClockEdge &edge : step.edges) pis[model.clock_pi[edge.clock]] = edge.fall ? V0 : V1;
+        dirty = true;
+        break;
+      }
+      case StepKind::UNLOAD:
+        started = true;
+        for (int elem : model.scan_elems)
+          if (state[elem] != SX) run.unloads.push_back({-1, epoch, model.elems[elem].state, elem, state[elem]});
+        break;
+    }
+  }
+  run.epochs = epoch + 1;
+  for (const ChainObservation &obs : run.strobes) run.last_frame = std::max(run.last_frame, obs.frame);
+  for (const ChainObservation &obs : run.unloads)
+    if (obs.epoch > 0) run.last_frame = std::max(run.last_frame, run.event_frame[obs.epoch - 1]);
+  for (const auto *list : {&run.strobes, &run.unloads})
+    for (const ChainObservation &obs : *list) run.observed_nodes.push_back(obs.node);
+  std::sort(run.observed_nodes.begin(), run.observed_nodes.end());
+  run.observed_nodes.erase(std::unique(run.observed_nodes.begin(), run.observed_nodes.end()), run.observed_nodes.end());
+
+  // Frame kinds: a strobe of the scan outputs, the event's edges, or both
+  std::map<std::pair<int, int64_t>, int> kinds;
+  for (int frame = 0; frame < run.frames; frame++) {
+    int event = run.frame_event[frame];
+    std::pair<int, int64_t> key(frame_strobed[frame], event >= 0 ? int64_t(run.event_edges[event]) : int64_t(-1));
+    auto found = kinds.find(key);
+    if (found == kinds.end()) {
+      found = kinds.emplace(key, int(run.reach.size())).first;
+      std::vector<uint8_t> targets(count, 0);
+      if (key.first)
+        for (int node : scan_outputs) targets[node] = 1;
+      if (key.second >= 0)
+        for (const Elem &elem : model.elems) {
+          if (elem.kind == ElemKind::LATCH || listed(uint64_t(key.second), elem)) {
+            targets[elem.next] = 1;
+            if (elem.enable >= 0) targets[elem.enable] = 1;
+          }
+          if (elem.clear >= 0) targets[elem.clear] = 1;
+          if (elem.preset >= 0) targets[elem.preset] = 1;
+        }
+      std::vector<uint64_t> bits((count + 63) / 64, 0);
+      for (int node = count - 1; node >= 0; node--) {
+        for (int out : model.fanout[node]) targets[node] |= targets[out];
+        if (targets[node]) bits[node >> 6] |= uint64_t(1) << (node & 63);
+      }
+      run.reach.push_back(std::move(bits));
+    }
+    run.frame_kind.push_back(found->second);
+  }
+
+  // Values that hold in every frame: inputs that never change, states and
+  // macro outputs unknown
+  run.shift_value.assign(count, SX);
+  for (int node = 0; node < count; node++) {
+    const Node &n = model.nodes[node];
+    if (n.op == Op::PI) {
+      int pi = model.node_pi[node];
+      uint8_t seen = pi >= 0 ? pi_seen[pi] : 4;
+      run.shift_value[node] = seen == 1 ? S0 : seen == 2 ? S1 : SX;
+    } else if (n.op != Op::ST && n.op != Op::XS) {
+      run.shift_value[node] = static_gate(n.op, int(n.fanin.size()), [&](int i) { return run.shift_value[n.fanin[i]]; });
+    }
+  }
+  return run;
+}
+
+// Instances on one model share its run
+std::shared_ptr<const ChainRun> shared_chain_run(const Model &model) {
+  static std::mutex mutex;
+  static std::vector<std::pair<const Model *, std::weak_ptr<const ChainRun>>> runs;
+  std::lock_guard<std::mutex> lock(mutex);
+  for (auto &entry : runs)
+    if (entry.first == &model)
+      if (std::shared_ptr<const ChainRun> run = entry.second.lock()) return run;
+  runs.erase(std::remove_if(runs.begin(), runs.end(), [](const auto &entry) { return entry.second.expired(); }), runs.end());
+  auto run = std::make_shared<const ChainRun>(build_chain_run(model));
+  runs.push_back({&model, run});
+  return run;
+}
+
+// Open addressing from a 64-bit key to rails, emptied for each call
+class RailsMap {
+ public:
+  const Rails *find(uint64_t key) const {
+    if (keys_.empty()) return nullptr;
+    for (size_t slot = mix(key) & mask_;; slot = (slot + 1) & mask_) {
+      if (keys_[slot] == 0) return nullptr;
+      if (keys_[slot] == key + 1) return &values_[slot];
+    }
+  }
+  void put(uint64_t key, Rails rails) {
+    if ((count_ + 1) * 2 > keys_.size()) grow();
+    size_t slot = mix(key) & mask_;
+    while (keys_[slot] != 0 && keys_[slot] != key + 1) slot = (slot + 1) & mask_;
+    if (keys_[slot] == 0) count_++;
+    keys_[slot] = key + 1;
+    values_[slot] = rails;
+  }
+  void clear() {
+    if (count_ == 0) return;
+    // A table left large by one big call is given back
+    if (keys_.size() > 4096 && count_ * 16 < keys_.size()) {
+      keys_.assign(keys_.size() / 4, 0);
+      values_.resize(keys_.size());
+      mask_ = keys_.size() - 1;
+    } else {
+      std::fill(keys_.begin(), keys_.end(), 0);
+    }
+    count_ = 0;
+  }
+
+ private:
+  static uint64_t mix(uint64_t key) {
+    key ^= key >> 31;
+    key *= 0x7FB5D329728EA185ull;
+    return key ^ (key >> 27);
+  }
+  void grow() {
+    std::vector<uint64_t> old_keys;
+    std::vector<Rails> old_values;
+    old_keys.swap(keys_);
+    old_values.swap(values_);
+    size_t size = std::max<size_t>(1024, old_keys.size() * 2);
+    keys_.assign(size, 0);
+    values_.resize(size);
+    mask_ = size - 1;
+    for (size_t i = 0; i < old_keys.size(); i++) {
+      if (!old_keys[i]) continue;
+      size_t slot = mix(old_keys[i] - 1) & mask_;
+      while (keys_[slot]) slot = (slot + 1) & mask_;
+      keys_[slot] = old_keys[i];
+      values_[slot] = old_values[i];
+    }
+  }
+
+  std::vector<uint64_t> keys_;  // key + 1, 0 when empty
+  std::vector<Rails> values_;
+  size_t count_ = 0;
+  size_t mask_ = 0;
+};
+
+struct ChainItem {
+  bool state;
+  bool expanded;
+  int id;
+  int time;  // frame of a node, or the epoch at which a state last changed
+};
+
 }  // namespace
 
 struct SatAtpg::Impl {
@@ -315,6 +715,39 @@ struct SatAtpg::Impl {
   void implies_difference(int path, Rails good_rails, Rails faulty_rails);
   void add_path_clauses();
   void justify(CaDiCaL::Solver &solver, int literal, Cube &cube);
+  void next_call();
+
+  // Chain test model
+  std::shared_ptr<const ChainRun> chain;
+  RailsMap chain_nodes, chain_states, chain_sources;  // good values that vary, and the unknowns
+  std::vector<ChainItem> chain_stack;
+  std::vector<uint32_t> chain_matter;   // node: a difference there can reach an observation (== stamp)
+  std::vector<uint32_t> chain_changed;  // node: the fault changes its shift value (== stamp)
+  std::vector<uint32_t> chain_seen;
+  std::vector<uint8_t> chain_shift;     // node: shift value in the faulty machine where changed
+  std::vector<Rails> chain_values;      // node: faulty value in the current frame
+  std::vector<uint32_t> chain_mark, chain_queued, chain_candidate;  // == chain_stamp in the current frame
+  uint32_t chain_stamp = 0;
+  std::vector<std::vector<int>> chain_buckets;
+  int chain_low = 0, chain_high = -1;
+  std::vector<int> chain_candidates;
+  std::vector<int> chain_diff_index;   // elem: its place in the differing states when marked
+  std::vector<uint32_t> chain_diff_mark;
+  std::vector<Rails> chain_inputs;
+
+  SatResult solve_chain(int fault, int64_t conflict_limit);
+  bool chain_find_matter();
+  Rails chain_source(int64_t source);
+  bool chain_node_ready(int node, int frame, Rails &rails);
+  bool chain_state_ready(int elem, int epoch, Rails &rails);
+  Rails chain_good(int node, int frame);
+  Rails chain_good_state(int elem, int epoch);
+  void chain_run_stack();
+  Rails chain_faulty(int node, int frame);
+  void chain_set(int node, Rails rails, const uint64_t *reach);
+  void chain_frame(int frame, const std::vector<std::pair<int, Rails>> &diffs);
+  void chain_event(int frame, const std::vector<std::pair<int, Rails>> &diffs, std::vector<std::pair<int, Rails>> &next);
+  bool chain_matters(int node) const { return chain_matter[node] == stamp; }
 };
 
 // STRUCTURE
@@ -1572,7 +2005,17 @@ void SatAtpg::Impl::collect_setting(int frame, std::vector<int> &observed) {
 
 // SOLVE
 
+void SatAtpg::Impl::next_call() {
+  if (++stamp == 0) {
+    for (auto *stamps : {&node_stamp, &state_stamp, &held_stamp, &candidate_stamp, &input_stamp, &chain_matter,
+                         &chain_changed, &chain_seen})
+      std::fill(stamps->begin(), stamps->end(), 0);
+    stamp = 1;
+  }
+}
+
 SatResult SatAtpg::Impl::solve(int fault, SatModel model_kind, int64_t conflict_limit, Cube *cube, const Cube *fixed_inputs) {
+  if (model_kind == SatModel::CHAIN) return solve_chain(fault, conflict_limit);
   stats.calls++;
   const Fault &f = model.faults.at(fault);
   kind = model_kind;
@@ -1580,14 +2023,7 @@ SatResult SatAtpg::Impl::solve(int fault, SatModel model_kind, int64_t conflict_
   site = f.node;
   stuck = static_rails(f.value ? S1 : S0);
   fixed = kind == SatModel::TEST ? fixed_inputs : nullptr;
-  if (++stamp == 0) {
-    std::fill(node_stamp.begin(), node_stamp.end(), 0);
-    std::fill(state_stamp.begin(), state_stamp.end(), 0);
-    std::fill(held_stamp.begin(), held_stamp.end(), 0);
-    std::fill(candidate_stamp.begin(), candidate_stamp.end(), 0);
-    std::fill(input_stamp.begin(), input_stamp.end(), 0);
-    stamp = 1;
-  }
+  next_call();
   slots = 0;
   node_entries.clear();
   candidates.clear();
@@ -1648,6 +2084,385 @@ SatResult SatAtpg::Impl::solve(int fault, SatModel model_kind, int64_t conflict_
       }
   }
   return SatResult::SAT;
+}
+
+// CHAIN TEST MODEL
+// Every unknown of the chain test becomes a free two-valued variable, the
+// same in both machines: each initial state, and each macro output and
+// unknown input in each frame. The good machine is then binary, and equal at
+// every compared strobe to its three-valued value, which is binary there.
+// The solver looks for an assignment under which the faulty machine equals
+// it at all of them, so UNSAT means that every die with the fault fails the
+// chain test.
+
+Rails SatAtpg::Impl::chain_source(int64_t source) {
+  if (const Rails *found = chain_sources.find(uint64_t(source))) return *found;
+  int var = new_var(DefKind::FREE, 0, 0);
+  Rails rails{var, -var};
+  chain_sources.put(uint64_t(source), rails);
+  return rails;
+}
+
+bool SatAtpg::Impl::chain_state_ready(int elem, int epoch, Rails &rails) {
+  int32_t code = chain->state_code[size_t(epoch) * elem_count + elem];
+  if (code == CODE_ZERO || code == CODE_ONE) {
+    rails = static_rails(code == CODE_ONE ? S1 : S0);
+    return true;
+  }
+  if (code >= 0) {
+    Rails source = chain_source(code >> 1);
+    rails = code & 1 ? Rails{source.zero, source.one} : source;
+    return true;
+  }
+  const Rails *found = chain_states.find(uint64_t(code_epoch(code)) * elem_count + elem);
+  if (!found) return false;
+  rails = *found;
+  return true;
+}
+
+bool SatAtpg::Impl::chain_node_ready(int node, int frame, Rails &rails) {
+  const ChainRun &run = *chain;
+  uint8_t value = run.table_value(frame, node);
+  if (value != 2) {
+    rails = static_rails(value);
+    return true;
+  }
+  if (model.nodes[node].op == Op::ST && model.node_elem[node] >= 0)
+    return chain_state_ready(model.node_elem[node], run.frame_epoch[frame], rails);
+  if (run.free_index[node] >= 0) {
+    rails = chain_source(run.free_source(frame, run.free_index[node]));
+    return true;
+  }
+  const Rails *found = chain_nodes.find(uint64_t(frame) * node_count + node);
+  if (!found) return false;
+  rails = *found;
+  return true;
+}
+
+Rails SatAtpg::Impl::chain_good(int node, int frame) {
+  Rails rails;
+  if (chain_node_ready(node, frame, rails)) return rails;
+  chain_stack.push_back({false, false, node, frame});
+  chain_run_stack();
+  chain_node_ready(node, frame, rails);
+  return rails;
+}
+
+Rails SatAtpg::Impl::chain_good_state(int elem, int epoch) {
+  Rails rails;
+  if (chain_state_ready(elem, epoch, rails)) return rails;
+  chain_stack.push_back({true, false, elem, code_epoch(chain->state_code[size_t(epoch) * elem_count + elem])});
+  chain_run_stack();
+  chain_state_ready(elem, epoch, rails);
+  return rails;
+}
+
+// Post-order walk of the good machine where its code varies otherwise: a
+// node within its frame, a state through the event of its last change
+void SatAtpg::Impl::chain_run_stack() {
+  const ChainRun &run = *chain;
+  Rails rails;
+  while (!chain_stack.empty()) {
+    ChainItem item = chain_stack.back();
+    if (!item.state) {
+      int node = item.id, frame = item.time;
+      const Node &n = model.nodes[node];
+      if (chain_node_ready(node, frame, rails)) {
+        chain_stack.pop_back();
+        continue;
+      }
+      if (!item.expanded) {
+        chain_stack.back().expanded = true;
+        if (n.op == Op::ST) {
+          int elem = model.node_elem[node];
+          int32_t code = run.state_code[size_t(run.frame_epoch[frame]) * elem_count + elem];
+          chain_stack.push_back({true, false, elem, code_epoch(code)});
+        } else {
+          for (int in : n.fanin)
+            if (!chain_node_ready(in, frame, rails)) chain_stack.push_back({false, false, in, frame});
+        }
+        continue;
+      }
+      chain_stack.pop_back();
+      fanin_rails.resize(n.fanin.size());
+      for (size_t i = 0; i < n.fanin.size(); i++) chain_node_ready(n.fanin[i], frame, fanin_rails[i]);
+      chain_nodes.put(uint64_t(frame) * node_count + node, gate(n.op, fanin_rails));
+      continue;
+    }
+
+    int elem = item.id, epoch = item.time;
+    if (chain_state_ready(elem, epoch, rails)) {
+      chain_stack.pop_back();
+      continue;
+    }
+    const Elem &e = model.elems[elem];
+    int event = epoch - 1;
+    int frame = run.event_frame[event];
+    int nodes[4] = {e.next, e.enable, e.clear, e.preset};
+    if (!item.expanded) {
+      chain_stack.back().expanded = true;
+      for (int node : nodes)
+        if (node >= 0 && !chain_node_ready(node, frame, rails)) chain_stack.push_back({false, false, node, frame});
+      if (!chain_state_ready(elem, epoch - 1, rails))
+        chain_stack.push_back({true, false, elem, code_epoch(run.state_code[size_t(epoch - 1) * elem_count + elem])});
+      continue;
+    }
+    chain_stack.pop_back();
+    Rails in[4];
+    for (int i = 0; i < 4; i++) {
+      in[i] = i == 1 ? static_rails(S1) : static_rails(S0);
+      if (nodes[i] >= 0) chain_node_ready(nodes[i], frame, in[i]);
+    }
+    Rails before;
+    chain_state_ready(elem, epoch - 1, before);
+    Rails result = update(e, listed(run.event_edges[event], e), in[1], in[0], before, in[2], in[3]);
+    chain_states.put(uint64_t(epoch) * elem_count + elem, result);
+  }
+}
+
+// The nodes that matter: those with a path to a compared observation that
+// avoids every node held at one constant in both machines through the whole
+// chain test. Every state starts unknown there, so the fault changes those
+// constants only in its combinational cone. False when no difference can
+// reach an observation.
+bool SatAtpg::Impl::chain_find_matter() {
+  const ChainRun &run = *chain;
+  uint8_t stuck_value = stuck.one == TRUE ? S1 : S0;
+  if (run.shift_value[site] != stuck_value) {
+    chain_changed[site] = stamp;
+    chain_shift[site] = stuck_value;
+    std::priority_queue<int, std::vector<int>, std::greater<int>> queue;
+    auto push_fanout = [&](int node) {
+      for (int out : model.fanout[node])
+        if (chain_seen[out] != stamp) {
+          chain_seen[out] = stamp;
+          queue.push(out);
+        }
+    };
+    push_fanout(site);
+    while (!queue.empty()) {
+      int node = queue.top();
+      queue.pop();
+      if (node == site) continue;
+      const Node &n = model.nodes[node];
+      uint8_t value = static_gate(n.op, int(n.fanin.size()), [&](int i) {
+        int in = n.fanin[i];
+        return chain_changed[in] == stamp ? chain_shift[in] : run.shift_value[in];
+      });
+      if (value == run.shift_value[node]) continue;
+      chain_changed[node] = stamp;
+      chain_shift[node] = value;
+      push_fanout(node);
+    }
+  }
+
+  auto blocked = [&](int node) { return run.shift_value[node] != SX && chain_changed[node] != stamp; };
+  std::vector<int> work;
+  auto add = [&](int node) {
+    if (node < 0 || chain_matter[node] == stamp || blocked(node)) return;
+    chain_matter[node] = stamp;
+    work.push_back(node);
+  };
+  for (int node : run.observed_nodes) add(node);
+  while (!work.empty()) {
+    int node = work.back();
+    work.pop_back();
+    for (int in : model.nodes[node].fanin) add(in);
+    int elem = model.node_elem[node];
+    if (model.nodes[node].op == Op::ST && elem >= 0) {
+      const Elem &e = model.elems[elem];
+      for (int in : {e.next, e.enable, e.clear, e.preset}) add(in);
+    }
+  }
+  bool reaches = chain_matters(site);
+  for (int elem : model.clock_path_elems[site]) reaches = reaches || chain_matters(model.elems[elem].state);
+  return reaches;
+}
+
+Rails SatAtpg::Impl::chain_faulty(int node, int frame) {
+  if (chain_mark[node] == chain_stamp) return chain_values[node];
+  return chain_good(node, frame);
+}
+
+void SatAtpg::Impl::chain_set(int node, Rails rails, const uint64_t *reach) {
+  chain_values[node] = rails;
+  chain_mark[node] = chain_stamp;
+  for (int i = elem_use_offset[node]; i < elem_use_offset[node + 1]; i++) {
+    int elem = elem_use[i];
+    if (chain_candidate[elem] == chain_stamp || !chain_matters(model.elems[elem].state)) continue;
+    chain_candidate[elem] = chain_stamp;
+    chain_candidates.push_back(elem);
+  }
+  for (int out : model.fanout[node]) {
+    if (chain_queued[out] == chain_stamp || !chain_matters(out) || !((reach[out >> 6] >> (out & 63)) & 1)) continue;
+    chain_queued[out] = chain_stamp;
+    int level = model.nodes[out].level;
+    chain_buckets[level].push_back(out);
+    chain_low = std::min(chain_low, level);
+    chain_high = std::max(chain_high, level);
+  }
+}
+
+// Faulty values of one frame, from the site and the differing states, only
+// where they differ from the good ones
+void SatAtpg::Impl::chain_frame(int frame, const std::vector<std::pair<int, Rails>> &diffs) {
+  if (++chain_stamp == 0) {
+    for (auto *stamps : {&chain_mark, &chain_queued, &chain_candidate, &chain_diff_mark})
+      std::fill(stamps->begin(), stamps->end(), 0);
+    chain_stamp = 1;
+  }
+  chain_candidates.clear();
+  chain_low = INT_MAX;
+  chain_high = -1;
+  const uint64_t *reach = chain->reach[chain->frame_kind[frame]].data();
+  if (chain_matters(site) && chain_good(site, frame) != stuck) chain_set(site, stuck, reach);
+  for (const auto &diff : diffs) {
+    int node = model.elems[diff.first].state;
+    if (node != site) chain_set(node, diff.second, reach);
+  }
+  for (int level = chain_low; level <= chain_high; level++) {
+    std::vector<int> &bucket = chain_buckets[level];
+    for (size_t i = 0; i < bucket.size(); i++) {
+      int node = bucket[i];
+      if (node == site) continue;
+      const Node &n = model.nodes[node];
+      chain_inputs.resize(n.fanin.size());
+      for (size_t k = 0; k < n.fanin.size(); k++) chain_inputs[k] = chain_faulty(n.fanin[k], frame);
+      Rails rails = gate(n.op, chain_inputs);
+      if (rails != chain_good(node, frame)) chain_set(node, rails, reach);
+    }
+    bucket.clear();
+  }
+}
+
+// State differences after the frame's event. A flop that the fault keeps
+// from being clocked holds its state in the faulty machine.
+void SatAtpg::Impl::chain_event(int frame, const std::vector<std::pair<int, Rails>> &diffs,
+                                std::vector<std::pair<int, Rails>> &next) {
+  const ChainRun &run = *chain;
+  int event = run.frame_event[frame];
+  int epoch = run.frame_epoch[frame];
+  uint64_t edges = run.event_edges[event];
+  auto add = [&](int elem) {
+    if (chain_candidate[elem] == chain_stamp) return;
+    chain_candidate[elem] = chain_stamp;
+    chain_candidates.push_back(elem);
+  };
+  for (size_t i = 0; i < diffs.size(); i++) {
+    add(diffs[i].first);
+    chain_diff_index[diffs[i].first] = int(i);
+    chain_diff_mark[diffs[i].first] = chain_stamp;
+  }
+  for (int elem : model.clock_path_elems[site])
+    if (listed(edges, model.elems[elem]) && chain_matters(model.elems[elem].state)) add(elem);
+  std::sort(chain_candidates.begin(), chain_candidates.end());
+
+  for (int elem : chain_candidates) {
+    const Elem &e = model.elems[elem];
+    bool faulty_clocked = listed(edges, e) && !is_held(elem);
+    int nodes[4] = {e.next, e.enable, e.clear, e.preset};
+    bool reads[4] = {e.kind == ElemKind::LATCH || faulty_clocked, faulty_clocked, true, true};
+    Rails in[4];
+    for (int i = 0; i < 4; i++) {
+      in[i] = i == 1 ? static_rails(S1) : static_rails(S0);
+      if (nodes[i] >= 0 && reads[i]) in[i] = chain_faulty(nodes[i], frame);
+    }
+    bool differs = chain_diff_mark[elem] == chain_stamp;
+    Rails before = differs ? diffs[chain_diff_index[elem]].second : chain_good_state(elem, epoch);
+    Rails rails = update(e, faulty_clocked, in[1], in[0], before, in[2], in[3]);
+    if (rails != chain_good_state(elem, epoch + 1)) next.push_back({elem, rails});
+  }
+}
+
+SatResult SatAtpg::Impl::solve_chain(int fault, int64_t conflict_limit) {
+  if (!chain) {
+    chain = shared_chain_run(model);
+    chain_matter.assign(node_count, 0);
+    chain_changed.assign(node_count, 0);
+    chain_seen.assign(node_count, 0);
+    chain_shift.assign(node_count, SX);
+    chain_values.assign(node_count, Rails());
+    chain_mark.assign(node_count, 0);
+    chain_queued.assign(node_count, 0);
+    chain_candidate.assign(elem_count, 0);
+    chain_buckets.assign(model.max_level + 1, {});
+    chain_diff_index.assign(elem_count, -1);
+    chain_diff_mark.assign(elem_count, 0);
+  }
+  const ChainRun &run = *chain;
+  stats.calls++;
+  const Fault &f = model.faults.at(fault);
+  site = f.node;
+  stuck = static_rails(f.value ? S1 : S0);
+  fixed = nullptr;
+  next_call();
+  for (int elem : model.clock_path_elems[site]) held_stamp[elem] = stamp;
+  reset_cnf();
+  chain_nodes.clear();
+  chain_states.clear();
+  chain_sources.clear();
+  chain_stack.clear();
+  for (auto &bucket : chain_buckets) bucket.clear();
+
+  // Escape conditions: the faulty machine equals the good value at every
+  // compared observation
+  bool detected = false;
+  int64_t conditions = 0;
+  auto compare = [&](Rails faulty_rails, uint8_t value) {
+    int lit = value == S1 ? faulty_rails.one : faulty_rails.zero;
+    if (lit == -TRUE) detected = true;
+    if (lit == TRUE || lit == -TRUE) return;
+    clause({lit});
+    conditions++;
+  };
+  try {
+    if (chain_find_matter()) {
+      std::vector<std::pair<int, Rails>> diffs, next;
+      size_t strobe = 0, unload = 0;
+      for (int frame = 0; frame <= run.last_frame && !detected; frame++) {
+        chain_frame(frame, diffs);
+        for (; strobe < run.strobes.size() && run.strobes[strobe].frame == frame; strobe++) {
+          const ChainObservation &obs = run.strobes[strobe];
+          if (chain_mark[obs.node] == chain_stamp) compare(chain_values[obs.node], obs.value);
+        }
+        if (run.frame_event[frame] < 0) continue;
+        next.clear();
+        chain_event(frame, diffs, next);
+        diffs.swap(next);
+        int epoch = run.frame_epoch[frame] + 1;
+        for (; unload < run.unloads.size() && run.unloads[unload].epoch <= epoch; unload++) {
+          const ChainObservation &obs = run.unloads[unload];
+          if (obs.epoch < epoch) continue;
+          for (const auto &diff : diffs)
+            if (diff.first == obs.elem) compare(diff.second, obs.value);
+        }
+      }
+    }
+  } catch (const SizeLimit &) {
+    stats.size_aborts++;
+    stats.variables += vars;
+    stats.clauses += clause_count;
+    return SatResult::ABORT;
+  }
+  stats.variables += vars;
+  stats.clauses += clause_count;
+  if (detected) return SatResult::UNSAT;
+  if (conditions == 0) return SatResult::SAT;
+
+  stats.solver_calls++;
+  CaDiCaL::Solver solver;
+  ConflictCounter counter;
+  solver.set("quiet", 1);
+  solver.connect_learner(&counter);
+  solver.reserve(vars);
+  for (int lit : clauses) solver.add(lit);
+  if (conflict_limit >= 0) solver.limit("conflicts", int(std::min<int64_t>(conflict_limit, INT_MAX)));
+  int status = solver.solve();
+  stats.conflicts += counter.learned;
+  solver.disconnect_learner();
+  if (status == 20) return SatResult::UNSAT;
+  if (status == 10) return SatResult::SAT;
+  return SatResult::ABORT;
 }
 
 // PUBLIC

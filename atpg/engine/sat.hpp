@@ -8,7 +8,7 @@
 
 namespace atpg {
 
-enum class SatModel { TEST, RELAXED, HELD, HELD_FRAME };
+enum class SatModel { TEST, RELAXED, HELD, HELD_FRAME, CHAIN };
 enum class SatResult { SAT, UNSAT, ABORT };
 
 // A test cube over Model::pattern_width() inputs: 0, 1 or -1 (free)
@@ -26,6 +26,14 @@ struct SatStats {
 // SAT-based test generation and untestability proofs for single stuck-at
 // faults, per the section "Classification models" of the model format. One
 // instance per thread.
+//
+// CHAIN asks the opposite question of the other models: SAT when some
+// initial state and macro output values let the faulty machine pass the
+// chain test (procedure chaintest) at every strobe that the tester compares,
+// UNSAT when every die with the fault fails it. Its good run is built at the
+// first CHAIN call and shared by the instances on one model. Give CHAIN a
+// variable limit: a fault near the root of the scan enable tree puts whole
+// chains in functional mode for every cycle, and its CNF outgrows the memory.
 class SatAtpg {
  public:
   explicit SatAtpg(const Model &model);

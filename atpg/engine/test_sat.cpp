@@ -3,6 +3,7 @@
 
 #include <unistd.h>
 
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
@@ -426,6 +427,185 @@ struct Reference {
       }
     return false;
   }
+
+  // CHAIN: the three-valued good run of chaintest decides the compared
+  // strobes. Then every initial state and every macro output and unknown
+  // input value in every frame, two-valued, as the set of (good state,
+  // faulty state) pairs that no compared strobe has told apart so far: the
+  // fault escapes when a pair survives to the end.
+  struct ChainVerdict {
+    bool escapes = false;
+    bool three_valued_detects = false;
+  };
+
+  ChainVerdict chain_verdict(int fault) const {
+    const Procedure &procedure = model.procedure("chaintest");
+    int site = model.faults[fault].node, stuck = model.faults[fault].value;
+    std::vector<bool> held = held_by(site);
+    int elems = int(model.elems.size());
+    if (elems > 12) throw std::runtime_error("too many elements to enumerate");
+    for (size_t node = 0; node < model.nodes.size(); node++)
+      if ((model.nodes[node].op == Op::ST && model.node_elem[node] < 0) || (model.nodes[node].op == Op::PI && model.node_pi[node] < 0))
+        throw std::runtime_error("source node without element or input");
+    std::vector<int> scan_outputs;
+    for (const Chain &chain : model.chains) scan_outputs.push_back(model.po_nodes[chain.scan_out]);
+    std::sort(scan_outputs.begin(), scan_outputs.end());
+    scan_outputs.erase(std::unique(scan_outputs.begin(), scan_outputs.end()), scan_outputs.end());
+
+    // Three-valued run, good and faulty
+    ChainVerdict verdict;
+    std::vector<std::vector<std::pair<int, uint8_t>>> compared(procedure.steps.size());
+    {
+      std::vector<uint8_t> pis(model.pi_names.size(), X), good_state(elems, X), bad_state(elems, X), good, bad;
+      for (int pi : model.clock_pi) pis[pi] = 0;
+      bool fresh = true;
+      for (size_t s = 0; s < procedure.steps.size(); s++) {
+        const Step &step = procedure.steps[s];
+        if (step.kind == StepKind::PI) {
+          pis[step.pi] = step.value == V0 ? 0 : step.value == V1 ? 1 : X;
+          fresh = true;
+        }
+        if (step.kind == StepKind::UNLOAD)
+          for (int elem : model.scan_elems)
+            if (good_state[elem] != X) {
+              compared[s].push_back({elem, good_state[elem]});
+              verdict.three_valued_detects |= bad_state[elem] != X && bad_state[elem] != good_state[elem];
+            }
+        if (step.kind != StepKind::EVENT && step.kind != StepKind::STROBE) continue;
+        if (fresh) {
+          frame(pis, good_state, {}, -1, 0, good);
+          frame(pis, bad_state, {}, site, stuck, bad);
+        }
+        fresh = false;
+        if (step.kind == StepKind::STROBE) {
+          for (int node : scan_outputs)
+            if (good[node] != X) {
+              compared[s].push_back({node, good[node]});
+              verdict.three_valued_detects |= bad[node] != X && bad[node] != good[node];
+            }
+          continue;
+        }
+        std::vector<uint8_t> good_after(elems), bad_after(elems);
+        for (int e = 0; e < elems; e++) {
+          bool is_clocked = listed(step.edges, model.elems[e]);
+          good_after[e] = next_state(e, good, good_state[e], is_clocked);
+          bad_after[e] = next_state(e, bad, bad_state[e], is_clocked && !held[e]);
+        }
+        good_state = good_after;
+        bad_state = bad_after;
+        for (const ClockEdge &edge : step.edges) pis[model.clock_pi[edge.clock]] = edge.fall ? 0 : 1;
+        fresh = true;
+      }
+    }
+
+    // Two-valued search
+    struct Instance {
+      uint32_t pair;
+      std::vector<uint8_t> good, bad;
+    };
+    auto good_bit = [](uint32_t pair, int e) { return uint8_t((pair >> e) & 1); };
+    auto bad_bit = [](uint32_t pair, int e) { return uint8_t((pair >> (16 + e)) & 1); };
+    std::vector<uint32_t> pairs;
+    for (uint32_t s = 0; s < (1u << elems); s++) pairs.push_back(s | (s << 16));
+    std::vector<Instance> instances;
+    bool in_frame = false;
+    std::vector<uint8_t> pis(model.pi_names.size(), X);
+    for (int pi : model.clock_pi) pis[pi] = 0;
+    bool fresh = true;
+    auto leave_frame = [&]() {
+      if (!in_frame) return;
+      pairs.clear();
+      for (const Instance &instance : instances) pairs.push_back(instance.pair);
+      std::sort(pairs.begin(), pairs.end());
+      pairs.erase(std::unique(pairs.begin(), pairs.end()), pairs.end());
+      instances.clear();
+      in_frame = false;
+    };
+    for (size_t s = 0; s < procedure.steps.size(); s++) {
+      const Step &step = procedure.steps[s];
+      if (step.kind == StepKind::PI) {
+        pis[step.pi] = step.value == V0 ? 0 : step.value == V1 ? 1 : X;
+        fresh = true;
+      }
+      if (step.kind == StepKind::UNLOAD) {
+        leave_frame();
+        std::vector<uint32_t> kept;
+        for (uint32_t pair : pairs) {
+          bool same = true;
+          for (auto [elem, value] : compared[s]) {
+            if (good_bit(pair, elem) != value) throw std::logic_error("two-valued good state disagrees with the three-valued run");
+            same = same && bad_bit(pair, elem) == value;
+          }
+          if (same) kept.push_back(pair);
+        }
+        pairs = kept;
+      }
+      if (step.kind != StepKind::EVENT && step.kind != StepKind::STROBE) continue;
+      if (fresh) {
+        leave_frame();
+        std::vector<int> sources;  // unknown inputs and macro outputs of this frame
+        for (size_t node = 0; node < model.nodes.size(); node++) {
+          const Node &n = model.nodes[node];
+          if (n.op == Op::XS || (n.op == Op::PI && pis[model.node_pi[node]] == X))
+            sources.push_back(int(node));
+        }
+        if (sources.size() > 6) throw std::runtime_error("too many unknowns in a frame to enumerate");
+        for (uint32_t pair : pairs)
+          for (uint32_t code = 0; code < (1u << sources.size()); code++) {
+            std::vector<uint8_t> frame_pis = pis, values(model.nodes.size(), X), good_state(elems), bad_state(elems);
+            for (size_t k = 0; k < sources.size(); k++) {
+              uint8_t bit = (code >> k) & 1;
+              if (model.nodes[sources[k]].op == Op::XS) values[sources[k]] = bit;
+              else frame_pis[model.node_pi[sources[k]]] = bit;
+            }
+            for (int e = 0; e < elems; e++) {
+              good_state[e] = good_bit(pair, e);
+              bad_state[e] = bad_bit(pair, e);
+            }
+            Instance instance{pair, {}, {}};
+            frame(frame_pis, good_state, values, -1, 0, instance.good);
+            frame(frame_pis, bad_state, values, site, stuck, instance.bad);
+            instances.push_back(std::move(instance));
+          }
+        in_frame = true;
+        fresh = false;
+      }
+      if (step.kind == StepKind::STROBE) {
+        std::vector<Instance> kept;
+        for (Instance &instance : instances) {
+          bool same = true;
+          for (auto [node, value] : compared[s]) {
+            if (instance.good[node] != value) throw std::logic_error("two-valued good value disagrees with the three-valued run");
+            same = same && instance.bad[node] == value;
+          }
+          if (same) kept.push_back(std::move(instance));
+        }
+        instances.swap(kept);
+        continue;
+      }
+      std::vector<uint32_t> next;
+      for (const Instance &instance : instances) {
+        uint32_t pair = 0;
+        for (int e = 0; e < elems; e++) {
+          bool is_clocked = listed(step.edges, model.elems[e]);
+          uint8_t good_after = next_state(e, instance.good, good_bit(instance.pair, e), is_clocked);
+          uint8_t bad_after = next_state(e, instance.bad, bad_bit(instance.pair, e), is_clocked && !held[e]);
+          if (good_after == X || bad_after == X) throw std::logic_error("unknown value in the two-valued run");
+          pair |= uint32_t(good_after) << e | uint32_t(bad_after) << (16 + e);
+        }
+        next.push_back(pair);
+      }
+      std::sort(next.begin(), next.end());
+      next.erase(std::unique(next.begin(), next.end()), next.end());
+      pairs.swap(next);
+      instances.clear();
+      in_frame = false;
+      for (const ClockEdge &edge : step.edges) pis[model.clock_pi[edge.clock]] = edge.fall ? 0 : 1;
+      fresh = true;
+    }
+    verdict.escapes = in_frame ? !instances.empty() : !pairs.empty();
+    return verdict;
+  }
 };
 
 const char *result_name(SatResult result) {
@@ -445,6 +625,7 @@ bool reference_testable(const Reference &reference, int fault, SatModel kind) {
     case SatModel::RELAXED: return reference.single_testable(fault, false);
     case SatModel::HELD: return reference.held_testable(fault);
     case SatModel::HELD_FRAME: return reference.single_testable(fault, true);
+    case SatModel::CHAIN: throw std::logic_error("the chain model is checked by chain_verdict");
   }
   return false;
 }
@@ -468,13 +649,16 @@ std::string cube_text(const Cube &cube) {
 
 // HAND-WRITTEN CASES
 // A line of NAME.expect: pin, SA0 or SA1, the result in test, relaxed, held
-// and held-frame, then NAME=V checks on the test cube
+// and held-frame, for a model with a chain test the result in chain, then
+// NAME=V checks on the test cube
 
 int check_case(const std::string &model_path) {
   std::string expect_path = model_path.substr(0, model_path.rfind('.')) + ".expect";
   Model model = load_model(model_path);
   SatAtpg sat(model);
   Reference reference(model);
+  bool has_chain = false;
+  for (const Procedure &procedure : model.procedures) has_chain |= procedure.name == "chaintest";
   std::map<std::string, int> node_of;
   for (auto &entry : model.names) node_of[entry.second] = entry.first;
   std::map<std::string, int> cube_index;
@@ -524,10 +708,27 @@ int check_case(const std::string &model_path) {
     }
     std::string order = order_violation(results);
     if (!order.empty()) fail(order);
+
+    // Chain test: SAT is an escape, UNSAT a detection for every unknown
+    std::vector<std::string> rest;
+    for (std::string token; in >> token;) rest.push_back(token);
+    bool chain_given = !rest.empty() && rest[0].find('=') == std::string::npos;
+    if (has_chain && !chain_given) fail("no chain result for a model with a chain test");
+    if (!has_chain && chain_given) fail("chain result " + rest[0] + " for a model without a chain test");
+    if (has_chain && chain_given) {
+      SatResult result = sat.solve(fault, SatModel::CHAIN, -1, nullptr, nullptr);
+      if (rest[0] != result_name(result)) fail(std::string("chain gives ") + result_name(result) + ", expected " + rest[0]);
+      Reference::ChainVerdict verdict = reference.chain_verdict(fault);
+      if (result != SatResult::ABORT && verdict.escapes != (result == SatResult::SAT))
+        fail(std::string("chain gives ") + result_name(result) + " but the reference search " +
+             (verdict.escapes ? "finds an escape" : "finds none"));
+      if (verdict.three_valued_detects && verdict.escapes) fail("the three-valued chain test detects a fault that escapes");
+    }
+    if (chain_given) rest.erase(rest.begin());
+
     if (results[0] != SatResult::SAT) continue;
     if (!reference.cube_detects(fault, cube)) fail("cube " + cube_text(cube) + " does not detect in every completion");
-    std::string check;
-    while (in >> check) {
+    for (const std::string &check : rest) {
       size_t eq = check.find('=');
       if (eq == std::string::npos || !cube_index.count(check.substr(0, eq))) {
         fail("bad cube check " + check);
@@ -794,20 +995,282 @@ int check_random(int count, uint64_t seed) {
   return 0;
 }
 
+
+// RANDOM CHAIN MODELS
+// Scan flops with muxes on one or two chains, functional D inputs over every
+// state (so the ones downstream in their own chain too), a non-scan flop, a
+// lockup latch between two members, a clock gate, clears, a macro output,
+// falling-edge flops and scan outputs behind muxes; a short capture and the
+// chain test with both clocks pulsed together.
+std::string random_chain_model(std::mt19937_64 &rng) {
+  auto pick = [&](int n) { return int(rng() % uint64_t(n)); };
+  auto chance = [&](int percent) { return pick(100) < percent; };
+  std::vector<std::string> lines;
+  auto node = [&](const std::string &op, std::vector<int> fanin = {}) {
+    std::string text = op;
+    for (int in : fanin) text += " " + std::to_string(in);
+    lines.push_back(text);
+    return int(lines.size()) - 1;
+  };
+
+  int clocks = 1 + pick(2), flops = 2 + pick(3), chains = flops >= 3 && chance(40) ? 2 : 1;
+  bool lockup = chance(50), gated = chance(35), reset = chance(40), has_xs = chance(50);
+
+  // Inputs, states and pins that the logic reads
+  std::vector<std::string> pi_names;
+  std::vector<int> pi_node;
+  auto input = [&](const std::string &name) {
+    pi_names.push_back(name);
+    pi_node.push_back(node("PI"));
+    return pi_node.back();
+  };
+  std::vector<int> clock_node;
+  for (int k = 0; k < clocks; k++) clock_node.push_back(input("k" + std::to_string(k)));
+  int scan_enable_pi = input("se");
+  std::vector<int> scan_in;
+  for (int c = 0; c < chains; c++) scan_in.push_back(input("si" + std::to_string(c)));
+  int data = input("d");
+  int reset_pi = reset ? input("r") : -1;
+  int elems = flops + (lockup ? 1 : 0) + (gated ? 1 : 0);
+  std::vector<int> state;
+  for (int e = 0; e < elems; e++) state.push_back(node("ST"));
+  std::vector<int> pool = {node("BUF", {data})};
+  if (has_xs) pool.push_back(node("XS"));
+  if (chance(20)) pool.push_back(node(chance(50) ? "C0" : "C1"));
+  std::vector<int> clock_pad, clock_buffer;
+  for (int k = 0; k < clocks; k++) {
+    clock_pad.push_back(node("BUF", {clock_node[k]}));
+    clock_buffer.push_back(node("BUF", {clock_pad.back()}));
+  }
+  int scan_enable = node("BUF", {scan_enable_pi});
+  std::vector<int> q_pin;
+  for (int f = 0; f < flops; f++) {
+    q_pin.push_back(node("BUF", {state[f]}));
+    pool.push_back(q_pin.back());
+  }
+  static const char *ops[] = {"BUF", "NOT", "AND", "NAND", "OR", "NOR", "XOR", "XNOR"};
+  int gates = 4 + pick(8);
+  for (int g = 0; g < gates; g++) {
+    int op = pick(8);
+    int count = op < 2 ? 1 : 2 + (op < 6 && chance(30) ? 1 : 0);
+    std::vector<int> fanin;
+    for (int i = 0; i < count; i++) fanin.push_back(chance(5) ? scan_enable : pool[pick(int(pool.size()))]);
+    pool.push_back(node(ops[op], fanin));
+  }
+  auto late = [&]() { return chance(75) ? pool[pool.size() - 1 - pick(std::min<int>(gates, int(pool.size())))] : pool[pick(int(pool.size()))]; };
+  auto latch_out = [&](int enable, int data_node, int st) {
+    int pass = node("AND", {enable, data_node});
+    int keep = node("AND", {node("NOT", {enable}), st});
+    return node("OR", {pass, keep});
+  };
+
+  // Flop clocks and chain order
+  std::vector<int> flop_clock(flops), chain_of(flops);
+  std::vector<bool> fall(flops), scan(flops);
+  std::vector<std::vector<int>> members(chains);
+  for (int f = 0; f < flops; f++) {
+    flop_clock[f] = pick(clocks);
+    fall[f] = chance(15);
+    scan[f] = f < chains || chance(85);
+    chain_of[f] = f < chains ? f : pick(chains);
+    if (scan[f]) members[chain_of[f]].push_back(f);
+  }
+
+  // Clock gate on clock 0, its test enable the scan enable
+  int gate_elem = flops + (lockup ? 1 : 0), gate_out = -1, gate_pin = -1;
+  std::vector<std::string> elem_lines(elems);
+  if (gated) {
+    int enable = node("NOT", {clock_buffer[0]});
+    int data_node = node("OR", {late(), node("BUF", {scan_enable})});
+    gate_out = latch_out(enable, data_node, state[gate_elem]);
+    gate_pin = node("BUF", {node("AND", {clock_buffer[0], gate_out})});
+    elem_lines[gate_elem] = "elem " + std::to_string(gate_elem) + " latch " + std::to_string(state[gate_elem]) + " " +
+                            std::to_string(gate_out) + " - - - - - 0 icg";
+  }
+
+  // Lockup latch after the first member of chain 0, open while that
+  // member's clock is low
+  int lockup_after = -1, lockup_q = -1, lockup_gate = -1;
+  if (lockup && members[0].size() >= 2) {
+    int elem = flops;
+    lockup_after = members[0][0];
+    lockup_gate = node("BUF", {clock_buffer[flop_clock[lockup_after]]});
+    int enable = node("NOT", {lockup_gate});
+    int out = latch_out(enable, node("BUF", {q_pin[lockup_after]}), state[elem]);
+    lockup_q = node("BUF", {out});
+    elem_lines[elem] = "elem " + std::to_string(elem) + " latch " + std::to_string(state[elem]) + " " +
+                       std::to_string(out) + " - - - - - 0 lockup";
+  } else if (lockup) {
+    int elem = flops;
+    int out = latch_out(node("NOT", {node("BUF", {clock_buffer[0]})}), late(), state[elem]);
+    elem_lines[elem] = "elem " + std::to_string(elem) + " latch " + std::to_string(state[elem]) + " " +
+                       std::to_string(out) + " - - - - - 0 spare";
+  }
+
+  // Flops: scan mux from their pins, clear from the reset or the logic
+  std::vector<std::string> path_lines;
+  for (int f = 0; f < flops; f++) {
+    int next = node("BUF", {late()});
+    if (scan[f]) {
+      const std::vector<int> &chain = members[chain_of[f]];
+      size_t position = std::find(chain.begin(), chain.end(), f) - chain.begin();
+      int before = position == 0 ? scan_in[chain_of[f]] : chain[position - 1] == lockup_after ? lockup_q : q_pin[chain[position - 1]];
+      int scd = node("BUF", {before});
+      int sce = node("BUF", {scan_enable});
+      int shift = node("AND", {sce, scd});
+      int functional = node("AND", {node("NOT", {sce}), next});
+      next = node("OR", {shift, functional});
+    }
+    bool enabled = gated && flop_clock[f] == 0 && !fall[f] && chance(60);
+    int clear = -1;
+    if (reset && chance(60)) clear = node("NOT", {node("BUF", {reset_pi})});
+    else if (chance(10)) clear = late();
+    int clock_pin = node("BUF", {enabled ? gate_pin : clock_buffer[flop_clock[f]]});
+    elem_lines[f] = "elem " + std::to_string(f) + " ff " + std::to_string(state[f]) + " " + std::to_string(next) + " " +
+                    (enabled ? std::to_string(gate_out) : "-") + " " + (clear >= 0 ? std::to_string(clear) : "-") +
+                    " - k" + std::to_string(flop_clock[f]) + (fall[f] ? " fall " : " rise ") + (scan[f] ? "1" : "0") +
+                    " f" + std::to_string(f);
+    int k = flop_clock[f];
+    std::string path = "clockpath " + std::to_string(f) + " " + std::to_string(clock_node[k]) + " " +
+                       std::to_string(clock_pad[k]) + " " + std::to_string(clock_buffer[k]);
+    if (enabled) path += " " + std::to_string(gate_pin);
+    path_lines.push_back(path + " " + std::to_string(clock_pin));
+  }
+
+  // Scan outputs, some behind a mux on the scan enable. Some pass a term
+  // that is 0 in every assignment but unknown to the three-valued rules, so
+  // the tester masks strobes that a two-valued view would compare.
+  std::vector<int> scan_out;
+  for (int c = 0; c < chains; c++) {
+    int last = q_pin[members[c].back()];
+    if (chance(40)) {
+      int functional = node("AND", {node("NOT", {scan_enable}), late()});
+      last = node("OR", {node("AND", {scan_enable, last}), functional});
+    }
+    if (chance(15)) {
+      int unknown = late();
+      last = node("XOR", {last, node("AND", {unknown, node("NOT", {unknown})})});
+    }
+    scan_out.push_back(node("BUF", {last}));
+  }
+  int functional_out = node("BUF", {late()});
+
+  std::ostringstream out;
+  out << "crake-atpg-model 1\n";
+  for (size_t i = 0; i < lines.size(); i++) out << "node " << i << " " << lines[i] << "\n";
+  for (size_t i = 0; i < pi_names.size(); i++) out << "pi " << pi_names[i] << " " << pi_node[i] << "\n";
+  for (int c = 0; c < chains; c++) out << "po so" << c << " " << scan_out[c] << "\n";
+  out << "po y " << functional_out << "\n";
+  for (int k = 0; k < clocks; k++) out << "clock k" << k << "\n";
+  out << "hold se 0\n";
+  if (reset) out << "hold r 1\n";
+  for (const auto &line : elem_lines) out << line << "\n";
+  for (const auto &line : path_lines) out << line << "\n";
+  for (int c = 0; c < chains; c++) {
+    out << "chain " << c << " si" << c << " so" << c;
+    for (int f : members[c]) out << " " << f;
+    out << "\n";
+  }
+  int fault = 0;
+  for (size_t n = 0; n < lines.size(); n++) {
+    if (lines[n] == "ST") continue;
+    for (int v = 0; v < 2; v++, fault++) out << "fault " << fault << " " << n << " " << v << " " << fault << " top\n";
+  }
+
+  out << "proc capture\ninit P\npi se 0\npi d P\n";
+  for (int c = 0; c < chains; c++) out << "pi si" << c << " 0\n";
+  if (reset) out << "pi r 1\n";
+  for (int k = 0; k < clocks; k++) out << "event k" << k << ":rise\nevent k" << k << ":fall\n";
+  out << "strobe end\nunload\nend\n";
+
+  size_t longest = 0;
+  for (const auto &chain : members) longest = std::max(longest, chain.size());
+  out << "proc chaintest\ninit X\npi se 1\npi d 0\n";
+  if (reset) out << "pi r 1\n";
+  std::string rise, falls;
+  for (int k = 0; k < clocks; k++) {
+    rise += " k" + std::to_string(k) + ":rise";
+    falls += " k" + std::to_string(k) + ":fall";
+  }
+  for (size_t cycle = 0; cycle < 2 * longest + 4; cycle++) {
+    for (int c = 0; c < chains; c++) out << "pi si" << c << " " << ((cycle >> 1) & 1) << "\n";
+    out << "event" << rise << "\nevent" << falls << "\nstrobe cycle" << cycle << "\n";
+  }
+  if (chance(25)) out << "unload\n";
+  out << "end\n";
+  return out.str();
+}
+
+int check_chain_random(int count, uint64_t seed) {
+  std::mt19937_64 rng(seed);
+  char path[] = "/tmp/test_sat_chain_XXXXXX";
+  int fd = mkstemp(path);
+  if (fd < 0) {
+    std::cout << "FAIL chain random: cannot make a temporary file\n";
+    return 1;
+  }
+  close(fd);
+  int failures = 0;
+  int64_t faults = 0, escapes = 0, beyond_three_valued = 0, limited_aborts = 0;
+  for (int index = 0; index < count && failures < 10; index++) {
+    std::string text = random_chain_model(rng);
+    {
+      std::ofstream file(path);
+      file << text;
+    }
+    Model model = load_model(path);
+    SatAtpg sat(model);
+    SatAtpg limited(model);
+    limited.set_variable_limit(8);
+    Reference reference(model);
+    auto fail = [&](int fault, const std::string &why) {
+      std::cout << "FAIL chain random model " << index << " fault " << fault << " (node " << model.faults[fault].node
+                << " SA" << int(model.faults[fault].value) << "): " << why << "\n";
+      if (failures++ == 0) std::cout << text;
+    };
+    for (int fault = 0; fault < int(model.faults.size()); fault++) {
+      faults++;
+      SatResult result = sat.solve(fault, SatModel::CHAIN, -1, nullptr, nullptr);
+      Reference::ChainVerdict verdict = reference.chain_verdict(fault);
+      if (result == SatResult::ABORT) fail(fault, "chain aborted without a budget");
+      else if ((result == SatResult::SAT) != verdict.escapes)
+        fail(fault, std::string("chain gives ") + result_name(result) + ", brute force " + (verdict.escapes ? "SAT" : "UNSAT"));
+      if (verdict.three_valued_detects && verdict.escapes) fail(fault, "the three-valued chain test detects a fault that escapes");
+      escapes += verdict.escapes;
+      beyond_three_valued += !verdict.escapes && !verdict.three_valued_detects;
+      SatResult cut = limited.solve(fault, SatModel::CHAIN, -1, nullptr, nullptr);
+      if (cut == SatResult::ABORT) limited_aborts++;
+      else if (cut != result) fail(fault, std::string("chain under the variable limit gives ") + result_name(cut));
+    }
+  }
+  unlink(path);
+  if (failures) return 1;
+  if (limited_aborts == 0 || beyond_three_valued == 0) {
+    std::cout << "FAIL chain random: " << (limited_aborts == 0 ? "the variable limit never cut a call off"
+                                                               : "no fault beyond the three-valued chain test") << "\n";
+    return 1;
+  }
+  std::cout << "PASS chain random: " << count << " models, " << faults << " faults (" << escapes << " escape, "
+            << faults - escapes - beyond_three_valued << " detected three-valued, " << beyond_three_valued
+            << " detected only for every unknown), " << limited_aborts << " calls cut off by the variable limit\n";
+  return 0;
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
-  int status = 0, random_count = 0;
+  int status = 0, random_count = 0, chain_count = 0;
   uint64_t seed = 1;
   std::vector<std::string> cases;
   for (int i = 1; i < argc; i++) {
     std::string arg = argv[i];
     if (arg == "--random" && i + 1 < argc) random_count = std::atoi(argv[++i]);
+    else if (arg == "--chain-random" && i + 1 < argc) chain_count = std::atoi(argv[++i]);
     else if (arg == "--seed" && i + 1 < argc) seed = std::strtoull(argv[++i], nullptr, 10);
     else cases.push_back(arg);
   }
-  if (cases.empty() && random_count == 0) {
-    std::cerr << "usage: test_sat [--random N [--seed S]] MODEL...\n";
+  if (cases.empty() && random_count == 0 && chain_count == 0) {
+    std::cerr << "usage: test_sat [--random N] [--chain-random N] [--seed S] MODEL...\n";
     return 2;
   }
   for (const std::string &path : cases) {
@@ -823,6 +1286,14 @@ int main(int argc, char **argv) {
       status |= check_random(random_count, seed);
     } catch (const std::exception &error) {
       std::cout << "FAIL random: " << error.what() << "\n";
+      status = 1;
+    }
+  }
+  if (chain_count > 0) {
+    try {
+      status |= check_chain_random(chain_count, seed);
+    } catch (const std::exception &error) {
+      std::cout << "FAIL chain random: " << error.what() << "\n";
       status = 1;
     }
   }
