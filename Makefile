@@ -190,3 +190,4 @@ include tests/dft/dft.mk
 include metrics/metrics.mk
 include atpg/run.mk
 include atpg/prove.mk
+include atpg/atpg.mk

@@ -10,6 +10,10 @@ ATPG_SOURCES := atpg/atpg.py atpg/model.py atpg/crake_mer.json $(wildcard atpg/n
 
 .PHONY: atpg atpg-run atpg-report atpg-repeat atpg-selftest
 
+# The run against the committed summary, the program's own tests, the formal
+# check of the untestable claims, and the patterns on the event simulator
+atpg: atpg-repeat atpg-selftest atpg-prove atpg-simulations atpg-timed
+
 atpg-run: $(ATPG_DIR)/faults.txt
 
 $(ATPG_DIR)/faults.txt: $(DFT_DIR)/netlist.v $(ATPG_SOURCES)

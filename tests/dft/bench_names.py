@@ -206,6 +206,21 @@ def macro_watch(arguments):
     print(f"DFT macro watch: {len(macros)} macros")
 
 
+# MACRO FILL FOR THE ATPG BENCH
+# Before each capture every macro's array and read-data register take the
+# bench's fill word, X by default
+def macro_fill(arguments):
+    macros = netlist_macros(arguments.netlist)
+    lines = ["task automatic fill_macros();"]
+    for name, (words, width) in macros:
+        core = f"dut.{escaped(name)}.{SRAM_CORE}"
+        lines.append(f"  for (int a = 0; a < {words}; a++) {core}.memory[a] = {width}'(fill_word());")
+        lines.append(f"  {core}.dr_r = {width}'(fill_word());")
+    lines.append("endtask")
+    Path(arguments.output).write_text("\n".join(lines) + "\n")
+    print(f"DFT macro fill: {len(macros)} macros")
+
+
 # TIMED NETLIST
 # Icarus splits every SDF instance path at its dots, escaped or not, so the
 # timed netlist spells the dots inside escaped names as slashes, and the SDF is
@@ -302,6 +317,10 @@ watch = commands.add_parser("watch")
 watch.add_argument("netlist")
 watch.add_argument("output")
 watch.set_defaults(action=macro_watch)
+fill = commands.add_parser("fill")
+fill.add_argument("netlist")
+fill.add_argument("output")
+fill.set_defaults(action=macro_fill)
 timed = commands.add_parser("timed")
 timed.add_argument("netlist")
 timed.add_argument("output")
