@@ -70,9 +70,11 @@ file                            SHA-256 without date fields
 ``crake_mer_fast.spef``         72240e9c943ea555e7225ad64faf6075901bd00e651ffaa12eaa606bc12e1913
 ==============================  ================================================================
 
-Command, from the build folder::
+Command, from the checkout::
 
-    python3 flow/content_sha256.py final.gds views/crake_mer_{slow,typical,fast}.spef Every figure of r7 therefore stands for r8, and the
+    python3 flow/content_sha256.py build/crake_mer/final.gds build/crake_mer/views/crake_mer_{slow,typical,fast}.spef
+
+Every figure of r7 therefore stands for r8, and the
 sign-off record compared 19 of 19 main figures with ``runs/signoff.csv``
 without a difference.
 
