@@ -274,6 +274,57 @@ target                   input                         last line
                          rail fed from one supply pad  2.77% at 1.25x power``
 =======================  ============================  =======================================
 
+Stuck-at test coverage
+----------------------
+
+The ATPG run a1 on the final netlist of release 1.0 (see the test procedures,
+Production scan patterns) reaches a test coverage of 93.14% of the 325,146
+uncollapsed faults, short of the 95% we aimed at. Two classes hold it there,
+and neither can be lifted without a change to the design:
+
+=================================================  ========  ===========
+class and place                                    faults    share of
+                                                             denominator
+=================================================  ========  ===========
+macro-limited, in front of macro inputs only         15,169  4.79%
+macro-limited, behind macro outputs                   1,890  0.60%
+macro-limited, other                                  1,450  0.46%
+held: ``RESET_B`` pins, ``rst_n`` and                 1,462  0.46%
+``tap_trst_n`` trees
+held: scan enables stuck at 0 that the chain          1,187  0.37%
+test cannot prove
+held: soft resets                                       473  0.15%
+held: other                                             101  0.03%
+=================================================  ========  ===========
+
+The denominator is 316,727 faults (all but the tied and redundant ones). We
+propose these changes for a later full-layer release, in order of gain:
+
+* **Observation of the macro inputs.** Most macro-limited faults sit in the
+  read-modify-write adders, the BIST muxes and the address logic whose only
+  load is a macro's ``A_DIN``, ``A_ADDR`` or enables (``u_acc`` alone holds
+  12,215 of the 18,509 macro-limited faults). An XOR tree over each macro's inputs into a few scan flops
+  (observe-only, clocked by the macro's clock) makes them visible in capture.
+  This alone would lift test coverage to about 97.9%.
+* **A read bypass in each SRAM wrapper.** In test mode a mux would put the
+  write data (or a scan-loaded word) on the read-data registers in place of
+  ``A_DOUT``, so that the registers and the logic behind them take known
+  values. This covers most of the remaining 3,340 macro-limited faults.
+* **A reset capture pattern.** A pattern that pulses ``rst_n`` and
+  ``tap_trst_n`` low between load and unload (with ``test_mode`` at 1 they
+  reach every flop's reset directly) tests the stuck-at-1 faults of the reset
+  pins and trees. It needs only a procedure change and a second capture
+  procedure in the program, about 0.46%.
+* **Observation of the soft reset requests** (``core_soft_reset``,
+  ``fe_soft_reset``) in a scan flop, since test mode blocks them from the
+  flops' resets.
+
+The scan-enable faults that stay held are stuck-at-0 faults on flops whose
+functional data in shift comes from macro read data or from their own chain,
+so that some start value hides them from the flush. A chain test after a BIST
+run (which leaves known read data) would prove most of them, but the proof
+would have to model the macros' contents.
+
 What is not measured
 --------------------
 

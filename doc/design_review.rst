@@ -370,3 +370,101 @@ failing (status 0x07fff). All four pass on the RTL. Each patch in
        ``mer_sram_1024x32`` collar turned off
      - ``bist_collars`` fails: BIST status 0x070ff, expected 0x07fff
 
+
+Production-test job
+-------------------
+
+Release 1.1 adds stuck-at ATPG on the final netlist. Five cases of its review
+against the test procedures and the specification's scan, modes and
+test-access sections (T1 to T5) and the weaknesses that the coverage work
+found (W1 on) are below, each with the test or run that covers it. ``pytest atpg`` runs in ``make ci``, and the
+other targets are part of ``make atpg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 24 30 26 16
+
+   * - #
+     - finding
+     - failing case
+     - fix
+     - covered by
+   * - T1
+     - Faults held by a test pin must stay in the denominator of test
+       coverage
+     - With ``test_mode`` at 1, ``rst_n`` drives every flop's reset, so
+       stuck-at-1 on each ``RESET_B`` and on the reset tree is never tested
+     - Only tied and redundant faults leave the denominator. Held faults are
+       class UT, counted by pin group in the coverage report
+     - case ``held`` (``pytest atpg``); the coverage report's UT groups
+   * - T2
+     - UNSAT on the constrained model is no proof of redundancy
+     - A bit of a read-modify-write adder that feeds only ``A_DIN`` is UNSAT
+       with the macro unobserved
+     - Classes in a fixed order of models: RE only on the relaxed model (held
+       pins free, macro inputs observed), then UT, then ML
+     - cases ``redundant``, ``held``, ``macro``; ``make atpg-prove`` (every
+       RE fault and a sample of UT faults proven by Yosys miters)
+   * - T3
+     - The event-simulator cross-check must be able to fail where the model
+       is weakest
+     - A ``force`` on a cell input forces the whole net; a uniform sample
+       hits only easy faults; untestable claims cannot fail a simulation
+     - Branch faults inserted on the one pin, stem faults on the driver; a
+       fixed-seed sample stratified by mechanism; untestable claims proven
+       by miters built from the netlist alone
+     - ``make atpg-inject``, ``make atpg-prove``, ``make atpg-cases``
+   * - T4
+     - The SRAMs must be unknown in the bench
+     - A bench that fills every macro passes patterns that fail good dies
+     - Macro outputs X in every pattern; the full set runs with the memories
+       and read registers set to X, and again with another fill
+     - ``make atpg-sim`` (X), ``make atpg-sim-fill`` (random fill); the
+       masked-bit count in the coverage report
+   * - T5
+     - A solver time-out as the abort makes the pattern set unrepeatable
+     - Under load a fault that solves in 9 s takes 11 s and aborts, and
+       compaction changes every later pattern
+     - Budgets in solver conflicts, pinned seed and threads, fixed merge
+       order
+     - ``make atpg-repeat`` against ``runs/atpg/summary.json``
+   * - W1
+     - Antenna pins on macro outputs came out redundant
+     - The fault was put on the antenna's own pin node, which drives
+       nothing, since the net's driver is a macro and no fault site
+     - The stuck value now acts on the net (the macro output's node); the
+       four faults are ML
+     - ``make atpg-prove`` (all RE claims); ``ANTENNA_355/A`` in its bad
+       claims
+   * - W2
+     - The three-valued chain test cannot credit a scan enable stuck at 0
+     - The flop then takes its functional data in shift, which depends on
+       flops that the fault itself fills, so the flush stays X
+     - A SAT proof that no start value and no macro output lets the flush
+       pass: 5,359 faults move from UT to DC; 1,187 stay UT
+     - cases ``sat_chain_loop``, ``sat_chain_escape``, ``sat_chain_lockup``
+       with a brute-force cross-check (``pytest atpg``)
+   * - W3
+     - A functional latch held open is called UT, not RE
+     - ``u_start_latch/GATE_N`` stuck at 0 in case ``latch``: the relaxed
+       model observes the latch's stored value, which the fault changes
+       while the latch is closed, although the latch is open whenever it is
+       read
+     - Left as is: the fault stays in the denominator, so coverage is not
+       overstated. The formal check proves it redundant
+     - listed miss in case ``latch`` (``pytest atpg``)
+   * - W4
+     - Capture-order faults are not redundant
+     - In case ``capture_order`` a flop always captures 0 in the procedure's
+       order, so a fault on its data is untestable, though a single frame
+       detects it
+     - Counted as UT in a group of its own (capture order and clock edges),
+       not RE
+     - cases ``capture_order``, ``falling_edge`` and the swapped-order bad
+       case (``pytest atpg``)
+   * - W5
+     - Test coverage stays below 95%
+     - 18,509 macro-limited and 3,223 held faults
+     - Design-for-test changes proposed in the analysis notes (Stuck-at test
+       coverage); none made in this release
+     - the coverage report (``runs/atpg/coverage.rst``)

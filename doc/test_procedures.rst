@@ -13,11 +13,10 @@ We simulate both procedures on the netlist written from the layout database,
 with the kit's cell, pad and SRAM models, and we check that no control output
 is unknown after reset.
 
-No ATPG tool is installed on our machines. The scan patterns in this document
-and in the simulations are random states that show the procedure and the
-netlist at work. Production patterns and their fault coverage are not
-generated or measured here, and must come from an ATPG run on the final
-netlist with the capture order and timing below.
+The production scan patterns and their stuck-at coverage come from the
+project's own ATPG program (see Production scan patterns). The capture runs
+of the Simulations section load random states, which show the procedure and
+the netlist at work.
 
 Scan test
 ---------
@@ -133,7 +132,7 @@ A pattern runs as follows:
 The domains meet only at synchronizers and at the FIFO memories. With one
 pulse a cycle, a flop that samples another domain takes that domain's value
 after the pulses before its own, so the response depends on the order. The
-ATPG model must use the same order. No path between two domains is timed in
+ATPG program models the same order. No path between two domains is timed in
 capture, and each capture pulse follows the last shift edge by at least one
 tester cycle, so the simulated capture checks logic and not speed. The
 at-speed paths are left to the capture-mode timing.
@@ -306,6 +305,425 @@ BIST overwrites every macro. The core sets ``TABLES_STALE`` and ``BIST_DONE``
 in ``EVENTS`` (``irq`` follows if enabled), and the pipeline stays held until
 the host has reloaded the class map and the level table, cleared
 ``TABLES_STALE`` and released ``HOLD``.
+
+Production scan patterns
+------------------------
+
+The production patterns come from the project's own stuck-at ATPG program in
+``atpg/``, run on the netlist that ``make dft-netlist`` writes from
+``final.odb``. The program has three parts: a model builder in Python
+(``atpg/model.py``) that reads the netlist and the chain list and takes each
+cell's function from the kit's Liberty files in place; an engine in C++
+(``atpg/engine``) that simulates, generates patterns and classifies faults;
+and the writers of the coverage report, the vector file and the STIL file.
+The model file and the result files are described in the ATPG model and file
+formats document. The figures below are those of run a1 (see Results).
+
+Circuit model
+~~~~~~~~~~~~~
+
+Every cell becomes primitive gates (``AND``, ``OR``, ``NAND``, ``NOR``,
+``XOR``, ``XNOR``, ``NOT``, ``BUF``) built from its Liberty ``function``,
+``ff``, ``latch`` or ``statetable`` group. Values are three-valued (0, 1,
+X), with the same rules in the simulator and in the SAT encoding, so that a
+SAT pattern is a simulator detection. Each cell pin is a node of its own, so
+that a fault on an input pin acts on that branch alone and a fault on an
+output pin on the whole net.
+
+================================  ==========================================
+element                           model
+================================  ==========================================
+scan flops (``sg13g2_sdfrbpq``    a state element whose next state is the
+and the other flops)              Liberty ``next_state`` (the scan mux is in
+                                  it), with the ``clear`` expression acting
+                                  after the event; clocked by the events of
+                                  the clock input that its clock pin traces
+                                  back to
+lockup latches                    a latch that is transparent inside a frame
+(``sg13g2_dllrq_1``)              and keeps its state otherwise. In capture
+                                  they lie on the scan paths only, which
+                                  ``scan_en`` at 0 blocks
+``tap_tdo_out``                   a flop clocked by the falling edge of
+                                  ``tap_tck`` (its clock pin is behind an
+                                  inverter), updated at the ``tap_tck`` fall
+                                  event of the capture, before the last strobe
+clock gates (``sg13g2_slgcp_1``)  the kit's ``statetable``: a latch of
+                                  ``GATE + SCE`` open while ``CLK`` is low,
+                                  and ``GCLK = CLK * latch``. With ``SCE`` at
+                                  ``scan_en`` = 0 in capture, a gated flop is
+                                  clocked only where its functional enable is
+                                  1; an X enable gives X unless the next
+                                  state equals the present one
+tie cells                         constants. A fault that a tie holds at its
+                                  stuck value is class TI
+pad cells                         the core-side pins only: an input pad's
+                                  ``p2c`` is the primary input, an output
+                                  pad's ``c2p`` the primary output. The pad
+                                  ring itself carries no faults
+scan-out muxes at ``fe_res_data`` ordinary cells. In capture ``scan_en`` is
+                                  0, so the functional leg is tested by
+                                  patterns and the chain leg by the chain test
+reset synchronizers' test bypass  ordinary cells. With ``test_mode`` at 1
+                                  the mux passes ``rst_n`` to the flops'
+                                  resets, so the synchronizer leg is
+                                  untestable under the test constraints
+the 14 SRAMs                      black boxes: every ``A_DOUT`` bit is an
+                                  unknown source (X) in every frame of every
+                                  pattern, and the macro input pins are not
+                                  observed
+================================  ==========================================
+
+Capture
+~~~~~~~
+
+The program models the procedure of Shift and capture in full: one pattern
+is one load, the functional inputs set in the cycle before the pulses, then
+the four capture pulses in their order (``fe_clk``, ``core_clk``,
+``ring_clk``, ``tap_tck``), each a rise event and a fall event, with every
+output strobed after each pulse, and the unload. A capture is thus five frames
+after the load: a flop clocked later sees the new state of one clocked earlier,
+and ``tap_tdo_out`` takes its value at the fall of ``tap_tck``, after the
+rising-edge TAP flops. ``test_mode``, ``rst_n`` and ``tap_trst_n`` are held at
+1 and ``scan_en`` at 0. The procedure was not changed for the program.
+
+Unknowns from the macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing in the procedure sets a macro's contents or read data before a
+capture, so every ``A_DOUT`` bit is X in every pattern, in both the good and
+the faulty machine. A write in an earlier capture frame does not make a read
+known either, since the model keeps no memory contents. Every expected bit
+that depends on a macro output is X, a masked strobe in the vector file and
+the STIL. No pattern depends on another, so the tester may reorder or split
+the set. Run a1 masks 554,752 of the 4,910,028 expected bits (unloads and
+capture strobes).
+
+Faults
+~~~~~~
+
+The fault list has a stuck-at 0 and a stuck-at 1 on every input and output
+pin of every standard cell (tie, antenna and clock-tree cells included) and on
+the core-side pin of each pad (``p2c`` of an input pad, ``c2p`` of an output
+pad): 325,146 faults. They are collapsed by equivalence into 213,006 classes:
+inside a single-output combinational cell, an input stuck at its controlling
+value with the output stuck at the value it forces (for a buffer or inverter,
+both values); a net's stem with its branch where the net has a single load; an
+antenna pin with its net. Coverage is given on the uncollapsed list, with the
+collapsed figures beside it.
+
+Fault classes
+~~~~~~~~~~~~~
+
+Every fault takes exactly one class, decided in this order:
+
+=====  ========================  ============================================
+class  name                      how it is decided
+=====  ========================  ============================================
+TI     tied                      a tie cell, or logic fed only by tie cells,
+                                 holds the pin at its stuck value
+DC     detected, chain test      the flush (below) shows a difference at a
+                                 scan output, or, for a fault that the held
+                                 model finds untestable, a SAT proof shows
+                                 that no start value and no macro output
+                                 lets the flush pass
+DR     detected, random          a random pattern detects it in fault
+                                 simulation
+DS     detected, deterministic   a SAT pattern on the test model, confirmed
+                                 by fault simulation of the final set
+RE     redundant                 UNSAT on the relaxed model: tie cells
+                                 constant, every other input free (the held
+                                 ones included), every state and macro
+                                 output free, macro inputs observed, each
+                                 clock setting of the procedure a frame of
+                                 its own
+UT     untestable under the      UNSAT on the held model: the procedure's
+       test constraints          frames with ``test_mode``, ``rst_n``,
+                                 ``tap_trst_n`` and ``scan_en`` held, macro
+                                 outputs free in each frame and macro inputs
+                                 observed
+ML     macro-limited             SAT on the held model but UNSAT on the test
+                                 model (macro outputs X, macro inputs not
+                                 observed)
+AB     aborted                   a step ran out of its conflict budget;
+                                 counted as not detected
+=====  ========================  ============================================
+
+Only TI and RE faults leave the denominator of test coverage. Each model allows
+every detection of the next, so the order decides nothing that the models do
+not.
+
+Budgets and repeatability
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every budget is counted in solver conflicts (CaDiCaL's conflict limit), never
+in seconds: 20,000 conflicts for a test on the test model, 2,000 for merging
+a fault into an open pattern, 100,000 for a proof on the relaxed or held
+model or for a chain-test proof (which also stops at 2,000,000 variables).
+The random patterns come from a seeded generator. Each round of SAT
+generation hands every thread a fixed slice of the remaining faults, and the
+new patterns are simulated against all remaining faults in thread order, so
+the result does not depend on which thread finishes first. The seed (1) and
+the thread count (8) are pinned in ``atpg/run.mk``. A wall-clock guard of
+four hours ends a run that hangs, and the run then fails.
+
+Pattern generation
+~~~~~~~~~~~~~~~~~~
+
+1. **Chain test.** Every chain is flushed with 0011 for twice the longest
+   chain plus four cycles (776 cycles), starting from an unknown state, with
+   ``scan_en`` at 1 and every scan output strobed each cycle. Faults that
+   change a strobe are DC: the ``SCD`` pins, the scan enables, the lockup
+   latches and the scan-out mux legs. A scan enable stuck at 0 turns its flop
+   back to functional data, which the three-valued flush cannot follow; a SAT
+   proof over the whole flush credits 5,359 such faults.
+2. **Random patterns.** Blocks of 64 random patterns, fault-simulated
+   bit-parallel against all remaining faults, keeping the patterns that
+   detect a fault first, until a block detects fewer than 8 new faults or 16
+   blocks have run: 737 patterns in run a1.
+3. **SAT patterns.** Each remaining fault is encoded with a good and a faulty
+   copy of its cone over the capture frames and solved. A pattern found is
+   compacted dynamically: further faults are merged into it under the bits it
+   has already fixed (up to 200 tries). Every new pattern is fault-simulated
+   against all remaining faults. UNSAT faults go on to the relaxed and held
+   models: 468 patterns in run a1.
+4. **Static compaction.** Reverse-order fault simulation drops every pattern
+   whose faults a later pattern detects, and a final fault simulation writes
+   the expected responses, with X where a macro output reaches the bit. In
+   run a1, 788 of the 1,205 patterns remain (321 random, 467 SAT).
+
+The engine checks that every SAT pattern detects its target in simulation
+(0 mismatches in run a1) and that no fault proven untestable is detected by
+any pattern (0).
+
+Results
+~~~~~~~
+
+Run a1 (see Runs): ``make atpg-run`` on the ``final.odb`` netlist of release
+1.0, at eight threads and seed 1.
+
+=======================================  ===========  =========
+class                                    uncollapsed  collapsed
+=======================================  ===========  =========
+detected by the chain test (DC)               59,515     53,180
+detected by a random pattern (DR)            212,594    126,144
+detected by a SAT pattern (DS)                22,886     13,925
+tied (TI)                                      6,215      5,926
+redundant (RE)                                 2,204      1,255
+untestable under the test constraints (UT)     3,223      2,793
+macro-limited (ML)                            18,509      9,783
+aborted (AB)                                       0          0
+all faults                                   325,146    213,006
+=======================================  ===========  =========
+
+Fault coverage (detected over all faults) is **90.73%** and test coverage
+(detected over all faults but TI and RE) is **93.14%** of the uncollapsed
+faults (90.72% and 93.89% of the collapsed ones). The aim was 95% test
+coverage. The macro-limited and held classes keep it lower, and the analysis
+notes (Stuck-at test coverage) give the design-for-test changes that would
+lift each.
+
+=========  ========  ========  =====  ======  =====  ======  ========  ========
+unit       faults    detected  TI     RE      UT     ML      fault %   test %
+=========  ========  ========  =====  ======  =====  ======  ========  ========
+u_fe         45,870    43,117    902     107    715   1,029     94.00     96.11
+u_ti         39,730    34,161  1,035      12    607   3,915     85.98     88.31
+u_fi        100,846    98,342  2,377      13    114       0     97.52     99.88
+u_eq         74,500    72,594    998     120    144     644     97.44     98.93
+u_acc        36,760    23,080    811      40    614  12,215     62.79     64.27
+u_ring       14,844    13,968     57      48    760      11     94.10     94.77
+u_tap         3,570     3,386     14       8    158       4     94.85     95.43
+u_mbist       2,040     1,955      3       7     63      12     95.83     96.31
+top           6,986     4,392     18   1,849     48     679     62.87     85.80
+=========  ========  ========  =====  ======  =====  ======  ========  ========
+
+Of the top-level glue's 1,849 redundant faults, 1,828 are on the load cells
+(``clkload*``) that the clock tree adds to balance its branches. They drive
+nothing, so no fault on them can be seen. No fault was aborted.
+
+UT faults by pin group (uncollapsed): ``RESET_B`` pins of the flops 1,419;
+logic under ``scan_en`` 1,187 (scan enables stuck at 0 that the chain-test
+proof cannot credit, since some start value or macro read hides them); soft
+resets 473; logic under ``test_mode`` 80 (the synchronizers' bypassed legs
+among them); the ``rst_n`` tree 28; the ``tap_trst_n`` tree 15; other 21.
+None is untestable only because of the capture order or the clock edges.
+No reset pattern type is built in this release, so the reset faults stay
+open (see What the patterns leave out).
+
+ML faults by place (uncollapsed): 15,169 in front of macro inputs only
+(read-modify-write adders and BIST muxes in front of ``A_DIN``, address logic
+in front of ``A_ADDR``, enables), 1,890 behind macro outputs (read-data
+registers and the logic behind ``A_DOUT``), 1,450 elsewhere.
+
+=====================================  ==========================================
+item                                   run a1
+=====================================  ==========================================
+patterns                               788 (321 random, 467 SAT)
+chain test                             776 shift cycles (777 tester cycles
+                                       with its ``scan_en`` cycle)
+pattern cycles                         309,283 (scan load and unload overlapped,
+                                       one ``scan_en`` cycle and four capture
+                                       cycles a pattern)
+tester cycles in all                   310,062 (with two setup cycles)
+scan test time at 25 MHz               12.40 ms
+memory BIST, from the release of       0.13 ms (Expected time, above)
+``rst_n`` to the status
+test time per die                      12.53 ms
+masked expected bits                   554,752 of 4,910,028
+SAT calls, conflicts                   75,824, 288,195
+chain-test proofs aborted              17 (their faults stay UT)
+pattern file SHA-256                   ``9621aa2d51d7227d8b2fcf1186ae9685674114f45a0204242ac38538988835d2``
+=====================================  ==========================================
+
+The coverage report and the summary of run a1 are in ``runs/atpg``
+(generated by ``atpg/report.py``).
+
+Vector file and STIL
+~~~~~~~~~~~~~~~~~~~~
+
+``atpg/vectors.py write`` turns the model's procedures, the chain list and the
+patterns into one cycle list, the setup cycles, the chain test, each
+pattern's load (which overlaps the previous unload) and capture, and the last
+unload. It writes it twice: as the bench's vector file and as IEEE 1450 STIL
+(``crake_mer.stil``): signals and groups, one waveform table of 40 ns (clocks
+``P`` rise at 0 ns and fall at 20 ns, ``scan_en`` and the held pins driven at
+0 ns, the other inputs at 20 ns, strobes at 30 ns), the ``load_unload``,
+``capture`` and ``chaintest`` procedures, and one call a pattern, with ``X``
+on every masked strobe. ``atpg/vectors.py check`` reads the STIL back with a
+reader of its own and compares every cycle's drives and strobes with the
+vector file.
+
+In run a1 the STIL file has 10,759,512 bytes (SHA-256
+``f018eea324090eafd4b93b34abdb3006286c0467cfb7666d2e553b8fac9a016e``) and
+the vector file 24,187,877 bytes. Both are too large to commit, and ``make
+atpg-vectors`` writes them again from the pattern file, whose SHA-256 the
+repeat check compares. The STIL check passed on all 310,062 cycles.
+
+Bench checks
+~~~~~~~~~~~~
+
+The vector file runs on the final netlist in ``tests/dft/atpg_tb.sv``, the
+scan bench of the ATPG patterns, with the cell, pad and SRAM models of the
+other simulations. The bench drives every input and strobes every output as
+the vector file says, at the times of the STIL, and fails on any strobe whose
+value is not the expected 0 or 1. In the cycle before each capture it sets
+the array and the read-data register of every macro to the fill: X by
+default, so that an expected 0 or 1 that depends on a macro simulates to X and
+fails.
+
+===========================  ===================================================
+make target                  what it does
+===========================  ===================================================
+``atpg-run``                 builds the model and runs the engine on
+                             ``DFT_DB``'s netlist (``build/crake_mer/atpg``)
+``atpg-report``              the coverage report and the summary
+``atpg-repeat``              compares the summary (pattern hash and class
+                             counts) with ``runs/atpg/summary.json``
+``atpg-selftest``            the program's own tests (``pytest atpg``, also in
+                             ``make ci``)
+``atpg-vectors``             the vector file and the STIL, and the STIL read
+                             back against the vector file
+``atpg-sim``                 the whole set, zero-delay, macros filled with X,
+                             in ``ATPG_CHUNKS`` parts side by side
+``atpg-sim-fill``            the same with a random fill (seed 1): every
+                             unmasked strobe must give the same value
+``atpg-inject``              the fault injection below
+``atpg-prove``               the formal check of untestable claims below
+``atpg-timed``               the chain test, the first 8 patterns and the last
+                             one at slow and fast with the SDF of the timed
+                             runs, six runs
+``atpg-cases``               the bench and the STIL check on bad inputs
+``atpg``                     all of the above
+===========================  ===================================================
+
+Fault injection
+  ``tests/dft/atpg_inject.py`` draws a fixed-seed sample of detected faults,
+  twelve for each mechanism: the chain test, random patterns, SAT patterns,
+  faults seen through a state updated earlier in the same capture (across
+  domains or edges), clock-gate enables, the falling-edge flop, and outputs
+  strobed after each of the four capture pulses, at least 100 in all. A fault
+  that the chain test credits by proof has no strobe of its own and is left
+  out. The faults go into one copy of the netlist, each behind a wire of its
+  own: a fault on an input pin reconnects that pin alone to a wire that is
+  the net or the stuck value (a branch fault), and a fault on an output pin
+  moves the driver onto a new wire that drives the old net through the
+  stuck value (a stem fault). The bench selects one fault by number, runs the
+  pattern that the program names (the chain test for class DC) with the X
+  fill, and the fault counts as confirmed only where that pattern misses at
+  the cycle and output that the program names. A run with no fault selected
+  must pass.
+
+Formal check of untestable claims
+  ``atpg/prove.py`` builds, for each claim, a good/faulty miter of the
+  fault's cone from the netlist and the kit's Liberty alone (never from the
+  program's model) and proves it in Yosys ``sat`` (ABC ``iprove`` where
+  ``sat`` times out). Each clock setting of the procedure is one frame, with
+  every state, free input and macro output a free variable shared by the two
+  machines and every flop's next state, output and macro input observed. For
+  RE the held inputs are free as well; for UT they take their held values,
+  and UNSAT in every single frame implies UNSAT over the procedure, since a
+  detection has a first frame in which the states still agree. Every RE fault
+  is checked, and a sample of 20 UT faults (seed 13) that takes every pin group
+  in turn. Known claims on named cells must be proven, and the claims of a bad
+  case (a testable pad pin called RE and UT, a clock load cell's input called
+  UT though it is RE, an antenna pin on a macro output called RE) must be
+  refuted, each for its own reason.
+
+Bad inputs
+  ``atpg-cases`` runs each check once on an input made wrong on purpose and
+  passes only when the check fails there: one expected bit of the first
+  pattern flipped (the bench must miss there alone); an expected 1 on the
+  unload of a flop that captures a macro's read data (``class_rdata[11]``),
+  which the X fill must turn into a miss with value X; one load bit changed
+  in the STIL (the STIL check must fail at that cycle); two confirmed faults
+  named at another strobe of their pattern, where their logs show no miss
+  (the injection run must report both missed).
+
+Results of the checks
+  Run a1, on the final netlist, at the fixed eight threads and seed 1:
+
+  ===================  =================================================  ========
+  check                result                                             time
+  ===================  =================================================  ========
+  ``atpg-repeat``      pass: pattern file SHA-256 and class counts as     9.5 min
+                       committed, coverage report the same
+  ``atpg-vectors``     STIL read back equal to the vector file on all     1 min
+                       310,062 cycles
+  ``atpg-prove``       1,255 of 1,255 RE and 20 of 20 UT claims           8 min
+                       (collapsed) proven; known claims proven; the
+                       four bad claims refuted
+  ``atpg-sim``         not run to its end at this commit
+  ``atpg-sim-fill``    not run to its end at this commit
+  ``atpg-inject``      not run to its end at this commit
+  ``atpg-cases``       not run to its end at this commit
+  ``atpg-timed``       not run to its end at this commit
+  ``atpg-selftest``    67 tests pass                                      8 min
+  ===================  =================================================  ========
+
+  Before the final database existed, the same program and bench ran once on
+  ``4_place.odb`` of the same build as a trial: 772 patterns, and the whole
+  set passed with the X fill and with the random fill (six parts side by
+  side, 41 and 53 minutes).
+
+What the patterns leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Transition-delay (at-speed) faults. The capture pulses come one tester
+  cycle apart, so the patterns test no path delay. The at-speed paths are
+  left to the capture-mode timing.
+* The reset faults. No pattern pulses ``rst_n`` or ``tap_trst_n``, so the
+  1,462 faults on the flops' ``RESET_B`` pins and the reset trees stay
+  untestable. A reset capture pattern, which needs a second capture procedure
+  in the program, is proposed in the analysis notes.
+* Macro-limited faults count as not detected. The logic in front of the SRAM
+  inputs is exercised by memory BIST, but BIST is not fault-simulated here.
+* Only stuck values on cell pins are modelled: no bridges, no opens and no
+  faults inside the SRAMs, which are left to memory BIST.
+* 17 chain-test proofs ran out of their budget. Their faults keep class UT
+  and count as not detected.
+* The case ``latch`` of the program's own tests has one listed miss: a
+  functional latch's ``GATE_N`` stuck at 0 comes out UT where it is RE, since
+  the relaxed model observes a latch's stored value also while it is closed.
+  It stays in the denominator, so coverage is not overstated.
 
 Simulations
 -----------
@@ -542,8 +960,9 @@ chains and that a hold race breaks the comparison.
 What the simulations leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* No ATPG. The patterns are random, so the runs show the procedure and the
-  netlist, not fault coverage.
+* The capture runs load random states, so they show the procedure and the
+  netlist, not fault coverage. The production patterns have bench checks of
+  their own (Production scan patterns).
 * Capture pulses come one tester cycle apart, so the simulated capture is not
   at speed.
 * Icarus runs no timing checks, so the timed runs find a violation only where

@@ -19,3 +19,11 @@ r6     d06b059     routed, GDS      +0.106     0          -0.098    0         0 
 r7     9fa3e7b     ECO, GDS         +0.095     0          +0.031    0         0    0.826 mm²  :doc:`r7_closure`
 r8     a321ef1     make signoff     +0.095     0          +0.031    0         0    0.826 mm²  :doc:`r8_clean_signoff`
 =====  ==========  ===============  =========  =========  ========  ========  ===  =========  ========================================
+
+Test pattern runs, on the final netlist of the release named:
+
+=====  ==========  =======  ========  ========  ========  ==========  ========================================
+run    commit      release  patterns  fault %   test %    time a die  record
+=====  ==========  =======  ========  ========  ========  ==========  ========================================
+a1     4e4c994     1.0      788       90.73     93.14     12.53 ms    :doc:`a1_atpg`
+=====  ==========  =======  ========  ========  ========  ==========  ========================================

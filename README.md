@@ -30,6 +30,18 @@ status 0. Its database is the one of run r7 (the same `final.odb`; the GDS
 differs only in its date fields), so r7's figures and path reports stand.
 Commits after a321ef1 change no input of the chain.
 
+Release 1.1 (in progress) adds production scan patterns from
+the project's own stuck-at ATPG program (`atpg/`), run on the final netlist of
+release 1.0: 788 patterns and a chain test, 12.53 ms of test per die with
+memory BIST, fault coverage 90.73% and test coverage 93.14% (run a1). It
+changes no RTL, constraint, flow script or layout, so release 1.0's database,
+GDS, views and sign-off stand.
+The ATPG run repeats its committed pattern hash and class counts, the STIL
+reads back equal to the vector file, and the formal check proves every
+redundant claim and a sample of 20 untestable ones. The full set on the
+event simulator, the fault injection and the timed runs were not finished at
+this commit.
+
 ## Targets and results
 
 Each figure names the run that made it; run records are in `runs/`. Bench
@@ -66,6 +78,9 @@ and "on r8" names its `make dft metrics` beside it.
 | scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 382 to 386 flops (1.04%), 111 lockups, longest scan net 223.5 um; shift, capture and macro quiet pass on the final netlist | `make metrics-floorplan dft-scan dft-capture dft-scan-macros` on r8 |
 | keep-out of signal pads | 100 um | 101.3 um | floorplan check |
 | power, sustained workload | reported | 53.9 mW | r8 release run |
+| stuck-at fault coverage | reported | 90.73% of 325,146 faults (uncollapsed; 90.72% collapsed) | run a1 (`make atpg`) |
+| stuck-at test coverage | aimed at 95% | 93.14%, below the aim: 18,509 macro-limited and 3,223 held faults stay in the denominator | run a1 (`make atpg`) |
+| production scan patterns | pass on the final netlist | repeat, STIL check and formal check pass; full-set, injection and timed simulations not finished | run a1 (`make atpg`) |
 
 ## What is closed and what is open
 
@@ -103,9 +118,17 @@ Open:
   ratios of 202.8 to 216.6 against 200, near their address inputs, below the 220
   that the command's closing notes let stand under that reading. They are
   listed, not fixed; see `runs/r7_closure.rst`.
-- No ATPG tool is on the machines: scan patterns are random states, and
-  pattern generation and fault coverage are not done here (see the test
-  procedures).
+- Stuck-at test coverage is 93.14%, below the 95% aimed at. The 18,509
+  macro-limited faults (logic seen only at the SRAM inputs or behind their
+  read data) and 3,223 faults held by the test pins (1,462 on the resets,
+  1,187 scan enables, 473 soft resets) need design-for-test changes, which
+  the analysis notes propose for a later full-layer release. No reset
+  capture pattern is built, so the reset faults stay untested.
+- Transition-delay (at-speed) patterns are not generated, and the capture
+  pulses come one tester cycle apart, so the patterns test no path delay.
+- The ATPG program's latch case has one listed miss: a functional latch's
+  enable stuck at 0 comes out untestable, where it is redundant. It stays in
+  the denominator, so coverage is not overstated.
 - `flow/eco_drivers.tcl` repeats the driver procs of `flow/eco_timing.tcl`,
   so that adding them to the antenna rounds did not rebuild the timing rounds;
   they are to be folded into `flow/eco_common.tcl` at the next change of the
@@ -146,6 +169,7 @@ they are in `runs/r8_clean_signoff.rst` (equal for r7 and r8).
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-accurate reference model, signal generator and their tests |
 | `tb/`, `tests/` | top-level testbench and FIFO checks; generated cases with their generator; netlist simulations of scan and BIST; bad inputs of the own checks |
+| `atpg/` | stuck-at ATPG program: model builder, C++ engine, coverage report, vector and STIL writers, formal check of untestable claims, its tests |
 | `metrics/` | the project's own figures: insertion delay, hold buffers, utilization, IR drop for scan and BIST |
 | `constraints/` | one SDC per mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
@@ -159,7 +183,8 @@ The project needs the `signoff` command, which is its sign-off: only SIGNOFF
 PASS is signed off. It also uses Yosys with `read_slang`, OpenROAD, Verilator,
 Icarus Verilog, KLayout and its Python module, the IHP SG13G2 kit under
 `$PDK_ROOT`, the IHP platform of OpenROAD-flow-scripts under `$FLOW_HOME`
-(read in place), Python 3 with NumPy and pytest, and GNU make.
+(read in place), Python 3 with NumPy and pytest, g++ and the CaDiCaL
+library (Debian's `libcadical-dev`) for the ATPG engine, and GNU make.
 
 ## Running
 
@@ -167,8 +192,12 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-Through `.ci/run` with an empty HOME it passed in 405 seconds from a clean
-clone of commit 22b703c on this machine (15 cores). It runs the model's tests,
+Through `.ci/run` with an empty HOME it passed in 1,168 seconds from a clean
+clone of commit f5dfb55 on this machine (15 cores, beside an ECO run of eight
+threads; 405 seconds at commit 22b703c, before the ATPG tests). It runs the
+model's tests,
+the ATPG program's tests (`pytest atpg`: hand-written circuits with their
+expected fault classes, and the engine's unit tests; added in release 1.1),
 `signoff run signoff/crake_mer.toml --only lock,design,bench,coverage,mutants`,
 the bench again with the FIFO state checks bound in (`make bench-fifo`), the
 SRAM wrapper checks (`make bench-macros`: macro pins quiet in scan shift,
@@ -185,6 +214,11 @@ a321ef1 (run r8) it took 3 h 9 min on this machine: the chain to GDS 2 h 24
 min at eight threads (detailed routing 56 min, the ECO stage 66 min, GDS 9
 min), the views a minute, and the sign-off command 44.5 minutes at nine
 cores with the simulations and figures beside it (37 minutes, six at a
-time; each timed simulation takes 26 to 33 minutes). `make place-modes` times the placed database in
+time; each timed simulation takes 26 to 33 minutes). Since release 1.1 it
+also runs `make atpg` beside the command: the ATPG run compared with the
+committed pattern hash and class counts, the program's tests, the formal
+check of untestable claims, and the patterns on the final netlist, zero-delay
+and timed (see the test procedures, Production scan patterns). `make
+place-modes` times the placed database in
 every mode, and `python3 tests/make_cases.py` regenerates the bench's cases
 from the model.
