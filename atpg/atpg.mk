@@ -110,15 +110,16 @@ $(ATPG_SIM_DIR)/fault/report.txt: $(ATPG_SIM_DIR)/fault/atpg_tb.vvp $(ATPG_VECTO
 	  --jobs $(ATPG_JOBS)
 
 # TIMED RUNS
-# The chain test, the first 8 patterns and the last pattern at each corner,
-# with the SDF of the dft-timed runs, as runs of their own so that they can go
-# side by side. The full set is left to the zero-delay runs: a timed cycle
-# takes about 100 times as long.
+# The chain test, the first 8 patterns (two to a run) and the last pattern at
+# each corner, with the SDF of the dft-timed runs, as runs of their own so
+# that they can go side by side. A timed cycle takes about 70 times as long as
+# a zero-delay one, so the full set is left to the zero-delay runs.
 ATPG_TIMED_DIR ?= $(ATPG_SIM_DIR)/timed
-ATPG_TIMED_FIRST ?= 8
-ATPG_TIMED_PARTS := chaintest first last
+ATPG_TIMED_PAIRS := 0 1 2 3
+ATPG_TIMED_PARTS := chaintest $(addprefix first-,$(ATPG_TIMED_PAIRS)) last
 ATPG_TIMED_SELECT_chaintest := --chaintest
-ATPG_TIMED_SELECT_first = --first $(ATPG_TIMED_FIRST)
+$(foreach pair,$(ATPG_TIMED_PAIRS),$(eval ATPG_TIMED_SELECT_first-$(pair) := --range $(shell echo $$((2 * $(pair)))) \
+  $(shell echo $$((2 * $(pair) + 1)))))
 ATPG_TIMED_SELECT_last := --last
 
 $(ATPG_TIMED_DIR)/atpg_fill.svh: $(DFT_TIMED_DIR)/netlist.v tests/dft/bench_names.py

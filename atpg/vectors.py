@@ -645,6 +645,8 @@ def selection(arguments):
         chaintest = 1
     elif arguments.first is not None:
         part = patterns[:arguments.first]
+    elif arguments.range is not None:
+        part = patterns[arguments.range[0]:arguments.range[1] + 1]
     else:
         part = patterns[-1:]
     words = [f"+chaintest={chaintest}"]
@@ -676,6 +678,7 @@ def main():
     choice.add_argument("--chunk", type=int, nargs=2, metavar=("NUMBER", "COUNT"))
     choice.add_argument("--chaintest", action="store_true")
     choice.add_argument("--first", type=int, metavar="COUNT")
+    choice.add_argument("--range", type=int, nargs=2, metavar=("FIRST", "LAST"))
     choice.add_argument("--last", action="store_true")
     command.set_defaults(action=selection)
     arguments = parser.parse_args()
