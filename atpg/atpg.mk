@@ -112,7 +112,7 @@ $(ATPG_SIM_DIR)/fault/report.txt: $(ATPG_SIM_DIR)/fault/atpg_tb.vvp $(ATPG_VECTO
 # TIMED RUNS
 # The chain test, the first 8 patterns (two to a run) and the last pattern at
 # each corner, with the SDF of the dft-timed runs, as runs of their own so
-# that they can go side by side. A timed cycle takes about 70 times as long as
+# that they can go side by side. A timed cycle takes about 50 times as long as
 # a zero-delay one, so the full set is left to the zero-delay runs.
 ATPG_TIMED_DIR ?= $(ATPG_SIM_DIR)/timed
 ATPG_TIMED_PAIRS := 0 1 2 3

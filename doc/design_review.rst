@@ -468,3 +468,13 @@ other targets are part of ``make atpg``.
      - Design-for-test changes proposed in the analysis notes (Stuck-at test
        coverage); none made in this release
      - the coverage report (``runs/atpg/coverage.rst``)
+   * - W6
+     - The fault injection cannot show a 0 or 1 for clock-path faults of the
+       chain test
+     - Four sampled chain-test faults on clock pins (for example
+       ``u_fe.u_tracker.offset[4]$_DFFE_PN0P_/CLK`` SA0) miss at their named
+       strobe with X: the bench starts the unclocked flops at X, where the
+       program credits the fault for both start values
+     - Left as is and listed; the strobe fails in the bench and the 116 other
+       sampled faults miss with a 0 or 1
+     - ``make atpg-inject`` (run a1), the test procedures (Bench checks)

@@ -360,8 +360,8 @@ pad cells                         the core-side pins only: an input pad's
                                   ``p2c`` is the primary input, an output
                                   pad's ``c2p`` the primary output. The pad
                                   ring itself carries no faults
-scan-out muxes at ``fe_res_data`` ordinary cells. In capture ``scan_en`` is
-                                  0, so the functional leg is tested by
+scan-out muxes at                 ordinary cells. In capture ``scan_en`` is
+``fe_res_data``                   0, so the functional leg is tested by
                                   patterns and the chain leg by the chain test
 reset synchronizers' test bypass  ordinary cells. With ``test_mode`` at 1
                                   the mux passes ``rst_n`` to the flops'
@@ -501,19 +501,19 @@ Results
 Run a1 (see Runs): ``make atpg-run`` on the ``final.odb`` netlist of release
 1.0, at eight threads and seed 1.
 
-=======================================  ===========  =========
-class                                    uncollapsed  collapsed
-=======================================  ===========  =========
-detected by the chain test (DC)               59,515     53,180
-detected by a random pattern (DR)            212,594    126,144
-detected by a SAT pattern (DS)                22,886     13,925
-tied (TI)                                      6,215      5,926
-redundant (RE)                                 2,204      1,255
-untestable under the test constraints (UT)     3,223      2,793
-macro-limited (ML)                            18,509      9,783
-aborted (AB)                                       0          0
-all faults                                   325,146    213,006
-=======================================  ===========  =========
+============================================  ===========  =========
+class                                         uncollapsed  collapsed
+============================================  ===========  =========
+detected by the chain test (DC)                    59,515     53,180
+detected by a random pattern (DR)                 212,594    126,144
+detected by a SAT pattern (DS)                     22,886     13,925
+tied (TI)                                           6,215      5,926
+redundant (RE)                                      2,204      1,255
+untestable under the test constraints (UT)          3,223      2,793
+macro-limited (ML)                                 18,509      9,783
+aborted (AB)                                            0          0
+all faults                                        325,146    213,006
+============================================  ===========  =========
 
 Fault coverage (detected over all faults) is **90.73%** and test coverage
 (detected over all faults but TI and RE) is **93.14%** of the uncollapsed
@@ -628,9 +628,9 @@ make target                  what it does
                              unmasked strobe must give the same value
 ``atpg-inject``              the fault injection below
 ``atpg-prove``               the formal check of untestable claims below
-``atpg-timed``               the chain test, the first 8 patterns and the last
-                             one at slow and fast with the SDF of the timed
-                             runs, six runs
+``atpg-timed``               the chain test, the first 8 patterns (two to a
+                             run) and the last one at slow and fast with the
+                             SDF of the timed runs, twelve runs
 ``atpg-cases``               the bench and the STIL check on bad inputs
 ``atpg``                     all of the above
 ===========================  ===================================================
@@ -691,13 +691,40 @@ Results of the checks
   ``atpg-prove``       1,255 of 1,255 RE and 20 of 20 UT claims           8 min
                        (collapsed) proven; known claims proven; the
                        four bad claims refuted
-  ``atpg-sim``         not run to its end at this commit
-  ``atpg-sim-fill``    not run to its end at this commit
-  ``atpg-inject``      not run to its end at this commit
-  ``atpg-cases``       not run to its end at this commit
-  ``atpg-timed``       not run to its end at this commit
+  ``atpg-sim``         pass: chain test and 788 patterns in nine parts,     39 min
+                       4,361,565 strobes compared (every unmasked
+                       expected bit), 2,408,165 masked or unused, no
+                       miss
+  ``atpg-sim-fill``    pass: the same with every macro filled at random     35 min
+                       (seed 1) before each capture, every unmasked
+                       strobe as with the X fill
+  ``atpg-inject``      pass: 120 faults, 12 of each mechanism, 90 branch    13 min
+                       and 30 stem faults; 116 miss at the named strobe
+                       with a 0 or 1 against the expected value, and 4
+                       chain-test faults on clock pins miss there with X
+                       (below); the run with no fault passes
+  ``atpg-cases``       pass: each check fails on its bad input. Flipped    2 min
+                       bit: ``ATPG FAIL 1 misses in 1 patterns`` at
+                       ``fe_hold``, cycle 388 of pattern 0. Expected 1
+                       on ``class_rdata[11]``: the one miss, got x.
+                       STIL load bit: ``ATPG VECTORS FAIL cycle 779
+                       differs``. Two faults named at another strobe:
+                       both ``MISSED``
+  ``atpg-timed``       chain test and last pattern pass at slow and         44 min
+                       fast, no annotation error (6,289 and 5,527
+                       strobes compared, 44 minutes a run); first 8
+                       patterns (four runs of two a corner) not
+                       finished at this commit
   ``atpg-selftest``    67 tests pass                                      8 min
   ===================  =================================================  ========
+
+  The four X misses are faults on a clock pin or clock buffer that the chain
+  test credits. Such a fault leaves its flops unclocked, and the program
+  credits it only where the flush fails both with every held flop at 0 and
+  with every held flop at 1, since a held flop shows a constant to the
+  chain behind it. The bench starts the held flops at X, so it shows X at the
+  named strobe: the strobe fails, but the bench does not show the 0 or 1 that
+  a die would give there.
 
   Before the final database existed, the same program and bench ran once on
   ``4_place.odb`` of the same build as a trial: 772 patterns, and the whole

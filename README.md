@@ -36,11 +36,14 @@ release 1.0: 788 patterns and a chain test, 12.53 ms of test per die with
 memory BIST, fault coverage 90.73% and test coverage 93.14% (run a1). It
 changes no RTL, constraint, flow script or layout, so release 1.0's database,
 GDS, views and sign-off stand.
-The ATPG run repeats its committed pattern hash and class counts, the STIL
-reads back equal to the vector file, and the formal check proves every
-redundant claim and a sample of 20 untestable ones. The full set on the
-event simulator, the fault injection and the timed runs were not finished at
-this commit.
+On the final netlist the ATPG run repeats its committed pattern hash and
+class counts, the STIL reads back equal to the vector file, the whole set
+passes the zero-delay bench with the SRAMs filled with X and again with a
+random fill, 120 injected faults (12 for each detection mechanism) each fail
+at the strobe that the program names, and the formal check proves all 1,255
+redundant classes and a sample of 20 untestable ones. Of the timed runs, the
+chain test and the last pattern pass at slow and fast; the runs of the first
+8 patterns were not finished at this commit.
 
 ## Targets and results
 
@@ -80,7 +83,7 @@ and "on r8" names its `make dft metrics` beside it.
 | power, sustained workload | reported | 53.9 mW | r8 release run |
 | stuck-at fault coverage | reported | 90.73% of 325,146 faults (uncollapsed; 90.72% collapsed) | run a1 (`make atpg`) |
 | stuck-at test coverage | aimed at 95% | 93.14%, below the aim: 18,509 macro-limited and 3,223 held faults stay in the denominator | run a1 (`make atpg`) |
-| production scan patterns | pass on the final netlist | repeat, STIL check and formal check pass; full-set, injection and timed simulations not finished | run a1 (`make atpg`) |
+| production scan patterns | pass on the final netlist | repeat, STIL check, full set zero-delay with X and random SRAM fills, 120 injected faults, formal check of 1,275 untestable claims, bad inputs: all pass; timed chain test and last pattern pass at slow and fast, first 8 not finished | run a1 (`make atpg`) |
 
 ## What is closed and what is open
 
@@ -90,8 +93,9 @@ state checks, constraints for every mode, the chain from RTL to GDS with its
 ECO stage and CI checks, sign-off of the chip in every mode and corner with
 an empty pending list by one `make signoff` from a clean checkout, the
 hand-off views and pinout, the scan and BIST
-procedures with their netlist simulations (zero-delay and timed), and the
-integration notes.
+procedures with their netlist simulations (zero-delay and timed), the
+integration notes, and (release 1.1) the stuck-at ATPG program with its
+pattern set, coverage report, STIL file and checks on the final netlist.
 
 Open:
 
@@ -128,7 +132,9 @@ Open:
   pulses come one tester cycle apart, so the patterns test no path delay.
 - The ATPG program's latch case has one listed miss: a functional latch's
   enable stuck at 0 comes out untestable, where it is redundant. It stays in
-  the denominator, so coverage is not overstated.
+  the denominator, so coverage is not overstated. In the fault injection, 4
+  of the 120 faults (clock pins credited to the chain test) fail their strobe
+  with X rather than a 0 or 1 (design review, W6).
 - `flow/eco_drivers.tcl` repeats the driver procs of `flow/eco_timing.tcl`,
   so that adding them to the antenna rounds did not rebuild the timing rounds;
   they are to be folded into `flow/eco_common.tcl` at the next change of the
