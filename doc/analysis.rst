@@ -293,7 +293,8 @@ held: ``RESET_B`` pins, ``rst_n`` and                 1,462  0.46%
 ``tap_trst_n`` trees
 held: scan enables stuck at 0 that the chain          1,187  0.37%
 test cannot prove
-held: soft resets                                       473  0.15%
+held: soft resets and the reset nets behind             473  0.15%
+the synchronizers' test muxes
 held: other                                             101  0.03%
 =================================================  ========  ===========
 

@@ -478,3 +478,14 @@ other targets are part of ``make atpg``.
      - Left as is and listed; the strobe fails in the bench and the 116 other
        sampled faults miss with a 0 or 1
      - ``make atpg-inject`` (run a1), the test procedures (Bench checks)
+   * - W7
+     - The report's UT pin groups do not separate the reset synchronizers'
+       bypassed legs
+     - Its rule puts reset logic with a flop in its fan-in under "soft
+       resets", so the 473 faults of that group also hold the reset nets
+       behind the synchronizers' test muxes, and the muxes' own pins fall
+       under "other"
+     - Left as is and listed; the totals and classes do not depend on the
+       grouping
+     - the test procedures (Results), read against the netlist names of
+       run a1

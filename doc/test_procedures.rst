@@ -541,10 +541,15 @@ Of the top-level glue's 1,849 redundant faults, 1,828 are on the load cells
 nothing, so no fault on them can be seen. No fault was aborted.
 
 UT faults by pin group (uncollapsed): ``RESET_B`` pins of the flops 1,419;
-logic under ``scan_en`` 1,187 (scan enables stuck at 0 that the chain-test
-proof cannot credit, since some start value or macro read hides them); soft
-resets 473; logic under ``test_mode`` 80 (the synchronizers' bypassed legs
-among them); the ``rst_n`` tree 28; the ``tap_trst_n`` tree 15; other 21.
+logic under ``scan_en`` 1,187 (mostly scan enables stuck at 0 that the
+chain-test proof cannot credit, since some start value or macro read hides
+them); the group that the report calls soft resets 473 (reset logic with a
+flop in its fan-in: the soft resets, and the reset nets behind the
+synchronizers' test muxes, which pass ``rst_n`` in test mode); logic under
+``test_mode`` 80; the ``rst_n`` tree 28; the ``tap_trst_n`` tree 15; other 21
+(the synchronizer muxes' own pins among them). The report's rule does not
+count the synchronizers' bypassed legs as a group of their own (design
+review, W7).
 None is untestable only because of the capture order or the clock edges.
 No reset pattern type is built in this release, so the reset faults stay
 open (see What the patterns leave out).

@@ -125,7 +125,8 @@ Open:
 - Stuck-at test coverage is 93.14%, below the 95% aimed at. The 18,509
   macro-limited faults (logic seen only at the SRAM inputs or behind their
   read data) and 3,223 faults held by the test pins (1,462 on the resets,
-  1,187 scan enables, 473 soft resets) need design-for-test changes, which
+  1,187 scan enables, 473 in the soft resets and the reset nets behind the
+  synchronizers) need design-for-test changes, which
   the analysis notes propose for a later full-layer release. No reset
   capture pattern is built, so the reset faults stay untested.
 - Transition-delay (at-speed) patterns are not generated, and the capture
