@@ -690,7 +690,9 @@ Results of the checks
   check                result                                             time
   ===================  =================================================  ========
   ``atpg-repeat``      pass: pattern file SHA-256 and class counts as     9.5 min
-                       committed, coverage report the same
+                       committed, coverage report the same. With seed 2
+                       it fails, as it must: 751 patterns with another
+                       hash (same class totals)
   ``atpg-vectors``     STIL read back equal to the vector file on all     1 min
                        310,062 cycles
   ``atpg-prove``       1,255 of 1,255 RE and 20 of 20 UT claims           8 min
@@ -718,7 +720,8 @@ Results of the checks
   ``atpg-timed``       chain test and last pattern pass at slow and         44 min
                        fast, no annotation error (6,289 and 5,527
                        strobes compared, 44 minutes a run); first 8
-                       patterns (four runs of two a corner) not
+                       patterns in four runs of two a corner: the first
+                       three pass at slow and fast, the fourth not
                        finished at this commit
   ``atpg-selftest``    67 tests pass                                      8 min
   ===================  =================================================  ========
