@@ -720,9 +720,9 @@ Results of the checks
   ``atpg-timed``       chain test and last pattern pass at slow and         44 min
                        fast, no annotation error (6,289 and 5,527
                        strobes compared, 44 minutes a run); first 8
-                       patterns in four runs of two a corner: the first
-                       three pass at slow and fast, the fourth not
-                       finished at this commit
+                       patterns in four runs of two a corner, each
+                       passes at slow and fast (11,054 strobes
+                       compared a run, 39 to 40 minutes)
   ``atpg-selftest``    67 tests pass                                      8 min
   ===================  =================================================  ========
 

@@ -41,9 +41,8 @@ class counts, the STIL reads back equal to the vector file, the whole set
 passes the zero-delay bench with the SRAMs filled with X and again with a
 random fill, 120 injected faults (12 for each detection mechanism) each fail
 at the strobe that the program names, and the formal check proves all 1,255
-redundant classes and a sample of 20 untestable ones. Of the timed runs, the
-chain test and the last pattern pass at slow and fast; the runs of the first
-8 patterns were not finished at this commit.
+redundant classes and a sample of 20 untestable ones. The chain test, the first 8
+patterns and the last one pass with the slow and the fast SDF.
 
 ## Targets and results
 
@@ -83,7 +82,7 @@ and "on r8" names its `make dft metrics` beside it.
 | power, sustained workload | reported | 53.9 mW | r8 release run |
 | stuck-at fault coverage | reported | 90.73% of 325,146 faults (uncollapsed; 90.72% collapsed) | run a1 (`make atpg`) |
 | stuck-at test coverage | aimed at 95% | 93.14%, below the aim: 18,509 macro-limited and 3,223 held faults stay in the denominator | run a1 (`make atpg`) |
-| production scan patterns | pass on the final netlist | repeat, STIL check, full set zero-delay with X and random SRAM fills, 120 injected faults, formal check of 1,275 untestable claims, bad inputs: all pass; timed chain test and last pattern pass at slow and fast, first 8 not finished | run a1 (`make atpg`) |
+| production scan patterns | pass on the final netlist | repeat, STIL check, full set zero-delay with X and random SRAM fills, 120 injected faults, formal check of 1,275 untestable claims, bad inputs: all pass; timed chain test, first 8 and last pattern pass at slow and fast | run a1 (`make atpg`) |
 
 ## What is closed and what is open
 
