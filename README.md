@@ -30,13 +30,13 @@ status 0. Its database is the one of run r7 (the same `final.odb`; the GDS
 differs only in its date fields), so r7's figures and path reports stand.
 Commits after a321ef1 change no input of the chain.
 
-Release 1.1 (in progress) adds production scan patterns from
+Release 1.1 is at commit f684a81. It adds production scan patterns from
 the project's own stuck-at ATPG program (`atpg/`), run on the final netlist of
 release 1.0: 788 patterns and a chain test, 12.53 ms of test per die with
 memory BIST, fault coverage 90.73% and test coverage 93.14% (run a1). It
 changes no RTL, constraint, flow script or layout, so release 1.0's database,
-GDS, views and sign-off stand.
-On the final netlist the ATPG run repeats its committed pattern hash and
+GDS, views and sign-off stand; the chain rebuilt for run a1 gave r8's GDS and
+SPEF content sums. On the final netlist the ATPG run repeats its committed pattern hash and
 class counts, the STIL reads back equal to the vector file, the whole set
 passes the zero-delay bench with the SRAMs filled with X and again with a
 random fill, 120 injected faults (12 for each detection mechanism) each fail
