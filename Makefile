@@ -24,7 +24,7 @@ OPENROAD ?= openroad -no_init -exit
 COMMON := flow/config.tcl
 OPEN := $(COMMON) flow/open.tcl flow/layers.tcl
 
-.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci bench-fifo bench-macros signoff check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci bench-fifo bench-macros signoff signoff-release1 check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -167,14 +167,24 @@ clean:
 	rm -rf $(BUILD)
 
 # SIGN-OFF
-# The whole chain from a clean checkout to GDS and the hand-off views, then the
-# sign-off command and, beside it, the project's own simulations and figures on
-# the final database, and the stuck-at ATPG with its pattern simulations.
+# Release 2.0: release 1.0's chain to GDS, the ECO stages on its database and
+# the views of the ECO database, then the ECO's sign-off configuration and,
+# beside it, the project's own simulations, figures and ATPG on that database.
 # Every part runs, and the target fails if any part failed. The simulations
 # run six at a time, since the timed ones take up to an hour or more each.
 # SIGNOFF_CORES caps the command's cores when another run shares the machine,
-# and SIGNOFF_ARGS adds options such as --record.
-signoff: gds views
+# and SIGNOFF_ARGS adds options such as --release.
+signoff: eco-gds
+	$(MAKE) --no-print-directory eco-views
+	status=0; \
+	( $(MAKE) --no-print-directory -j 6 -O -k eco-dft eco-metrics eco-atpg eco-pinout-check > $(ECO_LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
+	signoff run signoff/$(DESIGN)_$(ECO).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_$(ECO) || status=1; \
+	wait $$own || status=1; \
+	cat $(ECO_LOGS)/dft_metrics.log; \
+	exit $$status
+
+# Release 1.0's sign-off, on its own database
+signoff-release1: gds views
 	status=0; \
 	( $(MAKE) --no-print-directory -j 6 -O -k dft metrics atpg > $(LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
 	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
@@ -191,3 +201,5 @@ include metrics/metrics.mk
 include atpg/run.mk
 include atpg/prove.mk
 include atpg/atpg.mk
+include eco/eco.mk
+include eco/bench.mk

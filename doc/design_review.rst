@@ -489,3 +489,84 @@ other targets are part of ``make atpg``.
        grouping
      - the test procedures (Results), read against the netlist names of
        run a1
+
+Release 2.0 plan
+----------------
+
+Release 2.0 adds observation points at the SRAM inputs and on the reset
+requests, a reset capture procedure, spare cells and antenna diodes, as a
+full-layer ECO on release 1.0's routed database. Its plan went through the
+same review before the ECO was built, against the requirements and the
+project as it stands. The tap and flop counts, the coverage estimate,
+unknowns from the macros in capture, utilization, cell count, hold, insertion
+delay, power, IR drop, shift time, equivalence with ``test_mode`` at 0 and the
+antenna diodes were found consistent. Four faults were found, and the fixes
+are in the specification (Scan, Floorplan, Timing budgets). None of the
+covering runs has been made yet, so each is marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 6 30 24 14
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - Spare scan flops break the project's ATPG and scan check
+     - high
+     - About 60 spare ``sg13g2_sdf*`` flops on no chain with a tied clock. The
+       ATPG model builder stops (flops in no chain, a clock pin behind a tie
+       cell) and the floorplan check fails (scan flops on no chain), so the
+       coverage target cannot be measured and ``make signoff`` fails.
+     - Spare flops use a non-scan master (``sg13g2_dfrbp_1``) and every spare
+       has a ``spare_`` name. The ATPG model, the floorplan and scan check and
+       the structure check skip or list ``spare_*`` with a written reason, and
+       their faults are classed as tied.
+     - ``make atpg`` and the floorplan and scan check on the ECO netlist, and
+       a case in ``tests/cases/atpg`` with a tied-input spare gate and a spare
+       flop (``pytest atpg``), all planned
+   * - E2
+     - Insertion into the nearest chains breaks the 2% balance
+     - high
+     - Chains are 382 to 386 flops, and 2% caps the longest at 389 while a
+       chain stays at 382. The three or four chains through the time
+       interpolator channel would take 9 to 20 observation flops each
+       (386 + 15 = 401 against 382 is 4.7%).
+     - The new flops are inserted into the stitch walk at their places and the
+       whole walk is cut again into 16 equal pieces. The rewired scan nets are
+       exceptions of the frozen check.
+     - ``make check-floorplan`` on the ECO database (lengths within 2%,
+       lockups, scan nets under 300 um) and ``make dft-scan`` on the ECO
+       netlist, planned
+   * - E3
+     - The observation path cannot meet one ``core_clk`` cycle
+     - high
+     - The macros' setup on ``A_DIN`` and ``A_ADDR`` at slow is -0.31 to
+       -0.94 ns and a scan flop's is positive, and four XOR2 levels take 1.1
+       to 1.3 ns. An observation flop needs 1.4 to 1.9 ns more than the macro
+       pin whose slack it shares, which is a fraction of a nanosecond on the
+       read-modify-write paths of ``u_acc`` and ``u_ti``.
+     - Maximum delay of one 40 ns tester cycle to the observation flops'
+       ``D`` pins, ignoring clock latency, hold kept, with its written reason.
+       Their clock gates open only in test mode and hang on ungated
+       register-tree leaves with a load to spare.
+     - sign-off timing of ``crake_mer_eco1`` in every mode with the
+       exception's reason, and ``make bench-observe`` (flops hold in mission
+       mode and capture the XOR of their taps in test mode), which must fail
+       on ``tests/cases/observe/tap_left_off.patch``, all planned
+   * - E4
+     - Soft-reset observation and a ``tap_trst_n`` pulse reach nothing
+     - medium
+     - The soft resets are ``ring_clk`` scan flop outputs, already observed.
+       The 473 held faults sit in the request gates and the synchronizers'
+       ``request_n`` legs. In test mode every synchronizer takes ``rst_n``, so
+       a ``tap_trst_n`` pulse resets no flop.
+     - The four request nets, each ANDed with ``test_mode``, are observed in
+       ``ring_clk`` flops. The ``tap_trst_n`` reset pulse is dropped, and the
+       ATPG drives ``tap_trst_n`` as a capture input.
+     - the coverage report by pin group in ATPG run a2 (soft-reset group,
+       ``tap_trst_n`` tree) and the crossings check of ``crake_mer_eco1``,
+       both planned

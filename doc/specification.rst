@@ -57,6 +57,9 @@ BIST status, core to tck         status word and a toggle, status held stable
                                  while the toggle crosses
 soft resets, ring to core, fe    level into each domain's reset synchronizer
 ``rst_n``, ``tap_trst_n``        reset synchronizers only
+reset requests, to the ring      test only, each ANDed with ``test_mode``, so
+observation flops                the flops' data pins are 0 in mission mode
+                                 (see Scan)
 ===============================  ===========================================
 
 Every synchronizer is a ``mer_sync`` (two flops), every reset synchronizer a
@@ -121,24 +124,37 @@ after a reset ends is a normal cycle on every port: a cell presented on
 ``fe_clk`` while ``fe_hold`` is low, a ring frame loaded, and a TAP scan are all
 taken.
 
+The reset block forms four requests in front of the synchronizers
+(``core_request_n``, ``fe_request_n``, ``link_request_n`` and
+``tap_link_request_n``). In test mode every synchronizer takes ``rst_n``, so
+the requests reach no flop there. Release 2.0 observes them for test in four
+``ring_clk`` flops (see Scan). Each flop takes its request ANDed with
+``test_mode``, so in mission mode its data pin is 0 and no asynchronous reset
+input reaches a flop's data pin. These flops have no reset and drive no reset.
+
 Modes
 -----
 
-==========  =============  ===========  ======================================
-mode        ``test_mode``  ``scan_en``  what is timed
-==========  =============  ===========  ======================================
-``func``    0              0            mission mode, BIST enable held at 0
-``shift``   1              1            scan chains at 25 MHz on every clock
-``capture`` 1              0            functional paths at speed with reset
-                                        synchronizers bypassed
-``bist``    0              0            BIST sequencer and macro BIST ports at
-                                        speed, BIST enable held at 1
-``tap``     0              0            TAP registers and the TAP handshakes
-==========  =============  ===========  ======================================
+===========  =============  ===========  ======================================
+mode         ``test_mode``  ``scan_en``  what is timed
+===========  =============  ===========  ======================================
+``func``     0              0            mission mode, BIST enable held at 0
+``shift``    1              1            scan chains at 25 MHz on every clock
+``capture``  1              0            functional paths at speed with reset
+                                         synchronizers bypassed
+``bist``     0              0            BIST sequencer and macro BIST ports at
+                                         speed, BIST enable held at 1
+``tap``      0              0            TAP registers and the TAP handshakes
+===========  =============  ===========  ======================================
 
 In test mode every reset synchronizer passes ``rst_n`` straight through, clock
 gates take ``scan_en`` on their test enable, and during shift the macros are
 held disabled (``A_MEN`` and ``A_BIST_MEN`` low).
+
+The clock gates of the observation flops in release 2.0 are the exception.
+Their enable is ``test_mode`` and their test enable is tied low, so they are
+open in ``shift`` and ``capture`` and closed in ``func``, ``bist`` and
+``tap``, where the observation flops hold.
 
 Cell stream and frame tracking
 ------------------------------
@@ -429,8 +445,9 @@ instance                 macro size        holds                             add
 =======================  ================  ================================  =========================
 
 Every macro sits behind a wrapper (``mer_sram_1024x64``, ``mer_sram_1024x32``,
-``mer_sram_256x32``) that owns its read-data register, its BIST collar and its
-``A_DLY`` tie to 1. The cell slot is two core cycles. A bank's read for a cell
+``mer_sram_256x32``) that owns its read-data register, its BIST collar, its
+``A_DLY`` tie to 1 and, from release 2.0, the observation points at its macro
+inputs (see Scan). The cell slot is two core cycles. A bank's read for a cell
 is issued at edge e, captured in the read-data register at e+1, and the new
 word is written at e+2. Consecutive carriers use different banks, so a bank
 sees its next cell at e+4 at the earliest.
@@ -474,30 +491,179 @@ end is a history break.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop on one of 16 chains, whose lengths are
-within 2% of each other. Chains are stitched by placement after global
-placement so that no scan net is longer than 300 um. A chain that changes clock
-domain passes a lockup latch (``sg13g2_dllrq_1``). The scan inputs are
-``fe_cell_re[9:0]`` and ``fe_cell_im[5:0]``, the scan outputs
-``fe_res_data[15:0]``, switched at the output pads by ``test_mode & scan_en``.
+Every flip-flop except the spare flops (see Floorplan) is a scan flip-flop on
+one of 16 chains, whose lengths are within 2% of each other. Chains are
+stitched by placement after global placement so that no scan net is longer
+than 300 um. A chain that changes clock domain passes a lockup latch
+(``sg13g2_dllrq_1``). The scan inputs are ``fe_cell_re[9:0]`` and
+``fe_cell_im[5:0]``, the scan outputs ``fe_res_data[15:0]``, switched at the
+output pads by ``test_mode & scan_en``.
+
+Release 1.0 has 6,143 scan flops on chains of 382 to 386. Release 2.0 adds
+observation points at the SRAM inputs and on the reset requests, a reset
+capture procedure, spare cells and antenna diodes. It is built as a
+full-layer ECO on release 1.0's routed database, so the outline, macros, pins
+and clock tree stay where they are.
+
+Observation points
+~~~~~~~~~~~~~~~~~~
+
+In each SRAM wrapper, every distinct signal on a macro input pin is a tap.
+The taps are numbered from bit 0 in this order:
+
+* ``A_MEN``, ``A_WEN``
+* ``A_ADDR``, bit 0 first
+* ``A_DIN``, bit 0 first
+* ``A_BM[0]``, in the two ``u_acc.u_chan`` wrappers only
+* ``A_BIST_EN``, ``A_BIST_MEN``, ``A_BIST_WEN``
+* ``A_BIST_ADDR``, bit 0 first
+* ``A_BIST_DIN[0]``, once
+* ``A_REN``, ``A_BIST_REN``
+* ``A_BM[32]``, in the two ``u_acc.u_chan`` wrappers only
+
+The read enables and the upper mask pin come last, so that no tree holds a
+signal together with its complement, which would cancel in the XOR. The
+accumulator drives the channel banks' write mask as two halves, one signal
+each, so one pin of each half is tapped. The other 12 wrappers tie
+``A_BM``. The BIST data bit drives every ``A_BIST_DIN`` pin and is tapped
+once. ``A_CLK``, ``A_BIST_CLK``, ``A_DLY``, ``A_BIST_BM`` and tied pins are
+not tapped.
+
+Consecutive groups of 16 taps feed XOR trees (tree t takes taps 16t to
+16t + 15), each into an observe-only scan flop ``observe[t]``. A full tree
+has four levels of XOR2 cells. The flops have no reset (``RESET_B``
+tied high). A tree has one XOR2 fewer than its taps, and a tied tap pin is
+skipped, so the four ``A_DIN`` pins that each ``u_ti.u_cell`` wrapper ties to
+0 (bits 63 to 60) take no gate. A tap tied high would be skipped the same way,
+with an XNOR at the root of its tree to keep the parity.
+
+========================================  =========  ===========  ==========  ==========
+wrappers                                  macro      taps each    flops each  XOR2 each
+========================================  =========  ===========  ==========  ==========
+``u_ti.u_cell[0..3]``                     1024x64    92, 4 tied   6           82
+``u_ti.u_pilot[0..1]``                    1024x64    92           6           86
+``u_acc.u_chan[0..1]``                    1024x64    94           6           88
+``u_acc.u_err[0..3]``                     1024x32    60           4           56
+``u_eq.u_level``, ``u_fe.u_class``        256x32     56           4           52
+all 14 wrappers                                      1,092        72          1,004
+========================================  =========  ===========  ==========  ==========
+
+A 1024x64 wrapper has 3 + 10 + 64 + 4 + 10 + 1 = 92 taps, and the two
+mask taps make 94 in ``u_acc.u_chan``. A 1024x32 wrapper has
+3 + 10 + 32 + 4 + 10 + 1 = 60 and a 256x32 wrapper 3 + 8 + 32 + 4 + 8 + 1 = 56.
+The flops per wrapper are the taps divided by 16, rounded up. The XOR2 count
+is 1,092 taps less 72 trees less the 16 tied ``A_DIN`` pins.
+
+Each wrapper's observation flops are clocked through one ``mer_clock_gate``
+(``u_observe_gate``) whose enable is ``test_mode`` and whose test enable is
+tied low, 14 gates in all. Each gate hangs on an ungated leaf net of the
+``core_clk`` register tree that has a load to spare, because the kit's fanout
+limit is 8 and the ATPG model takes no flop behind two gates.
+
+* In mission mode (``test_mode`` low) the gate is closed and the flops hold.
+* In shift they shift with their chain.
+* In capture each flop takes the XOR of its taps.
+
+The tap nets are the macro pin nets, so the timed path into each macro gains
+one gate input and a short wire. The observation flops' own timing bound is
+given under Timing budgets.
+
+Note that synthesis merges ``observe[1]`` and ``observe[3]`` of each
+``u_acc.u_chan`` wrapper, because the accumulator writes the same 32-bit word
+to both halves of the 64-bit data, and the two trees then take the same bits
+(``A_DIN[19:4]`` and ``A_DIN[51:36]``). The layout keeps both flops, since in
+the netlist the two halves are driven by separate gates. The equivalence check
+accepts merged registers.
+
+Reset request observation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four ``ring_clk`` observation flops, ``u_resets.request_observe[3:0]``, with no
+reset, take the reset requests, each ANDed with ``test_mode``:
+
+======================  ========================  =============================================
+flop                    request                   request high when
+======================  ========================  =============================================
+``request_observe[0]``  ``core_request_n``        ``rst_n`` is high and no core soft reset is set
+``request_observe[1]``  ``fe_request_n``          ``rst_n`` is high and no front-end soft reset
+                                                  is set
+``request_observe[2]``  ``link_request_n``        both requests above are high
+``request_observe[3]``  ``tap_link_request_n``    ``core_request_n`` and ``tap_trst_n`` are high
+======================  ========================  =============================================
+
+In mission mode the AND holds every data pin at 0, so no asynchronous reset
+input reaches a flop's data pin. Synthesis folds the request gates into the
+synchronizers' reset muxes, and the netlist has no request net. The layout
+therefore builds the four AND functions from the ``rst_n``, soft-reset,
+``tap_trst_n`` and ``test_mode`` nets. The faults of the folded gates that
+need ``test_mode`` low to be seen stay held by the test pins.
+
+Chains of release 2.0
+~~~~~~~~~~~~~~~~~~~~~
+
+The 76 new flops (72 at the SRAMs and four on the requests) join the chains
+by re-cutting the whole stitch walk. Each new flop is inserted into the walk at
+its place, and the walk is cut again into 16 equal pieces, as the stitcher
+does, with a lockup latch at every domain change and no scan net over 300 um.
+The chains then hold about 6,219 flops, 388 or 389 a chain, and a pattern
+takes about three more shift cycles. Inserting the flops only into the chains
+nearest to them would not hold the 2% limit, because the three or four chains
+that pass a macro channel would take all of that channel's flops. The rewired
+scan nets are named exceptions of the frozen check in the ECO's sign-off
+configuration.
+
+Capture procedures
+~~~~~~~~~~~~~~~~~~
+
+Patterns use the capture procedure of the test procedures (Shift and
+capture), with ``test_mode`` high, ``scan_en`` low in capture and ``rst_n``
+held high. In test mode ``tap_trst_n`` resets no flop, because every
+synchronizer takes ``rst_n``, so it gets no reset pulse. From release 2.0 the
+ATPG drives it as a capture input, and the request flops observe it.
+
+Release 2.0 adds a reset capture procedure, with no RTL change:
+
+#. Load the chains.
+#. Set ``scan_en`` low.
+#. Pulse ``rst_n`` low and high with no clock running. In test mode ``rst_n``
+   reaches every flop's reset directly, past the synchronizers.
+#. Unload the chains.
+
+It tests the stuck-at-1 faults of the flops' ``RESET_B`` pins and of the
+``rst_n`` tree. Recovery and removal are not exercised at speed, because the
+clocks are stopped. The observation and request flops have no reset and keep
+their loaded values.
+
+Coverage target
+~~~~~~~~~~~~~~~
+
+The target for release 2.0 is at least 97% stuck-at test coverage. Run a1 on
+release 1.0 gave 93.14%, with 316,727 faults in the denominator, 294,995 of
+them detected, and 15,169 macro-limited faults in logic whose only load is a
+macro input. With those observed, the estimate is
+(294,995 + 15,169) / 316,727 = 97.9%. The reset capture procedure adds about
+0.46 points (1,419 ``RESET_B`` faults and 28 in the ``rst_n`` tree). The
+estimate leaves out the new logic's own faults, and the faults behind the
+macro outputs stay macro-limited, since no read bypass is added. The figure is
+to be measured by ATPG run a2 on the ECO's final netlist.
 
 Units
 -----
 
-=========  =============  =====================================================
-instance   module         function
-=========  =============  =====================================================
-``u_fe``   ``mer_fe``     port registers, cell and result FIFOs, frame tracker,
-                          pilot positions and reference, window, class map
-``u_ti``   ``mer_ti``     cell history, pilot estimates, time interpolation
-``u_fi``   ``mer_fi``     frequency interpolation and its delay line
-``u_eq``   ``mer_eq``     equalizer, slicer, error energy, level table
-``u_acc``  ``mer_acc``    error sums, channel averages, periods, readout, sweep
-``u_ring`` ``mer_ring``   ring shift and frame registers, register file, events
-                          and ``irq``
-``u_tap``  ``mer_tap``    IEEE 1149.1 controller and its data registers
-``u_mbist`` ``mer_mbist`` March C- sequencer and the BIST handshake
-=========  =============  =====================================================
+===========  =============  =====================================================
+instance     module         function
+===========  =============  =====================================================
+``u_fe``     ``mer_fe``     port registers, cell and result FIFOs, frame tracker,
+                            pilot positions and reference, window, class map
+``u_ti``     ``mer_ti``     cell history, pilot estimates, time interpolation
+``u_fi``     ``mer_fi``     frequency interpolation and its delay line
+``u_eq``     ``mer_eq``     equalizer, slicer, error energy, level table
+``u_acc``    ``mer_acc``    error sums, channel averages, periods, readout, sweep
+``u_ring``   ``mer_ring``   ring shift and frame registers, register file, events
+                            and ``irq``
+``u_tap``    ``mer_tap``    IEEE 1149.1 controller and its data registers
+``u_mbist``  ``mer_mbist``  March C- sequencer and the BIST handshake
+===========  =============  =====================================================
 
 The interrupt logic sits in ``u_ring`` beside ``EVENTS`` and ``IRQ_ENABLE``
 rather than in ``u_acc``, because its sources come from four units and its
@@ -582,6 +748,82 @@ Scan chains are stitched after global placement by location. Chains that
 enter the interpolator channel pass through registers in the west column,
 because a net across a strip is at least 376 um long.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 adds about 60 groups of spare cells, so that later fixes can be
+made in metal alone. Every group holds 14 cells:
+
+==================  =====  ======================================
+cell                count  use
+==================  =====  ======================================
+``sg13g2_inv_2``    2      inverter
+``sg13g2_nand2_2``  2      NAND2
+``sg13g2_nor2_2``   2      NOR2
+``sg13g2_a21oi_2``  1      AND-OR
+``sg13g2_mux2_2``   1      MUX2
+``sg13g2_xor2_1``   1      XOR2
+``sg13g2_buf_4``    1      buffer
+``sg13g2_dfrbp_1``  1      non-scan flop
+``sg13g2_tielo``    3      ties every input of the group
+==================  =====  ======================================
+
+The group has 22 inputs (2 + 4 + 4 + 3 + 3 + 2 + 1, and the flop's ``CLK``,
+``D`` and ``RESET_B``). All are tied low, each tie cell holding at most 8 of
+them. Outputs are
+left open, every spare cell is ``dont_touch``, and its name is
+``spare_<group>_<kind>``. The spare flop is on no chain and no clock tree. The
+ATPG model, the floorplan and scan check and the sign-off structure check skip
+or list the ``spare_*`` instances, each with its written reason, and their
+faults are classed as tied.
+
+The groups stand at the points of a 300 um grid over the core that fall on
+standard-cell rows, and a point on a macro or its halo is moved off it. No
+place in the core is more than 212 um (half the diagonal of a grid square)
+from a grid point, so every standard-cell region has a group within about
+200 um. The table is generated from the spare-cell report of the ECO run.
+
+.. list-table:: Spare-cell groups
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - group
+     - x (um)
+     - y (um)
+     - region
+   * - to be filled from the ECO run
+     -
+     -
+     -
+
+Antenna diodes
+~~~~~~~~~~~~~~
+
+The strict antenna probe of release 1.0 found three gates inside the macros
+of ``u_eq.u_level`` and ``u_acc.u_err[0].u_sram`` at ratios of 202.8 to 216.6
+against 200, near their address inputs. Release 2.0 places an
+``sg13g2_antennanp`` beside each ``A_ADDR`` and ``A_BIST_ADDR`` pin of these
+two macros, 16 at ``u_eq.u_level`` (8 + 8) and 20 at ``u_acc.u_err[0]``
+(10 + 10).
+
+Area and power of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The added cells are estimated from the kit's Liberty areas:
+
+* observation logic, about 1,100 cells and 0.020 mm², made of 1,004 XOR2 at
+  14.5 um², 76 scan flops at 63.5 um², 14 clock gates at 30.8 um², the
+  request AND functions and their tie cells
+* spare cells, about 840 cells and 0.012 mm² (196 um² a group)
+* antenna diodes, 36 cells at 5.4 um²
+
+Together they are about 0.032 mm², 0.46 points of the 6.92 mm² core, so the
+utilization rises from 52.0% to about 52.5% in the same outline. The chip
+gains about 2,000 cells, well inside the ceiling of 64,000 (release 1.0's
+synthesized netlist has 49,608). The XOR trees switch with the macro inputs in mission
+mode, which adds an estimated 1 to 2 mW to the 53.9 mW of the sustained
+workload (run r8). These figures are to be measured in the ECO run.
+
 Timing budgets
 --------------
 
@@ -613,6 +855,18 @@ Timing budgets
   27.43 Mcells/s at the port, so the cell FIFO drains faster than it fills.
   The 16-word FIFO raises ``fe_hold`` with six words free: one cycle to
   register ``fe_hold``, one for the FPGA to see it and four more cells.
+* Observation flops at the SRAM inputs (release 2.0). Their ``D`` pins have a
+  maximum delay of one 40 ns tester cycle, ignoring clock latency, with the
+  hold check kept, in every mode. One ``core_clk`` cycle is not enough,
+  because the macros' setup on ``A_DIN`` and ``A_ADDR`` at slow is negative
+  (-0.31 to -0.94 ns) while a scan flop's is positive, and the four XOR levels
+  add 1.1 to 1.3 ns. An observation flop therefore needs 1.4 to 1.9 ns more
+  than the macro pin whose slack it shares. The bound is safe because the
+  flops capture only in test mode, where every capture pulse follows the last
+  shift edge by at least one tester cycle, and their clock gate is closed in
+  mission mode. The reason stands beside the constraint. The closed gate is
+  to be checked by an RTL build of the bench (``make bench-observe``,
+  planned with the ECO).
 
 RTL freeze
 ----------
@@ -621,3 +875,10 @@ The RTL is frozen at commit a3f9a6c, after the first full sign-off run called
 for scan-safe reset synchronizers. Later RTL changes need a reason from a
 report, a review or a failing test, and each goes through the same review as
 the plan.
+
+Release 2.0 changes the RTL by a patch in ``eco/`` that make applies to a copy
+of ``rtl/``. The frozen RTL and every script that builds release 1.0's
+database stay as they are, so release 1.0 still builds from the same
+checkout. The ECO script reads release 1.0's final database, places the new
+cells with every base cell locked and has a sign-off configuration of its own
+(``crake_mer_eco1``) with the same limits.

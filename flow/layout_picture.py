@@ -36,7 +36,7 @@ placed = re.findall(r"- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) 
 kinds = {
     "pad": "#9e9e9e", "macro": "#1f3a93", "u_fe": "#e67e22", "u_ti": "#27ae60", "u_fi": "#16a085",
     "u_eq": "#c0392b", "u_acc": "#8e44ad", "u_ring": "#f1c40f", "u_tap": "#2c3e50", "u_mbist": "#d35400",
-    "other": "#bdc3c7",
+    "other": "#bdc3c7", "spare": "#ff00cc",
 }
 layout = db.Layout()
 layout.dbu = 0.001
@@ -53,10 +53,16 @@ for name, master, x, y, orient in placed:
         kind = "macro"
     elif master.startswith("sg13g2_IOPad") or master.startswith(("sg13g2_Corner", "sg13g2_Filler", "bondpad")):
         kind = "pad"
+    elif name.startswith("spare_"):
+        kind = "spare"
     else:
         unit = name.lstrip("\\").split(".")[0]
         kind = unit if unit in kinds else "other"
     box = db.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height)
+
+    # A spare cell is a few pixels wide, so it is drawn as a 30 um square
+    if kind == "spare":
+        box = db.DBox(box.center().x - 15, box.center().y - 15, box.center().x + 15, box.center().y + 15)
     top.shapes(layers[kind]).insert(box)
 
 # PICTURE

@@ -4,12 +4,14 @@
 VIEWS_DB ?= $(BUILD)/final.odb
 VIEWS ?= $(BUILD)/views
 VIEWS_THREADS ?= 3
+# The ECO's views read its own constraints
+VIEWS_CONSTRAINTS ?= constraints
 VIEWS_CORNERS := slow typical fast
 
 # The finishing stage's parasitics, at PREFIX_CORNER.spef beside the database
 VIEWS_SPEF ?= $(basename $(VIEWS_DB))
 
-VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) THREADS=$(VIEWS_THREADS)
+VIEWS_ENV = VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) VIEWS_CONSTRAINTS=$(VIEWS_CONSTRAINTS) THREADS=$(VIEWS_THREADS)
 VIEWS_LIBERTY := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 VIEWS_PARASITICS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
 VIEWS_SDC := $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)

@@ -8,7 +8,7 @@ read_spef -corner $corner $views_dir/${design}_$corner.spef
 # while it is read. Whoever reads the model adds a driver of their own.
 rename set_driving_cell board_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
+read_sdc $::env(VIEWS_CONSTRAINTS)/func.sdc
 rename set_driving_cell {}
 rename board_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]

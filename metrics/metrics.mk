@@ -6,10 +6,12 @@
 # No target here builds the database: a missing one fails.
 METRICS_DB ?= $(BUILD)/final.odb
 METRICS_EDIT ?=
+# Cells that an ECO added, by a pattern on their names, for the utilization
+METRICS_ADDED ?=
 METRICS_RUN := $(BUILD)/metrics/$(basename $(notdir $(METRICS_DB)))
 METRICS_OUT := $(METRICS_RUN)$(if $(METRICS_EDIT),-$(basename $(notdir $(METRICS_EDIT))))
 METRICS_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff-index --quiet HEAD -- || echo ' with local changes')
-METRICS_ENV = METRICS_DB=$(METRICS_DB) METRICS_EDIT=$(METRICS_EDIT) METRICS_RUN=$(METRICS_RUN) \
+METRICS_ENV = METRICS_DB=$(METRICS_DB) METRICS_EDIT=$(METRICS_EDIT) METRICS_RUN=$(METRICS_RUN) METRICS_ADDED='$(METRICS_ADDED)' \
   METRICS_OUT=$(METRICS_OUT) METRICS_COMMIT="$(METRICS_COMMIT)"
 
 .PHONY: metrics metrics-insertion metrics-hold metrics-utilization metrics-ir metrics-ir-shift metrics-ir-bist metrics-floorplan

@@ -19,6 +19,9 @@ set height [expr {double([$core dy]) / $units}]
 set cell_area 0.0
 set macro_area 0.0
 set fill_area 0.0
+set added_area 0.0
+set added_cells 0
+set added [expr {[info exists ::env(METRICS_ADDED)] ? $::env(METRICS_ADDED) : ""}]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
@@ -28,6 +31,10 @@ foreach inst [$block getInsts] {
     set fill_area [expr {$fill_area + $area}]
   } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + $area}]
+    if {$added ne "" && [regexp $added [$inst getName]]} {
+      set added_area [expr {$added_area + $area}]
+      incr added_cells
+    }
   }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
@@ -43,6 +50,11 @@ set lines [list "utilization, $source"]
 lappend lines [format "core %.2f x %.2f um, %.3f mm2" $width $height [expr {$width * $height / 1e6}]]
 lappend lines [format "standard cells %.3f mm2, macros %.3f mm2, fill and decap %.3f mm2 (not counted)" \
   [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$fill_area / 1e6}]]
+# An ECO's cells, named by METRICS_ADDED, are also counted apart
+if {$added ne ""} {
+  lappend lines [format "added by the ECO: %d cells, %.3f mm2; utilization without them %.1f%%" $added_cells \
+    [expr {$added_area / 1e6}] [expr {100.0 * ($cell_area - $added_area + $macro_area) / ($width * $height)}]]
+}
 if {[$core dx] != [$core dy]} {
   lappend lines [format "FAIL the core is not square: %.2f um wider than high" [expr {$width - $height}]]
   incr failures

@@ -587,9 +587,9 @@ def reset_chip():
 
 
 
-# CASES OF THE OWN BENCH BUILD
+# CASES OF THE OWN BENCH BUILDS
 # Run only by make bench-macros, with tb/mer_sram_check.sv bound into every
-# SRAM wrapper; the sign-off bench does not run them.
+# SRAM wrapper, and by make bench-observe; the sign-off bench does not run them.
 
 def scan_macros():
     """The bank sweep, traffic and a BIST start while scan_en and test_mode are high, every macro pin watched."""
@@ -622,6 +622,34 @@ def bist_collars():
     case.act(BIST_RUN, ALL_MACROS, BIST_DONE | ALL_MACROS, mask=0x3FFFF, pause=True,
              comment="BIST on all 14 macros, each with a stuck read bit")
     case.bist_end()
+    case.end()
+    return case
+
+
+def capture_macros():
+    """Traffic, a readout, the bank sweep, reset requests and BIST while test_mode is high and scan_en low."""
+    case = Case("capture_macros")
+    sig = signal.Signal(symbol_cells=384, dx=8, dy=2, amplitude=7 / 3, order=4, gain=110.0,
+                        taps=((0, 1.0), (2, 0.2 - 0.3j)), snr_db=34, frame_len=20, seed=47)
+
+    # rst_n ends in capture, so the sweep of both accumulator banks runs there
+    case.chip_reset(pins=TEST_MODE, comment="rst_n released in capture mode: the bank sweep runs")
+    case.configure(sig, start=80, period=2)
+    case.send(sig, 0, 7)
+    case.wait_readout()
+
+    # The synchronizers take rst_n alone in test mode, so these requests reset nothing.
+    case.frame(RESET, data=0b01, comment="core soft reset bit, held off by test_mode")
+    case.frame(RESET, data=0b10, comment="front-end soft reset bit alone")
+    case.frame(RESET, data=0b00, comment="soft reset bits cleared")
+    case.act(TAP_RESET, 1000, comment="tap_trst_n, held off by test_mode")
+
+    case.hold()
+    case.act(BIST_RUN, ALL_MACROS, BIST_PASS | BIST_DONE, mask=0x3FFFF, pause=True,
+             comment="BIST on all 14 macros in capture mode")
+    case.bist_end()
+    case.chip_reset(pins=0, comment="rst_n, then test_mode falls")
+    case.poll(model.STATUS, model.HELD, model.HELD, comment="held after rst_n")
     case.end()
     return case
 
@@ -998,6 +1026,7 @@ RUNS = {
     "reset_fifo": reset_fifo,
     "scan_macros": scan_macros,
     "bist_collars": bist_collars,
+    "capture_macros": capture_macros,
 }
 
 

@@ -1,0 +1,131 @@
+# RELEASE 2.0: FULL-LAYER ECO ON RELEASE 1.0'S ROUTED DATABASE
+# Release 1.0's RTL and scripts stay as they are. The RTL change is
+# eco/observe.patch, applied here to a copy of rtl/, and the layout change is a
+# chain of stages on a copy of release 1.0's final database, each in a session
+# of its own with a checkpoint.
+ECO := eco1
+ECO_BUILD := build/$(DESIGN)_$(ECO)
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_RTL_FILES := $(addprefix $(ECO_BUILD)/,$(RTL_FILES))
+
+.PHONY: eco-rtl eco-synth
+
+eco-rtl: $(ECO_BUILD)/rtl.stamp
+eco-synth: $(ECO_BUILD)/synth.v
+
+# PATCHED RTL
+$(ECO_BUILD)/rtl-inputs.stamp: FORCE
+	@mkdir -p $(ECO_LOGS)
+	$(call stamp,eco/observe.patch $(RTL_FILES),)
+
+$(ECO_BUILD)/rtl.stamp: $(ECO_BUILD)/rtl-inputs.stamp
+	rm -rf $(ECO_BUILD)/rtl
+	cp -r rtl $(ECO_BUILD)/rtl
+	patch -s -d $(ECO_BUILD) -p1 < eco/observe.patch
+	cp $< $@
+
+# RESYNTHESIZED PATCHED RTL
+# The release 1.0 synthesis script on the patched copy. Its netlist is what the
+# equivalence check compares the ECO database with.
+$(ECO_BUILD)/synth.stamp: $(ECO_BUILD)/rtl.stamp FORCE
+	$(call stamp,flow/synth.tcl $(COMMON) $(ECO_RTL_FILES),$(ECO_RTL_FILES))
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth.stamp
+	BUILD_DIR=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" $(YOSYS) -c flow/synth.tcl > $(ECO_LOGS)/synth.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/synth.log; exit 1)
+
+# ECO STAGES
+# Insertion of the test points, spare cells, antenna diodes and the new chain
+# cut, then release 1.0's repair rounds on the ECO's own build folder:
+# slew and capacitance, setup and hold twice, and two antenna rounds, then
+# fill. The stage scripts of the rounds are release 1.0's, unchanged, with the
+# ECO's constraints.
+ECO_SDC := eco/constraints/func.sdc
+ECO_ENV = BUILD_DIR=$(ECO_BUILD) THREADS=$(BACKEND_THREADS)
+ECO_ROUND_INPUTS := $(ECO_SCRIPTS:$(SDC)=) eco/constraints/func.sdc eco/constraints/at_speed.sdc constraints/shift.sdc
+
+.PHONY: eco-insert eco-route eco-finish eco-gds
+
+eco-insert: $(ECO_BUILD)/1_insert.odb
+eco-route: $(ECO_BUILD)/6_eco.odb
+eco-finish: $(ECO_BUILD)/final.odb
+eco-gds: $(ECO_BUILD)/final.gds
+
+# Release 1.0's final database is the start, by content
+$(ECO_BUILD)/base.stamp: $(BUILD)/final.odb FORCE
+	@mkdir -p $(ECO_LOGS)
+	$(call stamp,$(BUILD)/final.odb,)
+
+$(ECO_BUILD)/0_base.odb: $(ECO_BUILD)/base.stamp
+	cp $(BUILD)/final.odb $@
+
+$(ECO_BUILD)/insert.stamp: $(ECO_BUILD)/0_base.odb FORCE
+	$(call stamp,eco/flow/insert.tcl eco/flow/restitch.tcl $(ECO_SCRIPTS) $(ECO_BUILD)/0_base.odb,$(BACKEND_THREADS))
+
+$(ECO_BUILD)/1_insert.odb: $(ECO_BUILD)/insert.stamp
+	$(ECO_ENV) SDC=constraints/func.sdc $(OPENROAD) eco/flow/insert.tcl > $(ECO_LOGS)/insert.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/insert.log; exit 1)
+
+# Repair rounds: input, output, the round's settings
+define eco_round
+$(ECO_BUILD)/$(2).stamp: $(ECO_BUILD)/$(1).odb FORCE
+	$$(call stamp,$(3) $(ECO_ROUND_INPUTS) $(ECO_BUILD)/$(1).odb,$(BACKEND_THREADS) $(4))
+
+$(ECO_BUILD)/$(2).odb: $(ECO_BUILD)/$(2).stamp
+	rm -f $(ECO_BUILD)/reports/eco_drc_$(2).rpt $(ECO_BUILD)/reports/eco_drc_antenna$(5).rpt
+	$(ECO_ENV) SDC=$(ECO_SDC) ECO_IN=$(1).odb ECO_OUT=$(2).odb $(4) $(OPENROAD) $(3) > $(ECO_LOGS)/$(2).log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/$(2).log; exit 1)
+endef
+
+$(eval $(call eco_round,1_insert,2_electrical,flow/eco_timing.tcl,ECO_REPAIR=electrical))
+$(eval $(call eco_round,2_electrical,3_timing,flow/eco_timing.tcl,ECO_REPAIR=timing))
+$(eval $(call eco_round,3_timing,4_timing,flow/eco_timing.tcl,ECO_REPAIR=timing))
+$(eval $(call eco_round,4_timing,5_antenna,flow/eco_antenna.tcl flow/eco_drivers.tcl,ECO_ROUND=1 ECO_MARKERS=eco_drc_4_timing.rpt,1))
+$(eval $(call eco_round,5_antenna,6_eco,flow/eco_antenna.tcl flow/eco_drivers.tcl,ECO_ROUND=2 ECO_MARKERS=eco_drc_antenna1.rpt,2))
+
+# FILL AND GDS
+$(ECO_BUILD)/finish.stamp: $(ECO_BUILD)/6_eco.odb FORCE
+	$(call stamp,flow/finish.tcl $(CORNERS) $(ECO_SDC) eco/constraints/at_speed.sdc $(ECO_BUILD)/6_eco.odb,$(BACKEND_THREADS))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/finish.stamp
+	$(ECO_ENV) SDC=$(ECO_SDC) $(OPENROAD) flow/finish.tcl > $(ECO_LOGS)/finish.log 2>&1 || (tail -20 $(ECO_LOGS)/finish.log; exit 1)
+
+$(ECO_BUILD)/gds.stamp: $(ECO_BUILD)/final.odb FORCE
+	$(call stamp,flow/gds.py $(ECO_BUILD)/final.def,)
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
+	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout PDK=ihp-sg13g2 \
+	  $(KLAYOUT) -n sg13g2 -zz -r flow/gds.py -rd build_dir=$(ECO_BUILD) > $(ECO_LOGS)/gds.log 2>&1 || (tail -20 $(ECO_LOGS)/gds.log; exit 1)
+
+# CHECKS AND VIEWS OF THE ECO DATABASE
+# The project's own simulations, figures, ATPG and views, run on the ECO's
+# database through their folder settings. BUILD itself stays release 1.0's,
+# so that no rule of release 1.0's stages can start in the ECO's folder.
+ECO_ADDED := ^spare_|^eco1_|_eco1_|observe|_(0_base|1_insert|2_electrical|3_timing|4_timing|5_antenna)_[0-9]+$$
+ECO_CHECK_VARS = SDC=$(ECO_SDC) \
+  DFT_DB=$(ECO_BUILD)/final.odb DFT_DIR=$(ECO_BUILD)/dft/final DFT_RTL_DIR=$(ECO_BUILD)/dft/rtl \
+  DFT_SYNTH=$(ECO_BUILD)/synth.v DFT_RTL_FILES="$(ECO_RTL_FILES)" \
+  METRICS_DB=$(ECO_BUILD)/final.odb METRICS_RUN=$(ECO_BUILD)/metrics/final METRICS_ADDED='$(ECO_ADDED)' \
+  ATPG_DIR=$(ECO_BUILD)/atpg ATPG_RECORD=runs/atpg2 \
+  VIEWS_DB=$(ECO_BUILD)/final.odb VIEWS=$(ECO_BUILD)/views VIEWS_CONSTRAINTS=eco/constraints
+ECO_MAKE = $(MAKE) --no-print-directory $(ECO_CHECK_VARS)
+
+.PHONY: eco-views eco-dft eco-metrics eco-atpg eco-views-update eco-pinout-check signoff-release1
+
+eco-views: $(ECO_BUILD)/final.gds
+	$(ECO_MAKE) views
+
+eco-dft eco-metrics eco-atpg: eco-%: $(ECO_BUILD)/final.odb $(ECO_BUILD)/synth.v
+	$(ECO_MAKE) $*
+
+# The committed LEF and Liberty of release 2.0, and its pinout beside release
+# 1.0's
+eco-views-update: eco-views
+	@mkdir -p views/eco1
+	cp $(ECO_BUILD)/views/$(DESIGN).lef $(foreach corner,$(VIEWS_CORNERS),$(ECO_BUILD)/views/$(DESIGN)_$(corner).lib) views/eco1/
+	cp $(ECO_BUILD)/views/pinout.rst views/eco1/pinout.rst
+
+# The pads keep their places: the pinout differs from release 1.0's only in
+# the table of scan chains
+eco-pinout-check: eco-views
+	python3 eco/pinout_check.py doc/pinout.rst $(ECO_BUILD)/views/pinout.rst

@@ -1,0 +1,163 @@
+include = "signoff/crake_mer.limits.toml"
+design = "eco/design.json"
+
+# A flat chip of about 60,000 cells with 14 SRAMs, simulated at gate level
+patience = 2
+
+# The synthesized netlist is the patched RTL's, and the layout is the ECO's
+[files]
+synth = "build/crake_mer_eco1/synth.v"
+odb = "build/crake_mer_eco1/final.odb"
+gds = "build/crake_mer_eco1/final.gds"
+
+# RELEASE 1.0 KEPT
+# Ports, pins, pin order, outline, the placement of every start cell and the
+# clock tree stay as release 1.0 placed and built them. The exceptions are the
+# fill, which is placed again around the new cells, and the clock tree's new
+# sinks, the 14 observation clock gates and the four request flops.
+[frozen]
+start = "build/crake_mer/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "release 2.0 adds test points, spare cells and diodes on release 1.0's routed database, with its cells locked"
+
+# The kit's own Liberty of each SRAM: the flow platform's copy of the 1024x64
+# view gives A_DOUT a capacitance limit a thousand times too small
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# Pad cells: their Liberty by corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["eco/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["eco/constraints/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["eco/constraints/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["eco/constraints/bist.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["eco/constraints/tap.sdc"]
+
+# OUTPUT PADS
+# Every output pad drives a 10 pF board load, above its Liberty max_capacitance
+# (2.1 to 2.6 pF at slow). Their delay tables reach 15 pF (16 mA) and 30 pF
+# (30 mA), so the load is timed within the tables' range.
+[[timing.macro_pin]]
+name = ["u_pad_fe_hold/pad", "g_res_data*.u_pad/pad", "u_pad_fe_res_valid/pad", "u_pad_fe_res_last/pad", "u_pad_irq/pad", "u_pad_ring_sdo/pad", "u_pad_tap_tdo/pad"]
+reason = "the board's 10 pF load on each output pad lies above the pad's Liberty limit but within its delay tables"
+
+# CROSSINGS
+# The reset synchronizers hold only while test_mode is low. The test modes have
+# an entry of their own below.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "tap_trst_n", "*core_soft_reset", "*fe_soft_reset"]
+modes = ["func", "bist", "tap"]
+reason = "chip and TAP resets and the ring's soft resets, each released through a mer_reset_sync of the domain it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "with test_mode high every reset synchronizer passes rst_n straight through, so the tester drives the reset of every flop directly, and the TAP and soft resets reach no flop"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fe.u_cell_fifo.write_gray", "u_fe.u_cell_fifo.read_gray", "u_fe.u_result_fifo.write_gray", "u_fe.u_result_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per count, each bit through its own mer_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*res_link_up", "u_fe.overflow_toggle", "u_ring.request", "u_ring.*acknowledge", "*bist_request", "*bist_acknowledge"]
+reason = "link-up level and handshake toggles, each through a mer_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fe.u_cell_fifo.words", "u_fe.u_result_fifo.words"]
+reason = "FIFO words, read only at addresses behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.command_*", "u_ring.*response*", "*bist_control", "*bist_status"]
+reason = "ring frame and response, BIST control and status words, held stable from before their toggle until it has been synchronized and taken"
+
+# SCAN
+# The flow swaps in scan flops and stitches the chains after global placement,
+# on the functional pads, so no port is added.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after global placement, and mission mode holds both test pins low"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "a lockup latch sits wherever a scan chain changes clock domain"
+
+# DECKS
+# The kit's extra rules run over an hour on this die; a release leaves them out
+# above 10,000 cells, and so do the working runs.
+[decks]
+extra_rules = false
+
+# POWER
+# The bench's sustained cell stream at 27.43 MHz gives the activity.
+[power]
+workload = "test=workload"
+mode = "func"
+
+# HAND-OFF VIEWS
+# The committed LEF and Liberty of release 2.0 are copies of the views that
+# make writes from the ECO database. The pinout must not change.
+[[rebuilt]]
+committed = "views/eco1/crake_mer.lef"
+built = "build/crake_mer_eco1/views/crake_mer.lef"
+
+[[rebuilt]]
+committed = "views/eco1/crake_mer_*.lib"
+built = "build/crake_mer_eco1/views/crake_mer_*.lib"
+
+[[rebuilt]]
+committed = "doc/pinout.rst"
+built = "build/crake_mer_eco1/views/pinout.rst"
+
+# ECO TARGETS
+# No cell of release 1.0 moves, and none is removed
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
