@@ -59,9 +59,34 @@ def read_chains(path):
     return chains
 
 
+# Flops that synthesis merged: the netlist keeps one for each register, the
+# reference one for all, named by its first register and driving the net of
+# another. Each left-out flop samples the kept one and loads nothing.
+def merged_flops(reference):
+    if reference is None:
+        return set(), {}
+    text = Path(reference).read_text()
+    instances = set(re.findall(r"^\s*\S+ \\(\S+)\s+\(", text, re.M))
+    driving = {}
+    for instance, body in re.findall(r"^\s*reference_flop \\(\S+)\s+\((.*?)\);", text, re.M | re.S):
+        found = re.search(r"\.Q\(\\(\S+)\s*\)", body)
+        if found:
+            driving[found[1]] = instance
+    return instances, driving
+
+
 def capture_tables(arguments):
     chains = read_chains(arguments.chains)
     macros = netlist_macros(arguments.netlist)
+    instances, driving = merged_flops(arguments.reference)
+    stand_in = {}
+    for chain in chains:
+        for position, name, clock, edge, polarity in chain["flops"]:
+            if instances and name not in instances:
+                register = re.sub(r"\$_\w+$", "", name)
+                if register not in driving:
+                    sys.exit(f"flop {name} is in no reference flop")
+                stand_in[name] = driving[register]
     lines = []
 
     lines.append("task automatic describe_chains();")
@@ -82,7 +107,8 @@ def capture_tables(arguments):
     for chain in chains:
         c = chain["number"]
         for position, name, clock, edge, polarity in chain["flops"]:
-            lines.append(f"  reference.{escaped(name)}.value = state[{c}][{position}];")
+            if name not in stand_in:
+                lines.append(f"  reference.{escaped(name)}.value = state[{c}][{position}];")
     lines.append("endtask")
     lines.append("")
 
@@ -90,7 +116,7 @@ def capture_tables(arguments):
     for chain in chains:
         c = chain["number"]
         for position, name, clock, edge, polarity in chain["flops"]:
-            lines.append(f"  expected[{c}][{position}] = reference.{escaped(name)}.Q;")
+            lines.append(f"  expected[{c}][{position}] = reference.{escaped(stand_in.get(name, name))}.Q;")
     lines.append("endtask")
     lines.append("")
 
@@ -133,7 +159,8 @@ def capture_tables(arguments):
 
     Path(arguments.output).write_text("\n".join(lines) + "\n")
     flops = sum(len(chain["flops"]) for chain in chains)
-    print(f"DFT capture tables: {flops} flops on {len(chains)} chains, {len(macros)} macros")
+    print(f"DFT capture tables: {flops} flops on {len(chains)} chains, {len(macros)} macros, "
+          f"{len(stand_in)} merged in the reference")
 
 
 # STUCK MEMORY CELL
@@ -304,6 +331,7 @@ capture = commands.add_parser("capture")
 capture.add_argument("chains")
 capture.add_argument("netlist")
 capture.add_argument("output")
+capture.add_argument("--reference")
 capture.set_defaults(action=capture_tables)
 stuck = commands.add_parser("stuck")
 stuck.add_argument("netlist")

@@ -76,8 +76,8 @@ $(DFT_DIR)/reference.v: $(DFT_SYNTH)
 	grep -q '^module crake_mer_reference(' $@
 	! grep -q '^ *sg13g2_s*df' $@
 
-$(DFT_DIR)/capture_tables.svh: $(DFT_DIR)/netlist.v tests/dft/bench_names.py
-	python3 tests/dft/bench_names.py capture $(DFT_DIR)/chains.txt $< $@
+$(DFT_DIR)/capture_tables.svh: $(DFT_DIR)/netlist.v $(DFT_DIR)/reference.v tests/dft/bench_names.py
+	python3 tests/dft/bench_names.py capture $(DFT_DIR)/chains.txt $< $@ --reference $(DFT_DIR)/reference.v
 
 dft-capture: $(DFT_DIR)/netlist.v $(DFT_DIR)/capture_tables.svh $(DFT_DIR)/reference.v $(DFT_NETLIST_MODELS)
 	$(call dft_run,scan_capture_tb,$(DFT_DIR),$(DFT_DIR)/netlist.v $(DFT_CAPTURE_SOURCES) -I $(DFT_DIR),,CAPTURE PASS)
@@ -146,8 +146,8 @@ $(DFT_TIMED_DIR)/%.sdf: $(DFT_DB) $(DFT_DB:.odb=_%.spef) tests/dft/write_sdf.tcl
 	python3 tests/dft/bench_names.py sdf $(@D)/$*_opensta.sdf $@
 	rm $(@D)/$*_opensta.sdf
 
-$(DFT_TIMED_DIR)/capture_tables.svh: $(DFT_TIMED_DIR)/netlist.v tests/dft/bench_names.py
-	python3 tests/dft/bench_names.py capture $(DFT_DIR)/chains.txt $< $@
+$(DFT_TIMED_DIR)/capture_tables.svh: $(DFT_TIMED_DIR)/netlist.v $(DFT_DIR)/reference.v tests/dft/bench_names.py
+	python3 tests/dft/bench_names.py capture $(DFT_DIR)/chains.txt $< $@ --reference $(DFT_DIR)/reference.v
 
 # A run whose annotation left out an entry fails, even when its bench passed
 define dft_annotated
