@@ -93,7 +93,10 @@ flow-ci: $(BUILD)/4_1_global.odb
 # The test command: model tests, the ATPG program's own tests on its small
 # circuits, the bench with its mutants, the own bench
 # builds with the FIFO and SRAM wrapper checks, the flow through global
-# placement with its checks, and the early sign-off of that database.
+# placement with its checks, and the early sign-off of that database. Of
+# release 2.0 it runs the bench on the patched RTL, the observation checks and
+# the pinout check's bad input; coverage and mutants of the patched RTL run in
+# make signoff only.
 ci:
 	python3 -m pytest -q model
 	python3 -m pytest -q atpg
@@ -102,6 +105,10 @@ ci:
 	$(MAKE) --no-print-directory bench-macros
 	$(MAKE) --no-print-directory flow-ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_1_global.odb --out build/signoff/ci-early
+	$(MAKE) --no-print-directory eco-rtl
+	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench --out build/signoff/ci-$(ECO)
+	$(MAKE) --no-print-directory bench-observe
+	! python3 eco/pinout_check.py doc/pinout.rst tests/cases/eco_pinout/swapped_pads.rst
 
 # OWN BENCH BUILDS
 # The sign-off bench may not reach inside the design, so checks on internal

@@ -73,7 +73,7 @@ $(ECO_BUILD)/$(2).stamp: $(ECO_BUILD)/$(1).odb FORCE
 
 $(ECO_BUILD)/$(2).odb: $(ECO_BUILD)/$(2).stamp
 	rm -f $(ECO_BUILD)/reports/eco_drc_$(2).rpt $(ECO_BUILD)/reports/eco_drc_antenna$(5).rpt
-	$(ECO_ENV) SDC=$(ECO_SDC) ECO_IN=$(1).odb ECO_OUT=$(2).odb $(4) $(OPENROAD) $(3) > $(ECO_LOGS)/$(2).log 2>&1 \
+	$(ECO_ENV) SDC=$(ECO_SDC) ECO_IN=$(1).odb ECO_OUT=$(2).odb $(4) $(OPENROAD) $(firstword $(3)) > $(ECO_LOGS)/$(2).log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/$(2).log; exit 1)
 endef
 

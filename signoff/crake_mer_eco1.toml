@@ -93,6 +93,13 @@ modes = ["shift", "capture"]
 reason = "with test_mode high every reset synchronizer passes rst_n straight through, so the tester drives the reset of every flop directly, and the TAP and soft resets reach no flop"
 
 [[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+to = ["u_resets.request_observe*"]
+modes = ["capture"]
+reason = "in test mode tap_trst_n resets no flop, so the tester drives it as a capture input, steady from before the capture pulse, and only the request observation flop of the TAP link takes it"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_fe.u_cell_fifo.write_gray", "u_fe.u_cell_fifo.read_gray", "u_fe.u_result_fifo.write_gray", "u_fe.u_result_fifo.read_gray"]
 reason = "Gray-coded FIFO pointers, one bit changing per count, each bit through its own mer_sync"

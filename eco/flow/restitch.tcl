@@ -406,8 +406,8 @@ for {set k 1} {$k < $chain_count} {incr k} {
   set into($new_first) [list $new_sink]
 
   # Tail link from the new last flop, back along the walk. A latch on the link
-  # takes the new last flop's clock, and a link without one gets one where the
-  # clock now changes.
+  # takes the new last flop's clock, even where the link now stays within one
+  # clock, and a link without one gets one where the clock now changes.
   set start [lindex $tail_path [exclusive_start $tail_path]]
   $start disconnect
   set back {}
@@ -418,11 +418,10 @@ for {set k 1} {$k < $chain_count} {incr k} {
   set latch [path_lockup $tail_path]
   set tail_net [[$new_last findITerm Q] getNet]
   if {$latch ne ""} {
-    if {[needs_lockup $new_last $tail_flop]} {
-      set clock [$latch findITerm GATE_N]
-      $clock disconnect
-      $clock connect [launch_clock $new_last]
-    } else {
+    set clock [$latch findITerm GATE_N]
+    $clock disconnect
+    $clock connect [launch_clock $new_last]
+    if {![needs_lockup $new_last $tail_flop]} {
       note "lockup [$latch getName] kept on a link within one clock"
     }
   } elseif {[needs_lockup $new_last $tail_flop]} {
