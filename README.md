@@ -44,6 +44,24 @@ at the strobe that the program names, and the formal check proves all 1,255
 redundant classes and a sample of 20 untestable ones. The chain test, the first 8
 patterns and the last one pass with the slow and the fast SDF.
 
+Release 2.0 is in progress and not signed off. It adds observation points
+at the SRAM inputs and on the reset requests, a reset capture procedure,
+spare cells and antenna diodes as a full-layer ECO on release 1.0's routed
+database (`eco/`, `signoff/crake_mer_eco1.toml`); `rtl/` and release 1.0's
+scripts are unchanged. Landed so far: the RTL patch `eco/observe.patch`
+(the bench on the patched RTL passes 17 of 17 items with 98.3% lines, 95.3%
+branches and 28 of 30 mutants caught, an earlier tap order, run
+`build/signoff/eco1-bench`), its own check `make bench-observe` (13 runs
+pass, fails on a tap left off and on an open clock gate), the insertion stage
+and the repair rounds to GDS (run e1, `runs/e1_eco.rst`: setup +0.091 ns at
+slow, hold +0.042 ns at fast, utilization 52.6%, chains of 388 to 390 flops).
+Open: the crossings and frozen items of run e1 (mended in the scripts at
+85cb4d3, the stages not yet run again), the frozen exceptions and the
+`cells_moved` goal, the full sign-off of `crake_mer_eco1`, views, metrics,
+`make dft` and ATPG run a2 (the reset capture procedure and the spare cells
+in the ATPG program are not landed), the 97% coverage target, and the
+release run.
+
 ## Targets and results
 
 Each figure names the run that made it; run records are in `runs/`. Bench
