@@ -83,14 +83,15 @@ $(addprefix atpg-sim-fill-,$(ATPG_CHUNK_NUMBERS)): atpg-sim-fill-%: $(ATPG_SIM_D
 	  $$(python3 atpg/vectors.py select $(ATPG_VECTORS) --chunk $* $(ATPG_CHUNKS)))
 
 # FAULT INJECTION
-# A fixed-seed sample of detected faults for each mechanism, injected into
-# one copy of the netlist that the bench switches by fault number. Each fault
-# runs its own pattern and must miss at the strobe that faults.txt names.
-$(ATPG_SIM_DIR)/sample.txt: $(ATPG_RESULTS) $(DFT_DIR)/netlist.v tests/dft/atpg_inject.py
+# A fixed-seed sample of detected faults for each mechanism, the reset capture
+# and the observation flops among them, injected into one copy of the netlist
+# that the bench switches by fault number. Each fault runs its own pattern and
+# must miss at the strobe that faults.txt names.
+$(ATPG_SIM_DIR)/sample.txt: $(ATPG_RESULTS) $(DFT_DIR)/netlist.v tests/dft/atpg_inject.py atpg/crake_mer.json
 	@mkdir -p $(@D)
 	python3 tests/dft/atpg_inject.py sample --model $(ATPG_MODEL) --chains $(ATPG_CHAINS) --netlist $(DFT_DIR)/netlist.v \
-	  --results $(ATPG_RESULTS) --per-stratum $(ATPG_SAMPLE_PER_STRATUM) --seed $(ATPG_SAMPLE_SEED) \
-	  --minimum $(ATPG_SAMPLE_MINIMUM) --out $@
+	  --results $(ATPG_RESULTS) --patterns $(ATPG_PATTERNS) --setup atpg/crake_mer.json \
+	  --per-stratum $(ATPG_SAMPLE_PER_STRATUM) --seed $(ATPG_SAMPLE_SEED) --minimum $(ATPG_SAMPLE_MINIMUM) --out $@
 
 $(ATPG_SIM_DIR)/fault/netlist.v: $(ATPG_FAULT_LIST) $(ATPG_RESULTS) $(DFT_DIR)/netlist.v tests/dft/atpg_inject.py
 	@mkdir -p $(@D)
@@ -147,14 +148,15 @@ $(foreach corner,$(DFT_CORNERS),$(eval $(call atpg_timed,$(corner))))
 
 # BAD INPUTS
 # Each check is run once on an input made wrong on purpose and passes here
-# only when it fails there: one expected bit flipped, an expected 1 on a flop
-# that captures a macro's X read data, one load bit changed in the STIL, and
-# two confirmed faults named at another strobe.
+# only when it fails there: one expected bit flipped, in the first pattern and
+# in the first reset capture, an expected 1 on a flop that captures a macro's
+# X read data, one load bit changed in the STIL, and two confirmed faults named
+# at another strobe.
 ATPG_CASE_DIR ?= $(ATPG_SIM_DIR)/cases
 ATPG_CASE_FLOP ?= class_rdata[11]$$_DFF_P_
 
-.PHONY: atpg-case-flipped atpg-case-unknown atpg-case-stil atpg-case-observation
-atpg-cases: atpg-case-flipped atpg-case-unknown atpg-case-stil atpg-case-observation
+.PHONY: atpg-case-flipped atpg-case-reset atpg-case-unknown atpg-case-stil atpg-case-observation
+atpg-cases: atpg-case-flipped atpg-case-reset atpg-case-unknown atpg-case-stil atpg-case-observation
 
 # The miss line must name the edited cycle and output: fields 7 and 10
 define atpg_case_miss
@@ -170,6 +172,15 @@ atpg-case-flipped: $(ATPG_SIM_DIR)/atpg_tb.vvp $(ATPG_VECTORS)
 	  grep '^miss\|^ATPG' $(ATPG_CASE_DIR)/flipped.log; \
 	  test $$status -ne 0 && grep -q '^ATPG FAIL 1 misses in 1 patterns$$' $(ATPG_CASE_DIR)/flipped.log && \
 	  $(call atpg_case_miss,$(ATPG_CASE_DIR)/flipped.log,$$3,$$4,)
+
+atpg-case-reset: $(ATPG_SIM_DIR)/atpg_tb.vvp $(ATPG_VECTORS) $(ATPG_RESULTS)
+	@mkdir -p $(ATPG_CASE_DIR)
+	set -- $$(python3 tests/cases/atpg/bad_inputs.py flip $(ATPG_VECTORS) $(ATPG_CASE_DIR)/flipped_reset.txt \
+	  --pattern "$$(awk '$$1 == "pattern" && $$4 == "reset" { print $$2; exit }' $(ATPG_PATTERNS))"); \
+	  vvp -n $< +vectors=$(ATPG_CASE_DIR)/flipped_reset.txt $$1 $$2 > $(ATPG_CASE_DIR)/flipped_reset.log 2>&1; \
+	  status=$$?; grep '^miss\|^ATPG' $(ATPG_CASE_DIR)/flipped_reset.log; \
+	  test $$status -ne 0 && grep -q '^ATPG FAIL 1 misses in 1 patterns$$' $(ATPG_CASE_DIR)/flipped_reset.log && \
+	  $(call atpg_case_miss,$(ATPG_CASE_DIR)/flipped_reset.log,$$3,$$4,)
 
 atpg-case-unknown: $(ATPG_SIM_DIR)/atpg_tb.vvp $(ATPG_VECTORS) $(ATPG_RESULTS)
 	@mkdir -p $(ATPG_CASE_DIR)

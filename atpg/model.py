@@ -24,7 +24,7 @@ def plain(name):
 
 
 class Instance:
-    __slots__ = ("name", "cell", "nets", "nodes", "elem", "unit")
+    __slots__ = ("name", "cell", "nets", "nodes", "elem", "unit", "spare")
 
     def __init__(self, name, cell):
         self.name = name
@@ -33,6 +33,7 @@ class Instance:
         self.nodes = {}     # pin -> node
         self.elem = None
         self.unit = "top"
+        self.spare = False
 
 
 class Elem:
@@ -75,6 +76,9 @@ class Model:
         self.faults = []
         self.sites = []
         self.procedures = []
+        self.spares = []            # spare instances left out of the circuit
+        self.spare_nodes = set()
+        self.spares_in_use = []
 
     # NODES
 
@@ -190,6 +194,65 @@ class Model:
         self.port_order = [bit for bit, _ in module.port_bits()]
         self.resolve = resolve
 
+    # SPARE CELLS
+
+    def find_spares(self):
+        # A spare_ instance is left out only while every input is on a tie
+        # cell or a constant and every output is open or reaches other spares
+        # alone. A spare that a metal fix has wired in is an ordinary cell, so
+        # a spare flop in use must be on a chain like any other.
+        prefix = self.setup.get("spare_prefix")
+        if not prefix:
+            return
+        named = [instance for instance in self.instances
+                 if instance.name.startswith(prefix) and instance.cell.kind in STANDARD_KINDS]
+        driver_of = {}
+        loads = defaultdict(list)
+        for instance in self.instances:
+            for pin in instance.cell.outputs():
+                if instance.nets.get(pin) is not None:
+                    driver_of[instance.nets[pin]] = instance
+            for pin in instance.cell.inputs():
+                if instance.nets.get(pin) is not None:
+                    loads[instance.nets[pin]].append(instance)
+
+        def tied(net):
+            if net in ("1'b0", "1'b1"):
+                return True
+            return net in driver_of and driver_of[net].cell.kind == "tie"
+
+        kept = {id(instance) for instance in named}
+        changed = True
+        while changed:
+            changed = False
+            for instance in named:
+                if id(instance) not in kept:
+                    continue
+                inputs = [instance.nets[pin] for pin in instance.cell.inputs()]
+                outputs = [instance.nets[pin] for pin in instance.cell.outputs() if instance.nets[pin] is not None]
+                free = all(net is not None and tied(net) for net in inputs) and all(
+                    net not in self.ports and all(id(load) in kept for load in loads[net]) for net in outputs)
+                if not free:
+                    kept.discard(id(instance))
+                    changed = True
+        self.spares = [instance for instance in named if id(instance) in kept]
+        self.spares_in_use = [instance for instance in named if id(instance) not in kept]
+        for instance in self.spares:
+            instance.spare = True
+
+    def spare_summary(self):
+        if not self.spares and not self.spares_in_use:
+            return []
+        masters = Counter(instance.cell.name for instance in self.spares)
+        lines = [f"spare cells left out {len(self.spares)}: "
+                 + ", ".join(f"{name} {count}" for name, count in sorted(masters.items())),
+                 "  reason: inputs on tie cells and outputs open, so no fault of theirs can reach an "
+                 "observation; their pins stay in the fault list as tied (TI)"]
+        if self.spares_in_use:
+            lines.append(f"spare cells in use, modeled as ordinary cells {len(self.spares_in_use)}, for example "
+                         f"{self.spares_in_use[0].name}")
+        return lines
+
     # CELLS TO PRIMITIVES
 
     def expand(self):
@@ -239,6 +302,13 @@ class Model:
                         node = self.add("XS", name=f"{instance.name}/{pin}")
                         self.xs_counts["macro output"] += 1
                         instance.nodes[pin] = node
+                        drive(instance.nets[pin], node, (instance, pin))
+            elif instance.spare:
+                for pin in cell.outputs():
+                    node = self.add("XS", name=f"{instance.name}/{pin}")
+                    self.xs_counts["spare output"] += 1
+                    instance.nodes[pin] = node
+                    if instance.nets[pin] is not None:
                         drive(instance.nets[pin], node, (instance, pin))
             elif cell.kind != "pad_out":
                 for pin in cell.outputs():
@@ -290,7 +360,7 @@ class Model:
                 port = instance.nets[next(iter(cell.pad_pins))]
                 self.pos.append((port, instance.nodes[pin]))
                 continue
-            if kind == "passive":
+            if kind == "passive" or instance.spare:
                 continue
 
             elem = None
@@ -664,7 +734,9 @@ class Model:
 
         # stems with a single branch, and antenna pins. An antenna on a net
         # whose driver is no fault site (a macro output) takes its stuck value
-        # on the net's node itself, since its pin is that net.
+        # on the net's node itself, since its pin is that net. No class spans
+        # a spare cell and an ordinary one, so that a spare's class stays tied.
+        self.spare_nodes = {node for instance in self.spares for node in instance.nodes.values()}
         redirect = {}
         for net, sinks in self.sinks.items():
             stem_node = self.driver.get(net)
@@ -682,7 +754,9 @@ class Model:
                     continue
                 instance, pin = sink
                 node = instance.nodes[pin]
-                if instance.cell.kind == "passive":
+                if (node in self.spare_nodes) != (stem_node in self.spare_nodes):
+                    blocked = True
+                elif instance.cell.kind == "passive":
                     for value in (0, 1):
                         union(fid(stem_node, value), fid(node, value))
                 elif node in index_of:
@@ -718,13 +792,31 @@ class Model:
             if name not in clocks:
                 raise ModelError(f"capture clock {name} is not in clocks")
 
-        capture = ["init P"]
-        capture += [f"pi {name} {value}" for name, value in hold.items()]
-        capture += [f"pi {name} 0" for name in clocks]
-        capture += [f"pi {name} P" for name in pi_names if name not in hold and name not in clocks]
+        start = ["init P"]
+        start += [f"pi {name} {value}" for name, value in hold.items()]
+        start += [f"pi {name} 0" for name in clocks]
+        start += [f"pi {name} P" for name in pi_names if name not in hold and name not in clocks]
+        capture = list(start)
         for clock in setup["capture_order"]:
             capture += [f"event {clock}:rise", f"event {clock}:fall", f"strobe {clock}"]
         capture.append("unload")
+        procedures = [("capture", capture)]
+
+        # The reset capture pulses held inputs with every clock stopped. Each
+        # edgeless event is a tester cycle of its own, in which the
+        # asynchronous clears and presets act: the load's inputs, the pulse,
+        # and the release.
+        pulse = setup.get("reset_capture")
+        if pulse:
+            for name, value in pulse.items():
+                if name not in hold:
+                    raise ModelError(f"reset capture pulses {name}, which is not a held input")
+                if value not in (0, 1) or value == hold[name]:
+                    raise ModelError(f"reset capture pulses {name} to {value}, its held value is {hold[name]}")
+            reset = start + ["event"]
+            reset += [f"pi {name} {value}" for name, value in pulse.items()] + ["event"]
+            reset += [f"pi {name} {hold[name]}" for name in pulse] + ["event", "unload"]
+            procedures.append(("reset", reset))
 
         levels = dict(hold)
         levels.update(shift)
@@ -747,7 +839,7 @@ class Model:
                 chaintest.append("event " + " ".join(f"{clock}:rise" for clock in clocks))
                 chaintest.append("event " + " ".join(f"{clock}:fall" for clock in clocks))
             chaintest.append(f"strobe cycle{cycle}")
-        self.procedures = [("capture", capture), ("chaintest", chaintest)]
+        self.procedures = procedures + [("chaintest", chaintest)]
         self.longest = longest
 
     # OUTPUT
@@ -784,6 +876,9 @@ class Model:
         for chain in self.chains:
             members = " ".join(str(elem_id[id(elem)]) for elem in chain["members"])
             lines.append(f"chain {chain['index']} {chain['in']} {chain['out']} {members}")
+        for instance in self.spares:
+            nodes = " ".join(str(node) for node in sorted(instance.nodes.values()))
+            lines.append(f"spare {instance.name} {instance.cell.name} {nodes}")
         lines += [f"fault {number} {node} {value} {rep} {unit}"
                   for number, node, value, rep, unit in self.faults]
         for name, steps in self.procedures:
@@ -824,6 +919,7 @@ class Model:
                      + ", ".join(f"{kind} {count}" for kind, count in sorted(self.xs_counts.items())))
         lines.append(f"chains {len(self.chains)}, longest {self.longest} flops, "
                      f"chain test {2 * self.longest + 4} cycles")
+        lines += self.spare_summary()
         representatives = {rep for _, _, _, rep, _ in self.faults}
         lines.append(f"faults {len(self.faults)} uncollapsed, {len(representatives)} collapsed")
         by_unit = Counter(unit for _, _, _, _, unit in self.faults)
@@ -861,6 +957,10 @@ def load_setup(path):
             raise ModelError(f"{path}: setup has no {key}")
     if not setup["flush"] or set(setup["flush"]) - {"0", "1"}:
         raise ModelError(f"{path}: flush must be a string of 0 and 1")
+    if "spare_prefix" in setup and (not isinstance(setup["spare_prefix"], str) or not setup["spare_prefix"]):
+        raise ModelError(f"{path}: spare_prefix must be a name prefix")
+    if "reset_capture" in setup and (not isinstance(setup["reset_capture"], dict) or not setup["reset_capture"]):
+        raise ModelError(f"{path}: reset_capture must map held inputs to their pulse values")
     return setup
 
 
@@ -882,6 +982,7 @@ def build(netlist, chains, setup, cells=None):
         cells = read_libraries(liberty_paths(setup))
     model = Model(setup, cells)
     model.read(netlist)
+    model.find_spares()
     model.expand()
     model.levelize()
     model.trace_clocks()

@@ -16,7 +16,7 @@ SRAM_LIBERTY = [os.path.join(KIT, "sg13g2_sram/lib/RM_IHPSG13_1P_%s_c2_bm_bist_t
                 for size in ("1024x64", "1024x32", "256x32")]
 
 CLOCKS = ["fe_clk", "core_clk", "ring_clk", "tap_tck"]
-HOLD = {"test_mode": 1, "rst_n": 1, "tap_trst_n": 1, "scan_en": 0}
+HOLD = {"test_mode": 1, "rst_n": 1, "scan_en": 0}
 CLASS_MODEL = {"RE": "relaxed", "UT": "held-frame"}
 CLASSES = ("DC", "DR", "DS", "TI", "RE", "UT", "ML", "AB", "ND")
 REPORT_INPUTS = 24
@@ -442,16 +442,21 @@ class Design:
         return sorted(pin for pin in used if pin in instance.pins)
 
     # Clock paths run from a clock's p2c through buffers, inverters and
-    # clock gates to a flop's or a macro's clock pin.
+    # clock gates to a flop's or a macro's clock pin. A flop whose clock pin
+    # is on a tie cell (a spare) is never clocked and never observed.
     def trace_clocks(self):
         self.clock_path = {}
         self.clock_gates = {}
+        self.unclocked = set()
         targets = []
         for name in self.netlist.order:
             instance = self.instances[name]
             cell = self.cells[instance.cell]
             if cell.kind == "ff":
                 clocked = expression_names(cell.storage.attributes["clocked_on"])
+                if all(self.tied(instance.pins.get(pin)) for pin in clocked):
+                    self.unclocked.add(name)
+                    continue
                 targets += [(name, pin) for pin in clocked]
             if cell.kind == "macro":
                 targets += [(name, pin) for pin in instance.pins if pin.endswith("CLK")]
@@ -505,6 +510,12 @@ class Design:
         for target, gates in self.clock_gates.items():
             for gate in gates:
                 self.behind_gate.setdefault(gate, []).append(target)
+
+    def tied(self, net):
+        if net is None or net not in self.driver:
+            return net is not None and net.startswith("1'b")
+        cell = self.cells[self.instances[self.driver[net][0]].cell]
+        return cell.kind == "comb" and "input" not in cell.pins.values()
 
     def site(self, name):
         if "/" not in name:
@@ -564,7 +575,7 @@ class Design:
             if cell.kind == "table":
                 for target in self.behind_gate.get(name, []):
                     found.add(("enable", target))
-            elif cell.kind == "ff" and pin in self.storage_pins(instance):
+            elif cell.kind == "ff" and pin in self.storage_pins(instance) and name not in self.unclocked:
                 found.add(("ff", name))
             elif cell.kind == "macro":
                 found.add(("macro", name, pin))

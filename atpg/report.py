@@ -4,6 +4,8 @@ import json
 from collections import Counter, defaultdict
 from pathlib import Path
 
+from vectors import procedure_cycles
+
 CLASSES = ["DC", "DR", "DS", "TI", "RE", "UT", "ML", "AB", "ND"]
 CLASS_TITLES = {
     "DC": "detected by the chain test",
@@ -19,13 +21,14 @@ CLASS_TITLES = {
 DETECTED = {"DC", "DR", "DS"}
 PROVEN = {"TI", "RE"}
 CYCLE_NS = 40.0
-CAPTURE_CYCLES = 4
 BIST_US = 130.0
+RESET_GROUPS = ["RESET_B pins of the flops", "rst_n reset tree", "soft resets", "tap_trst_n tree",
+                "observation logic", "in front of macro inputs"]
 
 
 # MODEL GRAPH
 def read_model(path):
-    nodes, names, pis, elems, pos, macro_ins = [], {}, {}, [], [], []
+    nodes, names, pis, elems, pos, macro_ins, spares = [], {}, {}, [], [], [], []
     procedures, current = {}, None
     for line in open(path):
         fields = line.split()
@@ -50,16 +53,22 @@ def read_model(path):
             elems.append(fields)
         elif key == "macroin":
             macro_ins.append(int(fields[1]))
+        elif key == "spare":
+            spares.append((fields[1], fields[2]))
         elif key == "proc":
             current = fields[1]
             procedures[current] = []
-    return nodes, names, pis, elems, pos, macro_ins, procedures
+    return nodes, names, pis, elems, pos, macro_ins, procedures, spares
 
 
-def pin_groups(model, held):
+def is_observation(name, texts):
+    return any(text in name for text in texts)
+
+
+def pin_groups(model, held, observation):
     """Per node: the held inputs in its fanin, whether a state is in its fanin,
-    and whether every path from it ends at a clear or preset"""
-    nodes, names, pis, elems, pos, macro_ins, _ = model
+    and what its paths end at"""
+    nodes, names, pis, elems, pos, macro_ins, _, _ = model
     count = len(nodes)
     held_bit = {pis[name]: 1 << index for index, name in enumerate(held) if name in pis}
     fanin_mask = [0] * count
@@ -77,10 +86,12 @@ def pin_groups(model, held):
         has_state[node] = state
         has_unknown[node] = unknown
 
-    # 1 reaches a clear or preset, 2 a flop, latch or output, 4 a macro input
+    # 1 reaches a clear or preset, 2 a flop, latch or output, 4 a macro input,
+    # 8 an observation flop's data or enable
     reach = [0] * count
     for fields in elems:
-        for index, kind in ((3, 2), (4, 2), (5, 1), (6, 1)):
+        data = 8 if is_observation(fields[11], observation) else 2
+        for index, kind in ((3, data), (4, data), (5, 1), (6, 1)):
             if fields[index] != "-":
                 reach[int(fields[index])] |= kind
     for node in pos:
@@ -106,6 +117,27 @@ def macro_group(node, graph):
     if has_unknown[node]:
         return "behind macro outputs, also feeding macro inputs"
     return "other"
+
+
+# Every fault by its place in the reset and observation logic, whatever its
+# class, so that runs before and after a change of those parts compare
+def place_of(site, node, graph, held, observation):
+    fanin_mask, has_state, reach, _ = graph
+    name, pin = site[1], site[3]
+    bits = {name: 1 << index for index, name in enumerate(held)}
+    if is_observation(name.rsplit("/", 1)[0], observation) or reach[node] == 8:
+        return "observation logic"
+    if reach[node] & 1 and not reach[node] & 2:
+        if fanin_mask[node] & bits.get("tap_trst_n", 0):
+            return "tap_trst_n tree"
+        if pin == "RESET_B":
+            return "RESET_B pins of the flops"
+        if has_state[node]:
+            return "soft resets"
+        return "rst_n reset tree"
+    if reach[node] & 4 and not reach[node] & 3:
+        return "in front of macro inputs"
+    return None
 
 
 def group_of(site, node, graph, held):
@@ -143,10 +175,11 @@ def main():
     args = parser.parse_args()
     out = Path(args.out)
     setup = json.load(open(args.setup))
-    held = list(setup["hold"])
+    held = list(dict.fromkeys(list(setup["hold"]) + list(setup["shift"]) + list(setup.get("reset_capture", {}))))
+    observation = setup.get("observation", [])
 
     model = read_model(out / "model.txt")
-    graph = pin_groups(model, held)
+    graph = pin_groups(model, held, observation)
     sites = {}
     for line in open(out / "sites.txt"):
         fields = line.split()
@@ -156,11 +189,21 @@ def main():
         if line.startswith("fault "):
             _, fid, node, value, rep, unit = line.split()
             faults.append((int(fid), int(node), int(value), int(rep), unit))
-    classes, notes = {}, {}
+    classes, notes, detecting = {}, {}, {}
     for line in open(out / "faults.txt"):
-        fid, cls, pattern, observation, carried = line.split()
+        fid, cls, pattern, seen_at, carried = line.split()
         classes[int(fid)] = cls
-        notes[int(fid)] = observation
+        notes[int(fid)] = seen_at
+        detecting[int(fid)] = pattern
+
+    patterns = Counter()
+    reset_patterns = set()
+    for line in open(out / "patterns.txt"):
+        if line.startswith("pattern "):
+            fields = line.split()
+            patterns[fields[2]] += 1
+            if fields[3:] == ["reset"]:
+                reset_patterns.add(fields[1])
     engine = {}
     for line in open(out / "engine.txt"):
         key, value = line.split()
@@ -173,13 +216,23 @@ def main():
     by_unit = defaultdict(Counter)
     groups = Counter()
     macro_groups = Counter()
+    places = defaultdict(Counter)
     chain_proofs = 0
+    reset_detected = 0
+    spare_faults = 0
     for fid, node, value, rep, unit in faults:
         cls = classes[rep]
         total[cls] += 1
         by_unit[unit][cls] += 1
         if fid == rep:
             collapsed[cls] += 1
+        by_reset = cls in DETECTED and detecting[rep] in reset_patterns
+        reset_detected += by_reset
+        spare_faults += cls == "TI" and notes[rep] == "spare"
+        place = place_of(sites[fid], node, graph, held, observation)
+        if place:
+            places[place][cls] += 1
+            places[place]["reset"] += by_reset
         if cls == "UT":
             if notes[rep].startswith("order"):
                 groups["capture order and clock edges"] += 1
@@ -192,10 +245,6 @@ def main():
     if total["ND"]:
         raise SystemExit(f"report: {total['ND']} faults without a class")
 
-    patterns = Counter()
-    for line in open(out / "patterns.txt"):
-        if line.startswith("pattern "):
-            patterns[line.split()[2]] += 1
     pattern_hash = hashlib.sha256(open(out / "patterns.txt", "rb").read()).hexdigest()
     pattern_count = sum(patterns.values())
     chain_cycles = sum(1 for step in model[6]["chaintest"] if step[0] == "strobe")
@@ -204,8 +253,13 @@ def main():
         if line.startswith("chain "):
             chain_lengths[int(line.split()[1])] = len(line.split()) - 4
     longest = max(chain_lengths.values())
-    # scan_en cycle, shift, scan_en cycle, one capture cycle per clock, then the last unload
-    pattern_cycles = pattern_count * (1 + longest + 1 + CAPTURE_CYCLES) + 1 + longest
+    # Each pattern: the scan_en cycle and the shift, its procedure's cycles,
+    # then the last unload
+    enable = next(name for name in setup["hold"] if name in setup["shift"])
+    capture_cycles = len(procedure_cycles(model[6]["capture"], "capture", enable))
+    reset_cycles = len(procedure_cycles(model[6]["reset"], "reset", enable)) if "reset" in model[6] else 0
+    pattern_cycles = (pattern_count * (1 + longest) + (pattern_count - len(reset_patterns)) * capture_cycles
+                      + len(reset_patterns) * reset_cycles + 1 + longest)
     scan_us = (chain_cycles + pattern_cycles) * CYCLE_NS / 1000.0
 
     def coverage(counter):
@@ -227,6 +281,7 @@ def main():
         "patterns": pattern_count,
         "random_patterns": patterns["random"],
         "sat_patterns": patterns["sat"],
+        "reset_patterns": len(reset_patterns),
         "masked_bits": int(engine["masked_bits"]),
         "pattern_sha256": pattern_hash,
     }
@@ -272,12 +327,38 @@ def main():
     for group, count in sorted(macro_groups.items(), key=lambda item: -item[1]):
         lines.append(f"{group:<48}  {count:>8,}")
     lines += ["================================================  ========", ""]
+    lines += ["Faults of the reset and observation logic, every class (uncollapsed):", ""]
+    lines += ["==========================  ======  ======  ======  ======  ======  ======  =======",
+              "place                       faults  DC      DR+DS   reset   UT      ML      TI+RE",
+              "==========================  ======  ======  ======  ======  ======  ======  ======="]
+    for place in RESET_GROUPS:
+        counter = places[place]
+        count = sum(counter[c] for c in CLASSES)
+        lines.append(f"{place:<26}  {count:>6,}  {counter['DC']:>6,}  {counter['DR'] + counter['DS']:>6,}  "
+                     f"{counter['reset']:>6,}  {counter['UT']:>6,}  {counter['ML']:>6,}  "
+                     f"{counter['TI'] + counter['RE']:>7,}")
+    lines += ["==========================  ======  ======  ======  ======  ======  ======  =======", ""]
+    lines += ["The reset column counts the faults first detected by a reset capture pattern. A place counts "
+              "where every path from the pin ends at a flop's clear or preset (the reset rows), at an "
+              "observation flop, or at a macro input."]
+    lines.append("")
+    if reset_patterns:
+        lines += ["Each reset capture pulses " + ", ".join(f"``{name}``" for name in setup["reset_capture"])
+                  + " with every clock stopped, so recovery and removal of the release against the next "
+                  "clock edge are not exercised.", ""]
+    spares = Counter(cell for name, cell in model[7])
+    if spares:
+        lines += [f"Spare cells left out of the circuit: {len(model[7]):,} "
+                  f"({', '.join(f'{cell} {count}' for cell, count in sorted(spares.items()))}). "
+                  f"Their inputs are on tie cells and their outputs are open, so no fault of theirs can reach an "
+                  f"observation, and their {spare_faults:,} pin faults are tied (TI).", ""]
     lines += ["==================================  ==================",
               "item                                value",
               "==================================  =================="]
     items = [
         ("chain test faults proven by SAT", f"{chain_proofs:,} of {total['DC']:,}"),
         ("patterns (random + SAT)", f"{pattern_count:,} ({patterns['random']:,} + {patterns['sat']:,})"),
+        ("reset capture patterns", f"{len(reset_patterns):,}, first detecting {reset_detected:,} faults"),
         ("chain test cycles", f"{chain_cycles:,}"),
         ("pattern cycles", f"{pattern_cycles:,}"),
         ("scan test time at 25 MHz", f"{scan_us / 1000:.2f} ms"),

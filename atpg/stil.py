@@ -4,6 +4,7 @@ from vectors import CLOCK_FALL, DRIVE, PERIOD, STROBE, fail
 
 TABLE = "scan_cycle"
 EXPECT = {"0": "L", "1": "H", "X": "X"}
+STIL_PROCEDURE = {"capture": "capture", "reset": "reset_capture"}
 
 
 def quoted(name):
@@ -16,6 +17,12 @@ def group(names):
 
 def repeat(count, character):
     return f"\\r{count} {character}" if count > 1 else character
+
+
+def values(characters):
+    if len(set(characters)) == 1:
+        return repeat(len(characters), characters[0])
+    return "".join(characters)
 
 
 # WRITER
@@ -38,6 +45,7 @@ class Writer:
         self.other_outputs = [name for name in tester.outputs if name not in self.scan_out]
         self.capture_inputs = tester.capture_inputs
         self.capture_fixed = [name for name in self.data if name not in self.capture_inputs]
+        self.shift_values = [tester.shift_level[name] for name in self.shift_data]
         self.pattern_open = False
         self.write_header()
 
@@ -128,6 +136,36 @@ class Writer:
     def setup_values(self):
         return {name: self.tester.model.holds[name] for name in self.static}
 
+    def write_capture(self, stil_name, cycles):
+        tester = self.tester
+        outputs = len(tester.outputs)
+        clocks_off = "0" * len(self.clocks)
+        self.line(f'"{stil_name}" {{', 1)
+        self.line(f'W "{TABLE}";', 2)
+        for number, cycle in enumerate(cycles):
+            parts = []
+            if number == 0:
+                parts.append(f"{quoted(tester.enable)}={cycle['drive'][tester.enable]};")
+                parts.append(f'"_clocks"={clocks_off};')
+                if self.capture_inputs:
+                    parts.append(f'"_pi"={repeat(len(self.capture_inputs), "#")};')
+                for name in self.capture_fixed:
+                    value = cycle["drive"].get(name, "0")
+                    parts.append(f"{quoted(name)}={'0' if value == 'X' else value};")
+            else:
+                if cycle["pulse"] and cycle["drive"]:
+                    fail(f"procedure {stil_name} changes an input between pulses, which the STIL writer does not take")
+                for name, value in cycle["drive"].items():
+                    if tester.timing[name] != "static" or value not in "01":
+                        fail(f"procedure {stil_name} sets {name} to {value} after its first cycle, which the STIL "
+                             f"writer does not take")
+                    parts.append(f"{quoted(name)}={value};")
+                parts.append('"_clocks"=' + "".join("P" if name in cycle["pulse"] else "0" for name in self.clocks)
+                             + ";")
+            parts.append(f'"_po"={repeat(outputs, "#" if cycle["strobe"] else "X")};')
+            self.line("V { " + " ".join(parts) + " }", 2)
+        self.line("}", 1)
+
     def write_procedures(self):
         tester = self.tester
         scan_count = len(self.scan_in)
@@ -139,7 +177,7 @@ class Writer:
         self.line(f'W "{TABLE}";', 2)
         parts = [f"{quoted(tester.enable)}=1;", f'"_clocks"={clocks_off};']
         if self.shift_data:
-            parts.append(f'"_shift_data"={repeat(len(self.shift_data), "0")};')
+            parts.append(f'"_shift_data"={values(self.shift_values)};')
         parts += [f'"_si"={repeat(scan_count, "#")};', f'"_so"={repeat(scan_count, "#")};']
         if self.other_outputs:
             parts.append(f'"_other_outputs"={repeat(len(self.other_outputs), "X")};')
@@ -149,46 +187,31 @@ class Writer:
         self.line("}", 1)
 
         # One V for the cycle that releases the scan enable and applies the
-        # capture inputs, then one V for each capture pulse
-        self.line('"capture" {', 1)
-        self.line(f'W "{TABLE}";', 2)
-        outputs = len(tester.outputs)
-        for number, cycle in enumerate(tester.capture):
-            parts = []
-            if number == 0:
-                parts.append(f"{quoted(tester.enable)}={cycle['drive'][tester.enable]};")
-                parts.append(f'"_clocks"={clocks_off};')
-                if self.capture_inputs:
-                    parts.append(f'"_pi"={repeat(len(self.capture_inputs), "#")};')
-                for name in self.capture_fixed:
-                    value = cycle["drive"].get(name, "0")
-                    parts.append(f"{quoted(name)}={'0' if value == 'X' else value};")
-            else:
-                if [name for name in cycle["drive"]]:
-                    fail("the capture procedure changes an input between pulses, which the STIL writer does not take")
-                parts.append('"_clocks"=' + "".join("P" if name in cycle["pulse"] else "0" for name in self.clocks)
-                             + ";")
-            parts.append(f'"_po"={repeat(outputs, "#" if cycle["strobe"] else "X")};')
-            self.line("V { " + " ".join(parts) + " }", 2)
-        self.line("}", 1)
+        # capture inputs, then one V for each capture pulse. The reset
+        # capture's later cycles pulse no clock and set the reset pins alone.
+        for procedure, cycles in tester.procedures.items():
+            self.write_capture(STIL_PROCEDURE[procedure], cycles)
         self.line("}")
         self.line()
 
+        outputs = len(tester.outputs)
         self.line("MacroDefs {")
         self.line('"test_setup" {', 1)
         self.line(f'W "{TABLE}";', 2)
         parts = []
         if self.static:
             parts.append('"_static"=' + "".join(self.setup_values()[name] for name in self.static) + ";")
+        setup = tester.base(tester.model.holds[tester.enable])
+        data = [setup[tester.input_column[name]] for name in self.data]
         parts += [f"{quoted(tester.enable)}={tester.model.holds[tester.enable]};", f'"_clocks"={clocks_off};',
-                  f'"_data"={repeat(len(self.data), "0")};', f'"_po"={repeat(outputs, "X")};']
+                  f'"_data"={values(data)};', f'"_po"={repeat(outputs, "X")};']
         self.line("V { " + " ".join(parts) + " }", 2)
         self.line("}", 1)
         self.line("}")
         self.line()
 
     # BLOCKS
-    def add(self, number, kind, name, cycles):
+    def add(self, number, kind, name, cycles, procedure=None):
         if kind == "setup":
             self.close_pattern()
             self.line(f'Pattern "{"chain_test" if number == 0 else "scan"}" {{')
@@ -206,7 +229,7 @@ class Writer:
         load = cycles[:self.tester.longest + 1]
         capture = cycles[self.tester.longest + 1:]
         self.load_unload(load, f"pattern {name}")
-        self.capture(capture, name)
+        self.capture(capture, name, procedure or "capture")
 
     def load_unload(self, cycles, label):
         tester = self.tester
@@ -229,34 +252,40 @@ class Writer:
             self.line(f"{quoted(name)}=" + "".join(EXPECT[cycle[3][outputs[name]]] for cycle in cycles) + ";", 2)
         self.line("}", 1)
 
-    def capture(self, cycles, name):
+    def capture(self, cycles, name, procedure):
         tester = self.tester
         column = tester.input_column
-        if len(cycles) != len(tester.capture):
-            fail(f"pattern {name}: {len(cycles)} capture cycles, the procedure has {len(tester.capture)}")
+        templates = tester.procedures[procedure]
+        if len(cycles) != len(templates):
+            fail(f"pattern {name}: {len(cycles)} capture cycles, the procedure {procedure} has {len(templates)}")
         first = cycles[0][2]
         others = [i for i, input_name in enumerate(self.inputs) if input_name not in self.clocks]
-        for t, ((kind, owner, drive, expect, label), template) in enumerate(zip(cycles, tester.capture)):
+        wanted = list(first)
+        for t, ((kind, owner, drive, expect, label), template) in enumerate(zip(cycles, templates)):
             for clock in self.clocks:
                 pulsed = "P" if clock in template["pulse"] else "0"
                 if drive[column[clock]] != pulsed:
                     fail(f"pattern {name}: capture cycle {t} pulses other clocks than the procedure")
-            if t > 0 and any(drive[i] != first[i] for i in others):
-                fail(f"pattern {name}: an input changes between capture pulses")
+            if t > 0:
+                for input_name, value in template["drive"].items():
+                    wanted[column[input_name]] = value
+            if any(drive[i] != wanted[i] for i in others):
+                fail(f"pattern {name}: an input changes in capture cycle {t}, where the procedure sets none")
             if template["strobe"] is None and set(expect) != {"X"}:
                 fail(f"pattern {name}: capture cycle {t} strobes where the procedure does not")
         for input_name in self.capture_fixed + [tester.enable] + self.static:
-            value = tester.capture[0]["drive"].get(input_name, tester.model.holds.get(input_name, "0"))
+            value = templates[0]["drive"].get(input_name, tester.model.holds.get(input_name, "0"))
             if first[column[input_name]] != ("0" if value == "X" else value):
-                fail(f"pattern {name}: {input_name} differs from the capture procedure")
+                fail(f"pattern {name}: {input_name} differs from the procedure {procedure}")
         data = "".join(first[column[input_name]] for input_name in self.capture_inputs)
         strobes = " ".join("".join(EXPECT[value] for value in cycle[3])
-                           for cycle, template in zip(cycles, tester.capture) if template["strobe"])
+                           for cycle, template in zip(cycles, templates) if template["strobe"])
         parts = []
         if self.capture_inputs:
             parts.append(f'"_pi"={data};')
-        parts.append(f'"_po"={strobes};')
-        self.line('Call "capture" { ' + " ".join(parts) + " }", 1)
+        if strobes:
+            parts.append(f'"_po"={strobes};')
+        self.line(f'Call "{STIL_PROCEDURE[procedure]}" {{ ' + " ".join(parts) + " }", 1)
 
     def close_pattern(self):
         if self.pattern_open:

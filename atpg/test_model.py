@@ -43,7 +43,7 @@ def build(tmp_path, cells, text, chains="", **changes):
 
 def read_model(path):
     result = {"nodes": [], "names": {}, "pi": {}, "po": {}, "elems": {}, "clockpaths": {},
-              "faults": [], "chains": [], "procedures": {}}
+              "faults": [], "chains": [], "procedures": {}, "spares": {}}
     lines = Path(path).read_text().splitlines()
     assert lines[0] == "crake-atpg-model 1"
     procedure = None
@@ -73,6 +73,8 @@ def read_model(path):
             result["faults"].append(tuple(int(f) if f.isdigit() else f for f in fields[1:]))
         elif kind == "chain":
             result["chains"].append(fields[1:])
+        elif kind == "spare":
+            result["spares"][fields[1]] = (fields[2], [int(f) for f in fields[3:]])
         elif kind == "proc":
             procedure = fields[1]
             result["procedures"][procedure] = []
@@ -371,6 +373,83 @@ def test_flop_missing_from_chains_is_an_error(tmp_path, cells):
     chains = SCAN_CHAINS.replace("flops 2", "flops 1").replace("  2 u_b.f2 clk fall 0\n", "")
     with pytest.raises(model.ModelError, match="1 flops are in no chain"):
         build(tmp_path, cells, SCAN, chains, **SCAN_SETUP)
+
+
+def test_reset_capture_procedure(tmp_path, cells):
+    circuit = build(tmp_path, cells, SCAN, SCAN_CHAINS, reset_capture={"rst_n": 0}, **SCAN_SETUP)
+    capture = circuit["procedures"]["capture"]
+    reset = circuit["procedures"]["reset"]
+    start = capture[:capture.index("event clk:rise")]
+    assert reset == start + ["event", "pi rst_n 0", "event", "pi rst_n 1", "event", "unload"]
+    assert "pi rst_n 1" in start and "pi clk 0" in start and "pi d P" in start
+
+
+def test_reset_capture_of_an_input_that_is_not_held_is_an_error(tmp_path, cells):
+    with pytest.raises(model.ModelError, match="d, which is not a held input"):
+        build(tmp_path, cells, SCAN, SCAN_CHAINS, reset_capture={"d": 0}, **SCAN_SETUP)
+    with pytest.raises(model.ModelError, match="its held value is 1"):
+        build(tmp_path, cells, SCAN, SCAN_CHAINS, reset_capture={"rst_n": 1}, **SCAN_SETUP)
+
+
+# SPARE CELLS
+
+SPARES = """
+module spares (clk, d, se, si, rst_n, so);
+ input clk;
+ input d;
+ input se;
+ input si;
+ input rst_n;
+ output so;
+ sg13g2_IOPadIn u_pad_clk (.p2c(clk_c), .pad(clk));
+ sg13g2_IOPadIn u_pad_d (.p2c(d_c), .pad(d));
+ sg13g2_IOPadIn u_pad_se (.p2c(se_c), .pad(se));
+ sg13g2_IOPadIn u_pad_si (.p2c(si_c), .pad(si));
+ sg13g2_IOPadIn u_pad_rst_n (.p2c(rst_c), .pad(rst_n));
+ sg13g2_IOPadOut16mA u_pad_so (.c2p(q), .pad(so));
+ sg13g2_sdfrbpq_1 \\u_a.f1  (.Q(q), .CLK(clk_c), .RESET_B(rst_c), .SCD(si_c), .D(mixed), .SCE(se_c));
+ sg13g2_tielo spare_0_tielo_0 (.L_LO(low0));
+ sg13g2_nor2_2 spare_0_nor2_0 (.A(low0), .B(low0), .Y(open0));
+ sg13g2_dfrbp_1 spare_0_dfrbp_0 (.CLK(low0), .D(low0), .RESET_B(low0), .Q(open1), .Q_N(open2));
+ sg13g2_tielo spare_1_tielo_0 (.L_LO(low1));
+ sg13g2_xor2_1 spare_1_xor2_0 (.A(low1), .B(d_c), .X(mixed));
+ sg13g2_inv_2 spare_1_inv_0 (.A(low1), .Y(open3));
+endmodule
+"""
+
+SPARE_CHAINS = """chain 0 in 0 si out 0 so flops 1 lockups 0 inverted 0
+  1 u_a.f1 clk rise 0
+"""
+
+
+def test_spare_cells_left_out(tmp_path, cells):
+    circuit = build(tmp_path, cells, SPARES, SPARE_CHAINS, spare_prefix="spare_", **SCAN_SETUP)
+
+    # Group 0 is unused. In group 1 the XOR drives the flop, so its tie cell
+    # has a load in use and stays in the circuit with the XOR; the inverter on
+    # the same tie is still unused.
+    assert set(circuit["spares"]) == {"spare_0_tielo_0", "spare_0_nor2_0", "spare_0_dfrbp_0", "spare_1_inv_0"}
+    assert circuit["spares"]["spare_0_dfrbp_0"][0] == "sg13g2_dfrbp_1"
+    assert set(circuit["elems"]) == {"u_a.f1"}
+    names = circuit["names"]
+    for pin in ("spare_0_dfrbp_0/Q", "spare_0_dfrbp_0/Q_N", "spare_0_nor2_0/Y", "spare_0_tielo_0/L_LO"):
+        assert circuit["nodes"][names[pin]][0] == "XS"
+    assert circuit["nodes"][names["spare_1_xor2_0/X"]][0] == "BUF"
+    assert circuit["nodes"][names["spare_1_tielo_0/L_LO"]][0] == "BUF"
+
+    # Both stuck values of every pin are in the fault list, and no class holds
+    # a spare pin and an ordinary one
+    spare_nodes = {node for cell, nodes in circuit["spares"].values() for node in nodes}
+    assert {names["spare_0_dfrbp_0/CLK"], names["spare_1_inv_0/A"]} <= spare_nodes
+    for members in classes(circuit).values():
+        kinds = {next(f[1] for f in circuit["faults"] if f[0] == fid) in spare_nodes for fid in members}
+        assert len(kinds) == 1
+    assert sum(1 for f in circuit["faults"] if f[1] in spare_nodes) == 2 * len(spare_nodes)
+
+
+def test_spare_flops_need_the_prefix(tmp_path, cells):
+    with pytest.raises(model.ModelError, match="spare_0_dfrbp_0/CLK is behind spare_0_tielo_0"):
+        build(tmp_path, cells, SPARES, SPARE_CHAINS, **SCAN_SETUP)
 
 
 def test_statetable_that_toggles_is_an_error():

@@ -51,7 +51,7 @@ def read_model(path, names=False, faults=False):
                 else:
                     model.procedures[procedure].append(fields)
                 continue
-            if keyword in ("node", "clockpath", "macroin", "macroclockpath"):
+            if keyword in ("node", "clockpath", "macroin", "macroclockpath", "spare"):
                 continue
             if keyword == "name":
                 if names:
@@ -125,7 +125,10 @@ def read_patterns(path, model, capture_inputs):
             continue
         where = f"{path}:{number}"
         if fields[0] == "pattern":
-            pattern = {"name": fields[1], "kind": fields[2], "in": None, "load": None, "strobes": [], "unload": None}
+            if len(fields) not in (3, 4) or fields[3:] not in ([], ["reset"]):
+                fail(f"{where}: pattern line not understood")
+            pattern = {"name": fields[1], "kind": fields[2], "procedure": "reset" if fields[3:] else "capture",
+                       "in": None, "load": None, "strobes": [], "unload": None}
         elif pattern is None:
             fail(f"{where}: {fields[0]} outside a pattern")
         elif fields[0] == "in":
@@ -168,21 +171,37 @@ def count_patterns(path):
 # first event, then one cycle for each rise event. The fall event of the same
 # clocks must follow in the same cycle (at 20 ns). Inputs set after an event
 # drive at 20 ns of that cycle and act at the next rise, as in the model. The
-# tester strobes at 30 ns, after the fall.
+# tester strobes at 30 ns, after the fall. An event without edges closes the
+# cycle without pulses that holds the inputs set before it, and the inputs
+# set after it open the next one: the clears and presets act inside the cycle.
 def procedure_cycles(steps, name, enable):
     prologue = {"pulse": (), "drive": {}, "strobe": None}
     cycles = [prologue]
     current = prologue
     rising = None
+    closed = False
     for step in steps:
         keyword = step[0]
         if keyword == "init" or keyword == "unload":
             continue
         if keyword == "pi":
+            if closed:
+                current = {"pulse": (), "drive": {}, "strobe": None}
+                cycles.append(current)
+                closed = False
             if step[1] == enable and current is not prologue:
-                fail(f"procedure {name} changes {enable} in a pulse cycle, where the tester cannot")
+                fail(f"procedure {name} changes {enable} after its first cycle, where the tester cannot")
             current["drive"][step[1]] = step[2]
+        elif keyword == "event" and len(step) == 1:
+            if rising is not None:
+                fail(f"procedure {name} has an event without edges inside a pulse")
+            if closed or current["pulse"]:
+                current = {"pulse": (), "drive": {}, "strobe": None}
+                cycles.append(current)
+            current["event"] = True
+            closed = True
         elif keyword == "event":
+            closed = False
             clocks, edges = zip(*(item.split(":") for item in step[1:]))
             if set(edges) == {"rise"}:
                 if rising is not None:
@@ -207,7 +226,7 @@ def procedure_cycles(steps, name, enable):
             fail(f"procedure {name} has an unknown step {keyword}")
     if rising is not None:
         fail(f"procedure {name} ends inside a pulse")
-    if not prologue["drive"] and prologue["strobe"] is None:
+    if not prologue["drive"] and prologue["strobe"] is None and not prologue.get("event"):
         cycles.pop(0)
     return cycles
 
@@ -262,17 +281,42 @@ class Tester:
         self.scan_inputs = [chain["in"] for chain in self.chains]
         self.scan_outputs = [chain["out"] for chain in self.chains]
 
-        # Capture procedure
-        capture = procedure_cycles(model.procedures["capture"], "capture", enable)
-        if not capture or capture[0]["pulse"] or capture[0]["drive"].get(enable) != model.holds[enable]:
-            fail(f"procedure capture must first set {enable} to {model.holds[enable]} in a cycle without pulses")
-        self.capture = capture
-        self.capture_inputs = [name for name in self.inputs if capture[0]["drive"].get(name) == "P"]
-        self.capture_labels = [cycle["strobe"] for cycle in capture if cycle["strobe"] is not None]
-        for name, value in model.holds.items():
-            if capture[0]["drive"].get(name, value) != value:
-                fail(f"procedure capture sets the held input {name} to {capture[0]['drive'][name]}")
+        # Pattern procedures: capture, and the reset capture where the model
+        # has one. Both take the same pattern inputs in their first cycle.
+        self.procedures = {}
+        self.labels = {}
+        for name in ("capture", "reset"):
+            if name not in model.procedures:
+                continue
+            cycles = procedure_cycles(model.procedures[name], name, enable)
+            if not cycles or cycles[0]["pulse"] or cycles[0]["drive"].get(enable) != model.holds[enable]:
+                fail(f"procedure {name} must first set {enable} to {model.holds[enable]} in a cycle without pulses")
+            for held, value in model.holds.items():
+                if cycles[0]["drive"].get(held, value) != value:
+                    fail(f"procedure {name} sets the held input {held} to {cycles[0]['drive'][held]}")
+            inputs = [pin for pin in self.inputs if cycles[0]["drive"].get(pin) == "P"]
+            if name == "reset" and inputs != self.capture_inputs:
+                fail("procedure reset takes other pattern inputs than capture")
+            if name == "reset" and any(cycle["pulse"] for cycle in cycles):
+                fail("procedure reset pulses a clock")
+            self.procedures[name] = cycles
+            self.labels[name] = [cycle["strobe"] for cycle in cycles if cycle["strobe"] is not None]
+            if name == "capture":
+                self.capture_inputs = inputs
+        labels = [label for name in self.labels for label in self.labels[name]]
+        if len(set(labels)) != len(labels):
+            fail("two strobes of the pattern procedures share a label")
+        self.capture = self.procedures["capture"]
+        self.capture_labels = self.labels["capture"]
         self.chaintest = procedure_cycles(model.procedures["chaintest"], "chaintest", enable)
+
+        # Shift levels: the chain test's first drive, which the model builds
+        # from the held and shift values with every other input at 0
+        first = self.chaintest[0]["drive"] if self.chaintest else {}
+        self.shift_level = {}
+        for name in self.inputs:
+            if self.timing[name] == "data" and name not in self.scan_inputs:
+                self.shift_level[name] = "1" if first.get(name) == "1" else "0"
 
     def base(self, enable_value):
         drive = []
@@ -283,7 +327,7 @@ class Tester:
             elif timing == "static":
                 drive.append(self.model.holds[name])
             else:
-                drive.append("0")
+                drive.append(self.shift_level.get(name, "0"))
         return drive
 
 
@@ -429,20 +473,25 @@ def load_block(tester, chains, load, name):
     return cycles
 
 
+# The first cycle of either procedure releases the scan enable; the later
+# cycles without pulses are those of the reset capture
 def capture_block(tester, chains, pattern, block):
+    procedure = pattern["procedure"]
+    if procedure not in tester.procedures:
+        fail(f"pattern {pattern['name']} needs procedure {procedure}, which the model lacks")
     values = dict(zip(tester.capture_inputs, pattern["in"]))
     strobes = dict(pattern["strobes"])
-    if [label for label, bits in pattern["strobes"]] != tester.capture_labels:
+    if [label for label, bits in pattern["strobes"]] != tester.labels[procedure]:
         fail(f"pattern {pattern['name']} strobes {[label for label, bits in pattern['strobes']]}, the procedure "
-             f"{tester.capture_labels}")
+             f"{tester.labels[procedure]}")
     cycles = []
-    for drive, cycle in procedure_block(tester, tester.capture, values, "0"):
+    for number, (drive, cycle) in enumerate(procedure_block(tester, tester.procedures[procedure], values, "0")):
         expect = "X" * len(tester.outputs)
         owner = -1
         if cycle["strobe"] is not None:
             expect = strobes[cycle["strobe"]]
             owner = block
-        kind = "capture" if cycle["pulse"] else "disable"
+        kind = "capture" if cycle["pulse"] else "disable" if number == 0 else "reset"
         cycles.append((kind, owner, "".join(drive), expect, cycle["strobe"] or "-"))
     chains.capture(pattern["unload"], block)
     return cycles
@@ -462,9 +511,11 @@ def blocks(tester, patterns_path, counts=None):
             expected = pattern["unload"] + "".join(bits for label, bits in pattern["strobes"])
             counts["masked"] += expected.count("X")
             counts["expected"] += len(expected)
+            counts["capture"] += len(tester.procedures.get(pattern["procedure"], []))
+            counts[pattern["procedure"]] += 1
         cycles = load_block(tester, chains, pattern["load"], f"pattern {pattern['name']}")
         cycles += capture_block(tester, chains, pattern, block)
-        yield ("pattern", pattern["name"], cycles)
+        yield ("pattern", pattern["name"], cycles, pattern["procedure"])
         block += 1
     yield ("unload", "unload", load_block(tester, chains, None, "unload"))
 
@@ -477,7 +528,7 @@ def write_vectors(tester, block_list, path, extra=None):
     index = []
     first = 0
     offset = 0
-    for number, (kind, name, cycles) in enumerate(block_list):
+    for number, (kind, name, cycles, *procedure) in enumerate(block_list):
         index.append((number, kind, name, first, len(cycles), offset))
         for kind_of_cycle, owner, drive, expect, label in cycles:
             line = f"v {kind_of_cycle} {owner} {drive} {expect} {label}\n"
@@ -485,7 +536,7 @@ def write_vectors(tester, block_list, path, extra=None):
             offset += len(line)
         first += len(cycles)
         if extra is not None:
-            extra(number, kind, name, cycles)
+            extra(number, kind, name, cycles, procedure[0] if procedure else None)
 
     # The last strobe that each block owns, which may lie in the next block
     last_owned = {}
@@ -574,7 +625,8 @@ def observation_point(tester, header, pattern, observation, chaintest):
         offsets = [i for i, cycle in enumerate(tester.chaintest) if cycle["strobe"] == fields[1]]
     else:
         block = named.get(("pattern", pattern))
-        offsets = [tester.longest + 1 + i for i, cycle in enumerate(tester.capture) if cycle["strobe"] == fields[1]]
+        offsets = [tester.longest + 1 + i for cycles in tester.procedures.values()
+                   for i, cycle in enumerate(cycles) if cycle["strobe"] == fields[1]]
     if block is None or len(offsets) != 1:
         return None
     return block["first"] + offsets[0], fields[2]
@@ -594,7 +646,7 @@ def write(arguments):
         sys.path.insert(0, str(Path(__file__).parent))
         import stil
         stil_writer = stil.Writer(tester, arguments.stil, Path(arguments.patterns).name)
-    counts = {"masked": 0, "expected": 0}
+    counts = {"masked": 0, "expected": 0, "capture": 0, "reset": 0}
     cycles, index = write_vectors(tester, blocks(tester, arguments.patterns, counts), arguments.vectors,
                                   stil_writer.add if stil_writer else None)
     if stil_writer:
@@ -602,11 +654,11 @@ def write(arguments):
     if len(index) != total + 4:
         fail(f"{arguments.patterns} holds {total} patterns, the vector file {len(index) - 4}")
     shift_cycles = sum(count for number, kind, name, start, count, position in index
-                       if kind in ("pattern", "unload")) - total * len(tester.capture)
+                       if kind in ("pattern", "unload")) - counts["capture"]
     chaintest = [count for number, kind, name, start, count, position in index if kind == "chaintest"][0]
-    print(f"ATPG vectors: {total} patterns and the chain test, {cycles} tester cycles "
-          f"({chaintest} chain test, {shift_cycles} scan load and unload, {total * len(tester.capture)} capture), "
-          f"{cycles * PERIOD / 1e6:.3f} ms at {1000 / PERIOD:.0f} MHz")
+    print(f"ATPG vectors: {total} patterns ({counts['reset']} of them reset captures) and the chain test, "
+          f"{cycles} tester cycles ({chaintest} chain test, {shift_cycles} scan load and unload, "
+          f"{counts['capture']} capture), {cycles * PERIOD / 1e6:.3f} ms at {1000 / PERIOD:.0f} MHz")
     print(f"ATPG vectors: {counts['expected']} expected bits in the unloads and capture strobes, "
           f"{counts['masked']} of them masked")
 

@@ -10,6 +10,7 @@
 #include <fstream>
 #include <iostream>
 #include <map>
+#include <memory>
 #include <stdexcept>
 #include <string>
 #include <thread>
@@ -50,6 +51,7 @@ struct FaultResult {
 struct Pattern {
   std::vector<int8_t> bits;  // pattern inputs, 0 or 1
   bool sat = false;
+  bool reset = false;        // applied by the reset procedure, else by capture
 };
 
 uint64_t splitmix(uint64_t &state) {
@@ -70,9 +72,9 @@ std::string observation_name(const Model &model, const Procedure &proc, const Re
   return "strobe:" + proc.steps[obs.step].label + ":" + model.po_names[obs.po];
 }
 
-PatternBlock make_block(const Model &model, const std::vector<Pattern> &patterns, size_t first) {
+PatternBlock make_block(const Model &model, const std::vector<Pattern> &patterns, size_t first, size_t count) {
   PatternBlock block;
-  block.count = int(std::min<size_t>(64, patterns.size() - first));
+  block.count = int(count);
   block.bits.assign(model.pattern_width(), 0);
   for (int lane = 0; lane < block.count; lane++) {
     const auto &bits = patterns[first + lane].bits;
@@ -80,6 +82,18 @@ PatternBlock make_block(const Model &model, const std::vector<Pattern> &patterns
       if (bits[i]) block.bits[i] |= 1ull << lane;
   }
   return block;
+}
+
+// Runs of at most 64 patterns of one procedure from first to end, as one
+// block each: visit(first, count)
+template <typename Visit>
+void for_each_block(const std::vector<Pattern> &patterns, size_t first, size_t end, Visit visit) {
+  while (first < end) {
+    size_t stop = first + 1;
+    while (stop < end && stop - first < 64 && patterns[stop].reset == patterns[first].reset) stop++;
+    visit(first, stop - first);
+    first = stop;
+  }
 }
 
 }  // namespace
@@ -129,6 +143,7 @@ int main(int argc, char **argv) {
   Model model = load_model(settings.model_path);
   const Procedure &capture = model.procedure("capture");
   const Procedure &chaintest = model.procedure("chaintest");
+  const Procedure *reset = model.find_procedure("reset");
   int width = model.pattern_width();
   std::vector<int> reps;
   for (int id = 0; id < int(model.faults.size()); id++)
@@ -137,7 +152,8 @@ int main(int argc, char **argv) {
   std::map<std::string, double> times;
   std::map<std::string, int64_t> counts;
   std::cerr << "model: " << model.nodes.size() << " nodes, " << model.elems.size() << " elements, " << model.faults.size()
-            << " faults, " << reps.size() << " collapsed, pattern width " << width << "\n";
+            << " faults, " << reps.size() << " collapsed, pattern width " << width
+            << (reset ? ", reset capture procedure" : "") << "\n";
 
   auto remaining = [&]() {
     std::vector<int> list;
@@ -151,6 +167,14 @@ int main(int argc, char **argv) {
   std::vector<int8_t> tied = tied_values(model);
   for (int id : reps)
     if (tied[model.faults[id].node] == int(model.faults[id].value)) results[id].cls = TI;
+  int64_t spare_faults = 0;
+  for (int id : reps)
+    if (model.spare_node[model.faults[id].node]) {
+      results[id].cls = TI;
+      results[id].observation = "spare";
+      spare_faults++;
+    }
+  counts["spare_classes"] = spare_faults;
   times["tied"] = seconds_since(phase_start);
 
   // CHAIN TEST
@@ -172,6 +196,12 @@ int main(int argc, char **argv) {
   // RANDOM PATTERNS
   phase_start = std::chrono::steady_clock::now();
   Simulator simulator(model, capture);
+  std::unique_ptr<Simulator> reset_simulator;
+  if (reset) reset_simulator = std::make_unique<Simulator>(model, *reset);
+  auto simulator_of = [&](const Pattern &pattern) -> Simulator & {
+    return pattern.reset ? *reset_simulator : simulator;
+  };
+  auto procedure_of = [&](const Pattern &pattern) -> const Procedure & { return pattern.reset ? *reset : capture; };
   std::vector<Pattern> patterns;
   uint64_t random_state = settings.seed;
   for (int block_index = 0; block_index < settings.random_blocks; block_index++) {
@@ -183,7 +213,7 @@ int main(int argc, char **argv) {
         for (int j = i; j < std::min(width, i + 64); j++) pattern.bits[j] = (word >> (j - i)) & 1;
       }
     }
-    PatternBlock block = make_block(model, block_patterns, 0);
+    PatternBlock block = make_block(model, block_patterns, 0, 64);
     simulator.good_simulate(block);
     std::vector<int> list = remaining();
     std::vector<Detection> detections = simulator.fault_simulate(list, settings.threads);
@@ -219,8 +249,11 @@ int main(int argc, char **argv) {
   // simulated against every remaining fault, in thread order, so that the
   // result does not depend on timing.
   phase_start = std::chrono::steady_clock::now();
-  std::vector<SatAtpg> solvers;
-  for (int t = 0; t < settings.threads; t++) solvers.emplace_back(model);
+  std::vector<SatAtpg> solvers, reset_solvers;
+  for (int t = 0; t < settings.threads; t++) {
+    solvers.emplace_back(model);
+    if (reset) reset_solvers.emplace_back(model, "reset");
+  }
   std::vector<uint8_t> targeted(model.faults.size(), 0);
 
   // Faults in id order sit side by side in the netlist and ask for the same
@@ -241,6 +274,7 @@ int main(int argc, char **argv) {
 
     struct ThreadOut {
       std::vector<Cube> cubes;
+      std::vector<Cube> reset_cubes;
       std::vector<std::pair<int, Class>> decided;
       std::vector<std::pair<int, std::string>> aborted;
       std::vector<std::pair<int, std::string>> notes;
@@ -252,8 +286,9 @@ int main(int argc, char **argv) {
       workers.emplace_back([&, t]() {
         size_t begin = round_size * t / settings.threads, end = round_size * (t + 1) / settings.threads;
         SatAtpg &solver = solvers[t];
+        SatAtpg *reset_solver = reset ? &reset_solvers[t] : nullptr;
         ThreadOut &out = outs[t];
-        std::vector<std::pair<int, Cube>> candidates;
+        std::vector<std::pair<int, Cube>> candidates, reset_candidates;
         for (size_t i = begin; i < end; i++) {
           int fault = list[i];
           targeted[fault] = 1;
@@ -263,8 +298,24 @@ int main(int argc, char **argv) {
             candidates.push_back({fault, cube});
             continue;
           }
+          // A fault that capture cannot test may still show after the reset
+          // pulse, and only UNSAT in both procedures goes on to the proofs
+          const char *where = "test";
+          if (reset_solver) {
+            Cube reset_cube(width, -1);
+            SatResult reset_result =
+                reset_solver->solve(fault, SatModel::TEST, settings.test_conflicts, &reset_cube, nullptr);
+            if (reset_result == SatResult::SAT) {
+              reset_candidates.push_back({fault, reset_cube});
+              continue;
+            }
+            if (reset_result == SatResult::ABORT && result != SatResult::ABORT) {
+              result = SatResult::ABORT;
+              where = "reset-test";
+            }
+          }
           if (result == SatResult::ABORT) {
-            out.aborted.push_back({fault, "test"});
+            out.aborted.push_back({fault, where});
             continue;
           }
           SatResult relaxed = solver.solve(fault, SatModel::RELAXED, settings.proof_conflicts, nullptr, nullptr);
@@ -277,8 +328,13 @@ int main(int argc, char **argv) {
             continue;
           }
           SatResult held = solver.solve(fault, SatModel::HELD, settings.proof_conflicts, nullptr, nullptr);
+          const char *held_where = "held";
+          if (held == SatResult::UNSAT && reset_solver) {
+            held = reset_solver->solve(fault, SatModel::HELD, settings.proof_conflicts, nullptr, nullptr);
+            held_where = "reset-held";
+          }
           if (held == SatResult::ABORT) {
-            out.aborted.push_back({fault, "held"});
+            out.aborted.push_back({fault, held_where});
           } else if (held == SatResult::SAT) {
             out.decided.push_back({fault, ML});
           } else {
@@ -307,50 +363,58 @@ int main(int argc, char **argv) {
         // Dynamic compaction: a cube that agrees with the pattern joins it
         // as it is, since every completion of a cube detects its fault, and
         // one that disagrees gets a new cube under the pattern's bits
-        std::vector<uint8_t> used(candidates.size(), 0);
-        for (size_t i = 0; i < candidates.size(); i++) {
-          if (used[i]) continue;
-          used[i] = 1;
-          Cube cube = candidates[i].second;
-          int tries = 0;
-          for (size_t j = i + 1; j < candidates.size() && tries < settings.merge_tries; j++) {
-            if (used[j]) continue;
-            const Cube &other = candidates[j].second;
-            bool agrees = true;
-            for (int k = 0; k < width && agrees; k++)
-              agrees = other[k] < 0 || cube[k] < 0 || other[k] == cube[k];
-            if (agrees) {
-              for (int k = 0; k < width; k++)
-                if (other[k] >= 0) cube[k] = other[k];
-              used[j] = 1;
-              continue;
+        auto compact = [&](const std::vector<std::pair<int, Cube>> &found, SatAtpg &merger, std::vector<Cube> &cubes) {
+          std::vector<uint8_t> used(found.size(), 0);
+          for (size_t i = 0; i < found.size(); i++) {
+            if (used[i]) continue;
+            used[i] = 1;
+            Cube cube = found[i].second;
+            int tries = 0;
+            for (size_t j = i + 1; j < found.size() && tries < settings.merge_tries; j++) {
+              if (used[j]) continue;
+              const Cube &other = found[j].second;
+              bool agrees = true;
+              for (int k = 0; k < width && agrees; k++)
+                agrees = other[k] < 0 || cube[k] < 0 || other[k] == cube[k];
+              if (agrees) {
+                for (int k = 0; k < width; k++)
+                  if (other[k] >= 0) cube[k] = other[k];
+                used[j] = 1;
+                continue;
+              }
+              tries++;
+              Cube merged = cube;
+              if (merger.solve(found[j].first, SatModel::TEST, settings.merge_conflicts, &merged, &cube) ==
+                  SatResult::SAT) {
+                cube = merged;
+                used[j] = 1;
+              }
             }
-            tries++;
-            Cube merged = cube;
-            if (solver.solve(candidates[j].first, SatModel::TEST, settings.merge_conflicts, &merged, &cube) ==
-                SatResult::SAT) {
-              cube = merged;
-              used[j] = 1;
-            }
+            cubes.push_back(cube);
           }
-          out.cubes.push_back(cube);
-        }
+        };
+        compact(candidates, solver, out.cubes);
+        if (reset_solver) compact(reset_candidates, *reset_solver, out.reset_cubes);
       });
     }
     for (auto &worker : workers) worker.join();
 
-    // Merge in thread order
+    // Merge in thread order, each thread's capture patterns before its reset
+    // patterns
     size_t first_new = patterns.size();
+    auto add_pattern = [&](const Cube &cube, bool is_reset) {
+      Pattern pattern;
+      pattern.sat = true;
+      pattern.reset = is_reset;
+      pattern.bits.resize(width);
+      uint64_t fill_state = settings.seed * 0x100000001B3ull + patterns.size();
+      for (int i = 0; i < width; i++)
+        pattern.bits[i] = cube[i] >= 0 ? cube[i] : int8_t(splitmix(fill_state) & 1);
+      patterns.push_back(pattern);
+    };
     for (int t = 0; t < settings.threads; t++) {
-      for (const Cube &cube : outs[t].cubes) {
-        Pattern pattern;
-        pattern.sat = true;
-        pattern.bits.resize(width);
-        uint64_t fill_state = settings.seed * 0x100000001B3ull + patterns.size();
-        for (int i = 0; i < width; i++)
-          pattern.bits[i] = cube[i] >= 0 ? cube[i] : int8_t(splitmix(fill_state) & 1);
-        patterns.push_back(pattern);
-      }
+      for (const Cube &cube : outs[t].cubes) add_pattern(cube, false);
+      for (const Cube &cube : outs[t].reset_cubes) add_pattern(cube, true);
       for (auto &[fault, cls] : outs[t].decided) results[fault].cls = cls;
       for (auto &[fault, note] : outs[t].notes) results[fault].observation = note;
       chain_aborts += outs[t].chain_aborts;
@@ -359,16 +423,17 @@ int main(int argc, char **argv) {
         results[fault].observation = where;
       }
     }
-    for (size_t first = first_new; first < patterns.size(); first += 64) {
-      simulator.good_simulate(make_block(model, patterns, first));
+    for_each_block(patterns, first_new, patterns.size(), [&](size_t first, size_t count) {
+      Simulator &block_simulator = simulator_of(patterns[first]);
+      block_simulator.good_simulate(make_block(model, patterns, first, count));
       std::vector<int> alive = remaining();
-      std::vector<Detection> detections = simulator.fault_simulate(alive, settings.threads);
+      std::vector<Detection> detections = block_simulator.fault_simulate(alive, settings.threads);
       for (size_t i = 0; i < alive.size(); i++)
         if (detections[i].lanes) {
           results[alive[i]].cls = DS;
           results[alive[i]].pattern = int(first) + detections[i].lane;
         }
-    }
+    });
     // A targeted fault that SAT found a pattern for must now be detected
     for (int id : list)
       if (targeted[id] && results[id].cls == NONE) sat_mismatches++;
@@ -391,18 +456,19 @@ int main(int argc, char **argv) {
   {
     std::vector<uint8_t> seen(model.faults.size(), 0);
     std::vector<Pattern> reversed(patterns.rbegin(), patterns.rend());
-    for (size_t first = 0; first < reversed.size(); first += 64) {
-      simulator.good_simulate(make_block(model, reversed, first));
+    for_each_block(reversed, 0, reversed.size(), [&](size_t first, size_t count) {
+      Simulator &block_simulator = simulator_of(reversed[first]);
+      block_simulator.good_simulate(make_block(model, reversed, first, count));
       std::vector<int> alive;
       for (int id : detected_faults)
         if (!seen[id]) alive.push_back(id);
-      std::vector<Detection> detections = simulator.fault_simulate(alive, settings.threads);
+      std::vector<Detection> detections = block_simulator.fault_simulate(alive, settings.threads);
       for (size_t i = 0; i < alive.size(); i++)
         if (detections[i].lanes) {
           seen[alive[i]] = 1;
           keep[patterns.size() - 1 - (first + detections[i].lane)] = 1;
         }
-    }
+    });
   }
   std::vector<Pattern> final_patterns;
   for (size_t i = 0; i < patterns.size(); i++)
@@ -421,16 +487,18 @@ int main(int argc, char **argv) {
     }
   std::ofstream pattern_file(settings.out + "/patterns.txt");
   int64_t masked = 0, strobed = 0, contradictions = 0;
-  for (size_t first = 0; first < patterns.size(); first += 64) {
-    PatternBlock block = make_block(model, patterns, first);
-    simulator.good_simulate(block);
-    const Response &response = simulator.response();
+  for_each_block(patterns, 0, patterns.size(), [&](size_t first, size_t count) {
+    Simulator &block_simulator = simulator_of(patterns[first]);
+    const Procedure &procedure = procedure_of(patterns[first]);
+    PatternBlock block = make_block(model, patterns, first, count);
+    block_simulator.good_simulate(block);
+    const Response &response = block_simulator.response();
     // Faults proven untestable are simulated too: a detection of one of them
     // is a defect of the program
     std::vector<int> alive;
     for (int id : reps)
       if (results[id].cls != DC && results[id].cls != DR && results[id].cls != DS) alive.push_back(id);
-    std::vector<Detection> detections = simulator.fault_simulate(alive, settings.threads);
+    std::vector<Detection> detections = block_simulator.fault_simulate(alive, settings.threads);
     for (size_t i = 0; i < alive.size(); i++)
       if (detections[i].lanes) {
         FaultResult &result = results[alive[i]];
@@ -442,12 +510,12 @@ int main(int argc, char **argv) {
         }
         result.cls = patterns[index].sat ? DS : DR;
         result.pattern = index;
-        result.observation = observation_name(model, capture, response, detections[i].observation);
+        result.observation = observation_name(model, procedure, response, detections[i].observation);
         result.carried = detections[i].carried;
       }
     for (int lane = 0; lane < block.count; lane++) {
       const Pattern &pattern = patterns[first + lane];
-      pattern_file << "pattern " << first + lane << (pattern.sat ? " sat\n" : " random\n");
+      pattern_file << "pattern " << first + lane << (pattern.sat ? " sat" : " random") << (pattern.reset ? " reset\n" : "\n");
       std::string in, load;
       for (size_t i = 0; i < model.pattern_pis.size(); i++) in += char('0' + pattern.bits[i]);
       for (size_t i = model.pattern_pis.size(); i < size_t(width); i++) load += char('0' + pattern.bits[i]);
@@ -456,7 +524,7 @@ int main(int argc, char **argv) {
       int current_step = -1;
       auto flush = [&]() {
         if (current_step < 0) return;
-        const Step &step = capture.steps[current_step];
+        const Step &step = procedure.steps[current_step];
         if (step.kind == StepKind::STROBE) pattern_file << "strobe " << step.label << " " << line << "\n";
         else pattern_file << "unload " << line << "\n";
         line.clear();
@@ -475,7 +543,7 @@ int main(int argc, char **argv) {
       flush();
       pattern_file << "end\n";
     }
-  }
+  });
   pattern_file.close();
   int64_t undecided = 0;
   for (int id : reps)
@@ -484,6 +552,7 @@ int main(int argc, char **argv) {
       undecided++;
     }
   counts["patterns"] = int64_t(patterns.size());
+  counts["reset_patterns"] = std::count_if(patterns.begin(), patterns.end(), [](const Pattern &p) { return p.reset; });
   counts["masked_bits"] = masked;
   counts["strobed_bits"] = strobed;
   counts["undetected_after_final"] = undecided;

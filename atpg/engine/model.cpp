@@ -22,9 +22,14 @@ int optional_node(const std::string &text) { return text == "-" ? -1 : std::stoi
 
 }  // namespace
 
-const Procedure &Model::procedure(const std::string &name) const {
+const Procedure *Model::find_procedure(const std::string &name) const {
   for (const auto &proc : procedures)
-    if (proc.name == name) return proc;
+    if (proc.name == name) return &proc;
+  return nullptr;
+}
+
+const Procedure &Model::procedure(const std::string &name) const {
+  if (const Procedure *proc = find_procedure(name)) return *proc;
   throw std::runtime_error("model has no procedure " + name);
 }
 
@@ -197,6 +202,13 @@ Model load_model(const std::string &path) {
       int elem;
       while (in >> elem) chain.elems.push_back(elem);
       model.chains.push_back(chain);
+    } else if (key == "spare") {
+      Spare spare;
+      in >> spare.name >> spare.cell;
+      if (!in) fail("short spare record");
+      int node;
+      while (in >> node) spare.nodes.push_back(node);
+      model.spares.push_back(spare);
     } else if (key == "fault") {
       int id, value;
       Fault fault;
@@ -238,6 +250,12 @@ Model load_model(const std::string &path) {
     for (int node : model.macro_ins[pin].clock_path) model.clock_path_macros[node].push_back(pin);
   for (auto &fault : model.faults)
     if (fault.node < 0 || fault.node >= count) throw std::runtime_error("fault on unknown node");
+  model.spare_node.assign(count, 0);
+  for (const Spare &spare : model.spares)
+    for (int node : spare.nodes) {
+      if (node < 0 || node >= count) throw std::runtime_error("spare " + spare.name + " on unknown node");
+      model.spare_node[node] = 1;
+    }
 
   const Procedure &capture = model.procedure("capture");
   std::vector<bool> pattern_pi(model.pi_names.size(), false);

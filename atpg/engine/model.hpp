@@ -51,6 +51,13 @@ struct Fault {
   std::string unit;
 };
 
+// A spare cell left out of the circuit: its pins carry faults, all tied
+struct Spare {
+  std::string name;
+  std::string cell;
+  std::vector<int> nodes;
+};
+
 enum class StepKind : uint8_t { INIT, PI, EVENT, STROBE, UNLOAD };
 
 // PI step values
@@ -88,6 +95,7 @@ struct Model {
   std::vector<Elem> elems;
   std::vector<MacroIn> macro_ins;
   std::vector<Chain> chains;
+  std::vector<Spare> spares;
   std::vector<Fault> faults;
   std::vector<Procedure> procedures;
 
@@ -98,9 +106,11 @@ struct Model {
   std::vector<int> pattern_pis;                  // pis set to P by capture, in pi order
   std::vector<std::vector<int>> clock_path_elems;   // per node: ffs whose clock path holds it
   std::vector<std::vector<int>> clock_path_macros;  // per node: macro_ins whose clock path holds it
+  std::vector<uint8_t> spare_node;               // per node: a pin of a spare cell
   int max_level = 0;
 
   const Procedure &procedure(const std::string &name) const;
+  const Procedure *find_procedure(const std::string &name) const;
   int pattern_width() const { return int(pattern_pis.size() + scan_elems.size()); }
 };
 

@@ -591,6 +591,7 @@ struct ChainItem {
 
 struct SatAtpg::Impl {
   const Model &model;
+  const Procedure &procedure;
   int node_count;
   int elem_count;
   SatStats stats;
@@ -613,6 +614,7 @@ struct SatAtpg::Impl {
   std::vector<uint8_t> observed_node; // bit 0: primary output, bit 1: macro input pin
   std::vector<uint8_t> is_clock_pi;
   std::vector<int8_t> held_value;     // pi: held value or -1
+  std::vector<uint8_t> pulsed;        // pi: held, but some pattern procedure sets it otherwise
   std::vector<uint8_t> latch_observable;  // elem: its update is observed in the single-frame models
   std::vector<uint8_t> feeds_blocker;     // node: a fault there observes every latch
 
@@ -658,11 +660,13 @@ struct SatAtpg::Impl {
   std::vector<Item> stack;
   std::vector<Rails> fanin_rails;
 
-  explicit Impl(const Model &m);
+  Impl(const Model &m, const std::string &procedure_name);
   void build_structure();
   void walk_procedure();
+  int setting_of(const std::vector<int8_t> &current);
+  void add_settings(const Procedure &other);
   void build_procedure_context(Context &ctx, bool macros);
-  void build_single_context(Context &ctx, bool hold);
+  void build_single_context(Context &ctx, bool hold, bool hold_pulsed = true);
   void find_observable_latches(const Context &ctx);
   void propagate_reach(std::vector<uint8_t> &targets) const;
 
@@ -752,16 +756,26 @@ struct SatAtpg::Impl {
 
 // STRUCTURE
 
-SatAtpg::Impl::Impl(const Model &m) : model(m) {
+SatAtpg::Impl::Impl(const Model &m, const std::string &procedure_name)
+    : model(m), procedure(m.procedure(procedure_name)) {
   node_count = int(model.nodes.size());
   elem_count = int(model.elems.size());
   build_structure();
   walk_procedure();
+  for (const Procedure &other : model.procedures)
+    if (&other != &procedure && other.name != "chaintest") add_settings(other);
+  if (setting_clocks.size() > 255) throw std::runtime_error("the procedures have more than 255 clock settings");
   build_procedure_context(test, false);
   build_procedure_context(held, true);
   build_single_context(relaxed, false);
   build_single_context(held_frame, true);
-  find_observable_latches(held_frame);
+  if (std::find(pulsed.begin(), pulsed.end(), 1) == pulsed.end()) {
+    find_observable_latches(held_frame);
+  } else {
+    Context latch_rule;
+    build_single_context(latch_rule, true, false);
+    find_observable_latches(latch_rule);
+  }
 
   node_stamp.assign(node_count, 0);
   node_slot.assign(node_count, 0);
@@ -783,6 +797,12 @@ void SatAtpg::Impl::build_structure() {
   for (int pi : model.clock_pi) is_clock_pi[pi] = 1;
   held_value.assign(model.pi_names.size(), -1);
   for (auto &hold : model.holds) held_value[hold.first] = int8_t(hold.second);
+  pulsed.assign(model.pi_names.size(), 0);
+  for (const Procedure &other : model.procedures)
+    if (other.name != "chaintest")
+      for (const Step &step : other.steps)
+        if (step.kind == StepKind::PI && held_value[step.pi] >= 0 && step.value != held_value[step.pi])
+          pulsed[step.pi] = 1;
 
   observed_node.assign(node_count, 0);
   for (int node : model.po_nodes) observed_node[node] |= 1;
@@ -809,10 +829,21 @@ void SatAtpg::Impl::propagate_reach(std::vector<uint8_t> &targets) const {
     for (int out : model.fanout[node]) targets[node] |= targets[out];
 }
 
-// Frames, events, strobes and unloads of the capture procedure, and the clock
-// setting of every frame that an event or a strobe evaluates
+// The clock setting of a frame, added when new
+int SatAtpg::Impl::setting_of(const std::vector<int8_t> &current) {
+  std::vector<int8_t> clocks;
+  for (int pi : model.clock_pi) clocks.push_back(current[pi]);
+  auto found = std::find(setting_clocks.begin(), setting_clocks.end(), clocks);
+  if (found != setting_clocks.end()) return int(found - setting_clocks.begin());
+  setting_clocks.push_back(clocks);
+  setting_strobed.push_back(0);
+  setting_events.push_back({});
+  return int(setting_clocks.size()) - 1;
+}
+
+// Frames, events, strobes and unloads of the procedure, and the clock setting
+// of every frame that an event or a strobe evaluates
 void SatAtpg::Impl::walk_procedure() {
-  const Procedure &procedure = model.procedure("capture");
   Context &ctx = test;
   ctx.frames = 0;
   std::vector<int8_t> current(model.pi_names.size(), VX);
@@ -829,16 +860,7 @@ void SatAtpg::Impl::walk_procedure() {
     }
     return ctx.frames - 1;
   };
-  auto setting_now = [&]() {
-    std::vector<int8_t> clocks;
-    for (int pi : model.clock_pi) clocks.push_back(current[pi]);
-    auto found = std::find(setting_clocks.begin(), setting_clocks.end(), clocks);
-    if (found != setting_clocks.end()) return int(found - setting_clocks.begin());
-    setting_clocks.push_back(clocks);
-    setting_strobed.push_back(0);
-    setting_events.push_back({});
-    return int(setting_clocks.size()) - 1;
-  };
+  auto setting_now = [&]() { return setting_of(current); };
   for (const Step &step : procedure.steps) {
     switch (step.kind) {
       case StepKind::INIT: init_pattern = step.value == VP; break;
@@ -874,10 +896,29 @@ void SatAtpg::Impl::walk_procedure() {
   }
   if (ctx.frames == 0) frame_now();
   ctx.epochs = epoch + 1;
-  if (ctx.frames > 255 || ctx.epochs > 255) throw std::runtime_error("capture has more than 255 frames");
-  if (setting_clocks.size() > 255) throw std::runtime_error("capture has more than 255 clock settings");
+  if (ctx.frames > 255 || ctx.epochs > 255) throw std::runtime_error(procedure.name + " has more than 255 frames");
   unloaded_epoch.assign(ctx.epochs, 0);
   for (int epoch : unload_epochs) unloaded_epoch[epoch] = 1;
+}
+
+// The single-frame models take the clock settings of every pattern procedure,
+// so that a redundancy proof holds for each of them
+void SatAtpg::Impl::add_settings(const Procedure &other) {
+  std::vector<int8_t> current(model.pi_names.size(), VX);
+  for (int pi : model.clock_pi) current[pi] = V0;
+  for (const Step &step : other.steps) {
+    if (step.kind == StepKind::STROBE) setting_strobed[setting_of(current)] = 1;
+    if (step.kind != StepKind::EVENT) continue;
+    int setting = setting_of(current);
+    uint64_t edges = 0;
+    for (const ClockEdge &edge : step.edges) {
+      if (edge.clock >= 32) throw std::runtime_error("more than 32 clocks");
+      edges |= uint64_t(1) << (2 * edge.clock + (edge.fall ? 1 : 0));
+      current[model.clock_pi[edge.clock]] = edge.fall ? V0 : V1;
+    }
+    std::vector<uint64_t> &following = setting_events[setting];
+    if (std::find(following.begin(), following.end(), edges) == following.end()) following.push_back(edges);
+  }
 }
 
 // Test and held: the frames of the procedure. Held has every macro output a
@@ -994,7 +1035,7 @@ void SatAtpg::Impl::build_procedure_context(Context &ctx, bool macros) {
 // Relaxed and held-frame: one frame for each clock setting, with every state,
 // macro output and input other than the clocks free (held-frame keeps the
 // held inputs at their values), the same variables in every setting
-void SatAtpg::Impl::build_single_context(Context &ctx, bool hold) {
+void SatAtpg::Impl::build_single_context(Context &ctx, bool hold, bool hold_pulsed) {
   int frames = int(setting_clocks.size());
   ctx.single = true;
   ctx.free_macros = true;
@@ -1011,7 +1052,8 @@ void SatAtpg::Impl::build_single_context(Context &ctx, bool hold) {
     for (size_t k = 0; k < model.clock_pi.size(); k++) pis[model.clock_pi[k]] = setting_clocks[frame][k];
     if (hold)
       for (size_t pi = 0; pi < pis.size(); pi++)
-        if (!is_clock_pi[pi] && held_value[pi] >= 0) pis[pi] = held_value[pi] ? V1 : V0;
+        if (!is_clock_pi[pi] && held_value[pi] >= 0 && (hold_pulsed || !pulsed[pi]))
+          pis[pi] = held_value[pi] ? V1 : V0;
   }
 
   // Reach: the primary outputs if strobed, the macro input pins, and the
@@ -1109,7 +1151,9 @@ static int blocking_input(const Node &gate, const std::vector<uint8_t> &value, i
 
 // A latch's update is observed only if its state can reach an observation
 // of some setting (least fixpoint over latches feeding latches), with the
-// held inputs at their values as in every frame of the procedure. A lockup
+// held inputs at their values as in every frame of capture. An input that the
+// reset capture pulses is free here, since a latch updated before the pulse
+// is read while it lasts. A lockup
 // latch behind the held scan enable, for example, is never seen in capture,
 // and observing its update would credit the single-frame models with a
 // detection that no capture order gives. The static values that block the
@@ -2467,7 +2511,7 @@ SatResult SatAtpg::Impl::solve_chain(int fault, int64_t conflict_limit) {
 
 // PUBLIC
 
-SatAtpg::SatAtpg(const Model &model) : impl_(new Impl(model)) {}
+SatAtpg::SatAtpg(const Model &model, const std::string &procedure) : impl_(new Impl(model, procedure)) {}
 SatAtpg::SatAtpg(SatAtpg &&other) noexcept = default;
 SatAtpg &SatAtpg::operator=(SatAtpg &&other) noexcept = default;
 SatAtpg::~SatAtpg() = default;

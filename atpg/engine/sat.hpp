@@ -4,6 +4,7 @@
 
 #include <cstdint>
 #include <memory>
+#include <string>
 #include <vector>
 
 namespace atpg {
@@ -25,7 +26,9 @@ struct SatStats {
 
 // SAT-based test generation and untestability proofs for single stuck-at
 // faults, per the section "Classification models" of the model format. One
-// instance per thread.
+// instance per thread and pattern procedure: TEST and HELD run over the named
+// procedure's frames, RELAXED and HELD_FRAME over the clock settings of every
+// pattern procedure of the model.
 //
 // CHAIN asks the opposite question of the other models: SAT when some
 // initial state and macro output values let the faulty machine pass the
@@ -36,7 +39,7 @@ struct SatStats {
 // chains in functional mode for every cycle, and its CNF outgrows the memory.
 class SatAtpg {
  public:
-  explicit SatAtpg(const Model &model);
+  explicit SatAtpg(const Model &model, const std::string &procedure = "capture");
   SatAtpg(SatAtpg &&other) noexcept;
   SatAtpg &operator=(SatAtpg &&other) noexcept;
   ~SatAtpg();

@@ -10,6 +10,7 @@
 #include <fstream>
 #include <iostream>
 #include <map>
+#include <memory>
 #include <random>
 #include <sstream>
 #include <stdexcept>
@@ -21,8 +22,8 @@ using namespace atpg;
 namespace {
 
 // REFERENCE SIMULATOR
-// A plain three-valued simulator of the capture procedure and of the
-// single-frame models, written apart from the engine and from the
+// A plain three-valued simulator of a pattern procedure (capture or reset)
+// and of the single-frame models, written apart from the engine and from the
 // bit-parallel simulator (0, 1 and 2 for X)
 constexpr uint8_t X = 2;
 
@@ -64,11 +65,12 @@ uint8_t evaluate(Op op, const std::vector<uint8_t> &in) {
 
 struct Reference {
   const Model &model;
+  const Procedure &procedure;
   std::vector<int> cube_of_pi;
   std::vector<int> xs_nodes;
   int frames = 0;
 
-  // A clock setting that the capture procedure evaluates, with what follows it
+  // A clock setting that a pattern procedure evaluates, with what follows it
   struct Setting {
     std::vector<uint8_t> clocks;
     bool strobed = false;
@@ -76,37 +78,43 @@ struct Reference {
   };
   std::vector<Setting> settings;
 
-  explicit Reference(const Model &m) : model(m) {
+  explicit Reference(const Model &m, const std::string &name = "capture") : model(m), procedure(m.procedure(name)) {
     cube_of_pi.assign(model.pi_names.size(), -1);
     for (size_t i = 0; i < model.pattern_pis.size(); i++) cube_of_pi[model.pattern_pis[i]] = int(i);
     for (size_t node = 0; node < model.nodes.size(); node++)
       if (model.nodes[node].op == Op::XS) xs_nodes.push_back(int(node));
 
-    // Frames and clock settings: a frame starts at the beginning, after an
-    // event and at an input step that changes a value
-    std::vector<int8_t> current(model.pi_names.size(), VX);
-    for (int pi : model.clock_pi) current[pi] = V0;
-    bool fresh = true;
-    for (const Step &step : model.procedure("capture").steps) {
-      if (step.kind == StepKind::PI && current[step.pi] != step.value) {
-        current[step.pi] = step.value;
+    // Frames of the procedure, and the clock settings of every pattern
+    // procedure: a frame starts at the beginning, after an event and at an
+    // input step that changes a value
+    std::vector<const Procedure *> walked = {&procedure};
+    for (const Procedure &other : model.procedures)
+      if (&other != &procedure && other.name != "chaintest") walked.push_back(&other);
+    for (const Procedure *walk : walked) {
+      std::vector<int8_t> current(model.pi_names.size(), VX);
+      for (int pi : model.clock_pi) current[pi] = V0;
+      bool fresh = true;
+      for (const Step &step : walk->steps) {
+        if (step.kind == StepKind::PI && current[step.pi] != step.value) {
+          current[step.pi] = step.value;
+          fresh = true;
+        }
+        if (step.kind != StepKind::STROBE && step.kind != StepKind::EVENT) continue;
+        if (fresh && walk == &procedure) frames++;
+        fresh = false;
+        std::vector<uint8_t> clocks;
+        for (int pi : model.clock_pi) clocks.push_back(current[pi] == V0 ? 0 : current[pi] == V1 ? 1 : X);
+        size_t index = 0;
+        while (index < settings.size() && settings[index].clocks != clocks) index++;
+        if (index == settings.size()) settings.push_back({clocks, false, {}});
+        if (step.kind == StepKind::STROBE) {
+          settings[index].strobed = true;
+          continue;
+        }
+        settings[index].events.push_back(step.edges);
+        for (const ClockEdge &edge : step.edges) current[model.clock_pi[edge.clock]] = edge.fall ? V0 : V1;
         fresh = true;
       }
-      if (step.kind != StepKind::STROBE && step.kind != StepKind::EVENT) continue;
-      if (fresh) frames++;
-      fresh = false;
-      std::vector<uint8_t> clocks;
-      for (int pi : model.clock_pi) clocks.push_back(current[pi] == V0 ? 0 : current[pi] == V1 ? 1 : X);
-      size_t index = 0;
-      while (index < settings.size() && settings[index].clocks != clocks) index++;
-      if (index == settings.size()) settings.push_back({clocks, false, {}});
-      if (step.kind == StepKind::STROBE) {
-        settings[index].strobed = true;
-        continue;
-      }
-      settings[index].events.push_back(step.edges);
-      for (const ClockEdge &edge : step.edges) current[model.clock_pi[edge.clock]] = edge.fall ? V0 : V1;
-      fresh = true;
     }
   }
 
@@ -169,12 +177,11 @@ struct Reference {
     return held;
   }
 
-  // Observed values of the capture procedure for one pattern. `macro_values`
-  // gives every macro output in every frame (null: X), and with it every
-  // macro input pin is observed at every evaluation.
+  // Observed values of the procedure for one pattern. `macro_values` gives
+  // every macro output in every frame (null: X), and with it every macro
+  // input pin is observed at every evaluation.
   std::vector<uint8_t> capture(const std::vector<int8_t> &pattern, const std::vector<uint8_t> *macro_values, int site,
                                int stuck) const {
-    const Procedure &procedure = model.procedure("capture");
     std::vector<uint8_t> pis(model.pi_names.size(), X), state(model.elems.size(), X), values, observed, sources;
     for (int pi : model.clock_pi) pis[pi] = 0;
     std::vector<bool> held = held_by(site);
@@ -278,10 +285,22 @@ struct Reference {
     });
   }
 
+  // A held input that some pattern procedure sets to another value
+  bool pulsed(int pi) const {
+    for (auto &h : model.holds)
+      if (h.first == pi)
+        for (const Procedure &other : model.procedures)
+          if (other.name != "chaintest")
+            for (const Step &step : other.steps)
+              if (step.kind == StepKind::PI && step.pi == pi && step.value != h.second) return true;
+    return false;
+  }
+
   // Latches whose update the single-frame models observe, and the nodes
   // whose fault makes them observe every latch, both from the settings with
-  // the held inputs at their values. A value is 0, 1, X or V (varies) over
-  // the setting's free inputs, states and macro outputs.
+  // the held inputs at their values, those that a procedure pulses free. A
+  // value is 0, 1, X or V (varies) over the setting's free inputs, states and
+  // macro outputs.
   struct LatchRule {
     std::vector<bool> observable;
     std::vector<bool> feeds_blocker;
@@ -301,7 +320,7 @@ struct Reference {
           for (size_t k = 0; k < model.clock_pi.size(); k++)
             if (model.clock_pi[k] == pi) value[node] = setting.clocks[k];
           for (auto &h : model.holds)
-            if (h.first == pi && value[node] == V) value[node] = uint8_t(h.second);
+            if (h.first == pi && value[node] == V && !pulsed(pi)) value[node] = uint8_t(h.second);
         } else if (n.op == Op::ST) {
           value[node] = model.node_elem[node] >= 0 ? V : X;
         } else if (n.op == Op::XS) {
@@ -891,6 +910,18 @@ std::string random_model(std::mt19937_64 &rng) {
   if (chance(70)) out << "strobe end\n";
   if (chance(90)) out << "unload\n";
   out << "end\n";
+
+  // A reset capture that pulses the held input with the clocks stopped
+  if (has_hold && chance(50)) {
+    out << "proc reset\ninit P\n";
+    for (int k = 0; k < clocks; k++) out << "pi k" << k << " 0\n";
+    for (int i = 0; i < data; i++) out << "pi p" << i << " P\n";
+    out << "pi h " << hold_value << "\n";
+    if (has_x) out << "pi z X\n";
+    out << "event\npi h " << 1 - hold_value << "\nevent\npi h " << hold_value << "\nevent\n";
+    if (chance(30)) out << "strobe after_reset\n";
+    out << "unload\nend\n";
+  }
   return out.str();
 }
 
@@ -904,7 +935,7 @@ int check_random(int count, uint64_t seed) {
   }
   close(fd);
   int failures = 0;
-  int64_t faults = 0, fixed_checks = 0, limited_aborts = 0;
+  int64_t faults = 0, fixed_checks = 0, limited_aborts = 0, reset_faults = 0, reset_only = 0;
   int64_t sat_count[4] = {0, 0, 0, 0};
   for (int index = 0; index < count && failures < 10; index++) {
     std::string text = random_model(rng);
@@ -917,6 +948,13 @@ int check_random(int count, uint64_t seed) {
     SatAtpg limited(model);
     limited.set_variable_limit(24);
     Reference reference(model);
+    bool has_reset = model.find_procedure("reset") != nullptr;
+    std::unique_ptr<SatAtpg> reset_sat;
+    std::unique_ptr<Reference> reset_reference;
+    if (has_reset) {
+      reset_sat = std::make_unique<SatAtpg>(model, "reset");
+      reset_reference = std::make_unique<Reference>(model, "reset");
+    }
     int width = model.pattern_width();
     auto fail = [&](int fault, const std::string &why) {
       std::cout << "FAIL random model " << index << " fault " << fault << " (node " << model.faults[fault].node << " SA"
@@ -973,6 +1011,32 @@ int check_random(int count, uint64_t seed) {
       if (!order.empty()) fail(fault, order);
       for (SatModel kind : MODELS) sat_count[int(kind)] += results[int(kind)] == SatResult::SAT;
 
+      // The reset capture's test and held models against every pattern; a
+      // detection there is one of the relaxed model too
+      if (has_reset) {
+        reset_faults++;
+        Cube reset_cube(width, -1);
+        SatResult test_result = reset_sat->solve(fault, SatModel::TEST, -1, &reset_cube, nullptr);
+        bool reset_testable = reset_reference->testable(fault, Cube(width, -1));
+        if ((test_result == SatResult::SAT) != reset_testable)
+          fail(fault, std::string("reset test gives ") + result_name(test_result) + ", brute force " +
+                          (reset_testable ? "SAT" : "UNSAT"));
+        if (test_result == SatResult::SAT && !reset_reference->cube_detects(fault, reset_cube))
+          fail(fault, "reset cube " + cube_text(reset_cube) + " misses a completion");
+        SatResult held_result = reset_sat->solve(fault, SatModel::HELD, -1, nullptr, nullptr);
+        bool reset_held = reset_reference->held_testable(fault);
+        if ((held_result == SatResult::SAT) != reset_held)
+          fail(fault, std::string("reset held gives ") + result_name(held_result) + ", brute force " +
+                          (reset_held ? "SAT" : "UNSAT"));
+        if (test_result == SatResult::SAT && held_result == SatResult::UNSAT)
+          fail(fault, "SAT in reset test but UNSAT in reset held");
+        if (held_result == SatResult::SAT && results[int(SatModel::RELAXED)] == SatResult::UNSAT)
+          fail(fault, "SAT in reset held but UNSAT in relaxed");
+        if (reset_sat->solve(fault, SatModel::RELAXED, -1, nullptr, nullptr) != results[int(SatModel::RELAXED)])
+          fail(fault, "the relaxed model differs between the capture and the reset instance");
+        reset_only += test_result == SatResult::SAT && results[0] != SatResult::SAT;
+      }
+
       // A small variable limit gives ABORT or the same answer
       for (SatModel kind : MODELS) {
         Cube scratch(width, -1);
@@ -989,9 +1053,14 @@ int check_random(int count, uint64_t seed) {
     std::cout << "FAIL random: the variable limit never cut a call off\n";
     return 1;
   }
+  if (reset_only == 0) {
+    std::cout << "FAIL random: no fault that only the reset capture detects\n";
+    return 1;
+  }
   std::cout << "PASS random: " << count << " models, " << faults << " faults (SAT in test " << sat_count[0] << ", held "
             << sat_count[2] << ", held-frame " << sat_count[3] << ", relaxed " << sat_count[1] << "), " << fixed_checks
-            << " checks with fixed inputs, " << limited_aborts << " calls cut off by the variable limit\n";
+            << " checks with fixed inputs, " << limited_aborts << " calls cut off by the variable limit, " << reset_faults
+            << " faults in models with a reset capture, " << reset_only << " detected by it alone\n";
   return 0;
 }
 

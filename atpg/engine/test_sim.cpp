@@ -98,16 +98,18 @@ bool same_detections(const std::vector<Detection> &a, const std::vector<Detectio
   return true;
 }
 
-// One capture run of a hand-written case
+// One run of a hand-written case, by capture or the named procedure
 struct Case {
   Model model;
+  std::string name;
   std::unique_ptr<Simulator> sim;
   int count = 0;
   std::vector<Detection> detections;
 
-  Case(const std::string &path, const std::vector<std::string> &patterns, Checker &check) : model(load_model(path)) {
-    const Procedure &capture = model.procedure("capture");
-    sim = std::make_unique<Simulator>(model, capture);
+  Case(const std::string &path, const std::vector<std::string> &patterns, Checker &check,
+       const std::string &procedure = "capture")
+      : model(load_model(path)), name(procedure) {
+    sim = std::make_unique<Simulator>(model, model.procedure(name));
     count = int(patterns.size());
     sim->good_simulate(block_of(model, patterns));
     detections = sim->fault_simulate(every_fault(model), 1);
@@ -116,10 +118,10 @@ struct Case {
   }
 
   void good(Checker &check, const std::string &observation, const std::string &want) {
-    const Procedure &capture = model.procedure("capture");
+    const Procedure &procedure = model.procedure(name);
     const Response &response = sim->response();
     for (size_t o = 0; o < response.observations.size(); o++)
-      if (observation_name(model, capture, response, int(o)) == observation) {
+      if (observation_name(model, procedure, response, int(o)) == observation) {
         check.equal(lane_values(response.values[o], count), want, "good " + observation);
         return;
       }
@@ -129,11 +131,11 @@ struct Case {
   void fault(Checker &check, const std::string &pin, int value, const std::string &lanes,
              const std::string &observation, bool carried) {
     const Detection &detection = detections[fault_on(model, pin, value)];
-    std::string name = pin + " stuck at " + std::to_string(value);
-    check.equal(lane_marks(detection.lanes, count), lanes, name + " lanes");
-    check.equal(observation_name(model, model.procedure("capture"), sim->response(), detection.observation),
-                observation, name + " first observation");
-    if (detection.lanes) check.expect(detection.carried == carried, name + " carried");
+    std::string fault_name = pin + " stuck at " + std::to_string(value);
+    check.equal(lane_marks(detection.lanes, count), lanes, fault_name + " lanes");
+    check.equal(observation_name(model, model.procedure(name), sim->response(), detection.observation),
+                observation, fault_name + " first observation");
+    if (detection.lanes) check.expect(detection.carried == carried, fault_name + " carried");
   }
 };
 
@@ -274,6 +276,31 @@ void falling_edge(const std::string &path, Checker &check) {
   // f2 behind a stuck inverter keeps its load value
   c.fault(check, "inv/Y", 0, ".1.11.1.", "strobe:fall:q", true);
   c.fault(check, "f2/Q", 1, "11111.1.", "strobe:rise:q", false);
+}
+
+// The reset capture of scan flop f, cleared by rst, beside g, which has no
+// clear. Pattern inputs d, then f and g; lane k has d = k & 1, f = k >> 1 & 1,
+// g = k >> 2 & 1. The pulse clears f in every lane and leaves g at its load
+// value, and with the clock stopped nothing is captured.
+void reset_capture(const std::string &path, Checker &check) {
+  Case c(path, {"000", "100", "010", "110", "001", "101", "011", "111"}, check, "reset");
+  c.good(check, "unload:f", "00000000");
+  c.good(check, "unload:g", "00001111");
+
+  // A clear that never acts leaves f at its load value
+  c.fault(check, "rst", 1, "..11..11", "unload:f", false);
+  c.fault(check, "f/RESET_B", 1, "..11..11", "unload:f", false);
+
+  // Faults that only a clock or a strobe would show
+  c.fault(check, "rst", 0, "........", "-", false);
+  c.fault(check, "f/D", 0, "........", "-", false);
+  c.fault(check, "g/Q", 0, "........", "-", false);
+
+  // The same faults in capture: d reaches f and g at the clock, rst stays 1
+  Case capture(path, {"000", "100", "010", "110", "001", "101", "011", "111"}, check);
+  capture.good(check, "unload:f", "01010101");
+  capture.fault(check, "rst", 1, "........", "-", false);
+  capture.fault(check, "f/D", 0, ".1.1.1.1", "strobe:s:y", true);
 }
 
 // Chain test of si -> f1 -> f2 -> u_and -> f3 -> so with the flush 0, 0, 1, 1,
@@ -476,8 +503,9 @@ std::string random_model(uint64_t seed) {
   for (int a = 0; a < actions; a++) {
     int kind = rng.below(10);
     if (kind < 5) {
+      // Some events have no edges, as in the reset capture
       text << "event";
-      int which = rng.below(3);
+      int which = rng.below(4);
       for (int clock = 0; clock < 2; clock++)
         if (which == 2 || which == clock) text << " ck" << clock << (rng.chance(50) ? ":rise" : ":fall");
       text << "\n";
@@ -826,6 +854,7 @@ int main(int argc, char **argv) {
   run("clock_gate_unknown", clock_gate_unknown);
   run("falling_edge", falling_edge);
   run("chain", chain);
+  run("reset_capture", reset_capture);
 
   // The AND gate's checks must reject a model whose gate is an OR
   {

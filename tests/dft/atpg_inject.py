@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import random
 import re
 import subprocess
@@ -161,12 +162,23 @@ def read_results(path):
     return results
 
 
+def reset_patterns(path):
+    return {line.split()[1] for line in Path(path).read_text().splitlines()
+            if line.startswith("pattern ") and line.split()[3:] == ["reset"]}
+
+
 # SAMPLE
 # A fixed-seed sample of detected faults, drawn for each mechanism in turn.
-# A fault counts for the first stratum that draws it.
+# A fault counts for the first stratum that draws it. Every mechanism that the
+# netlist and the patterns have must fill its stratum.
 def sample(arguments):
     model = vectors.read_model(arguments.model, names=True, faults=True)
     results = read_results(arguments.results)
+    by_reset = reset_patterns(arguments.patterns)
+    observation = json.loads(Path(arguments.setup).read_text()).get("observation", [])
+    observers = {element["name"] for element in model.elements.values()
+                 if element["scan"] and any(text in element["name"] for text in observation)}
+    observers |= {str(number) for number, element in model.elements.items() if element["name"] in observers}
     lines, instances = read_netlist(arguments.netlist)
     falling_numbers = [number for number, element in model.elements.items() if element["edge"] == "fall"]
     falling = {model.elements[number]["name"] for number in falling_numbers}
@@ -201,6 +213,14 @@ def sample(arguments):
     for label in tester.capture_labels:
         strata.append((f"strobe after {label}",
                        lambda fault, result, site, label=label: result["observation"].startswith(f"strobe:{label}:")))
+    strata.append(("reset capture", lambda fault, result, site: result["pattern"] in by_reset))
+    strata.append(("observation flop", lambda fault, result, site: result["observation"].startswith("unload:")
+                   and result["observation"].split(":", 1)[1] in observers))
+    absent = set()
+    if "reset" not in tester.procedures:
+        absent.add("reset capture")
+    if not observers:
+        absent.add("observation flop")
 
     # A chain-test fault credited by proof has no strobe of its own, and the
     # bench, which starts from X, shows only X for it, so it stays out
@@ -213,7 +233,11 @@ def sample(arguments):
     generator = random.Random(arguments.seed)
     chosen = {}
     lines_out = []
+    short = []
     for name, member in strata:
+        if name in absent:
+            print(f"ATPG sample: {name}: not in this netlist and pattern set")
+            continue
         candidates = [fault for fault, result, site in detected if member(fault, result, site) and fault not in chosen]
         picked = sorted(generator.sample(candidates, min(arguments.per_stratum, len(candidates))))
         for fault in picked:
@@ -221,9 +245,11 @@ def sample(arguments):
         lines_out += [f"{fault} # {name}" for fault in picked]
         print(f"ATPG sample: {name}: {len(picked)} of {len(candidates)} faults")
         if len(picked) < arguments.per_stratum:
-            print(f"ATPG sample: {name} has fewer faults than {arguments.per_stratum}")
+            short.append(name)
     Path(arguments.out).write_text("\n".join(lines_out) + "\n")
     print(f"ATPG sample: {len(chosen)} faults, seed {arguments.seed}")
+    if short:
+        fail(f"strata with fewer faults than {arguments.per_stratum}: {', '.join(short)}")
     if len(chosen) < arguments.minimum:
         fail(f"the sample holds {len(chosen)} faults, fewer than {arguments.minimum}")
 
@@ -365,6 +391,8 @@ def main():
     command.add_argument("--chains", required=True)
     command.add_argument("--netlist", required=True)
     command.add_argument("--results", required=True)
+    command.add_argument("--patterns", required=True)
+    command.add_argument("--setup", required=True)
     command.add_argument("--per-stratum", type=int, default=12)
     command.add_argument("--seed", type=int, default=1)
     command.add_argument("--minimum", type=int, default=100)

@@ -310,6 +310,7 @@ module atpg_tb;
   int compared = 0;
   int masked = 0;
   int cycles_run = 0;
+  int reset_cycles = 0;
   int report = 20;
   int failing_blocks = 0;
 
@@ -320,6 +321,9 @@ module atpg_tb;
     end
     if (kind == "disable") begin
       fill_macros();
+    end
+    if (kind == "reset") begin
+      reset_cycles++;
     end
 
     // 0 ns: scan enable, static pins, clock rise
@@ -440,8 +444,8 @@ module atpg_tb;
     run_range(range_first, range_last);
 
     // REPORT
-    $display("%s: %0d of %0d cycles, %0d strobes compared, %0d masked, macros filled with %s", selection, cycles_run,
-             total_cycles, compared, masked, fill);
+    $display("%s: %0d of %0d cycles, %0d in reset captures, %0d strobes compared, %0d masked, macros filled with %s",
+             selection, cycles_run, total_cycles, reset_cycles, compared, masked, fill);
     if (misses != 0) begin
       $display("ATPG FAIL %0d misses in %0d patterns", misses, failing_blocks);
       $fatal(1);

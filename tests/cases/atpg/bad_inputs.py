@@ -27,17 +27,24 @@ def edit_cycle(path, out, cycle, change):
 
 
 # FLIPPED EXPECTED BIT
-# The first binary strobe that the first pattern owns is inverted
+# The first binary strobe that the first pattern, or the named one, owns is
+# inverted
 def flip(arguments):
     header = vectors.read_vector_header(arguments.vectors)
     block = first_pattern(header)
+    if arguments.pattern is not None:
+        named = [block for block in header["blocks"]
+                 if block["kind"] == "pattern" and block["name"] == arguments.pattern]
+        if not named:
+            sys.exit(f"pattern {arguments.pattern} is not in the vector file")
+        block = named[0]
     outputs = header["outputs"]
     for cycle, (kind, owner, drive, expect, label) in enumerate(vectors.read_cycles(arguments.vectors)):
         if owner == block["number"] and ("0" in expect or "1" in expect):
             column = min(i for i, value in enumerate(expect) if value in "01")
             break
     else:
-        sys.exit("the first pattern has no binary strobe")
+        sys.exit(f"pattern {block['name']} has no binary strobe")
     wanted = expect[column]
     edit_cycle(arguments.vectors, arguments.out, cycle,
                lambda text: text[:column] + ("1" if wanted == "0" else "0") + text[column + 1:])
@@ -126,6 +133,7 @@ commands = parser.add_subparsers(dest="command", required=True)
 command = commands.add_parser("flip")
 command.add_argument("vectors")
 command.add_argument("out")
+command.add_argument("--pattern")
 command.set_defaults(action=flip)
 command = commands.add_parser("unknown")
 command.add_argument("vectors")
