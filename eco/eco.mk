@@ -129,3 +129,47 @@ eco-views-update: eco-views
 # the table of scan chains
 eco-pinout-check: eco-views
 	python3 eco/pinout_check.py doc/pinout.rst $(ECO_BUILD)/views/pinout.rst
+
+# SPARE-CELL REACH
+# Every sampled row point within about 200 um of a spare group (220 um: half
+# the diagonal of the 300 um grid square is 212 um, and legalization moves a
+# group by a few um), and the specification's table of
+# groups. The bad input leaves every second group out and must fail.
+SPARE_REACH_UM := 220
+SPARE_ENV = SPARE_DB=$(ECO_BUILD)/final.odb SPARE_REACH_UM=$(SPARE_REACH_UM)
+
+.PHONY: eco-spare eco-spare-case eco-spare-update
+
+eco-spare: $(ECO_BUILD)/final.odb
+	$(SPARE_ENV) SPARE_OUT=$(ECO_BUILD)/spare $(OPENROAD) eco/spare_reach.tcl
+
+eco-spare-case: $(ECO_BUILD)/final.odb
+	@mkdir -p $(ECO_BUILD)/spare_case
+	! $(SPARE_ENV) SPARE_OUT=$(ECO_BUILD)/spare_case SPARE_DROP="$$(seq 0 2 200)" $(OPENROAD) eco/spare_reach.tcl \
+	  > $(ECO_BUILD)/spare_case/log.txt 2>&1
+	grep '^SPARE REACH FAIL' $(ECO_BUILD)/spare_case/log.txt
+
+eco-spare-update: eco-spare
+	cp $(ECO_BUILD)/spare/spare_groups.inc doc/spare_groups.inc
+
+# FLOORPLAN AND SCAN CHECK on the ECO database (pads, macros, chains within
+# 2%, lockups, scan nets under 300 um, spare flops listed apart)
+.PHONY: eco-check-floorplan
+eco-check-floorplan: $(ECO_BUILD)/final.odb
+	CHECK_DB=$(ECO_BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(ECO_LOGS)/check_floorplan.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Its bad input: a non-scan flop outside the spare cells must fail the check
+.PHONY: eco-check-floorplan-case
+eco-check-floorplan-case: $(ECO_BUILD)/final.odb
+	@mkdir -p $(ECO_BUILD)/check_case
+	CHECK_SOURCE=$(ECO_BUILD)/final.odb CHECK_DB=$(ECO_BUILD)/check_case/unchained_flop.odb \
+	  $(OPENROAD) tests/cases/unchained_flop.tcl > $(ECO_BUILD)/check_case/edit.log 2>&1
+	! CHECK_DB=$(ECO_BUILD)/check_case/unchained_flop.odb $(OPENROAD) flow/check_floorplan.tcl \
+	  > $(ECO_BUILD)/check_case/check.log 2>&1
+	grep '^FAIL u_fe.unchained_flop is a non-scan flop' $(ECO_BUILD)/check_case/check.log
+
+# Layout picture of the ECO database, spare groups in magenta
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.odb
+	$(PYTHON_EXE) flow/layout_picture.py $(ECO_BUILD)/final.def $(ECO_BUILD)/reports/layout.png

@@ -384,11 +384,23 @@ for {set bit 0} {$bit < 6} {incr bit} {
 }
 
 set flop_count 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
     incr flop_count
+  } elseif {[string match sg13g2_df* $master]} {
+    # Spare flops (release 2.0) are non-scan masters named spare_*, on no
+    # chain and no clock tree by design, for a later metal fix. Any other
+    # non-scan flop is a flop that scan insertion missed.
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_flops
+    } else {
+      fail "[$inst getName] is a non-scan flop ($master) outside the spare cells"
+    }
   }
 }
+puts "scan: $spare_flops spare flops (spare_*, non-scan) left out of the chains by design"
 
 # A scan net may not cross a macro: the time interpolator channel is reached
 # only through the west column beside the second strip. Only a crossing more

@@ -146,7 +146,9 @@ mode = "func"
 
 # HAND-OFF VIEWS
 # The committed LEF and Liberty of release 2.0 are copies of the views that
-# make writes from the ECO database. The pinout must not change.
+# make writes from the ECO database, and so is its pinout, whose scan chain
+# table holds the re-cut chains. Its pads and signals must equal release 1.0's
+# pinout line for line (make eco-pinout-check).
 [[rebuilt]]
 committed = "views/eco1/crake_mer.lef"
 built = "build/crake_mer_eco1/views/crake_mer.lef"
@@ -156,15 +158,20 @@ committed = "views/eco1/crake_mer_*.lib"
 built = "build/crake_mer_eco1/views/crake_mer_*.lib"
 
 [[rebuilt]]
-committed = "doc/pinout.rst"
+committed = "views/eco1/pinout.rst"
 built = "build/crake_mer_eco1/views/pinout.rst"
 
 # ECO TARGETS
-# No cell of release 1.0 moves, and none is removed
+# No cell of release 1.0 is removed, and none moves unless the repair rounds
+# resized it: release 1.0's round scripts lock every unchanged cell around
+# legalization and leave a resized cell free, so a cell that grew may shift by
+# a few sites beside its old place. cells_moved itself is recorded, and each
+# moved cell is a named exception of the frozen placement.
 [[goal]]
-figure = "cells_moved"
+figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "cells_removed"
+figure = "moved_not_resized"
+value = "cells_moved - cells_resized"
 max = 0

@@ -487,6 +487,47 @@ for {set x [expr {[$core xMin] + $grid_um * $dbu / 2}]} {$x < [$core xMax]} {inc
   }
 }
 
+# Cover the rows that the grid leaves far from a group: a point moved off a
+# macro, or left out as crowded, can leave the rows between the strips and
+# at the core's edges over 300 um from the nearest group. Row points are
+# sampled every 20 um off the macros; while one lies farther than
+# spare_reach_um from every group, a group is added at the farthest one.
+# The check on the final database (eco/spare_reach.tcl) holds 220 um, which
+# leaves room for legalization.
+set spare_reach_um 215
+set samples {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  for {set x [expr {[$box xMin] + 10 * $dbu}]} {$x < [$box xMax]} {incr x [expr {20 * $dbu}]} {
+    if {[on_macro [point $x $y] 0] eq ""} {
+      lappend samples [point $x $y]
+    }
+  }
+}
+set nearest {}
+foreach sample $samples {
+  set best 1e12
+  foreach where $spare_points {
+    set best [expr {min($best, hypot([lindex $sample 0] - [lindex $where 0], [lindex $sample 1] - [lindex $where 1]))}]
+  }
+  lappend nearest $best
+}
+set grid_groups [llength $spare_points]
+while {[llength $samples]} {
+  set far [tcl::mathfunc::max {*}$nearest]
+  if {$far <= $spare_reach_um * $dbu} {
+    break
+  }
+  set where [lindex $samples [lsearch -exact -real $nearest $far]]
+  note [format "spare group added at %.1f %.1f um, %.0f um from the nearest group" [um [lindex $where 0]] [um [lindex $where 1]] [um $far]]
+  lappend spare_points $where
+  set nearest [lmap sample $samples distance $nearest {
+    expr {min($distance, hypot([lindex $sample 0] - [lindex $where 0], [lindex $sample 1] - [lindex $where 1]))}
+  }]
+}
+note "spare groups on the grid $grid_groups, added for reach [expr {[llength $spare_points] - $grid_groups}]"
+
 set spare_group 0
 set spare_cells 0
 foreach where $spare_points {
