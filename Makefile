@@ -184,7 +184,7 @@ clean:
 signoff: eco-gds
 	$(MAKE) --no-print-directory eco-views
 	status=0; \
-	( $(MAKE) --no-print-directory -j 6 -O -k eco-dft eco-metrics eco-atpg eco-pinout-check > $(ECO_LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
+	( $(MAKE) --no-print-directory -j 6 -O -k eco-dft eco-metrics eco-atpg eco-pinout-check eco-check-floorplan eco-spare > $(ECO_LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
 	signoff run signoff/$(DESIGN)_$(ECO).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_$(ECO) || status=1; \
 	wait $$own || status=1; \
 	cat $(ECO_LOGS)/dft_metrics.log; \
