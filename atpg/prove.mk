@@ -8,6 +8,8 @@ ATPG_PROVE_COUNT ?= 20
 ATPG_PROVE_REDUNDANT ?= 100000
 ATPG_PROVE_JOBS ?= 4
 ATPG_PROVE_TIMEOUT ?= 600
+# Claims that hold on the netlist under test (release 2.0 has its own file)
+ATPG_PROVE_KNOWN ?= tests/cases/atpg/prove_known.txt
 ATPG_PROVE = python3 atpg/prove.py --netlist $(DFT_DIR)/netlist.v --setup atpg/crake_mer.json \
   --jobs $(ATPG_PROVE_JOBS) --timeout $(ATPG_PROVE_TIMEOUT)
 
@@ -22,9 +24,9 @@ atpg-prove: atpg-prove-bad $(ATPG_DIR)/faults.txt $(ATPG_DIR)/sites.txt $(DFT_DI
 	  --out $(ATPG_PROVE_DIR)
 
 # Claims on named cells of the netlist that the check must prove
-atpg-prove-known: $(DFT_DIR)/netlist.v atpg/prove.py atpg/crake_mer.json tests/cases/atpg/prove_known.txt
+atpg-prove-known: $(DFT_DIR)/netlist.v atpg/prove.py atpg/crake_mer.json $(ATPG_PROVE_KNOWN)
 	@mkdir -p $(ATPG_PROVE_DIR)
-	$(ATPG_PROVE) check --claims tests/cases/atpg/prove_known.txt --out $(ATPG_PROVE_DIR)/known \
+	$(ATPG_PROVE) check --claims $(ATPG_PROVE_KNOWN) --out $(ATPG_PROVE_DIR)/known \
 	  > $(ATPG_PROVE_DIR)/known.log 2>&1 || (cat $(ATPG_PROVE_DIR)/known.log; exit 1)
 	@echo "ATPG PROVE KNOWN CLAIMS PROVEN"
 

@@ -106,7 +106,7 @@ ECO_CHECK_VARS = SDC=$(ECO_SDC) \
   DFT_DB=$(ECO_BUILD)/final.odb DFT_DIR=$(ECO_BUILD)/dft/final DFT_RTL_DIR=$(ECO_BUILD)/dft/rtl \
   DFT_SYNTH=$(ECO_BUILD)/synth.v DFT_RTL_FILES="$(ECO_RTL_FILES)" \
   METRICS_DB=$(ECO_BUILD)/final.odb METRICS_RUN=$(ECO_BUILD)/metrics/final METRICS_ADDED='$(ECO_ADDED)' \
-  ATPG_DIR=$(ECO_BUILD)/atpg ATPG_RECORD=runs/atpg2 \
+  ATPG_DIR=$(ECO_BUILD)/atpg ATPG_RECORD=runs/atpg2 ATPG_PROVE_KNOWN=tests/cases/atpg/prove_known_eco1.txt \
   VIEWS_DB=$(ECO_BUILD)/final.odb VIEWS=$(ECO_BUILD)/views VIEWS_CONSTRAINTS=eco/constraints
 ECO_MAKE = $(MAKE) --no-print-directory $(ECO_CHECK_VARS)
 
