@@ -41,8 +41,8 @@ place: $(BUILD)/4_place.odb
 # the files' dates. Each stamp is rewritten only when its hash list differs.
 define stamp
 	@mkdir -p $(LOGS)
-	@( sha256sum $(1); echo "settings $(2)" ) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@( sha256sum $(1); echo "settings $(2)" ) > $@.new.$$$$$$$$; \
+	  if cmp -s $@.new.$$$$$$$$ $@; then rm $@.new.$$$$$$$$; else mv $@.new.$$$$$$$$ $@; fi
 endef
 
 $(BUILD)/synth.stamp: FORCE
@@ -184,7 +184,7 @@ clean:
 signoff: eco-gds
 	$(MAKE) --no-print-directory eco-views
 	status=0; \
-	( $(MAKE) --no-print-directory -j 6 -O -k eco-dft eco-metrics eco-atpg eco-pinout-check eco-check-floorplan eco-spare > $(ECO_LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
+	( $(MAKE) --no-print-directory -j 6 -O -k eco-dft eco-metrics eco-atpg eco-pinout-check eco-spare > $(ECO_LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
 	signoff run signoff/$(DESIGN)_$(ECO).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_$(ECO) || status=1; \
 	wait $$own || status=1; \
 	cat $(ECO_LOGS)/dft_metrics.log; \

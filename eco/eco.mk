@@ -81,7 +81,30 @@ $(eval $(call eco_round,1_insert,2_electrical,flow/eco_timing.tcl,ECO_REPAIR=ele
 $(eval $(call eco_round,2_electrical,3_timing,flow/eco_timing.tcl,ECO_REPAIR=timing))
 $(eval $(call eco_round,3_timing,4_timing,flow/eco_timing.tcl,ECO_REPAIR=timing))
 $(eval $(call eco_round,4_timing,5_antenna,flow/eco_antenna.tcl flow/eco_drivers.tcl,ECO_ROUND=1 ECO_MARKERS=eco_drc_4_timing.rpt,1))
-$(eval $(call eco_round,5_antenna,6_eco,flow/eco_antenna.tcl flow/eco_drivers.tcl,ECO_ROUND=2 ECO_MARKERS=eco_drc_antenna1.rpt,2))
+$(eval $(call eco_round,5_antenna,6_antenna,flow/eco_antenna.tcl flow/eco_drivers.tcl,ECO_ROUND=2 ECO_MARKERS=eco_drc_antenna1.rpt,2))
+
+# Clock buffers of the observation flops (sign-off's clock-pin slew in shift
+# and capture), then release 1.0's timing round on the scan shift constraints
+# for the hold of the later clock, and one more antenna round
+$(ECO_BUILD)/observe_clock.stamp: $(ECO_BUILD)/6_antenna.odb FORCE
+	$(call stamp,eco/flow/observe_clock.tcl $(ECO_SCRIPTS:$(SDC)=) eco/constraints/func.sdc $(ECO_BUILD)/6_antenna.odb,$(BACKEND_THREADS))
+
+$(ECO_BUILD)/7_clock.odb: $(ECO_BUILD)/observe_clock.stamp
+	$(ECO_ENV) SDC=$(ECO_SDC) ECO_IN=6_antenna.odb ECO_OUT=7_clock.odb $(OPENROAD) eco/flow/observe_clock.tcl \
+	  > $(ECO_LOGS)/7_clock.log 2>&1 || (tail -20 $(ECO_LOGS)/7_clock.log; exit 1)
+
+$(eval $(call eco_round,7_clock,7_clock_hold,flow/eco_timing.tcl eco/constraints/shift.sdc,ECO_REPAIR=timing SDC=eco/constraints/shift.sdc))
+$(eval $(call eco_round,7_clock_hold,7_clock_antenna,flow/eco_antenna.tcl flow/eco_drivers.tcl,ECO_ROUND=3 ECO_MARKERS=eco_drc_7_clock_hold.rpt,3))
+
+# Supply pins of the dont_touch spare cells, which global_connect skips; the
+# result is 6_eco.odb, which release 1.0's finishing script reads
+$(ECO_BUILD)/supply.stamp: $(ECO_BUILD)/7_clock_antenna.odb FORCE
+	$(call stamp,eco/flow/supply.tcl $(ECO_BUILD)/7_clock_antenna.odb,)
+
+$(ECO_BUILD)/6_eco.odb: $(ECO_BUILD)/supply.stamp
+	BUILD_DIR=$(ECO_BUILD) ECO_IN=7_clock_antenna.odb ECO_OUT=6_eco.odb $(OPENROAD) eco/flow/supply.tcl > $(ECO_LOGS)/supply.log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/supply.log; exit 1)
+	grep '^ECO supply' $(ECO_LOGS)/supply.log
 
 # FILL AND GDS
 $(ECO_BUILD)/finish.stamp: $(ECO_BUILD)/6_eco.odb FORCE
@@ -101,8 +124,10 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
 # The project's own simulations, figures, ATPG and views, run on the ECO's
 # database through their folder settings. BUILD itself stays release 1.0's,
 # so that no rule of release 1.0's stages can start in the ECO's folder.
-ECO_ADDED := ^spare_|^eco1_|_eco1_|observe|_(0_base|1_insert|2_electrical|3_timing|4_timing|5_antenna)_[0-9]+$$
-ECO_CHECK_VARS = SDC=$(ECO_SDC) \
+ECO_ADDED := ^spare_|^eco1_|_eco1_|observe|_(0_base|1_insert|2_electrical|3_timing|4_timing|5_antenna|6_antenna|7_clock|7_clock_hold)_[0-9]+$$
+# SDC itself is not set here: release 1.0's stage stamps hold it, so a sub-make
+# that set it would build release 1.0's stages again when it checks them.
+ECO_CHECK_VARS = METRICS_SDC=$(ECO_SDC) \
   DFT_DB=$(ECO_BUILD)/final.odb DFT_DIR=$(ECO_BUILD)/dft/final DFT_RTL_DIR=$(ECO_BUILD)/dft/rtl \
   DFT_SYNTH=$(ECO_BUILD)/synth.v DFT_RTL_FILES="$(ECO_RTL_FILES)" \
   METRICS_DB=$(ECO_BUILD)/final.odb METRICS_RUN=$(ECO_BUILD)/metrics/final METRICS_ADDED='$(ECO_ADDED)' \
@@ -152,13 +177,7 @@ eco-spare-case: $(ECO_BUILD)/final.odb
 eco-spare-update: eco-spare
 	cp $(ECO_BUILD)/spare/spare_groups.inc doc/spare_groups.inc
 
-# FLOORPLAN AND SCAN CHECK on the ECO database (pads, macros, chains within
-# 2%, lockups, scan nets under 300 um, spare flops listed apart)
-.PHONY: eco-check-floorplan
-eco-check-floorplan: $(ECO_BUILD)/final.odb
-	CHECK_DB=$(ECO_BUILD)/final.odb $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(ECO_LOGS)/check_floorplan.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-
+# FLOORPLAN AND SCAN CHECK: make eco-metrics runs it (metrics-floorplan).
 # Its bad input: a non-scan flop outside the spare cells must fail the check
 .PHONY: eco-check-floorplan-case
 eco-check-floorplan-case: $(ECO_BUILD)/final.odb

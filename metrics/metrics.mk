@@ -8,6 +8,8 @@ METRICS_DB ?= $(BUILD)/final.odb
 METRICS_EDIT ?=
 # Cells that an ECO added, by a pattern on their names, for the utilization
 METRICS_ADDED ?=
+# Constraints of the insertion delay (the ECO passes its own)
+METRICS_SDC ?= $(SDC)
 METRICS_RUN := $(BUILD)/metrics/$(basename $(notdir $(METRICS_DB)))
 METRICS_OUT := $(METRICS_RUN)$(if $(METRICS_EDIT),-$(basename $(notdir $(METRICS_EDIT))))
 METRICS_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff-index --quiet HEAD -- || echo ' with local changes')
@@ -32,7 +34,7 @@ endef
 
 # DATABASE FIGURES
 metrics-insertion: $(METRICS_RUN)/parasitics.txt
-	$(call metrics_run,metrics/insertion_delay.tcl,insertion_delay)
+	$(call metrics_run,metrics/insertion_delay.tcl,insertion_delay,SDC=$(METRICS_SDC))
 
 metrics-hold:
 	$(call metrics_run,metrics/hold_buffers.tcl,hold_buffers)

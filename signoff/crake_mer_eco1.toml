@@ -12,13 +12,33 @@ gds = "build/crake_mer_eco1/final.gds"
 
 # RELEASE 1.0 KEPT
 # Ports, pins, pin order, outline, the placement of every start cell and the
-# clock tree stay as release 1.0 placed and built them. The exceptions are the
-# fill, which is placed again around the new cells, and the clock tree's new
-# sinks, the 14 observation clock gates and the four request flops.
+# clock tree stay as release 1.0 placed and built them. The exceptions, each
+# by name as the check prints it, with its reason:
+# - spare_*: the spare groups. Their flops' tied clock pins count as new
+#   clock-tree sinks.
+# - *observe*: the observation flops, their clock gates and the four request
+#   flops, new sinks on existing leaves of the built tree.
+# - the ten lockup latches named below: the chains are cut again into 16 equal
+#   pieces with the new flops in the walk, so these latches now follow another
+#   flop and take that flop's clock leaf (their cells stay in place).
+# - the 25 cells named below: release 1.0's repair rounds, run again on the
+#   ECO database, resized them (buffers and gates that drive the tapped macro
+#   pins and the rerouted nets), and legalization moved them beside their old
+#   place to fit the larger cell. Every other start cell is locked.
 [frozen]
 start = "build/crake_mer/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = [
+  "spare_*", "*observe*",
+  "scan_lockup_1073", "scan_lockup_171", "scan_lockup_351",
+  "scan_lockup_533", "scan_lockup_597", "scan_lockup_715", "scan_lockup_783",
+  "scan_lockup_81", "scan_lockup_821", "scan_lockup_923",
+  "_52875_", "_52914_", "place11056", "place11059", "place11066",
+  "place11079", "place11082", "place11112", "place11165", "place11168",
+  "place11184", "place11202", "place11225", "place11251", "place11291",
+  "place12146", "place12151", "place13235", "place14059", "place14233",
+  "place14255", "place14266", "place14370", "place14394", "place14414",
+]
 reason = "release 2.0 adds test points, spare cells and diodes on release 1.0's routed database, with its cells locked"
 
 # The kit's own Liberty of each SRAM: the flow platform's copy of the 1024x64
@@ -49,9 +69,14 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # MODES
+# MODES
+# func, bist and tap hold test_mode at 0, where the observation clock gates
+# are closed and the ECO adds no constraint, so they read release 1.0's
+# files. shift and capture read the ECO's, which add the observation flops'
+# 40 ns bound on their data pins with its reason.
 [[mode]]
 name = "func"
-sdc = ["eco/constraints/func.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -63,11 +88,11 @@ sdc = ["eco/constraints/capture.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["eco/constraints/bist.sdc"]
+sdc = ["constraints/bist.sdc"]
 
 [[mode]]
 name = "tap"
-sdc = ["eco/constraints/tap.sdc"]
+sdc = ["constraints/tap.sdc"]
 
 # OUTPUT PADS
 # Every output pad drives a 10 pF board load, above its Liberty max_capacitance

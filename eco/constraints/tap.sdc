@@ -1,10 +1,7 @@
 source [file join [file dirname [info script]] .. .. constraints tap.sdc]
 
-# OBSERVATION FLOPS
-# The observe-only flops at the SRAM inputs capture only in test mode, where
-# every capture pulse follows the last shift edge by at least one tester
-# cycle, and their clock gate is closed in mission mode. Their data pins get
-# the scan inputs' bound, one 40 ns tester cycle, and keep their hold check:
-# the macros' negative setup on the shared pins and four XOR levels leave them
-# 1.4 to 1.9 ns short of one core period.
-set_max_delay 40.0 -ignore_clock_latency -to [get_pins -of_objects [get_cells -quiet *.observe*] -filter "name == D"]
+# No observation bound here: with test_mode at 0 the observation clock gates
+# are closed, so no path ends at an observation flop in this mode, and the
+# bound would match nothing (the sign-off command's exceptions check). The
+# sign-off configuration reads release 1.0's file for this mode; this copy
+# serves the hand-off views, which take every mode from one folder.
