@@ -501,8 +501,9 @@ project as it stands. The tap and flop counts, the coverage estimate,
 unknowns from the macros in capture, utilization, cell count, hold, insertion
 delay, power, IR drop, shift time, equivalence with ``test_mode`` at 0 and the
 antenna diodes were found consistent. Four faults were found, and the fixes
-are in the specification (Scan, Floorplan, Timing budgets). None of the
-covering runs has been made yet, so each is marked planned.
+are in the specification (Scan, Floorplan, Timing budgets). The covering
+runs are those of the ECO run e2 and the ATPG run a2 (see Runs); each row
+says what ran and what it gave.
 
 .. list-table::
    :header-rows: 1
@@ -525,9 +526,13 @@ covering runs has been made yet, so each is marked planned.
        has a ``spare_`` name. The ATPG model, the floorplan and scan check and
        the structure check skip or list ``spare_*`` with a written reason, and
        their faults are classed as tied.
-     - ``make atpg`` and the floorplan and scan check on the ECO netlist, and
-       a case in ``tests/cases/atpg`` with a tied-input spare gate and a spare
-       flop (``pytest atpg``), all planned
+     - ``pytest atpg`` (in ``make ci``): case ``spare`` (an unused group,
+       every pin fault TI, and a spare wired in by a metal fix, tested) and
+       its bad inputs (a used spare flop off the chains, an unchained one)
+       pass. Run a2 on the ECO netlist: 1,064 spare cells left out as tied
+       (5,624 pin faults). The floorplan and scan check on the ECO database
+       lists 76 spare flops and passes, and fails on
+       ``tests/cases/unchained_flop.tcl`` (``make eco-check-floorplan-case``)
    * - E2
      - Insertion into the nearest chains breaks the 2% balance
      - high
@@ -538,9 +543,10 @@ covering runs has been made yet, so each is marked planned.
      - The new flops are inserted into the stitch walk at their places and the
        whole walk is cut again into 16 equal pieces. The rewired scan nets are
        exceptions of the frozen check.
-     - ``make check-floorplan`` on the ECO database (lengths within 2%,
-       lockups, scan nets under 300 um) and ``make dft-scan`` on the ECO
-       netlist, planned
+     - the floorplan and scan check on the ECO database (run e2): 16 chains
+       of 388 to 390 flops (0.51%), 111 lockup latches, longest scan net
+       232.1 um, no net across a macro; ``make dft-scan`` on the ECO netlist
+       (run e2, see its record)
    * - E3
      - The observation path cannot meet one ``core_clk`` cycle
      - high
@@ -554,9 +560,12 @@ covering runs has been made yet, so each is marked planned.
        Their clock gates open only in test mode and hang on ungated
        register-tree leaves with a load to spare.
      - sign-off timing of ``crake_mer_eco1`` in every mode with the
-       exception's reason, and ``make bench-observe`` (flops hold in mission
-       mode and capture the XOR of their taps in test mode), which must fail
-       on ``tests/cases/observe/tap_left_off.patch``, all planned
+       exception's reason (run e2), and ``make bench-observe`` (flops hold in
+       mission mode and capture the XOR of their taps in test mode): 13 runs
+       pass, and it fails on ``tests/cases/observe/tap_left_off.patch`` and
+       ``gate_open_in_mission.patch``. Run e2 also found the gates' single
+       drive too weak for the flops' clock-pin slew; each flop has a clock
+       buffer
    * - E4
      - Soft-reset observation and a ``tap_trst_n`` pulse reach nothing
      - medium
@@ -567,6 +576,8 @@ covering runs has been made yet, so each is marked planned.
      - The four request nets, each ANDed with ``test_mode``, are observed in
        ``ring_clk`` flops. The ``tap_trst_n`` reset pulse is dropped, and the
        ATPG drives ``tap_trst_n`` as a capture input.
-     - the coverage report by pin group in ATPG run a2 (soft-reset group,
-       ``tap_trst_n`` tree) and the crossings check of ``crake_mer_eco1``,
-       both planned
+     - run a2's coverage report: soft-reset group 458 faults first detected
+       by reset captures, 27 left untestable (UT 473 in a1); ``tap_trst_n``
+       tree 23 of 26 detected, 3 UT (15 UT in a1). The crossings check of
+       ``crake_mer_eco1`` passes 15 of 15 with the ``tap_trst_n`` capture
+       entry (run e2)

@@ -356,6 +356,40 @@ A run on all 14 macros takes 10,313 core cycles in the RTL bench, about
 103 us at 100.57 MHz, against the specification's limit of 25,000. The same
 run passes on the final netlist of r7.
 
+Release 2.0
+-----------
+
+Release 2.0 is a full-layer revision of release 1.0 for production test: the
+figures below are of run e2, the ECO on release 1.0's routed database. For
+the chip integrator:
+
+* **Pads, pinout, outline.** Unchanged. The pinout's pad table equals release
+  1.0's line for line (``make eco-pinout-check``); only its table of scan
+  chains changes. The LEF abstract (``views/eco1/crake_mer.lef``) equals
+  release 1.0's below its first line.
+* **Views.** ``make eco-views`` writes every view from the release 2.0
+  database into ``build/crake_mer_eco1/views``: GDS, LEF, Liberty at slow,
+  typical and fast (``views/eco1/``), netlists with and without supply pins,
+  SPEF at three corners, and the SDC of each mode from
+  ``eco/constraints``. The netlist gains the observation logic, the spare
+  cells and the antenna diodes; the mission-mode Liberty timing of the ports
+  is that of the new database.
+* **Timing.** In mission mode (``test_mode`` and ``scan_en`` low) the
+  observation flops are clock-gated off and the ECO adds no constraint; the
+  mission-mode port budgets and clocks are release 1.0's. The scan shift and
+  capture modes bound the observation flops' data pins at one 40 ns tester
+  cycle.
+* **Power.** The XOR trees at the SRAM inputs switch with the macro inputs in
+  mission mode too; their clock gates keep the 76 new flops still. See the
+  analysis notes for the sustained workload's power and drop of release 2.0.
+* **Test pins.** Mission use is unchanged: ``test_mode`` and ``scan_en``
+  tied low, ``tap_trst_n`` held low on a board without a JTAG master. On the
+  tester ``tap_trst_n`` must be driven as a pattern input in capture, and
+  ``rst_n`` is pulsed with the clocks stopped by the reset capture patterns
+  (test procedures, Release 2.0).
+* **Test time.** 745 patterns and memory BIST take 11.98 ms a die at 25 MHz
+  (run a2), against 12.53 ms for release 1.0.
+
 Known limits
 ------------
 

@@ -176,6 +176,73 @@ bit of the previous cycle, and the next flop takes it at the following rising
 edge. The two flops count as two stages, so the chain length in flops is still
 its delay in shift cycles.
 
+Release 2.0: chains, observation points and the reset capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 (run e2) adds 72 observe-only scan flops at the SRAM inputs and
+four on the reset requests, and cuts the whole stitch walk again into 16
+chains. The chains of the release 2.0 database (``make eco-dft``, run e2):
+
+=====  ==================  ====================  =====  ==============
+chain  scan input          scan output           flops  lockup latches
+=====  ==================  ====================  =====  ==============
+0      ``fe_cell_re[0]``   ``fe_res_data[0]``    389    14
+1      ``fe_cell_re[1]``   ``fe_res_data[1]``    389    14
+2      ``fe_cell_re[2]``   ``fe_res_data[2]``    388    20
+3      ``fe_cell_re[3]``   ``fe_res_data[3]``    389    2
+4      ``fe_cell_re[4]``   ``fe_res_data[4]``    390    8
+5      ``fe_cell_re[5]``   ``fe_res_data[5]``    388    2
+6      ``fe_cell_re[6]``   ``fe_res_data[6]``    389    2
+7      ``fe_cell_re[7]``   ``fe_res_data[7]``    388    2
+8      ``fe_cell_re[8]``   ``fe_res_data[8]``    388    16
+9      ``fe_cell_re[9]``   ``fe_res_data[9]``    389    5
+10     ``fe_cell_im[0]``   ``fe_res_data[10]``   389    2
+11     ``fe_cell_im[1]``   ``fe_res_data[11]``   389    2
+12     ``fe_cell_im[2]``   ``fe_res_data[12]``   389    2
+13     ``fe_cell_im[3]``   ``fe_res_data[13]``   389    2
+14     ``fe_cell_im[4]``   ``fe_res_data[14]``   388    16
+15     ``fe_cell_im[5]``   ``fe_res_data[15]``   388    2
+=====  ==================  ====================  =====  ==============
+
+6,219 flops and 111 lockup latches in all. A pattern shifts 390 cycles, the
+longest chain, so the capture pattern takes 396 tester cycles (15.84 us).
+
+The observation flops capture the XOR of their taps at the ``core_clk``
+capture pulse, and only in test mode: their clock gates open on
+``test_mode``, so in mission mode they hold. The request flops capture the
+four reset requests ANDed with ``test_mode`` at the ``ring_clk`` pulse. In
+capture, ``tap_trst_n`` is a pattern input like the functional inputs
+(driven at 20 ns of the cycle before the pulses), since in test mode it
+resets no flop; in shift it is held at 1.
+
+The reset capture pattern, which the ATPG program gives for the faults of
+the reset pins and trees, replaces the four capture pulses:
+
+==========  ================  =====================  ==========================
+cycle       clocks            ``rst_n``              other pins
+==========  ================  =====================  ==========================
+load        as in shift       1                      ``scan_en`` 1
+1           none              1                      ``scan_en`` falls at 0 ns,
+                                                     pattern inputs at 20 ns
+2           none              0 from 0 ns            held
+3           none              1 from 0 ns            held
+unload      as in shift       1                      ``scan_en`` 1
+==========  ================  =====================  ==========================
+
+With ``test_mode`` high, ``rst_n`` reaches every flop's reset directly, past
+the synchronizers, so the low cycle clears every flop that has a reset, and
+the unload shows the cleared state. No clock runs, so recovery and removal
+against a clock edge are not tested. The observation and request flops have
+no reset and keep their loaded values. In the STIL the procedure is
+``reset_capture``.
+
+Run a2 on the release 2.0 netlist gives 745 patterns (282 random, 463 SAT,
+of them 9 reset captures), 295,393 pattern cycles and a chain test of 784
+cycles (11.85 ms at 25 MHz), and 11.98 ms of test per die with memory BIST, against
+12.53 ms in release 1.0. Test coverage is 98.56% and fault coverage 94.45%
+of 340,812 uncollapsed faults; the class counts beside run a1's are in the
+run record of a2.
+
 Memory BIST
 -----------
 

@@ -85,7 +85,9 @@ $(eval $(call eco_round,5_antenna,6_antenna,flow/eco_antenna.tcl flow/eco_driver
 
 # Clock buffers of the observation flops (sign-off's clock-pin slew in shift
 # and capture), then release 1.0's timing round on the scan shift constraints
-# for the hold of the later clock, and one more antenna round
+# and on the capture constraints for the hold of the later clock (the
+# shortest tap paths into the observation flops missed hold in capture by up
+# to 0.056 ns at fast), and one more antenna round
 $(ECO_BUILD)/observe_clock.stamp: $(ECO_BUILD)/6_antenna.odb FORCE
 	$(call stamp,eco/flow/observe_clock.tcl $(ECO_SCRIPTS:$(SDC)=) eco/constraints/func.sdc $(ECO_BUILD)/6_antenna.odb,$(BACKEND_THREADS))
 
@@ -94,7 +96,8 @@ $(ECO_BUILD)/7_clock.odb: $(ECO_BUILD)/observe_clock.stamp
 	  > $(ECO_LOGS)/7_clock.log 2>&1 || (tail -20 $(ECO_LOGS)/7_clock.log; exit 1)
 
 $(eval $(call eco_round,7_clock,7_clock_hold,flow/eco_timing.tcl eco/constraints/shift.sdc,ECO_REPAIR=timing SDC=eco/constraints/shift.sdc))
-$(eval $(call eco_round,7_clock_hold,7_clock_antenna,flow/eco_antenna.tcl flow/eco_drivers.tcl,ECO_ROUND=3 ECO_MARKERS=eco_drc_7_clock_hold.rpt,3))
+$(eval $(call eco_round,7_clock_hold,7_capture_hold,flow/eco_timing.tcl eco/constraints/capture.sdc,ECO_REPAIR=timing SDC=eco/constraints/capture.sdc))
+$(eval $(call eco_round,7_capture_hold,7_clock_antenna,flow/eco_antenna.tcl flow/eco_drivers.tcl,ECO_ROUND=3 ECO_MARKERS=eco_drc_7_capture_hold.rpt,3))
 
 # Supply pins of the dont_touch spare cells, which global_connect skips; the
 # result is 6_eco.odb, which release 1.0's finishing script reads
@@ -124,7 +127,7 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/gds.stamp
 # The project's own simulations, figures, ATPG and views, run on the ECO's
 # database through their folder settings. BUILD itself stays release 1.0's,
 # so that no rule of release 1.0's stages can start in the ECO's folder.
-ECO_ADDED := ^spare_|^eco1_|_eco1_|observe|_(0_base|1_insert|2_electrical|3_timing|4_timing|5_antenna|6_antenna|7_clock|7_clock_hold)_[0-9]+$$
+ECO_ADDED := ^spare_|^eco1_|_eco1_|observe|_(0_base|1_insert|2_electrical|3_timing|4_timing|5_antenna|6_antenna|7_clock|7_clock_hold|7_capture_hold)_[0-9]+$$
 # SDC itself is not set here: release 1.0's stage stamps hold it, so a sub-make
 # that set it would build release 1.0's stages again when it checks them.
 ECO_CHECK_VARS = METRICS_SDC=$(ECO_SDC) \
