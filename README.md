@@ -48,19 +48,23 @@ Release 2.0 is in progress and not signed off. It adds observation points
 at the SRAM inputs and on the reset requests, a reset capture procedure,
 spare cells and antenna diodes as a full-layer ECO on release 1.0's routed
 database (`eco/`, `signoff/crake_mer_eco1.toml`); `rtl/` and release 1.0's
-scripts are unchanged. Landed so far: the RTL patch `eco/observe.patch`
-(the bench on the patched RTL passes 17 of 17 items with 98.3% lines, 95.3%
-branches and 28 of 30 mutants caught, an earlier tap order, run
-`build/signoff/eco1-bench`), its own check `make bench-observe` (13 runs
-pass, fails on a tap left off and on an open clock gate), the insertion stage
-and the repair rounds to GDS (run e1, `runs/e1_eco.rst`: setup +0.091 ns at
-slow, hold +0.042 ns at fast, utilization 52.6%, chains of 388 to 390 flops).
-Open: the crossings and frozen items of run e1 (mended in the scripts at
-85cb4d3, the stages not yet run again), the frozen exceptions and the
-`cells_moved` goal, the full sign-off of `crake_mer_eco1`, views, metrics,
-`make dft` and ATPG run a2 (the reset capture procedure and the spare cells
-in the ATPG program are not landed), the 97% coverage target, and the
-release run.
+scripts are unchanged, and release 1.0's chain rebuilt on this machine gives
+r8's content sums. Run e2 (`runs/e2_eco.rst`) took the ECO stages to GDS:
+72 observation flops behind 14 clock gates, each with a clock buffer, 4
+request flops, 76 spare groups (1,064 cells, every row point within 217.8
+um of a group), 36 diodes at macro address pins, chains of 388 to 390 flops,
+52.6% utilization (52.0% without the added cells); `make eco-metrics` passes
+(insertion delay 2.950 ns, hold buffers 1.53%, IR drop in shift 0.54% and in
+BIST 1.71% at 1.25x). ATPG run a2 (`runs/a2_atpg.rst`) on the netlist before
+the last hold round reached 98.56% stuck-at test coverage (target 97%),
+94.45% fault coverage, 745 patterns with 9 reset captures, 11.98 ms a die.
+The bench on the patched RTL passes 17 of 17 with 98.3% lines, 95.3%
+branches and 28 of 30 mutants (18 of 20 in control). The first sign-off
+run of `crake_mer_eco1` with `--release` found the spare cells' supply
+pins unconnected, the observation flops' clock-pin slew (582 ps against
+150) and their hold in capture (-0.056 ns); stages for all three were added
+to the ECO chain, and the sign-off of the resulting database, `make
+eco-dft`, the rest of `make eco-atpg` and the release run are open.
 
 ## Targets and results
 
