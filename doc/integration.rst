@@ -387,7 +387,7 @@ the chip integrator:
   tester ``tap_trst_n`` must be driven as a pattern input in capture, and
   ``rst_n`` is pulsed with the clocks stopped by the reset capture patterns
   (test procedures, Release 2.0).
-* **Test time.** 745 patterns and memory BIST take 11.98 ms a die at 25 MHz
+* **Test time.** 737 patterns and memory BIST take 11.85 ms a die at 25 MHz
   (run a2), against 12.53 ms for release 1.0.
 
 Known limits

@@ -236,11 +236,11 @@ against a clock edge are not tested. The observation and request flops have
 no reset and keep their loaded values. In the STIL the procedure is
 ``reset_capture``.
 
-Run a2 on the release 2.0 netlist gives 745 patterns (282 random, 463 SAT,
-of them 9 reset captures), 295,393 pattern cycles and a chain test of 784
-cycles (11.85 ms at 25 MHz), and 11.98 ms of test per die with memory BIST, against
-12.53 ms in release 1.0. Test coverage is 98.56% and fault coverage 94.45%
-of 340,812 uncollapsed faults; the class counts beside run a1's are in the
+Run a2 on the release 2.0 netlist gives 737 patterns (276 random, 461 SAT,
+of them 9 reset captures), 292,225 pattern cycles and a chain test of 784
+cycles (11.72 ms at 25 MHz), and 11.85 ms of test per die with memory BIST,
+against 12.53 ms in release 1.0. Test coverage is 98.56% and fault coverage
+94.45% of 340,864 uncollapsed faults; the class counts beside run a1's are in the
 run record of a2.
 
 Memory BIST

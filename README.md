@@ -55,16 +55,19 @@ request flops, 76 spare groups (1,064 cells, every row point within 217.8
 um of a group), 36 diodes at macro address pins, chains of 388 to 390 flops,
 52.6% utilization (52.0% without the added cells); `make eco-metrics` passes
 (insertion delay 2.950 ns, hold buffers 1.53%, IR drop in shift 0.54% and in
-BIST 1.71% at 1.25x). ATPG run a2 (`runs/a2_atpg.rst`) on the netlist before
-the last hold round reached 98.56% stuck-at test coverage (target 97%),
-94.45% fault coverage, 745 patterns with 9 reset captures, 11.98 ms a die.
+BIST 1.71% at 1.25x, on the database before the last hold round). ATPG run
+a2 (`runs/a2_atpg.rst`) on the final netlist reaches 98.56% stuck-at test
+coverage (target 97%), 94.45% fault coverage, 737 patterns with 9 reset
+captures, 11.85 ms a die.
 The bench on the patched RTL passes 17 of 17 with 98.3% lines, 95.3%
 branches and 28 of 30 mutants (18 of 20 in control). The first sign-off
 run of `crake_mer_eco1` with `--release` found the spare cells' supply
 pins unconnected, the observation flops' clock-pin slew (582 ps against
-150) and their hold in capture (-0.056 ns); stages for all three were added
-to the ECO chain, and the sign-off of the resulting database, `make
-eco-dft`, the rest of `make eco-atpg` and the release run are open.
+150) and their hold in capture (-0.056 ns); stages for all three were added to the ECO chain. On the
+resulting database the sign-off command's items so far pass (timing 99 of
+99 in every mode and corner, electrical, clocks, frozen, equivalence,
+crossings); its full verdict, `make eco-dft`, the rest of `make eco-atpg`
+and the release run from a clean checkout are open.
 
 ## Targets and results
 
