@@ -326,6 +326,58 @@ so that some start value hides them from the flush. A chain test after a BIST
 run (which leaves known read data) would prove most of them, but the proof
 would have to model the macros' contents.
 
+Release 2.0
+-----------
+
+Run e2 (the ECO on release 1.0's database; see Runs) gave these figures on
+the final database of release 2.0, ``make eco-metrics`` for our own and the
+sign-off command's power check for the sustained workload:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - release 1.0 (r8)
+     - release 2.0 (e2)
+   * - utilization
+     - 52.0%
+     - 52.6%; the 3,324 cells that the ECO added (0.042 mm²) take 0.6
+       points, and without them it is 52.0%
+   * - insertion delay, slow
+     - 2.930 ns ``core_clk``
+     - 2.949 ns ``core_clk``, 1.553 ``fe_clk``, 1.333 ``ring_clk`` (at a
+       request flop), 1.167 ``tap_tck``
+   * - hold buffers
+     - 1.47% (742 cells)
+     - 1.55% (827 cells)
+   * - IR drop, scan shift at 1.25x
+     - 0.53% / 0.56%
+     - 0.54% / 0.56% (30.7 mW)
+   * - IR drop, BIST at 1.25x
+     - 1.71% / 1.67%
+     - 1.71% / 1.67% (169.7 mW)
+   * - power, sustained workload
+     - 53.9 mW
+     - 54.1 mW; the observation logic (1,331 cells: XOR trees, flops, clock
+       gates and their buffers, request gates) draws 0.051 mW of it (clock
+       gates 0.021, XOR2 0.019, flops 0.010), the spare cells 0.0002 mW
+   * - stuck-at test coverage
+     - 93.14% (run a1)
+     - 98.56% (run a2), target at least 97%
+
+The power figures come from the per-instance table of the sign-off command's
+power check (``power/instances.tsv`` in its folder), summed by name. In
+mission mode the clock gates hold the 76 flops still, so only the XOR trees
+switch, with the macro inputs. The specification's estimate of 1 to 2 mW
+lies well above the measured 0.051 mW; the estimate was not checked against
+the workload's activity before the run.
+
+The observation logic lifts coverage by taking the macro-limited class from
+18,509 to 3,282 faults, and the reset capture procedure
+by testing the flops' ``RESET_B`` pins and the reset trees; run a2's record
+gives the class counts and the coverage by unit beside run a1's.
+
 What is not measured
 --------------------
 

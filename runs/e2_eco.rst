@@ -21,21 +21,30 @@ so no script that builds release 1.0's database has changed its result.
 How the run went
 ----------------
 
-The stages ran in three goes, each restarting from the stage whose inputs
+The stages ran in four goes, each restarting from the stage whose inputs
 had changed:
 
-#. Scripts of commit 85cb4d3 with the spare-cell fix that became 68ecaa8:
-   the first insertion (scripts of 85cb4d3) was stopped after its own stage,
+#. The first insertion (scripts of 85cb4d3) was stopped after its own stage,
    because the new reach check (``eco/spare_reach.tcl``) found rows up to
-   380.6 um from the nearest spare group on its database. The insertion stage
-   then gained a covering step, and the whole chain ran from the insertion
-   (commit 68ecaa8): 76 groups, rows within 217.8 um.
-#. The sign-off command, run with ``--release`` on that database, failed
-   three items (below). Two new stages mend them without touching the earlier
-   ones: a clock buffer at each observation flop with a hold round on the
-   scan shift constraints and an antenna round, and a supply stage
-   (commit 24a665d).
-#. The sign-off command again on the final database.
+   380.6 um from the nearest spare group on its database. The insertion
+   stage gained a covering step, and the chain ran again from the insertion
+   (commit 68ecaa8): 76 groups, every row point within 217.8 um.
+#. The sign-off command with ``--release`` on that database failed three
+   items: 2,128 supply pins of the spare cells on no net (``global_connect``
+   skips dont_touch cells), the observation flops' clock-pin slew in shift
+   and capture (582.5 ps at typical against 150, all 72 flops; each gate's
+   single drive reached flops up to 280 um away), and the observation bound
+   matching no path in ``func``, ``bist`` and ``tap``, where the gates are
+   closed. New stages after the second antenna round mend the first two: a
+   clock buffer beside each observation flop, release 1.0's timing round on
+   the shift constraints, an antenna round and a supply stage (commit
+   24a665d); the three modes read release 1.0's constraints.
+#. The sign-off command on that database failed hold in capture: the later
+   clock of the observation flops left the shortest tap paths short by up to
+   0.050 ns (typical) and 0.056 ns (fast), 5 endpoints. Release 1.0's timing
+   round on the capture constraints was added after the shift round (commit
+   1ad39ab).
+#. The sign-off command on the final database (below).
 
 Insertion
 ---------
@@ -77,6 +86,48 @@ timing 2, antenna 1    +0.092      +0.114      +0.101      +0.041
 =====================  ==========  ==========  ==========  ==========
 
 The electrical round's repairs cost setup and hold, which the first timing
-round restored; the second found nothing to repair. In scan shift, after the
-observation clock buffers, the hold round found 15 endpoints at up to
--0.111 ns (slow) and repaired them all.
+round restored; the second found nothing to repair. The stages after the
+clock buffers report in their own modes:
+
+==========================  ==========  ==========  ==========  ==========
+stage, constraints          setup slow  hold slow   hold typ.   hold fast
+==========================  ==========  ==========  ==========  ==========
+clock buffers, shift        +4.467      -0.111      -0.040      -0.018
+after shift hold, capture   +0.093      +0.029      -0.050      -0.033
+after capture hold, func    +0.102      +0.114      +0.098      +0.041
+==========================  ==========  ==========  ==========  ==========
+
+The shift round repaired 15 endpoints and the capture round 8. The antenna
+round after them found no gate over the ratio, no router marker and no slew
+or capacitance miss. The supply stage found 6,790 supply pins on no net (the
+spare cells' 2,128, and those of cells that the rounds added, which finishing
+would join anyway) and left none.
+
+Own checks on the final database
+--------------------------------
+
+``make eco-metrics`` (commit 93ddc04 with the documents uncommitted):
+
+==========================  ==========================================
+check                       result
+==========================  ==========================================
+insertion delay             PASS, 2.949 ns ``core_clk`` at slow
+hold buffers                PASS, 1.55% (827 cells)
+utilization                 PASS, 52.6%; 3,324 cells added by the ECO,
+                            0.042 mm², 52.0% without them
+IR drop, scan shift         PASS, VDD 0.54%, VSS 0.56% at 1.25x (30.7 mW)
+IR drop, BIST               PASS, VDD 1.71%, VSS 1.67% at 1.25x (169.7 mW)
+floorplan and scan check    passed: 76 spare flops left out by design, 16
+                            chains of 388 to 390 (0.51%), 6,219 flops, 111
+                            lockup latches, longest scan net 232.1 um, no
+                            net across a macro
+==========================  ==========================================
+
+``make eco-spare``: PASS, 76 groups, 95,967 row points, farthest 217.8 um
+(bar 220); its bad input (every second group left out) fails at 535.3 um.
+``make eco-check-floorplan-case`` fails as it must on a renamed spare flop.
+``make eco-pinout-check``: 117 lines equal, scan chain rows left out.
+
+``make eco-dft``, zero-delay runs on the final netlist: SCAN PASS (16 chains
+of 388 to 390 flops), SCAN MACROS PASS, CAPTURE PASS, RESET X PASS, BIST
+PASS, and the stuck cell is detected (BIST FAULT DETECTED).
