@@ -12,6 +12,8 @@ through an IEEE 1149.1 TAP, and is one flat sign-off level, `crake_mer`.
 
 ![Routed chip of run r7: macros in blue, pads in grey, standard cells coloured by unit](runs/layout.png)
 
+![Release 2.0 database of run e2: as above, with the 76 spare groups as magenta squares](runs/e2_layout.png)
+
 ## Status
 
 Release 1.0 is at commit 1bf2f57, and the chip is signed off. One `make
@@ -44,32 +46,31 @@ at the strobe that the program names, and the formal check proves all 1,255
 redundant classes and a sample of 20 untestable ones. The chain test, the first 8
 patterns and the last one pass with the slow and the fast SDF.
 
-Release 2.0 is in progress and not signed off. It adds observation points
+Release 2.0 is in progress and not yet signed off. It adds observation points
 at the SRAM inputs and on the reset requests, a reset capture procedure,
 spare cells and antenna diodes as a full-layer ECO on release 1.0's routed
 database (`eco/`, `signoff/crake_mer_eco1.toml`); `rtl/` and release 1.0's
 scripts are unchanged, and release 1.0's chain rebuilt on this machine gives
-r8's content sums. Run e2 (`runs/e2_eco.rst`) took the ECO stages to GDS:
-72 observation flops behind 14 clock gates, each with a clock buffer, 4
-request flops, 76 spare groups (1,064 cells, every row point within 217.8
-um of a group), 36 diodes at macro address pins, chains of 388 to 390 flops,
-52.6% utilization (52.0% without the added cells); `make eco-metrics` passes
-(insertion delay 2.950 ns, hold buffers 1.53%, IR drop in shift 0.54% and in
-BIST 1.71% at 1.25x, on the database before the last hold round). ATPG run
-a2 (`runs/a2_atpg.rst`) on the final netlist reaches 98.56% stuck-at test
-coverage (target 97%), 94.45% fault coverage, 737 patterns with 9 reset
-captures, 11.85 ms a die.
-The bench on the patched RTL passes 17 of 17 with 98.3% lines, 95.3%
-branches and 28 of 30 mutants (18 of 20 in control). The first sign-off
-run of `crake_mer_eco1` with `--release` found the spare cells' supply
-pins unconnected, the observation flops' clock-pin slew (582 ps against
-150) and their hold in capture (-0.056 ns); stages for all three were added to the ECO chain. On the
-resulting database the sign-off command's items so far pass (timing 99 of
-99 in every mode and corner, electrical, clocks, frozen, equivalence,
-crossings); its full verdict, `make eco-dft`, the rest of `make eco-atpg`
-and the release run from a clean checkout are open.
+r8's content sums. Run e2 (`runs/e2_eco.rst`, scripts of commit 1ad39ab)
+took the ECO stages to GDS, and `signoff run signoff/crake_mer_eco1.toml
+--release` on its database passed 31 checks, every one but `record`, which
+failed only because `runs/signoff.csv` had no row for `crake_mer_eco1` yet
+(levels and faults not applicable): timing in every mode and corner, clocks,
+electrical, DRC, LVS, antennas, IR drop, equivalence with the resynthesized
+patched RTL, the final netlist against the patched RTL, gate-level bench,
+frozen (release 1.0's ports, pins, outline, placement and clock tree kept but
+for the named exceptions) and the ECO goals. ATPG run a2
+(`runs/a2_atpg.rst`) on the final netlist reaches 98.56% stuck-at test
+coverage (target 97%) and 94.45% fault coverage with 737 patterns, 9 of them
+reset captures, 11.85 ms of test a die. The figures of release 2.0 are in
+the second table below. Open: the sign-off run with `--record` (running),
+the simulations of `make eco-atpg` and the timed runs of `make eco-dft` on
+the final netlist, and the release run of `make signoff` from a clean
+checkout.
 
 ## Targets and results
+
+### Release 1.0 and 1.1
 
 Each figure names the run that made it; run records are in `runs/`. Bench
 figures come from the frozen RTL (commit a3f9a6c), layout figures from run r8
@@ -109,6 +110,35 @@ and "on r8" names its `make dft metrics` beside it.
 | stuck-at test coverage | aimed at 95% | 93.14%, below the aim: 18,509 macro-limited and 3,223 held faults stay in the denominator | run a1 (`make atpg`) |
 | production scan patterns | pass on the final netlist | repeat, STIL check, full set zero-delay with X and random SRAM fills, 120 injected faults, formal check of 1,275 untestable claims, bad inputs: all pass; timed chain test, first 8 and last pattern pass at slow and fast | run a1 (`make atpg`) |
 
+### Release 2.0 (run e2, not yet signed off)
+
+"e2 sign-off" is `signoff run signoff/crake_mer_eco1.toml --release` on run
+e2's final database (scripts of commit 1ad39ab); "on e2" names our own make
+targets on that database.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| stuck-at test coverage | at least 97% | 98.56% (a1: 93.14%); fault coverage 94.45% | run a2 |
+| production patterns | pass on the final netlist | 737 patterns, 11.85 ms a die; zero-delay and timed simulations open | run a2 |
+| bench on the patched RTL | every run passes, coverage and mutants as before | 17 of 17; 98.3% lines, 95.3% branches; mutants 28 of 30, 18 of 20 in control | e2 sign-off |
+| observation flops hold in mission mode, capture the XOR of their taps | own RTL check | `make bench-observe`: 13 runs pass; fails on a tap left off and on an open gate | commit efb6c6a |
+| setup, every mode, slow, typical, fast | no negative slack | +0.102 ns (func, capture, bist, tap at slow); shift +4.464 ns | e2 sign-off |
+| hold, every mode and corner | no negative slack | worst +0.024 ns (shift, fast); func +0.114 / +0.098 / +0.036 ns; capture +0.067 / +0.047 / +0.035 ns | e2 sign-off |
+| clocks | clock-pin slew under 150 ps | pass, 55 of 55 (143.1 ps) | e2 sign-off |
+| electrical, antennas, routing, DRC, LVS | clean | all pass (46, 1, 6, 3 and 27 items) | e2 sign-off |
+| frozen and ECO goals | release 1.0 kept but for named exceptions; no cell removed, none moved unless resized | pass; 2,454 cells added, 0 removed, 28 resized, 25 moved | e2 sign-off |
+| equivalence | resynthesized patched RTL, and the patched RTL | pass (6 of 6, 7 of 7; 26 squarer bits rest on random runs, as in release 1.0) | e2 sign-off |
+| size | at most 64,000 cells | 50,490 synthesized cells | e2 sign-off |
+| power, sustained workload | reported | 54.1 mW (release 1.0: 53.9); observation logic 0.051 mW | e2 sign-off |
+| static IR drop, sustained workload | 1.6% | 0.47% | e2 sign-off |
+| static IR drop, shift and BIST at 1.25x | 2% per rail | shift 0.54% / 0.56%; BIST 1.71% / 1.67% | `make eco-metrics` on e2 |
+| insertion delay | under 3.5 ns | 2.949 ns `core_clk` at slow | `make eco-metrics` on e2 |
+| hold buffers | under 10% of cell area | 1.55% (827 cells) | `make eco-metrics` on e2 |
+| utilization | square core, 52% | 52.6%; 52.0% without the 3,324 added cells | `make eco-metrics` on e2 |
+| scan | 16 chains within 2%, lockups, nets under 300 um | 388 to 390 flops (0.51%), 111 lockups, longest scan net 232.1 um; shift, capture, macros quiet, reset X, BIST and stuck cell pass zero-delay | `make eco-metrics eco-dft` on e2 |
+| spare cells | about 2%, a group within about 200 um of every row | 76 groups, 1,064 cells (2.8% of release 1.0's logic cells); farthest row point 217.8 um (own bar 220) | `make eco-spare` on e2 |
+| pinout | unchanged | pad table equal line for line; chain table regenerated | `make eco-pinout-check` on e2 |
+
 ## What is closed and what is open
 
 Closed: the specification and its review table, the reference model, the RTL
@@ -121,8 +151,22 @@ procedures with their netlist simulations (zero-delay and timed), the
 integration notes, and (release 1.1) the stuck-at ATPG program with its
 pattern set, coverage report, STIL file and checks on the final netlist.
 
+Release 2.0 (open, see Status): the RTL patch and its own check, the ECO
+stages to GDS, the ECO's sign-off configuration, the ATPG program's reset
+capture and spare-cell handling, run a2's pattern set (98.56%), the
+specification, review rows E1 to E4, test procedures, integration and
+analysis notes are landed; the record of the sign-off run, the ATPG and dft
+simulations on the final netlist and the clean-checkout release run are not.
+
 Open:
 
+- Release 2.0: `make eco-atpg` (repeat, formal check, zero-delay and timed
+  pattern simulations, fault injection) and the timed runs of `make eco-dft`
+  on the final netlist have not finished; the sign-off command's `record`
+  check has no committed row yet; `make signoff` (release 2.0) has not been
+  run from a clean checkout. The spare cells are 2.8% of release 1.0's logic
+  cells, above the 2% aimed at, since 9 groups were added to reach every row
+  within about 200 um.
 - Five mutants survive the sign-off bench, which sees only the ports; the
   design review gives each reason. The changes of two of them (a channel
   bank enabled in scan shift, an error bank's collar compare off) are caught
