@@ -131,3 +131,34 @@ floorplan and scan check    passed: 76 spare flops left out by design, 16
 ``make eco-dft``, zero-delay runs on the final netlist: SCAN PASS (16 chains
 of 388 to 390 flops), SCAN MACROS PASS, CAPTURE PASS, RESET X PASS, BIST
 PASS, and the stuck cell is detected (BIST FAULT DETECTED).
+
+``make eco-dft``, timed runs with the SDF of the final database (Icarus,
+largest delays at slow, smallest at fast), a listed miss:
+
+==========================  ====================  ====================
+bench                       slow                  fast
+==========================  ====================  ====================
+BIST                        BIST PASS             BIST PASS
+scan shift                  SCAN FAIL: chain 9,   SCAN FAIL: chain 0,
+                            230 errors from       114 errors from
+                            cycle 388             cycle 391
+scan capture                CAPTURE FAIL (7 of    CAPTURE FAIL (14 of
+                            16 chains, 1 macro    16 chains, 40 output
+                            word)                 strobes, 5 macro words)
+==========================  ====================  ====================
+
+The zero-delay runs of the same netlist pass, and so does the sign-off
+command's timing of scan shift and capture at every corner, so the cause is
+not yet known. What was read: at slow, the capture bench's wrong unloads of
+chain 9 are in its flops 357 to 382, downstream of the chain's last
+observation flops (335 to 345), which points at a hop near the chain's end,
+``u_acc.update_h_im[0]`` to ``scan_lockup_783`` (one of the ten lockup
+latches that the re-cut moved to another clock leaf) to ``res_valid_out``
+through five scan repeaters; OpenSTA on that hop in shift at slow gives hold
++0.665 ns into the latch and 14.8 ns of setup after it. Chain 0, which fails
+at fast, starts with ``u_fe.port_valid``, ``scan_lockup_11``,
+``class_rdata[11]`` and the two ``u_fe.u_class`` observation flops behind
+their gate and clock buffers. Release 1.0's timed runs pass on release 1.0's
+database. The timed ATPG runs of ``make eco-atpg`` use the same SDF and are
+expected to fail the same way. This miss stays open: the database is not
+ready for tape-out until it is explained and mended.

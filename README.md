@@ -135,7 +135,7 @@ targets on that database.
 | insertion delay | under 3.5 ns | 2.949 ns `core_clk` at slow | `make eco-metrics` on e2 |
 | hold buffers | under 10% of cell area | 1.55% (827 cells) | `make eco-metrics` on e2 |
 | utilization | square core, 52% | 52.6%; 52.0% without the 3,324 added cells | `make eco-metrics` on e2 |
-| scan | 16 chains within 2%, lockups, nets under 300 um | 388 to 390 flops (0.51%), 111 lockups, longest scan net 232.1 um; shift, capture, macros quiet, reset X, BIST and stuck cell pass zero-delay | `make eco-metrics eco-dft` on e2 |
+| scan | 16 chains within 2%, lockups, nets under 300 um | 388 to 390 flops (0.51%), 111 lockups, longest scan net 232.1 um; shift, capture, macros quiet, reset X, BIST and stuck cell pass zero-delay; **timed shift and capture FAIL** at slow and fast (open), timed BIST passes | `make eco-metrics eco-dft` on e2 |
 | spare cells | about 2%, a group within about 200 um of every row | 76 groups, 1,064 cells (2.8% of release 1.0's logic cells); farthest row point 217.8 um (own bar 220) | `make eco-spare` on e2 |
 | pinout | unchanged | pad table equal line for line; chain table regenerated | `make eco-pinout-check` on e2 |
 
@@ -160,9 +160,14 @@ simulations on the final netlist and the clean-checkout release run are not.
 
 Open:
 
+- Release 2.0, a listed miss: the timed runs of `make eco-dft` with the SDF
+  of the final database fail scan shift (chain 9 at slow, chain 0 at fast)
+  and scan capture, while the zero-delay runs and the sign-off command's
+  shift and capture timing pass; the cause is not found (run e2's record
+  gives what was read). Timed BIST passes at both corners.
 - Release 2.0: `make eco-atpg` (repeat, formal check, zero-delay and timed
-  pattern simulations, fault injection) and the timed runs of `make eco-dft`
-  on the final netlist have not finished; the sign-off command's `record`
+  pattern simulations, fault injection) had not finished on the final
+  netlist at this commit; the sign-off command's `record`
   check has no committed row yet; `make signoff` (release 2.0) has not been
   run from a clean checkout. The spare cells are 2.8% of release 1.0's logic
   cells, above the 2% aimed at, since 9 groups were added to reach every row
