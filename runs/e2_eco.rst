@@ -162,3 +162,20 @@ their gate and clock buffers. Release 1.0's timed runs pass on release 1.0's
 database. The timed ATPG runs of ``make eco-atpg`` use the same SDF and are
 expected to fail the same way. This miss stays open: the database is not
 ready for tape-out until it is explained and mended.
+
+Strict antenna probe
+--------------------
+
+The kit's ``antenna.drc`` in the stricter form of the sign-off command's
+closing notes (only real diode area counts; a run-time copy made by the
+``sed`` line there, nothing of it committed) ran once on the final GDS of
+run e2, as it ran on r7's::
+
+    klayout -b -r strict.drc -rd input=build/crake_mer_eco1/final.gds \
+      -rd topcell=crake_mer -rd report=antenna.lyrdb
+
+It took 19 minutes on one thread. Its report has all 31 rule categories and
+no marker: the three gates inside ``u_eq.u_level`` and ``u_acc.u_err[0]``
+that r7's probe found at 202.8 to 216.6 against 200 are no longer over the
+ratio, with the 36 diodes at those macros' address pins. The probe is no
+sign-off run.

@@ -18,6 +18,7 @@ r5     b337204     routed, ECO      -0.179     -0.329     -0.026    0         0 
 r6     d06b059     routed, GDS      +0.106     0          -0.098    0         0    0.819 mm²  :doc:`r6_frozen_rtl`
 r7     9fa3e7b     ECO, GDS         +0.095     0          +0.031    0         0    0.826 mm²  :doc:`r7_closure`
 r8     a321ef1     make signoff     +0.095     0          +0.031    0         0    0.826 mm²  :doc:`r8_clean_signoff`
+e2     1ad39ab     ECO 2.0, GDS     +0.102     0          +0.024    0         0    0.870 mm²  :doc:`e2_eco`
 =====  ==========  ===============  =========  =========  ========  ========  ===  =========  ========================================
 
 Test pattern runs, on the final netlist of the release named:
@@ -26,4 +27,5 @@ Test pattern runs, on the final netlist of the release named:
 run    commit      release  patterns  fault %   test %    time a die  record
 =====  ==========  =======  ========  ========  ========  ==========  ========================================
 a1     4e4c994     1.0      788       90.73     93.14     12.53 ms    :doc:`a1_atpg`
+a2     3b72fb7     2.0      737       94.45     98.56     11.85 ms    :doc:`a2_atpg`
 =====  ==========  =======  ========  ========  ========  ==========  ========================================
