@@ -193,15 +193,17 @@ Open:
   on the r7 GDS (pad layouts included): no marker in a pad or standard cell,
   and three gates inside two SRAMs (`u_eq.u_level`, `u_acc.u_err[0]`) at
   ratios of 202.8 to 216.6 against 200, near their address inputs, below the 220
-  that the command's closing notes let stand under that reading. They are
-  listed, not fixed; see `runs/r7_closure.rst`.
-- Stuck-at test coverage is 93.14%, below the 95% aimed at. The 18,509
+  that the command's closing notes let stand under that reading; see
+  `runs/r7_closure.rst`. Release 1.0 keeps them. On release 2.0's GDS, with
+  diodes at those pins, the same probe finds no marker (run e2).
+- Release 1.0's stuck-at test coverage is 93.14%, below the 95% aimed at
+  (release 2.0 reaches 98.56%, run a2). The 18,509
   macro-limited faults (logic seen only at the SRAM inputs or behind their
   read data) and 3,223 faults held by the test pins (1,462 on the resets,
   1,187 scan enables, 473 in the soft resets and the reset nets behind the
   synchronizers) need design-for-test changes, which
-  the analysis notes propose for a later full-layer release. No reset
-  capture pattern is built, so the reset faults stay untested.
+  the analysis notes proposed for a later full-layer release; release 2.0
+  makes them, with a reset capture procedure.
 - Transition-delay (at-speed) patterns are not generated, and the capture
   pulses come one tester cycle apart, so the patterns test no path delay.
 - The ATPG program's latch case has one listed miss: a functional latch's
