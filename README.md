@@ -255,8 +255,9 @@ they are in `runs/r8_clean_signoff.rst` (equal for r7 and r8).
 | `metrics/` | the project's own figures: insertion delay, hold buffers, utilization, IR drop for scan and BIST |
 | `constraints/` | one SDC per mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the hand-off views |
-| `views/` | committed hand-off views (LEF, Liberty) |
-| `signoff/` | sign-off configuration and the locked limits |
+| `views/` | committed hand-off views (LEF, Liberty); `views/eco1/` those of release 2.0, with its pinout |
+| `eco/` | release 2.0: the RTL patch, the ECO stages and their make file, the ECO's constraints, own checks (observation bench, spare reach, pinout) |
+| `signoff/` | sign-off configurations (`crake_mer.toml` for release 1.0, `crake_mer_eco1.toml` for release 2.0) and the locked limits |
 | `runs/` | run table, run records, layout picture, sign-off record |
 
 ## Tools
@@ -286,6 +287,19 @@ SRAM wrapper checks (`make bench-macros`: macro pins quiet in scan shift,
 and BIST with a stuck read bit in every macro), the flow through global placement with its checks (constraints, macros, supplies,
 scan enables, floorplan and scan targets), and `signoff run --early` on that
 database.
+
+Since release 2.0, `make signoff` rebuilds release 1.0's chain to its final
+database, then the ECO stages (`make eco-gds`: insertion, release 1.0's
+repair rounds, the observation clock buffers with their hold rounds, the
+supply stage, finishing and GDS), the views of the ECO database (`make
+eco-views`), and runs `signoff run signoff/crake_mer_eco1.toml` with, beside
+it, `make eco-dft eco-metrics eco-atpg eco-pinout-check eco-spare`.
+Release 1.0's own sign-off is `make signoff-release1`. In run e2 the ECO
+stages took about 1 h 45 min at eight threads after release 1.0's chain (about
+2 h), the sign-off command about 40 minutes at seven cores, and the ATPG
+program 5 minutes; `make signoff` as one command from a clean checkout has
+not been run for release 2.0. The paragraph below describes release 1.0's
+run r8.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, ECO stages
 included, builds the hand-off views, and runs the sign-off command with,
