@@ -295,7 +295,7 @@ supply stage, finishing and GDS), the views of the ECO database (`make
 eco-views`), and runs `signoff run signoff/crake_mer_eco1.toml` with, beside
 it, `make eco-dft eco-metrics eco-atpg eco-pinout-check eco-spare`.
 Release 1.0's own sign-off is `make signoff-release1`. In run e2 the ECO
-stages took about 1 h 45 min at eight threads after release 1.0's chain (about
+stages took about 1 h 30 min at eight threads after release 1.0's chain (about
 2 h), the sign-off command about 40 minutes at seven cores, and the ATPG
 program 5 minutes; `make signoff` as one command from a clean checkout has
 not been run for release 2.0. The paragraph below describes release 1.0's
