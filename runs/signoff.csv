@@ -27,6 +27,7 @@ crake_mer_eco1,excepted_endpoints,60795
 crake_mer_eco1,exceptions,41
 crake_mer_eco1,hold_slack_ns,0.024441
 crake_mer_eco1,max_delays_ns,286.285
+crake_mer_eco1,moved_not_resized,-3
 crake_mer_eco1,period_ns,9.943
 crake_mer_eco1,power_mw,54.1054
 crake_mer_eco1,setup_slack_ns,0.102378
