@@ -103,6 +103,46 @@ or capacitance miss. The supply stage found 6,790 supply pins on no net (the
 spare cells' 2,128, and those of cells that the rounds added, which finishing
 would join anyway) and left none.
 
+Sign-off on the final database
+------------------------------
+
+``signoff run signoff/crake_mer_eco1.toml -j 8 --release``, after ``make
+eco-views eco-views-update``, scripts of commit 1ad39ab, record rows of
+commit d098d25:
+
+=============  ========  =============  ========  =============  ========
+check          items     check          items     check          items
+=============  ========  =============  ========  =============  ========
+lock           1 of 1    parasitics     3 of 3    macros         15 of 15
+rebuilt        5 of 5    electrical     46 of 46  routing        6 of 6
+design         14 of 14  slack          99 of 99  power          6 of 6
+size           2 of 2    corners        21 of 21  gatesim        22 of 22
+structure      7 of 7    frozen         7 of 7    ir             2 of 2
+bench          17 of 17  coverage       3 of 3    mutants        2 of 2
+antenna        1 of 1    exceptions     3 of 3    rtl            7 of 7
+placement      3 of 3    clocks         55 of 55  drc            3 of 3
+equiv          6 of 6    constrained    40 of 40  lvs            27 of 27
+grid           11 of 11  sdc            50 of 50  goals          5 of 5
+crossings      15 of 15  levels         N/A       faults         N/A
+record         18 of 19
+=============  ========  =============  ========  =============  ========
+
+Verdict: SIGNOFF FAIL, 31 checks passed, ``record`` failed: the goal figure
+``moved_not_resized`` had no row in ``runs/signoff.csv``, because the
+``--record`` run (``--only`` on the checks that make the main figures) left
+out ``goals``. The row was written by ``signoff run --record --only
+frozen,goals`` and committed (aea9fef); a full ``--release`` run after it was
+not made in this session, so release 2.0 is not signed off.
+
+Main figures: setup +0.102 ns (func, capture, bist and tap at slow; shift
++4.464 ns), hold worst +0.024 ns (shift, fast), clock-pin slew 143.1 ps,
+synthesized cells 50,490, cell area 869,689 um², power 54.1 mW on the
+sustained workload, IR drop 0.47%, no DRC marker, LVS 27 of 27, 2,454 cells
+added, 0 removed, 28 resized, 25 moved (all of them resized), 3,687 nets
+rerouted. The equivalence and RTL checks compare only with ``scan_en`` and
+``test_mode`` at 0, and 26 squarer bits rest on random runs, as in release
+1.0.
+
 Own checks on the final database
 --------------------------------
 

@@ -46,27 +46,27 @@ at the strobe that the program names, and the formal check proves all 1,255
 redundant classes and a sample of 20 untestable ones. The chain test, the first 8
 patterns and the last one pass with the slow and the fast SDF.
 
-Release 2.0 is in progress and not yet signed off. It adds observation points
+Release 2.0 is in progress and not signed off. It adds observation points
 at the SRAM inputs and on the reset requests, a reset capture procedure,
 spare cells and antenna diodes as a full-layer ECO on release 1.0's routed
 database (`eco/`, `signoff/crake_mer_eco1.toml`); `rtl/` and release 1.0's
 scripts are unchanged, and release 1.0's chain rebuilt on this machine gives
 r8's content sums. Run e2 (`runs/e2_eco.rst`, scripts of commit 1ad39ab)
-took the ECO stages to GDS, and `signoff run signoff/crake_mer_eco1.toml
---release` on its database passed 31 checks, every one but `record`, which
-failed only because `runs/signoff.csv` had no row for `crake_mer_eco1` yet
-(levels and faults not applicable): timing in every mode and corner, clocks,
-electrical, DRC, LVS, antennas, IR drop, equivalence with the resynthesized
-patched RTL, the final netlist against the patched RTL, gate-level bench,
-frozen (release 1.0's ports, pins, outline, placement and clock tree kept but
-for the named exceptions) and the ECO goals. ATPG run a2
-(`runs/a2_atpg.rst`) on the final netlist reaches 98.56% stuck-at test
-coverage (target 97%) and 94.45% fault coverage with 737 patterns, 9 of them
-reset captures, 11.85 ms of test a die. The figures of release 2.0 are in
-the second table below. Open: the sign-off run with `--record` (running),
-the simulations of `make eco-atpg` and the timed runs of `make eco-dft` on
-the final netlist, and the release run of `make signoff` from a clean
-checkout.
+took the ECO stages to GDS. `signoff run signoff/crake_mer_eco1.toml
+--release` on its database passed 31 checks (timing in every mode and
+corner, clocks, electrical, DRC, LVS, antennas, IR drop, equivalence with the
+resynthesized patched RTL, the final netlist against the patched RTL,
+gate-level bench, bench, coverage, mutants, frozen with its named exceptions,
+and the ECO goals) and failed `record` only, on one goal figure missing from
+`runs/signoff.csv`; the row was recorded afterwards (commit aea9fef), and the
+full `--release` run has not been repeated, so the verdict stands at SIGNOFF
+FAIL. ATPG run a2 (`runs/a2_atpg.rst`) on the final netlist reaches 98.56%
+stuck-at test coverage (target 97%) and 94.45% fault coverage with 737
+patterns, 9 of them reset captures, 11.85 ms of test a die; its zero-delay
+set passes with X and random SRAM fills. A listed miss: the timed scan shift
+and capture simulations (`make eco-dft`, SDF of the final database) fail at
+slow and fast while the zero-delay runs and sign-off timing pass; the cause
+is not found. The figures of release 2.0 are in the second table below.
 
 ## Targets and results
 
@@ -110,7 +110,7 @@ and "on r8" names its `make dft metrics` beside it.
 | stuck-at test coverage | aimed at 95% | 93.14%, below the aim: 18,509 macro-limited and 3,223 held faults stay in the denominator | run a1 (`make atpg`) |
 | production scan patterns | pass on the final netlist | repeat, STIL check, full set zero-delay with X and random SRAM fills, 120 injected faults, formal check of 1,275 untestable claims, bad inputs: all pass; timed chain test, first 8 and last pattern pass at slow and fast | run a1 (`make atpg`) |
 
-### Release 2.0 (run e2, not yet signed off)
+### Release 2.0 (run e2, not signed off)
 
 "e2 sign-off" is `signoff run signoff/crake_mer_eco1.toml --release` on run
 e2's final database (scripts of commit 1ad39ab); "on e2" names our own make
@@ -165,10 +165,9 @@ Open:
   and scan capture, while the zero-delay runs and the sign-off command's
   shift and capture timing pass; the cause is not found (run e2's record
   gives what was read). Timed BIST passes at both corners.
-- Release 2.0: `make eco-atpg` (repeat, formal check, zero-delay and timed
-  pattern simulations, fault injection) had not finished on the final
-  netlist at this commit; the sign-off command's `record`
-  check has no committed row yet; `make signoff` (release 2.0) has not been
+- Release 2.0: the full `--release` sign-off run after the last record row
+  (commit aea9fef) is not made; of `make eco-atpg`, the fault injection, the
+  timed runs and a true repeat of the program had not ended at this commit; `make signoff` (release 2.0) has not been
   run from a clean checkout. The spare cells are 2.8% of release 1.0's logic
   cells, above the 2% aimed at, since 9 groups were added to reach every row
   within about 200 um.
