@@ -119,7 +119,7 @@ targets on that database.
 | target | specification | measured | run |
 |---|---|---|---|
 | stuck-at test coverage | at least 97% | 98.56% (a1: 93.14%); fault coverage 94.45% | run a2 |
-| production patterns | pass on the final netlist | 737 patterns, 11.85 ms a die; zero-delay and timed simulations open | run a2 |
+| production patterns | pass on the final netlist | 737 patterns, 11.85 ms a die; zero-delay set passes with X and random fills, formal check and bad inputs pass; injection and timed runs open | run a2 |
 | bench on the patched RTL | every run passes, coverage and mutants as before | 17 of 17; 98.3% lines, 95.3% branches; mutants 28 of 30, 18 of 20 in control | e2 sign-off |
 | observation flops hold in mission mode, capture the XOR of their taps | own RTL check | `make bench-observe`: 13 runs pass; fails on a tap left off and on an open gate | commit efb6c6a |
 | setup, every mode, slow, typical, fast | no negative slack | +0.102 ns (func, capture, bist, tap at slow); shift +4.464 ns | e2 sign-off |
@@ -155,8 +155,9 @@ Release 2.0 (open, see Status): the RTL patch and its own check, the ECO
 stages to GDS, the ECO's sign-off configuration, the ATPG program's reset
 capture and spare-cell handling, run a2's pattern set (98.56%), the
 specification, review rows E1 to E4, test procedures, integration and
-analysis notes are landed; the record of the sign-off run, the ATPG and dft
-simulations on the final netlist and the clean-checkout release run are not.
+analysis notes are landed; a full `--release` sign-off run with the complete
+record, the timed dft and ATPG simulations (timed dft fails, open), the ATPG
+fault injection and the clean-checkout release run are not.
 
 Open:
 
