@@ -229,8 +229,10 @@ Host ring and TAP
 
 Both ports are timed at the chip's pins against the rising clock edge, except
 ``tap_tdo``, which changes on the falling edge of ``tap_tck`` as IEEE 1149.1
-requires. Its budget is counted from that falling edge, and the JTAG master
-samples it at the next rising edge.
+requires. Its budget is counted from that falling edge. ``tap_tdo`` is valid
+at the pad 50 ns after it, at the next rising edge, and the board's 50 ns
+share runs from there to the next falling edge, before which the JTAG master
+strobes it.
 
 ============================  ==========  =================  ================  ==========
 pins                          clock edge  board share,       board share,      share of
@@ -322,7 +324,8 @@ The host handles each readout as follows:
 * Check word 0 (0xC3E5), and check that the readout number in word 1 follows
   the last one modulo 256. An abandoned readout leaves a gap.
 * Note bit 0 of word 1, which is set when a break restarted the period since
-  the last readout. Every window move sets it.
+  the last readout. Every window move sets it. In the first readout after a
+  core reset it is set only by a break after the tracker first locked.
 * Divide the error sum S of each data carrier (class 1) by its number of data
   cells N. For carrier k = ``WINDOW_START`` + j, N is the taken symbols of
   word 3, less the taken symbols of pilot phase (k / Dx) mod Dy (words 4 to 7)
@@ -348,8 +351,8 @@ readout lets the readout complete.
 Memory BIST is started through the TAP only while ``HELD`` is set and no
 readout or sweep runs, and is refused otherwise. The TAP scans and the status
 decoding are given in the test procedures document (Memory BIST). A good
-device reads 0x24000 in ``BIST_STATUS``. BIST overwrites every macro, so at its
-end ``TABLES_STALE`` and ``BIST_DONE`` are set and the host reloads both
+device reads 0x24000 in ``BIST_STATUS``. BIST overwrites the selected macros, and
+the others keep their contents. At its end ``TABLES_STALE`` and ``BIST_DONE`` are set and the host reloads both
 tables and clears ``TABLES_STALE`` before it releases ``HOLD``.
 
 A run on all 14 macros takes 10,313 core cycles in the RTL bench, about
@@ -400,7 +403,9 @@ Known limits
   the modulator's rotation switched off for the measurement. Unrotated
   constellations and rotated QPSK and 16-QAM are read correctly at any MER the
   chip is asked to read.
-* The 8-bit reciprocal in the equalizer sets an error floor near 48 dB.
+* The 8-bit reciprocal in the equalizer makes Z too large by up to 0.78%, an
+  error floor near 42 dB on carriers whose channel power has a mantissa near
+  128. A 40 dB carrier there reads about 38 dB.
 * The analysis window is 4,096 carriers wide, and at least 80 cells of every
   symbol must lie outside the processing range. Every 8K to 32K mode meets
   this.

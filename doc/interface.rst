@@ -52,8 +52,8 @@ are out of reset and the cell FIFO has room.
 
 ``fe_hold`` is driven from a register. It rises when six or fewer of the 16
 FIFO words are free, as seen through the synchronized read pointer, and while
-either FIFO side is in reset. The FPGA must stop presenting cells within four
-``fe_clk`` cycles of seeing ``fe_hold`` high, and those four are still taken. A
+either FIFO side is in reset. The FPGA may present a cell at the edge where it
+first sees ``fe_hold`` high and at four more edges; all are taken. A
 cell that finds the FIFO full is dropped and sets ``FIFO_OVERFLOW``; cells
 presented while a FIFO side is in reset are ignored and set nothing.
 
@@ -101,6 +101,9 @@ bits       field           use
 47:32      address         register or table word
 31:0       data            write data, read data in the response
 =========  ==============  ==================================================
+
+A response carries the command's op, tag and address. Its data is the read
+data of a read answered ``OK``, else the command's data.
 
 ==  =============  ================================================================
 op  name           action
@@ -167,6 +170,8 @@ address  name              access  reset          fields
 0x0E     ``CHAN_SHIFT``    RW      4              3:0 channel average shift
 =======  ================  ======  =============  ===========================================
 
+Bits outside the fields read 0, and writes to them are ignored.
+
 ``irq`` is high while any bit of ``EVENTS`` and ``IRQ_ENABLE`` is set in both.
 ``TABLES_STALE`` is set by every core reset and at the end of BIST, and is
 cleared only by writing 1 to it. While it is set the pipeline is held whatever
@@ -192,7 +197,10 @@ BIST_CONTROL with bit 14 set sends a start request to the core. Capture-DR of
 BIST_STATUS loads the last status word that the core sent. The core sends it
 when it accepts or refuses a request, when a run ends, and once after each
 reset of the handshake. A start written while the core end is in reset is
-refused at the TAP. Macro numbers on the select and fail bits:
+refused at the TAP. Capture-DR of BIST_CONTROL loads the word of the last
+start, 0 after ``tap_trst_n``. After ``tap_trst_n`` rises the TAP stays in
+Test-Logic-Reset for two rising ``tap_tck`` edges whatever TMS is, so TMS must
+be held at 1 for them. Macro numbers on the select and fail bits:
 
 =====  ============================
 bits   macros
@@ -227,7 +235,15 @@ TAP BIST command and core reset                a request in flight is lost at bo
                                                never reports pass
 TAP BIST command and ``tap_trst_n``            the TAP and both ends of the handshake reset; a
                                                run in progress completes and its status is
-                                               sent again after the reset
+                                               sent again after the reset; a start that the
+                                               core has not yet taken is lost, ``BIST_STATUS``
+                                               shows the last run's status again (0 if none),
+                                               and the start must be repeated
+host table access while ``BIST_ACTIVE``        forbidden; it is answered ``OK`` and has no
+                                               defined effect
+BIST start while a run is in progress          refused; the run goes on and its end is
+                                               reported done
+BIST start against a ``HOLD`` release          either order; ``BIST_STATUS`` tells which
 cell FIFO full                                 cell dropped, ``FIFO_OVERFLOW``; the symbol then
                                                fails its length check (history break)
 cell FIFO empty                                the core waits; no break

@@ -109,7 +109,9 @@ front-end soft reset          The front-end domain and both FIFOs. The core
                               symbol in progress, abandons the period and waits
                               for a frame mark. A readout in progress is
                               abandoned (``READOUT_ABANDONED``), followed by a
-                              sweep. Registers are kept.
+                              sweep. Registers are kept. ``FRAME_LOCKED``
+                              clears at once; ``PERIOD_RESTARTED`` and the
+                              sweep follow when the reset ends.
 ``tap_trst_n``                The TAP controller (Test-Logic-Reset), its data
                               registers and the TAP end of the BIST handshake,
                               and the core end of that handshake. A BIST run
@@ -138,14 +140,19 @@ Modes
 ===========  =============  ===========  ======================================
 mode         ``test_mode``  ``scan_en``  what is timed
 ===========  =============  ===========  ======================================
-``func``     0              0            mission mode, BIST enable held at 0
+``func``     0              0            mission mode, BIST paths included
 ``shift``    1              1            scan chains at 25 MHz on every clock
 ``capture``  1              0            functional paths at speed with reset
                                          synchronizers bypassed
-``bist``     0              0            BIST sequencer and macro BIST ports at
-                                         speed, BIST enable held at 1
+``bist``     0              0            the same paths as ``func``, reported
+                                         for the BIST sequencer and macro BIST
+                                         ports
 ``tap``      0              0            TAP registers and the TAP handshakes
 ===========  =============  ===========  ======================================
+
+The BIST enable is a register of the sequencer, which case analysis cannot
+hold. The BIST paths are therefore timed in every mode, and ``bist`` times
+what ``func`` times.
 
 In test mode every reset synchronizer passes ``rst_n`` straight through, clock
 gates take ``scan_en`` on their test enable, and during shift the macros are
@@ -192,7 +199,9 @@ history break:
 * a symbol with the wrong cell count, an early or a missing symbol mark;
 * a host write to the window, symbol length, pilot pattern, pilot gain,
   reference sequence, frame structure, class map or level table. Such writes
-  take effect at the next symbol mark, where the break happens.
+  take effect at the next symbol mark, where the break happens. The symbol
+  that ends at that mark is still checked with the old ``SYMBOL_CELLS`` and
+  ``FRAME_LEN``.
 
 The ``FRAME_SKIP`` frame-start symbols and, with ``FRAME_CLOSE`` set, the last
 symbol of the frame (symbol ``FRAME_LEN`` - 1) write no pilot estimates, are not
@@ -336,9 +345,10 @@ With the delayed cell Y and its channel estimate H::
     zQ   = sat(15, (numQ * T) >>> (n - 3))
 
 Z = Y conj(H) / abs(H)^2 is then in Q2.12 (4096 is the unit of the
-constellation). The 8-bit reciprocal mantissa limits the relative error of Z to
-about 0.4%, an error floor near 48 dB, well above any MER the chip is asked to
-read.
+constellation). Since den is truncated to its 8-bit mantissa m, Z is too large
+by up to 1/m: 0.78% where m is near 128, about 0.4% on average. On carriers
+whose mantissa is near 128 this is an error floor near 42 dB. A noiseless
+carrier there reads 42.1 dB, and a 40 dB carrier reads about 38 dB.
 
 Slicer and error energy
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,10 +401,11 @@ interpolated estimate can overflow 16 bits and is not defined.
 Accumulation and readout
 ------------------------
 
-A period runs while ``RUN`` is set. At the first cell of each symbol the
-accumulators decide whether to take it: the tracker's take flag is set, no
-readout or sweep runs, and fewer than ``PERIOD`` symbols are counted. A taken
-symbol increments the total count and the count of its pilot phase d mod Dy.
+At the first cell of each symbol the accumulators decide whether to take it:
+``RUN`` is set, the tracker's take flag is set, no readout or sweep runs, and
+fewer than ``PERIOD`` symbols are counted. While ``RUN`` is clear nothing is
+taken; the sums and count are kept, and a complete period is still read out. A
+taken symbol increments the total count and the count of its pilot phase d mod Dy.
 For each taken cell of class 1 that is not a delayed pilot, the 32-bit error
 sum of carrier j adds E with saturation at 2^32 - 1. For each taken cell of
 class 1 or 2 the channel average becomes::
@@ -402,8 +413,9 @@ class 1 or 2 the channel average becomes::
     A = H                                   first taken symbol of the period
     A = A + ((H - A) >>> CHAN_SHIFT)        otherwise, per component
 
-When the count reaches ``PERIOD``, the next symbol start begins the readout
-(with ``PERIOD`` = 0 nothing is taken or read). The header's window start and
+Each symbol start compares the count with ``PERIOD`` as it is then. A count at
+or above ``PERIOD``, and not 0, begins the readout there. With ``PERIOD`` = 0
+nothing more is taken. The header's window start and
 Dy come from the configuration latched at a symbol mark. The readout number
 counts readouts started since the core reset, so an abandoned readout leaves a
 gap that the host can see.
@@ -483,7 +495,8 @@ register one cycle after the read and keeps a sticky fail bit.
 
 A BIST start is accepted only while the pipeline is held and no readout or
 sweep runs; otherwise it is refused and ``BIST_STATUS`` says so. BIST
-overwrites every macro, the host tables included. At its end ``TABLES_STALE``
+overwrites the selected macros, the host tables included, and the others keep
+their contents. At its end ``TABLES_STALE``
 is set, ``BIST_DONE`` raises ``irq``, the hold stays until the host has
 reloaded the class map and level table and cleared ``TABLES_STALE``, and the
 end is a history break.
@@ -850,9 +863,11 @@ Timing budgets
 * Ring and TAP, 45% and 50% of their periods. ``tap_tdo`` changes on the
   falling edge of ``tap_tck``, so its output delay is set against that edge;
   the tester strobes it before the next falling edge.
-* Crossings are bounded by one period of the faster clock of the pair, with
-  hold cut, so that every Gray pointer bit reaches its synchronizer within one
-  count.
+* Crossings are bounded by one period of the receiving clock, with hold cut
+  (80 ns from ``core_clk`` to ``ring_clk``, 100 ns into ``tap_tck``). From
+  ``core_clk`` to ``fe_clk`` the bound is the core period, so that every bit
+  of a Gray pointer that moves every core cycle reaches its synchronizer
+  within one count.
 * Throughput: one cell every two core cycles is 50.3 Mcells/s against at most
   27.43 Mcells/s at the port, so the cell FIFO drains faster than it fills.
   The 16-word FIFO raises ``fe_hold`` with six words free: one cycle to

@@ -253,7 +253,10 @@ The chip runs in mission clocking with ``test_mode`` and ``scan_en`` low:
 ``core_clk`` at 9.943 ns (the sequencer runs at speed), ``fe_clk`` at
 36.456 ns, ``ring_clk`` at 80 ns and ``tap_tck`` at 100 ns. ``rst_n`` is
 released first, then ``tap_trst_n``. TMS and TDI change on the falling edge of
-``tap_tck`` and TDO is sampled on the rising edge. The ring is driven one
+``tap_tck``. TDO is valid at the pad 50 ns after the falling edge, at the next
+rising edge, and the board's 50 ns share runs from there to the next falling
+edge, before which the tester strobes it. The simulations sample it at the
+rising edge, where the chip's share ends. The ring is driven one
 vector a cycle at the falling edge of ``ring_clk``. At that edge
 ``ring_sdo`` is sampled, then ``ring_sdi`` and ``ring_load`` change.
 
@@ -303,8 +306,9 @@ BYPASS          others  1 bit
 TAP sequences
 ~~~~~~~~~~~~~
 
-All scans start and end in Run-Test/Idle, which TMS = 0 reaches from
-Test-Logic-Reset. Registers shift least significant bit first, and TMS is 1 on
+All scans start and end in Run-Test/Idle. After ``tap_trst_n`` rises the TAP
+stays in Test-Logic-Reset for two rising ``tap_tck`` edges whatever TMS is, so
+TMS is held at 1 for them. TMS = 0 then reaches Run-Test/Idle. Registers shift least significant bit first, and TMS is 1 on
 the last bit of each scan. Bit sequences below are in time order.
 
 =========================  ========  =====================================
@@ -321,7 +325,9 @@ DR, read status            1 0 0     18 bits, TDI 0, repeated until bit 14
 =========================  ========  =====================================
 
 The start is sent at Update-DR of the BIST_CONTROL scan. A subset of macros
-runs when only their select bits are set.
+runs when only their select bits are set. A ``tap_trst_n`` pulse before the
+core has taken the start loses it. The status then shows the last run's status
+again (0 if none), and the start must be repeated.
 
 Status decoding
 ~~~~~~~~~~~~~~~
