@@ -55,14 +55,16 @@ set_output_delay -clock tap_tck -clock_fall -min 0.0 [get_ports tap_tdo]
 set_max_delay -ignore_clock_latency 9.943 -from [get_clocks fe_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fe_clk] -to [get_clocks core_clk]
 
-# Result FIFO write pointer and words, cell FIFO read pointer, link-up level.
-# The bound is the core period, not the fe_clk one, because a Gray pointer that
-# moves every core cycle must reach all of its synchronizer flops within one
-# count.
+# Result FIFO write pointer and words, cell FIFO read pointer, link-up level,
+# and the synchronized front-end link request into the front-end link reset
+# synchronizer. The bound is the core period, not the fe_clk one, because a
+# Gray pointer that moves every core cycle must reach all of its synchronizer
+# flops within one count.
 set_max_delay -ignore_clock_latency 9.943 -from [get_clocks core_clk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fe_clk]
 
-# Ring request toggle, held frame and core soft reset
+# Ring request toggle and held frame, and both soft resets into the core reset
+# synchronizers and request holds
 set_max_delay -ignore_clock_latency 9.943 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
@@ -74,23 +76,26 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay -ignore_clock_latency 36.456 -from [get_clocks ring_clk] -to [get_clocks fe_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks fe_clk]
 
-# Core soft reset into the TAP link reset synchronizer
+# Core soft reset into the TAP link request hold
 set_max_delay -ignore_clock_latency 100.0 -from [get_clocks ring_clk] -to [get_clocks tap_tck]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks tap_tck]
 
-# TAP BIST request toggle and held control word
+# TAP BIST request toggle and held control word, and the TAP end's
+# synchronized link request into its core_clk synchronizer
 set_max_delay -ignore_clock_latency 9.943 -from [get_clocks tap_tck] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks tap_tck] -to [get_clocks core_clk]
 
-# BIST acknowledge toggle and held status word
+# BIST acknowledge toggle and held status word, and the core end's
+# synchronized TAP link request into its tap_tck synchronizer
 set_max_delay -ignore_clock_latency 100.0 -from [get_clocks core_clk] -to [get_clocks tap_tck]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tap_tck]
 
 # RESETS
 # rst_n and tap_trst_n change with no relation to any clock and reach only
-# reset synchronizers in mission mode. They are bounded at one core period
-# because in test mode rst_n bypasses the synchronizers, and its release must
-# settle everywhere before the next capture edge.
+# reset synchronizers and the clears of the request synchronizers in mission
+# mode. They are bounded at one core period because in test mode rst_n
+# bypasses the synchronizers, and its release must settle everywhere before
+# the next capture edge.
 set_max_delay 9.943 -from [get_ports {rst_n tap_trst_n}]
 
 # INTERRUPT

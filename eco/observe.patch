@@ -1,7 +1,7 @@
 diff -ruN a/rtl/crake_mer.sv b/rtl/crake_mer.sv
---- a/rtl/crake_mer.sv	2026-12-22 06:47:09.182468334 +0000
-+++ b/rtl/crake_mer.sv	2026-12-22 07:14:53.975305792 +0000
-@@ -324,6 +324,7 @@
+--- a/rtl/crake_mer.sv	2026-12-23 08:28:03.226995069 +0000
++++ b/rtl/crake_mer.sv	2026-12-23 08:28:03.241577039 +0000
+@@ -325,6 +325,7 @@
      .core_rst_n(core_rst_n),
      .core_link_rst_n(core_link_rst_n),
      .scan_shift(scan_shift),
@@ -9,7 +9,7 @@ diff -ruN a/rtl/crake_mer.sv b/rtl/crake_mer.sv
      .cfg(cfg),
      .cfg_break(cfg_break),
      .hold_request(hold_request),
-@@ -353,6 +354,7 @@
+@@ -355,6 +356,7 @@
      .clk(core_clk_core),
      .rst_n(core_rst_n),
      .scan_shift(scan_shift),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/crake_mer.sv b/rtl/crake_mer.sv
      .active(active),
      .cell_in(fe_cell),
      .cell_out(ti_cell),
-@@ -375,6 +377,7 @@
+@@ -377,6 +379,7 @@
      .clk(core_clk_core),
      .rst_n(core_rst_n),
      .scan_shift(scan_shift),
@@ -25,7 +25,7 @@ diff -ruN a/rtl/crake_mer.sv b/rtl/crake_mer.sv
      .cell_in(fi_cell),
      .cell_out(eq_cell),
      .host_en(level_en),
-@@ -394,6 +397,7 @@
+@@ -396,6 +399,7 @@
      .clk(core_clk_core),
      .rst_n(core_rst_n),
      .scan_shift(scan_shift),
@@ -34,8 +34,8 @@ diff -ruN a/rtl/crake_mer.sv b/rtl/crake_mer.sv
      .restart(restart),
      .cell_in(eq_cell),
 diff -ruN a/rtl/mer_acc.sv b/rtl/mer_acc.sv
---- a/rtl/mer_acc.sv	2026-12-22 06:47:09.182565704 +0000
-+++ b/rtl/mer_acc.sv	2026-12-22 07:14:53.974988261 +0000
+--- a/rtl/mer_acc.sv	2026-12-23 08:28:03.227117888 +0000
++++ b/rtl/mer_acc.sv	2026-12-23 08:28:03.242172765 +0000
 @@ -7,6 +7,7 @@
    input  logic clk,
    input  logic rst_n,
@@ -44,7 +44,7 @@ diff -ruN a/rtl/mer_acc.sv b/rtl/mer_acc.sv
    input  mer_config_t active,
    input  logic restart,
    input  mer_eq_cell_t cell_in,
-@@ -361,6 +362,7 @@
+@@ -379,6 +380,7 @@
        .clk(clk),
        .rst_n(rst_n),
        .scan_shift(scan_shift),
@@ -52,7 +52,7 @@ diff -ruN a/rtl/mer_acc.sv b/rtl/mer_acc.sv
        .en(err_en[b]),
        .write(err_write[b]),
        .addr(err_addr[b]),
-@@ -374,10 +376,13 @@
+@@ -392,10 +394,13 @@
    end
  
    for (genvar c = 0; c < 2; c++) begin : u_chan
@@ -68,8 +68,8 @@ diff -ruN a/rtl/mer_acc.sv b/rtl/mer_acc.sv
        .write(chan_write[c]),
        .addr(chan_addr[c]),
 diff -ruN a/rtl/mer_eq.sv b/rtl/mer_eq.sv
---- a/rtl/mer_eq.sv	2026-12-22 06:47:09.182682668 +0000
-+++ b/rtl/mer_eq.sv	2026-12-22 07:14:53.974085399 +0000
+--- a/rtl/mer_eq.sv	2026-12-23 08:28:03.228351086 +0000
++++ b/rtl/mer_eq.sv	2026-12-23 08:28:03.242560488 +0000
 @@ -5,6 +5,7 @@
    input  logic clk,
    input  logic rst_n,
@@ -87,8 +87,8 @@ diff -ruN a/rtl/mer_eq.sv b/rtl/mer_eq.sv
      .write(host_en && host_write),
      .addr(host_en ? host_addr : bin),
 diff -ruN a/rtl/mer_fe.sv b/rtl/mer_fe.sv
---- a/rtl/mer_fe.sv	2026-12-22 06:47:09.182758587 +0000
-+++ b/rtl/mer_fe.sv	2026-12-22 07:14:53.974449345 +0000
+--- a/rtl/mer_fe.sv	2026-12-23 08:28:03.228476692 +0000
++++ b/rtl/mer_fe.sv	2026-12-23 08:28:03.243346070 +0000
 @@ -20,6 +20,7 @@
    input  logic core_rst_n,
    input  logic core_link_rst_n,
@@ -97,7 +97,7 @@ diff -ruN a/rtl/mer_fe.sv b/rtl/mer_fe.sv
    input  mer_config_t cfg,
    input  logic cfg_break,
    input  logic hold_request,
-@@ -227,6 +228,7 @@
+@@ -248,6 +249,7 @@
      .clk(core_clk),
      .rst_n(core_rst_n),
      .scan_shift(scan_shift),
@@ -106,9 +106,9 @@ diff -ruN a/rtl/mer_fe.sv b/rtl/mer_fe.sv
      .write(host_en && host_write),
      .addr(host_en ? host_addr : class_address),
 diff -ruN a/rtl/mer_resets.sv b/rtl/mer_resets.sv
---- a/rtl/mer_resets.sv	2026-12-22 06:47:09.183165680 +0000
-+++ b/rtl/mer_resets.sv	2026-12-22 07:14:53.975487760 +0000
-@@ -24,6 +24,7 @@
+--- a/rtl/mer_resets.sv	2026-12-23 08:28:03.228940597 +0000
++++ b/rtl/mer_resets.sv	2026-12-23 08:28:03.243681138 +0000
+@@ -45,6 +45,7 @@
    logic fe_request_n;
    logic link_request_n;
    logic tap_link_request_n;
@@ -116,7 +116,7 @@ diff -ruN a/rtl/mer_resets.sv b/rtl/mer_resets.sv
  
    // REQUESTS
    assign core_request_n = rst_n && !core_soft_reset;
-@@ -31,6 +32,18 @@
+@@ -52,6 +53,18 @@
    assign link_request_n = core_request_n && fe_request_n;
    assign tap_link_request_n = core_request_n && tap_trst_n;
  
@@ -136,8 +136,8 @@ diff -ruN a/rtl/mer_resets.sv b/rtl/mer_resets.sv
    mer_reset_sync u_core (
      .clk(core_clk),
 diff -ruN a/rtl/mer_sram_1024x32.sv b/rtl/mer_sram_1024x32.sv
---- a/rtl/mer_sram_1024x32.sv	2026-12-22 06:47:09.183421635 +0000
-+++ b/rtl/mer_sram_1024x32.sv	2026-12-22 07:14:53.971770290 +0000
+--- a/rtl/mer_sram_1024x32.sv	2026-12-23 08:28:03.229139294 +0000
++++ b/rtl/mer_sram_1024x32.sv	2026-12-23 08:28:03.244035288 +0000
 @@ -5,6 +5,7 @@
    input  logic clk,
    input  logic rst_n,
@@ -218,8 +218,8 @@ diff -ruN a/rtl/mer_sram_1024x32.sv b/rtl/mer_sram_1024x32.sv
    mer_bist_collar #(
      .WIDTH(32)
 diff -ruN a/rtl/mer_sram_1024x64.sv b/rtl/mer_sram_1024x64.sv
---- a/rtl/mer_sram_1024x64.sv	2026-12-22 06:47:09.183477798 +0000
-+++ b/rtl/mer_sram_1024x64.sv	2026-12-22 07:14:53.971443378 +0000
+--- a/rtl/mer_sram_1024x64.sv	2026-12-23 08:28:03.229178155 +0000
++++ b/rtl/mer_sram_1024x64.sv	2026-12-23 08:28:03.244630747 +0000
 @@ -1,10 +1,15 @@
  // Wrapper of one 1024x64 single-port SRAM with its read data register and BIST collar.
  module mer_sram_1024x64
@@ -314,8 +314,8 @@ diff -ruN a/rtl/mer_sram_1024x64.sv b/rtl/mer_sram_1024x64.sv
    mer_bist_collar #(
      .WIDTH(64)
 diff -ruN a/rtl/mer_sram_256x32.sv b/rtl/mer_sram_256x32.sv
---- a/rtl/mer_sram_256x32.sv	2026-12-22 06:47:09.183554933 +0000
-+++ b/rtl/mer_sram_256x32.sv	2026-12-22 07:14:53.971981861 +0000
+--- a/rtl/mer_sram_256x32.sv	2026-12-23 08:28:03.229211345 +0000
++++ b/rtl/mer_sram_256x32.sv	2026-12-23 08:28:03.245163518 +0000
 @@ -5,6 +5,7 @@
    input  logic clk,
    input  logic rst_n,
@@ -397,8 +397,8 @@ diff -ruN a/rtl/mer_sram_256x32.sv b/rtl/mer_sram_256x32.sv
    mer_bist_collar #(
      .WIDTH(32)
 diff -ruN a/rtl/mer_ti.sv b/rtl/mer_ti.sv
---- a/rtl/mer_ti.sv	2026-12-22 06:47:09.183725038 +0000
-+++ b/rtl/mer_ti.sv	2026-12-22 07:14:53.973646686 +0000
+--- a/rtl/mer_ti.sv	2026-12-23 08:28:03.229313643 +0000
++++ b/rtl/mer_ti.sv	2026-12-23 08:28:03.245641979 +0000
 @@ -5,6 +5,7 @@
    input  logic clk,
    input  logic rst_n,

@@ -90,6 +90,7 @@ module crake_mer
   logic res_word_last;
   logic res_space;
   logic res_link_up;
+  logic res_last_sent;
   logic readout_active;
   logic sweep_active;
   logic [15:0] symbol_count;
@@ -338,6 +339,7 @@ module crake_mer
     .res_word_last(res_word_last),
     .res_space(res_space),
     .res_link_up(res_link_up),
+    .res_last_sent(res_last_sent),
     .host_en(class_en),
     .host_write(class_write),
     .host_addr(table_addr),
@@ -402,6 +404,7 @@ module crake_mer
     .res_word_last(res_word_last),
     .res_space(res_space),
     .res_link_up(res_link_up),
+    .res_last_sent(res_last_sent),
     .readout_active(readout_active),
     .sweep_active(sweep_active),
     .symbol_count(symbol_count),

@@ -15,6 +15,7 @@ module mer_acc
   output logic res_word_last,
   input  logic res_space,
   input  logic res_link_up,
+  input  logic res_last_sent,
   output logic readout_active,
   output logic sweep_active,
   output logic [15:0] symbol_count,
@@ -48,6 +49,7 @@ module mer_acc
   logic count_full;
   logic readout_start;
   logic symbol_take;
+  logic take_blocked;                    // no symbol start since the last abandon
   logic symbol_taken;
   logic symbol_first;
   logic cell_taken;
@@ -147,13 +149,29 @@ module mer_acc
 
   assign abandon_period = restart || (bist_running && !bist.en);
 
+  // STALE TAKE
+  // A symbol decided before a break can still start here after the abandon,
+  // from a cell that waited in u_fi for its right column or a symbol held
+  // across BIST, so the first symbol start after an abandon is never taken.
+  // No genuine take is lost, because the clean-symbol count restarts at every
+  // break and the symbols that bring it back to the threshold come here first.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_blocked <= 1'b0;
+    end else if (abandon_period) begin
+      take_blocked <= 1'b1;
+    end else if (symbol_start) begin
+      take_blocked <= 1'b0;
+    end
+  end
+
   // SYMBOL DECISION
   assign busy = readout_active || sweep_active;
   assign symbol_start = cell_in.valid && cell_in.sym_start;
   assign count_below = symbol_count < active.period;
   assign count_full = !count_below && symbol_count != '0;
   assign readout_start = symbol_start && !busy && count_full && !abandon_period;
-  assign symbol_take = cell_in.take && active.run && !busy && count_below;
+  assign symbol_take = cell_in.take && active.run && !busy && count_below && !take_blocked;
   assign cell_taken = symbol_start ? symbol_take : symbol_taken;
   assign cell_first = symbol_start ? symbol_count == '0 : symbol_first;
 
@@ -530,8 +548,10 @@ module mer_acc
               state <= READ;
             end
           end
+          // The readout stays active until its last word has left the port
+          // register, so that a front-end reset up to then abandons it.
           default: begin
-            if (!out_pending) begin
+            if (res_last_sent) begin
               state <= IDLE;
               readout_number <= readout_number + 8'd1;
               readout_done <= 1'b1;

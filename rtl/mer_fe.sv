@@ -34,6 +34,7 @@ module mer_fe
   input  logic res_word_last,
   output logic res_space,
   output logic res_link_up,
+  output logic res_last_sent,
   input  logic host_en,
   input  logic host_write,
   input  logic [7:0] host_addr,
@@ -58,6 +59,7 @@ module mer_fe
   logic result_read;
   logic [16:0] result_read_data;
   logic result_empty;
+  logic last_sent;                 // last word of a readout has left the port
 
   // CORE DOMAIN
   logic cell_read;
@@ -147,6 +149,16 @@ module mer_fe
     end
   end
 
+  // The FPGA takes a word at the edge after the port register loads it, so the
+  // flag rises there. A reset before that edge leaves it low.
+  always_ff @(posedge fe_clk or negedge fe_link_rst_n) begin
+    if (!fe_link_rst_n) begin
+      last_sent <= 1'b0;
+    end else if (res_valid_out) begin
+      last_sent <= res_last_out;
+    end
+  end
+
   mer_fe_fifo #(
     .WIDTH(17)
   ) u_result_fifo (
@@ -175,6 +187,15 @@ module mer_fe
   end
 
   assign result_write = res_word_valid && res_space;
+
+  // Only the core reset clears this synchronizer. A front-end reset can only
+  // lower the flag, and that reaches the readout state through the two flops.
+  mer_sync u_last_sent_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .d(last_sent),
+    .q(res_last_sent)
+  );
 
   // OVERFLOW EVENT
   mer_sync u_overflow_sync (

@@ -47,6 +47,7 @@ module mer_tap (
   logic select_status;
   logic select_idcode;
   logic start;
+  logic control_loaded;            // a start has loaded bist_control since tap_trst_n
 
   // Status from the core and local refusals
   logic acknowledge_sync;
@@ -135,7 +136,7 @@ module mer_tap (
       if (select_idcode) begin
         data <= IDCODE;
       end else if (select_control) begin
-        data <= {16'd0, bist_control};
+        data <= control_loaded ? {16'd0, bist_control} : 32'd0;
       end else if (select_status) begin
         data <= {14'd0, status_word};
       end else begin
@@ -160,11 +161,21 @@ module mer_tap (
   // BIST REQUEST
   assign start = (state == UPDATE_DR) && select_control && data[14];
 
+  // The core reads the control word when it sees the request toggle, which
+  // tap_trst_n can flip by clearing it. The word therefore has no reset, so
+  // that no clear can change it while the core takes it, and a flag masks
+  // it at Capture-DR until the next start.
+  always_ff @(posedge tck) begin
+    if (start && tck_link_rst_n) begin
+      bist_control <= data[15:0];
+    end
+  end
+
   always_ff @(posedge tck or negedge tck_rst_n) begin
     if (!tck_rst_n) begin
-      bist_control <= 16'd0;
+      control_loaded <= 1'b0;
     end else if (start && tck_link_rst_n) begin
-      bist_control <= data[15:0];
+      control_loaded <= 1'b1;
     end
   end
 

@@ -109,7 +109,18 @@ reason = "the board's 10 pF load on each output pad lies above the pad's Liberty
 scheme = "reset"
 from = ["rst_n", "tap_trst_n", "*core_soft_reset", "*fe_soft_reset"]
 modes = ["func", "bist", "tap"]
-reason = "chip and TAP resets and the ring's soft resets, each released through a mer_reset_sync of the domain it resets"
+reason = "chip and TAP resets and the ring's soft resets, each released through a mer_reset_sync of every clock whose registers it clears"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_resets.u_fe_request_hold.sync"]
+modes = ["func", "bist", "tap"]
+reason = "core_clk hold of the front-end request, which keeps the front-end link reset asserted until the core end has entered reset; the front end releases it through a mer_reset_sync of fe_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_resets.u_tap_link_request_hold.sync", "u_resets.u_tck_link_request_hold.sync"]
+reason = "hold of the TAP link request at each end, passed to the other end through a mer_sync, so that neither end leaves reset before the other has entered it"
 
 [[crossing]]
 scheme = "other"
@@ -131,8 +142,8 @@ reason = "Gray-coded FIFO pointers, one bit changing per count, each bit through
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*res_link_up", "u_fe.overflow_toggle", "u_ring.request", "u_ring.*acknowledge", "*bist_request", "*bist_acknowledge"]
-reason = "link-up level and handshake toggles, each through a mer_sync"
+from = ["*res_link_up", "u_fe.last_sent", "u_fe.overflow_toggle", "u_ring.request", "u_ring.*acknowledge", "*bist_request", "*bist_acknowledge"]
+reason = "link-up level, last-word-sent level and handshake toggles, each through a mer_sync"
 
 [[crossing]]
 scheme = "qualified"
