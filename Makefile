@@ -24,7 +24,7 @@ OPENROAD ?= openroad -no_init -exit
 COMMON := flow/config.tcl
 OPEN := $(COMMON) flow/open.tcl flow/layers.tcl
 
-.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci bench-fifo bench-macros signoff signoff-release1 check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci bench-fifo bench-macros bench-resets signoff signoff-release1 check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -103,6 +103,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory bench-fifo
 	$(MAKE) --no-print-directory bench-macros
+	$(MAKE) --no-print-directory bench-resets
 	$(MAKE) --no-print-directory flow-ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_1_global.odb --out build/signoff/ci-early
 	$(MAKE) --no-print-directory eco-rtl
@@ -166,6 +167,21 @@ BENCH_MACROS_TESTS := +test=reset_chip +test=bist +test=scan_macros +test=bist_c
 bench-macros:
 	$(call bench_build,$(BENCH_MACROS_DIR),$(BENCH_MACROS_PATCH),tb/mer_sram_check.sv)
 	$(call bench_run,$(BENCH_MACROS_DIR),$(BENCH_MACROS_TESTS))
+
+# LINK RESET ASSERTION CHECKS
+# tb/mer_resets_check.sv bound into the reset block requires a link reset that
+# falls while its own domain stays out of reset to fall in the time step of a
+# rising edge of its clock, and a check bound into mer_mbist requires the BIST
+# control word to hold while a request toggle is on its way to the core. The
+# build runs the sign-off runs that reset one domain alone in traffic, and
+# reset_tap_start, which pulses tap_trst_n with a start on its way.
+BENCH_RESETS_DIR := build/bench_resets
+BENCH_RESETS_TESTS := +test=reset_chip +test=reset_tap +test=reset_core +test=reset_fe +test=reset_fifo +test=breaks \
+	+test=reset_tap_start
+
+bench-resets:
+	$(call bench_build,$(BENCH_RESETS_DIR),,tb/mer_resets_check.sv)
+	$(call bench_run,$(BENCH_RESETS_DIR),$(BENCH_RESETS_TESTS))
 
 check-floorplan:
 	$(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log; test $${PIPESTATUS[0]} -eq 0

@@ -83,7 +83,8 @@
       "+test=window",
       "+test=frame",
       "+test=phases",
-      "+test=reset_fifo"
+      "+test=reset_fifo",
+      "+test=breaks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -95,6 +95,10 @@ REGISTER_NAMES = {
 # Ring frame, with the load and one frame of slack, in ns
 FRAME_NS = 66 * 80.0
 
+# Result words that a readout sends after a wait for words ends and before a
+# soft reset loaded next acts, over the frame's 64 shift edges and its load
+RESET_LEAD_WORDS = 142
+
 # Cells of every symbol outside the processing range
 OUTSIDE_CELLS = 80
 
@@ -242,6 +246,10 @@ class Case:
         self.polled = True
         self.act(POLL_REG, address, value, count=tries, mask=mask, pause=True,
                  comment=comment or f"poll {REGISTER_NAMES.get(address, hex(address))}")
+
+    def check(self, address, mask, comment=""):
+        """A read compared at once, not when later frames bring its response out."""
+        self.poll(address, mask, self.chip.read_reg(address), tries=1, comment=comment)
 
     def hold(self):
         self.write(model.CONTROL, model.RUN | model.HOLD, comment="hold the pipeline")
@@ -692,6 +700,30 @@ def reset_tap():
     return case
 
 
+def reset_tap_start():
+    """tap_trst_n with a BIST start on its way to the core, then a start that runs."""
+    case = Case("reset_tap_start")
+    subset = ALL_MACROS & ~(LEVEL_MACRO | CLASS_MACRO)
+    case.hold()
+
+    # core_clk stops to keep the start on its way
+    case.core_clock(False)
+    case.bist_start(subset, comment="start BIST with core_clk stopped")
+    case.act(TAP_RESET, 300, comment="tap_trst_n with the start in flight")
+    case.core_clock(True)
+    case.wait_core(100)
+    case.read(model.STATUS, mask=model.BIST_ACTIVE, value=0, comment="the start was dropped")
+    case.tap_ir(IR_BIST_CONTROL)
+    case.tap_dr(16, mask=0xFFFF, value=0, comment="Capture-DR reads 0 until the next start")
+
+    # the next start runs
+    case.act(BIST_RUN, subset, BIST_PASS | BIST_DONE, mask=0x3FFFF, pause=True, comment="BIST after tap_trst_n")
+    case.bist_end(subset)
+    case.read(model.EVENTS, mask=model.BIST_DONE)
+    case.end()
+    return case
+
+
 def reset_core():
     """Core soft reset during symbol 21 with Dy = 4, and during a readout."""
     case = Case("reset_core")
@@ -774,7 +806,7 @@ def reset_core():
 
 
 def reset_fe():
-    """Front-end soft reset in mid-traffic and in mid-readout."""
+    """Front-end soft reset in mid-traffic, in mid-readout and in a readout's last words."""
     case = Case("reset_fe")
     sig = signal.Signal(symbol_cells=512, dx=6, dy=2, amplitude=4 / 3, order=64, gain=95.0,
                         taps=((0, 1.0), (4, 0.3, 0.01)), snr_db=35, frame_len=20, seed=71)
@@ -820,7 +852,39 @@ def reset_fe():
     case.wait_core(1000)
     case.read(model.STATUS, mask=model.FRAME_LOCKED | model.HELD, value=0, comment="no frame mark was left behind")
     case.clear_events(model.FIFO_OVERFLOW, comment="clear FIFO_OVERFLOW alone")
-    case.end()
+
+    # Front-end soft resets in the last words of readouts, some of them while
+    # every word left is already in the result FIFO or the port register.
+    # The load falls on a ring_clk edge, so the count of words that never
+    # appear may be one more or less than the one named.
+    short = signal.Signal(symbol_cells=240, dx=8, dy=2, amplitude=4 / 3, order=64, gain=95.0,
+                          taps=((0, 1.0), (4, 0.3, 0.01)), snr_db=35, frame_len=24, seed=72)
+    for name, data in short.register_values().items():
+        case.write(getattr(model, name), data)
+    case.write(model.PERIOD, 1)
+    case.write(model.EVENTS, 0x3F)
+    for frame, missing in enumerate((2, 8, 14, 20)):
+        case.send(short, 24 * frame, 6)
+        case.cut_readout(READOUT_WORDS - missing - RESET_LEAD_WORDS)
+        case.chip.abandon_readout()
+        case.soft_reset(fe=True, comment=f"front-end soft reset {missing} words before the end of the readout")
+        case.soft_reset(comment="release")
+        case.check(model.EVENTS, model.READOUT_ABANDONED | model.READOUT_DONE, comment="abandoned, not done")
+        case.write(model.EVENTS, 0x3F)
+
+    # With fe_clk stopped the last word waits in the result FIFO, and exactly
+    # one word is missing.
+    case.send(short, 96, 6)
+    case.cut_readout(READOUT_WORDS - 1)
+    case.chip.abandon_readout()
+    case.fe_clock(False)
+    case.soft_reset(fe=True, comment="front-end soft reset with the last word waiting, fe_clk stopped")
+    case.fe_clock(True)
+    case.soft_reset(comment="release")
+    case.check(model.EVENTS, model.READOUT_ABANDONED | model.READOUT_DONE, comment="abandoned, not done")
+    case.write(model.EVENTS, 0x3F)
+    case.send(short, 120, 7)
+    case.finish()
     return case
 
 
@@ -956,6 +1020,84 @@ def reset_fifo():
     return case
 
 
+def breaks():
+    """Breaks in a taken symbol before its first window cell is accumulated: front-end reset, early marks, BIST."""
+    case = Case("breaks")
+    sig = signal.Signal(symbol_cells=360, dx=8, dy=2, amplitude=4 / 3, order=16, gain=100.0,
+                        taps=((0, 1.0), (3, 0.2 - 0.1j, 0.01)), snr_db=32, frame_len=36, seed=121)
+    taken = 0xFFFF0000 | model.FRAME_LOCKED | model.HELD
+
+    # Window start 308 lies between the columns 304 and 312, so the first
+    # window cell of a symbol waits in the frequency interpolator until cell
+    # 312 arrives. Each cut below falls after cell 309 of a taken symbol.
+    case.configure(sig, start=308, period=5)
+    case.send(sig, 0, 6)
+
+    # front-end soft reset
+    case.send(sig, 6, cells=310)
+    case.soft_reset(fe=True, comment="front-end soft reset after cell 309 of taken symbol 6")
+    case.soft_reset(comment="release")
+    case.send(sig, 36, 3)
+    case.send(sig, 39, cells=340)
+    case.check(model.STATUS, taken, comment="l = 3 after the frame mark: nothing taken")
+    case.send(sig, 39, tail=340)
+    case.send(sig, 40, 9)
+
+    # early frame mark
+    case.send(sig, 49, cells=310)
+    case.send(sig, 72, 3)
+    case.send(sig, 75, cells=340)
+    case.check(model.STATUS, taken, comment="l = 3 after the early frame mark: nothing taken")
+    case.send(sig, 75, tail=340)
+    case.send(sig, 76, 2)
+
+    # early symbol mark, frame mark two symbols later
+    case.send(sig, 78, cells=310)
+    case.send(sig, 106, 5)
+    case.send(sig, 111, cells=340)
+    case.check(model.STATUS, taken, comment="l = 3 after the early symbol mark: nothing taken")
+    case.send(sig, 111, tail=340)
+
+    # New symbol length, frame and period, with the class words that the
+    # longer window needs. Level words are those loaded above.
+    sig = signal.Signal(symbol_cells=400, dx=8, dy=2, amplitude=4 / 3, order=16, gain=100.0,
+                        taps=((0, 1.0), (5, 0.1 + 0.25j, 0.01)), snr_db=32, frame_len=60, seed=122)
+    case.hold()
+    case.configure(sig, start=200, period=3, levels=False)
+    case.send(sig, 0, 5)
+
+    # BIST on every macro but the tables, held while symbol 5 arrives
+    select = ALL_MACROS & ~(LEVEL_MACRO | CLASS_MACRO)
+    case.send(sig, 5, cells=90)
+    case.hold()
+    case.act(BIST_RUN, select, BIST_PASS | BIST_DONE, mask=0x3FFFF, pause=True, comment="BIST in symbol 5")
+    case.bist_end(select)
+    case.write(model.EVENTS, 0x3F, comment="clear the events and TABLES_STALE")
+    case.write(model.CONTROL, model.RUN)
+    case.send(sig, 5, cells=240, tail=90)
+    case.check(model.STATUS, taken, comment="symbol 5 is not taken after BIST")
+    case.send(sig, 5, tail=240)
+    case.send(sig, 6, 8)
+
+    # BIST with the first window cell waiting for its right column
+    case.wait_readout()
+    case.write(model.WINDOW_START, 308)
+    case.send(sig, 14, 5)
+    case.send(sig, 19, cells=310)
+    case.hold()
+    case.act(BIST_RUN, select, BIST_PASS | BIST_DONE, mask=0x3FFFF, pause=True,
+             comment="BIST with cell 308 of symbol 19 waiting")
+    case.bist_end(select)
+    case.write(model.EVENTS, 0x3F, comment="clear the events and TABLES_STALE")
+    case.write(model.CONTROL, model.RUN)
+    case.send(sig, 19, cells=340, tail=310)
+    case.check(model.STATUS, taken, comment="symbol 19 is not taken after BIST")
+    case.send(sig, 19, tail=340)
+    case.send(sig, 20, 8)
+    case.finish()
+    return case
+
+
 def window():
     """Dx = 24 and 32 at both window edges, a second pass moved to in mid-period."""
     case = Case("window")
@@ -1024,6 +1166,8 @@ RUNS = {
     "frame": frame,
     "phases": phases,
     "reset_fifo": reset_fifo,
+    "reset_tap_start": reset_tap_start,
+    "breaks": breaks,
     "scan_macros": scan_macros,
     "bist_collars": bist_collars,
     "capture_macros": capture_macros,
