@@ -134,6 +134,10 @@ Resets
 reset asserts at once and is released through a two-flop reset synchronizer,
 so a domain leaves reset two edges of its own clock after the request ends.
 The clock of a domain must therefore run for that domain to come out of reset.
+After a front-end soft reset, the FIFOs' front-end side leaves reset only once
+``core_clk`` has run. After ``rst_n``, a core soft reset or ``tap_trst_n``, the
+TAP end of the BIST handshake needs ``core_clk`` and the core end needs
+``tap_tck``, and BIST starts are refused at the TAP until both have run.
 
 .. list-table::
    :header-rows: 1
@@ -315,7 +319,8 @@ Readout
 When ``PERIOD`` symbols are taken, the readout starts at the next symbol start
 and sends 8 + 4 x ``CARRIERS`` words, 16,392 words for the built window of
 4,096 carriers, at most one per ``fe_clk`` cycle. The last word carries
-``fe_res_last``, and ``READOUT_DONE`` follows in ``EVENTS``. The next period
+``fe_res_last``, and ``READOUT_DONE`` follows in ``EVENTS`` once that word has
+left the port. The next period
 starts by itself at the following symbol start. The word layout is given in
 the interface document (Result stream).
 

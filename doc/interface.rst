@@ -248,7 +248,12 @@ cell FIFO full                                 cell dropped, ``FIFO_OVERFLOW``; 
                                                fails its length check (history break)
 cell FIFO empty                                the core waits; no break
 result FIFO full                                the readout waits; no word is lost
-readout and front-end reset                    readout abandoned, ``READOUT_ABANDONED``, sweep
+readout and front-end reset                    readout abandoned, ``READOUT_ABANDONED``, sweep,
+                                               when the reset comes before the ``fe_clk`` edge
+                                               after the word with ``fe_res_last``; within
+                                               three ``core_clk`` cycles after that edge
+                                               either outcome, ``READOUT_DONE`` or
+                                               ``READOUT_ABANDONED``
 history break during a readout                 the readout completes; the next period starts
                                                after it, with ``PERIOD_RESTARTED``
 HOLD set during a readout                      the readout completes; ``HELD`` concerns only the

@@ -55,15 +55,23 @@ ring response, core to ring      toggle acknowledge, response held stable
 TAP BIST command, tck to core    toggle request, control word held stable
 BIST status, core to tck         status word and a toggle, status held stable
                                  while the toggle crosses
-soft resets, ring to core, fe    level into each domain's reset synchronizer
-``rst_n``, ``tap_trst_n``        reset synchronizers only
+soft resets, ring to core, fe    level into each domain's reset synchronizer;
+                                 the front-end soft reset reaches the core
+                                 end of the FIFOs through a hold and a
+                                 ``mer_sync`` of ``core_clk``
+``rst_n``, ``tap_trst_n``        reset synchronizers only; the TAP link
+                                 request reaches each end of the TAP
+                                 handshake through a hold and a ``mer_sync``
+                                 of that end's clock, and each end's hold
+                                 reaches the other end through a ``mer_sync``
+last word sent, fe to core       level through a ``mer_sync``
 reset requests, to the ring      test only, each ANDed with ``test_mode``, so
 observation flops                the flops' data pins are 0 in mission mode
                                  (see Scan)
 ===============================  ===========================================
 
-Every synchronizer is a ``mer_sync`` (two flops), every reset synchronizer a
-``mer_reset_sync``. No chain ends on a synchronizer's first stage.
+Every synchronizer is a ``mer_sync`` (two flops), and every reset synchronizer
+and request hold a ``mer_reset_sync``. No chain ends on a synchronizer's first stage.
 
 Resets
 ------
@@ -79,11 +87,27 @@ Everything that spans two domains is reset as a unit, each side through a
 reset synchronizer of its own domain:
 
 * Both FIFOs clear both pointer sets when either the core or the front-end
-  domain is in reset (``core_link_rst_n``, ``fe_link_rst_n``).
+  domain is in reset (``core_link_rst_n``, ``fe_link_rst_n``). On a
+  front-end soft reset the front-end side clears at once and the core side
+  within three ``core_clk`` edges, and the front-end side stays in reset
+  until the core side has entered it. In between, the core side can still
+  read cells that had reached it before the reset and write result words,
+  which are dropped with its pointers.
 * The ring handshake is cleared at the ring end when the core domain is in
   reset (``ring_link_rst_n``), and at the core end by the core reset.
 * The TAP handshake is cleared at both ends when either the TAP or the core
   domain is in reset (``tck_link_rst_n``, ``core_tap_link_rst_n``).
+
+A link reset whose registers feed registers that the same request leaves
+running asserts just after an edge of its own clock, so that every path from
+it is timed. The front-end soft reset reaches ``core_link_rst_n``, and
+``rst_n``, the core soft reset and ``tap_trst_n`` reach both ends of the TAP
+handshake, through a hold and a two-flop synchronizer of the receiving clock.
+The hold keeps a request that comes while that clock is stopped. Each end of
+the TAP handshake stays in reset until the other end's hold has released, so
+neither end leaves reset before the other has entered it. The BIST control
+word has no reset, because ``tap_trst_n`` would otherwise change it while the
+core takes a request; Capture-DR reads it as 0 until the next start.
 
 What each reset alone does:
 
@@ -402,8 +426,9 @@ Accumulation and readout
 ------------------------
 
 At the first cell of each symbol the accumulators decide whether to take it:
-``RUN`` is set, the tracker's take flag is set, no readout or sweep runs, and
-fewer than ``PERIOD`` symbols are counted. While ``RUN`` is clear nothing is
+``RUN`` is set, the tracker's take flag is set, no readout or sweep runs,
+fewer than ``PERIOD`` symbols are counted, and the symbol is not the first to
+start after a period abandon. While ``RUN`` is clear nothing is
 taken; the sums and count are kept, and a complete period is still read out. A
 taken symbol increments the total count and the count of its pilot phase d mod Dy.
 For each taken cell of class 1 that is not a delayed pilot, the 32-bit error
@@ -422,8 +447,10 @@ gap that the host can see.
 The readout sends a header and then, for each window carrier j = 0 to
 ``CARRIERS`` - 1 in order, the error sum (high word, then low word) and the
 channel average (I, then Q). It writes 0 behind every word it reads, so the
-next period starts from zero, sets ``READOUT_DONE`` and starts the next period
-at the next symbol start. Cells keep flowing through the interpolators during
+next period starts from zero. The readout ends once its last word has left the
+``fe_res_data`` port register, at the ``fe_clk`` edge after that word appears.
+It then sets ``READOUT_DONE``, and the next period starts at the next symbol
+start. Cells keep flowing through the interpolators during
 readout, so the three-symbol history is kept.
 
 A host reading a carrier's MER divides its error sum by the number of data
@@ -431,8 +458,8 @@ cells it took: the total count for a carrier off the pilot columns, and the
 total less the count of the column's pilot phase for a carrier on one. The
 header gives all counts for that reason.
 
-The readout stops and is abandoned when the front-end side of the result FIFO
-is reset. ``READOUT_ABANDONED`` is set, and the sweep below runs before the
+The readout stops and is abandoned when a front-end reset comes before its
+last word has left the port register. ``READOUT_ABANDONED`` is set, and the sweep below runs before the
 next period, so no carrier keeps a partial sum.
 
 The sweep writes 0 to every word of the four error-sum and two channel-average
@@ -605,8 +632,10 @@ flop                    request                   request high when
 ======================  ========================  =============================================
 
 In mission mode the AND holds every data pin at 0, so no asynchronous reset
-input reaches a flop's data pin. Synthesis folds the request gates into the
-synchronizers' reset muxes, and the netlist has no request net. The layout
+input reaches a flop's data pin. A kit mux in front of each requested
+synchronizer selects ``rst_n`` in test mode, and synthesis folds the request
+gates into the logic ahead of those muxes, so the netlist has no net for
+every request. The layout
 therefore builds the four AND functions from the ``rst_n``, soft-reset,
 ``tap_trst_n`` and ``test_mode`` nets. The faults of the folded gates that
 need ``test_mode`` low to be seen stay held by the test pins.
@@ -690,8 +719,11 @@ interpolator's delay line is sized so that it cannot overflow at that pace.
 Every field travels with its cell, so a cell in flight across a configuration
 change or a break keeps the flags it started with. ``sym_start`` marks the
 first cell of a symbol at each stage (at ``u_fi`` and after, the first window
-cell). ``u_acc`` decides whether a symbol is taken at that cell, and after a
-restart takes no symbol until the next ``sym_start`` with ``take`` set.
+cell). ``u_acc`` decides whether a symbol is taken at that cell. It never
+takes the first ``sym_start`` that reaches it after a period abandon. That
+symbol was either decided before the break (a cell that waited in ``u_fi`` for
+its right column, or a symbol held across BIST) or has ``take`` clear anyway,
+because C restarts at every break.
 
 The time and frequency interpolators take Dy, ``PILOT_GAIN`` and ``DX_RECIP``
 from ``active`` when a cell with ``sym_start`` enters them and keep them for

@@ -681,9 +681,12 @@ def reset_tap():
     # a run in progress completes and reports again
     case.hold()
     case.bist_start()
-    case.wait_core(2000, comment="BIST runs")
+    case.tap_dr(16, mask=0xFFFF, value=1 << 14 | ALL_MACROS, comment="Capture-DR reads the start's word")
+    case.wait_core(1780, comment="BIST runs")
     case.act(TAP_RESET, 300, comment="tap_trst_n during BIST")
     case.tap_dr(32, mask=0xFFFFFFFF, value=IDCODE, comment="IDCODE at once")
+    case.tap_ir(IR_BIST_CONTROL)
+    case.tap_dr(16, mask=0xFFFF, value=0, comment="Capture-DR reads 0 until the next start")
     case.tap_ir(IR_BIST_STATUS)
     case.tap_poll(18, 0x3FFFF, BIST_PASS | BIST_DONE, tries=200, comment="the run completes and passes")
     case.chip.bist_end()
