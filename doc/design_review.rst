@@ -581,3 +581,67 @@ says what ran and what it gave.
        tree 23 of 26 detected, 3 UT (15 UT in a1). The crossings check of
        ``crake_mer_eco1`` passes 15 of 15 with the ``tap_trst_n`` capture
        entry (run e2)
+
+Faults found at the ports after release 1.0
+-------------------------------------------
+
+Three faults were found in the RTL of release 1.0 (and of the release 2.0
+patch, which does not touch them) with the mission clocks at their nominal
+frequencies, the third by reading the RTL and the constraints. They were
+mended in ``rtl/`` together, and the base chain and the ECO were laid out
+again from the mended RTL. Each row names the test that fails on release
+1.0's RTL and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 22 6 30 24 14
+
+   * - #
+     - finding
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - F1
+     - A symbol that began before a history break is taken after it
+     - high
+     - ``WINDOW_START`` 308, a front-end soft reset or an early frame mark
+       after cell 308 of a taken symbol and before 312, or BIST while the
+       pipeline is held in mid-symbol: ``STATUS`` reads one taken symbol at
+       l = 3 (0x00010002 for 0x00000002), the readout comes a symbol early
+       and carrier 0 holds a cell of the cut symbol. The take decision waits
+       with a window cell in ``u_fi`` for its right column, or with a symbol
+       held across BIST, and reaches ``u_acc`` after the abandon.
+     - ``u_acc`` refuses the take of the first symbol start after every
+       period abandon. That symbol is the stale one or has ``take`` clear,
+       since C restarts at every break.
+     - bench run ``breaks`` (cases a to d in one run)
+   * - F2
+     - ``READOUT_DONE`` before the last word has left the port
+     - medium
+     - A front-end soft reset 2, 8 or 14 ``fe_clk`` cycles before the
+       readout's last word: the last words never appear, yet ``EVENTS``
+       reads ``READOUT_DONE``. The readout ended when its last word entered
+       the result FIFO, so the reset no longer abandoned it.
+     - The readout ends on a flag set when the word with ``fe_res_last`` has
+       left the port register, synchronized to ``core_clk``.
+     - bench run ``reset_fe`` (cuts 2 to 20 words before the end, and one
+       with ``fe_clk`` stopped a word short)
+   * - F3
+     - Link resets assert at any phase of their clock into registers that
+       feed another reset group
+     - high
+     - The front-end soft reset (a ``ring_clk`` register) and ``tap_trst_n``
+       cleared ``core_link_rst_n`` and ``core_tap_link_rst_n`` directly, and
+       ``rst_n`` and the core soft reset cleared ``tck_link_rst_n``; the
+       registers behind them feed ``core_clk`` and ``tap_tck`` registers that
+       stay running, on untimed paths. A ``tap_trst_n`` pulse could also
+       clear the BIST control word while the core took a request.
+     - Those requests pass through a hold and a ``mer_sync`` of the
+       receiving clock, and each end of the TAP handshake waits for the
+       other's hold. The BIST control word has no reset, and a flag masks it
+       at Capture-DR.
+     - ``make bench-resets``: every link reset that falls with its domain
+       out of reset falls with a rising edge of its clock, and the BIST
+       control word holds while a request is on its way (run
+       ``reset_tap_start``); release 1.0's RTL fails all seven runs

@@ -542,8 +542,8 @@ output pads by ``test_mode & scan_en``.
 Release 1.0 has 6,143 scan flops on chains of 382 to 386. Release 2.0 adds
 observation points at the SRAM inputs and on the reset requests, a reset
 capture procedure, spare cells and antenna diodes. It is built as a
-full-layer ECO on release 1.0's routed database, so the outline, macros, pins
-and clock tree stay where they are.
+full-layer ECO on the routed base database, so the outline, macros, pins and
+clock tree stay where they are.
 
 Observation points
 ~~~~~~~~~~~~~~~~~~
@@ -925,9 +925,12 @@ for scan-safe reset synchronizers. Later RTL changes need a reason from a
 report, a review or a failing test, and each goes through the same review as
 the plan.
 
-Release 2.0 changes the RTL by a patch in ``eco/`` that make applies to a copy
-of ``rtl/``. The frozen RTL and every script that builds release 1.0's
-database stay as they are, so release 1.0 still builds from the same
-checkout. The ECO script reads release 1.0's final database, places the new
-cells with every base cell locked and has a sign-off configuration of its own
-(``crake_mer_eco1``) with the same limits.
+Three faults found at the ports after release 1.0 (design review, Faults
+found at the ports after release 1.0) changed ``rtl/`` at commit 0997451.
+Release 1.0 keeps the earlier RTL and builds from its own commit, 1bf2f57.
+
+Release 2.0 changes the RTL further by a patch in ``eco/`` that make applies
+to a copy of ``rtl/``. The base chain, release 1.0's scripts unchanged, builds
+the base database from ``rtl/``. The ECO script reads that final database,
+places the new cells with every base cell locked and has a sign-off
+configuration of its own (``crake_mer_eco1``) with the same limits.

@@ -1,8 +1,8 @@
-# RELEASE 2.0: FULL-LAYER ECO ON RELEASE 1.0'S ROUTED DATABASE
-# Release 1.0's RTL and scripts stay as they are. The RTL change is
-# eco/observe.patch, applied here to a copy of rtl/, and the layout change is a
-# chain of stages on a copy of release 1.0's final database, each in a session
-# of its own with a checkpoint.
+# RELEASE 2.0: FULL-LAYER ECO ON THE BASE ROUTED DATABASE
+# rtl/ and release 1.0's scripts build the base database and stay as they
+# are. The RTL change is eco/observe.patch, applied here to a copy of rtl/, and
+# the layout change is a chain of stages on a copy of the base final database,
+# each in a session of its own with a checkpoint.
 ECO := eco1
 ECO_BUILD := build/$(DESIGN)_$(ECO)
 ECO_LOGS := $(ECO_BUILD)/logs
@@ -51,7 +51,7 @@ eco-route: $(ECO_BUILD)/6_eco.odb
 eco-finish: $(ECO_BUILD)/final.odb
 eco-gds: $(ECO_BUILD)/final.gds
 
-# Release 1.0's final database is the start, by content
+# The base final database is the start, by content
 $(ECO_BUILD)/base.stamp: $(BUILD)/final.odb FORCE
 	@mkdir -p $(ECO_LOGS)
 	$(call stamp,$(BUILD)/final.odb,)

@@ -10,9 +10,9 @@ synth = "build/crake_mer_eco1/synth.v"
 odb = "build/crake_mer_eco1/final.odb"
 gds = "build/crake_mer_eco1/final.gds"
 
-# RELEASE 1.0 KEPT
+# BASE DATABASE KEPT
 # Ports, pins, pin order, outline, the placement of every start cell and the
-# clock tree stay as release 1.0 placed and built them. The exceptions, each
+# clock tree stay as the base chain placed and built them. The exceptions, each
 # by name as the check prints it, with its reason:
 # - spare_*: the spare groups. Their flops' tied clock pins count as new
 #   clock-tree sinks.
@@ -39,7 +39,7 @@ except = [
   "place12146", "place12151", "place13235", "place14059", "place14233",
   "place14255", "place14266", "place14370", "place14394", "place14414",
 ]
-reason = "release 2.0 adds test points, spare cells and diodes on release 1.0's routed database, with its cells locked"
+reason = "release 2.0 adds test points, spare cells and diodes on the base routed database, with its cells locked"
 
 # The kit's own Liberty of each SRAM: the flow platform's copy of the 1024x64
 # view gives A_DOUT a capacitance limit a thousand times too small
@@ -198,8 +198,8 @@ committed = "views/eco1/pinout.rst"
 built = "build/crake_mer_eco1/views/pinout.rst"
 
 # ECO TARGETS
-# No cell of release 1.0 is removed, and none moves unless the repair rounds
-# resized it: release 1.0's round scripts lock every unchanged cell around
+# No cell of the base database is removed, and none moves unless the repair
+# rounds resized it: release 1.0's round scripts lock every unchanged cell around
 # legalization and leave a resized cell free, so a cell that grew may shift by
 # a few sites beside its old place. cells_moved itself is recorded, and each
 # moved cell is a named exception of the frozen placement.
