@@ -16,6 +16,22 @@ through an IEEE 1149.1 TAP, and is one flat sign-off level, `crake_mer`.
 
 ## Status
 
+Three faults were found in release 1.0's RTL after its sign-off, and are
+mended in `rtl/` (commits 0997451 to c4f374f; design review, Faults found at
+the ports after release 1.0): a symbol that began before a history break
+could be taken after it (F1), `READOUT_DONE` was set before the readout's
+last word had left the port (F2), and link resets asserted at any phase of
+their clock into registers of another reset group, on untimed paths (F3).
+Each has a test that fails on release 1.0's RTL and passes on the mended RTL:
+the bench runs `breaks` and `reset_fe`, and `make bench-resets` (link reset
+assertion and BIST control word checks, 7 runs). The sign-off bench passes 18
+of 18 items with 12 runs, mutants 2 of 2 with five survivors as before,
+coverage 3 of 3, `make bench-fifo` 12 of 12 with its FIFO checks following
+the new reset order (CI at c4f374f). Release 1.0's database, GDS and views
+below are of the unmended RTL; the chip is laid out again from the mended
+RTL, base chain and release 2.0 ECO, and that run is in progress, so nothing
+built from the mended RTL is signed off yet.
+
 Release 1.0 is at commit 1bf2f57, and the chip is signed off. One `make
 signoff SIGNOFF_ARGS=--release` from a clean clone of commit a321ef1 (run r8)
 built synthesis, floorplan, scan, grid, placement, clock tree, routing, an
@@ -46,7 +62,8 @@ at the strobe that the program names, and the formal check proves all 1,255
 redundant classes and a sample of 20 untestable ones. The chain test, the first 8
 patterns and the last one pass with the slow and the fast SDF.
 
-Release 2.0 is in progress and not signed off. It adds observation points
+Release 2.0 is in progress and not signed off. Run e2 below was made on
+release 1.0's RTL, before the faults above were mended. It adds observation points
 at the SRAM inputs and on the reset requests, a reset capture procedure,
 spare cells and antenna diodes as a full-layer ECO on release 1.0's routed
 database (`eco/`, `signoff/crake_mer_eco1.toml`); `rtl/` and release 1.0's
@@ -275,7 +292,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-Through `.ci/run` with an empty HOME it passed in 1,168 seconds from a clean
+Through `.ci/run` with an empty HOME it passed in 2,181 seconds from a clean
+clone of commit c4f374f, beside a layout run of eight threads, over the 20
+minutes aimed at; the mutant draw took 368 s of it. Earlier it passed in 1,168 seconds from a clean
 clone of commit f5dfb55 on this machine (15 cores, beside an ECO run of eight
 threads; 405 seconds at commit 22b703c, before the ATPG tests). It runs the
 model's tests,
@@ -284,7 +303,8 @@ expected fault classes, and the engine's unit tests; added in release 1.1),
 `signoff run signoff/crake_mer.toml --only lock,design,bench,coverage,mutants`,
 the bench again with the FIFO state checks bound in (`make bench-fifo`), the
 SRAM wrapper checks (`make bench-macros`: macro pins quiet in scan shift,
-and BIST with a stuck read bit in every macro), the flow through global placement with its checks (constraints, macros, supplies,
+and BIST with a stuck read bit in every macro), the link reset and BIST
+control word checks (`make bench-resets`), the flow through global placement with its checks (constraints, macros, supplies,
 scan enables, floorplan and scan targets), and `signoff run --early` on that
 database.
 
