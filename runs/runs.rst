@@ -19,7 +19,11 @@ r6     d06b059     routed, GDS      +0.106     0          -0.098    0         0 
 r7     9fa3e7b     ECO, GDS         +0.095     0          +0.031    0         0    0.826 mm²  :doc:`r7_closure`
 r8     a321ef1     make signoff     +0.095     0          +0.031    0         0    0.826 mm²  :doc:`r8_clean_signoff`
 e2     1ad39ab     ECO 2.0, GDS     +0.102     0          +0.024    0         0    0.870 mm²  :doc:`e2_eco`
+r9     0997451     detailed route   -0.446     -5.153     +0.055    0         74   0.816 mm²  :doc:`r9_mended_rtl`
 =====  ==========  ===============  =========  =========  ========  ========  ===  =========  ========================================
+
+Run r9 stopped before extraction, so its timing is the flow's own at global
+route and its DRC count the router's last iteration.
 
 Test pattern runs, on the final netlist of the release named:
 

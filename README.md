@@ -28,9 +28,12 @@ assertion and BIST control word checks, 7 runs). The sign-off bench passes 18
 of 18 items with 12 runs, mutants 2 of 2 with five survivors as before,
 coverage 3 of 3, `make bench-fifo` 12 of 12 with its FIFO checks following
 the new reset order (CI at c4f374f). Release 1.0's database, GDS and views
-below are of the unmended RTL; the chip is laid out again from the mended
-RTL, base chain and release 2.0 ECO, and that run is in progress, so nothing
-built from the mended RTL is signed off yet.
+below are of the unmended RTL. The first layout run from the mended RTL (run
+r9, `runs/r9_mended_rtl.rst`) stopped in detailed routing: after the antenna
+round's 236 diodes the router stayed at 74 markers on Metal4 to TopMetal1, 20
+minutes an iteration, and setup at global route was -0.446 ns on a channel
+read-modify-write path carrying hold delay cells. Nothing built from the
+mended RTL is laid out or signed off yet.
 
 Release 1.0 is at commit 1bf2f57, and the chip is signed off. One `make
 signoff SIGNOFF_ARGS=--release` from a clean clone of commit a321ef1 (run r8)
@@ -178,6 +181,12 @@ fault injection and the clean-checkout release run are not.
 
 Open:
 
+- The mended RTL (faults F1 to F3) is not laid out: run r9 stopped in the
+  antenna round of detailed routing, and its record gives what the next run
+  changes. Until a run passes, release 1.0's database, views and sign-off are
+  of the unmended RTL, and `make signoff` builds from the mended one. The
+  scripts and patch of the release 2.0 ECO have not run on a base built from
+  the mended RTL, and its `[frozen]` exceptions still name run e2's cells.
 - Release 2.0, a listed miss: the timed runs of `make eco-dft` with the SDF
   of the final database fail scan shift (chain 9 at slow, chain 0 at fast)
   and scan capture, while the zero-delay runs and the sign-off command's
