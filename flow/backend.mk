@@ -21,8 +21,12 @@ gds: $(BUILD)/final.gds
 # INPUT STAMPS
 $(BUILD)/cts.stamp: $(BUILD)/4_place.odb FORCE
 	$(call stamp,flow/cts.tcl $(OPEN) $(BUILD)/4_place.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(FLOW_SDC) $(SDC))
-$(BUILD)/route.stamp: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,flow/route.tcl flow/extract.tcl $(OPEN) $(BUILD)/5_cts.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
+$(BUILD)/route_global.stamp: $(BUILD)/5_cts.odb FORCE
+	$(call stamp,flow/route_global.tcl $(OPEN) $(BUILD)/5_cts.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
+$(BUILD)/route.stamp: $(BUILD)/6_1_global_route.odb FORCE
+	$(call stamp,flow/route.tcl $(OPEN) $(BUILD)/6_1_global_route.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
+$(BUILD)/route_antenna.stamp: $(BUILD)/6_2_detail_route.odb FORCE
+	$(call stamp,flow/route_antenna.tcl $(ECO_SCRIPTS) $(BUILD)/6_2_detail_route.odb,$(BACKEND_THREADS) $(SDC))
 $(BUILD)/eco1.stamp: $(BUILD)/6_route.odb FORCE
 	$(call stamp,flow/eco_structure.tcl $(ECO_SCRIPTS) $(BUILD)/6_route.odb $(BUILD)/reports/route_drc.rpt,$(BACKEND_THREADS) $(SDC))
 $(BUILD)/eco2.stamp: $(BUILD)/6_eco1.odb FORCE
@@ -44,8 +48,17 @@ $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
 $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 
-$(BUILD)/6_route.odb: $(BUILD)/route.stamp
+# Routing in three sessions: global route with its repair, one detailed
+# route, and diodes for the antennas that the detailed route left
+$(BUILD)/6_1_global_route.odb: $(BUILD)/route_global.stamp
+	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route_global.tcl > $(LOGS)/route_global.log 2>&1 || (tail -20 $(LOGS)/route_global.log; exit 1)
+
+$(BUILD)/6_2_detail_route.odb: $(BUILD)/route.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+
+$(BUILD)/6_route.odb: $(BUILD)/route_antenna.stamp
+	rm -f $(BUILD)/reports/eco_drc_antennaroute.rpt
+	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/route_antenna.tcl > $(LOGS)/route_antenna.log 2>&1 || (tail -20 $(LOGS)/route_antenna.log; exit 1)
 
 # The ECO in six sessions: structure, slew and capacitance, two of setup and
 # hold on the extracted routes (a clean database passes through unchanged),

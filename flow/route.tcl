@@ -1,71 +1,19 @@
-set checkpoint 5_cts.odb
+set checkpoint 6_1_global_route.odb
 source [file dirname [info script]]/open.tcl
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
-
-proc report_corners {stage} {
-  set summary [open $::report_dir/$stage.txt w]
-  foreach corner {slow fast} {
-    puts $summary [format "%s wns_ns %.3f tns_ns %.3f hold_ns %.3f" $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner]]
-  }
-  close $summary
-  puts [exec cat $::report_dir/$stage.txt]
-}
-
-# GLOBAL ROUTE
-# Clock nets keep to Metal4 and above, as the tree was built for.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal4-TopMetal1
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/congestion.rpt -verbose
-estimate_parasitics -global_routing
-report_corners route_global_before_repair
 
-# REPAIR ON GLOBAL ROUTES
-# As after the tree, setup is repaired in mission mode and hold on the
-# mode-free constraints.
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-unset_case_analysis [get_ports {test_mode scan_en}]
-unset_path_exceptions -hold -to [get_pins */SCD]
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.2 -max_buffer_percent 10 -verbose
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
-estimate_parasitics -global_routing
-report_corners route_global
-report_checks -corner slow -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 \
-  > $report_dir/route_global_timing.txt
-report_clock_latency -digits 3 >> $report_dir/route_global_timing.txt
-write_db $build_dir/6_1_global_route.odb
-
-# ANTENNAS
+# ANTENNAS ON THE GLOBAL ROUTES
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_antennas -report_file $report_dir/antenna_global.txt
 
 # DETAILED ROUTE
-# The router's own wires leave some antennas that the global routes did not
-# show. Each round places diodes on them and routes again incrementally.
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $report_dir/antenna.txt
-
-write_db $build_dir/6_route.odb
-
-# PARASITICS OF THE ROUTED WIRES
-# Extraction drops the router's patches, so it follows the checkpoint.
-source [file dirname [info script]]/extract.tcl
-extract_corners 6_route
-report_corners route
-report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 \
-  > $report_dir/route_timing.txt
-report_checks -corner slow -path_delay min -group_path_count 10 -digits 3 >> $report_dir/route_timing.txt
-report_checks -corner fast -path_delay min -group_path_count 10 -digits 3 >> $report_dir/route_timing.txt
-report_clock_latency -digits 3 >> $report_dir/route_timing.txt
+# One detailed route in this session. The antennas that the router's own wires
+# leave get their diodes in a fresh session (route_antenna.tcl): a second
+# detailed route in the same session stalled on Metal4 to TopMetal1 markers,
+# at 20 minutes an iteration on one thread.
+detailed_route -output_drc $report_dir/route_drc_detail.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/antenna_detail.txt
+write_db $build_dir/6_2_detail_route.odb
