@@ -1,0 +1,100 @@
+r10: routing in three sessions, and an ECO round that did not converge
+======================================================================
+
+The second layout run from the mended RTL (commit 0997451). It started from
+run r9's global-route database, since the global-route commands are unchanged
+(``flow/route_global.tcl`` holds them as ``flow/route.tcl`` did; its input
+stamp was written for that database), and ran ``make gds`` at the fixed eight
+threads with the scripts of commit 6fb8036. It was stopped in the third ECO
+session, whose detailed route did not converge.
+
+Routing
+-------
+
+r9 stopped in the antenna round, where a second detailed route in the session
+of the first stayed at 74 markers on Metal4 to TopMetal1. Routing now runs in
+three sessions, each with a checkpoint: global route and its repair
+(``6_1_global_route.odb``), the antenna repair on the global routes and one
+detailed route (``6_2_detail_route.odb``), and the diodes for the antennas
+that the detailed route left, placed as in an ECO round (only the diodes move,
+only their nets lose their wires) in a fresh session (``6_route.odb``).
+
+=============================  ==========  =================================================
+session                        minutes     outcome
+=============================  ==========  =================================================
+global route (r9's database)   --          WNS -0.446 ns at slow, no overflow
+antennas on global routes      4           226, 48, 9, 1, then 0 nets
+detailed route                 43          0 markers; 24 antenna nets (r9: 122)
+antenna diodes                 24          26 diodes on 24 nets; 0 markers; 1 antenna
+                                           net left for the ECO stage
+=============================  ==========  =================================================
+
+Extracted at the end of routing: setup WNS -1.014 ns at slow (TNS -11.46),
+hold -0.175, -0.183 and -0.194 ns at slow, typical and fast.
+
+ECO stage
+---------
+
+=====================  ==========  ==================================================
+session                minutes     outcome
+=====================  ==========  ==================================================
+structure              14          BIST fan-out rebuilt; 303 nets rerouted, 212
+                                   diodes; 416, 12, 0 markers
+electrical             21          75 slew and capacitance misses; 100 nets
+                                   rerouted; 0 markers. Extracted after it:
+                                   WNS -0.957 ns, hold -0.390 ns (slow)
+timing, first          88,         32 drivers sized up, 11 buffered, 95 hold
+                       stopped     buffers; 359 nets rerouted, 238 diodes; the
+                                   detailed route went 2,041, 880, 913, 467 ...
+                                   342, 307, 278 markers by its 14th iteration,
+                                   at 10 to 17 minutes an iteration on one or two
+                                   threads
+=====================  ==========  ==================================================
+
+Where the markers are
+---------------------
+
+The router writes its marker report only at the end of a call. A copy of the
+timing session in a separate folder, with the detailed route capped at six
+iterations (six threads, so not the same routes), wrote 408 markers: 267
+shorts, 135 metal spacings, 6 cut spacings. Every one lies within x 1,245 to
+1,386 um and y 1,244 to 1,579 um, that is over the south half of
+``u_acc.u_chan[0]`` (x 816 to 1,601, y 1,247 to 1,584), on Metal4 to
+TopMetal1, between the supply straps and a handful of signal nets of
+``u_fe.u_tracker``'s logic.
+
+Cause. Global placement split the tracker's logic across that macro: its
+flops and most gates lie south of it (y 1,150 to 1,220 um), and some gates and
+a few flops north of it (y 1,610 to 1,645 um), beside the configuration
+registers. Global placement itself put them there (a copy of it, read before
+legalization, gives the same places within 5 um), so legalization is not the
+cause. 140 signal nets cross ``u_chan[0]`` from south to north in the placed
+database; release 1.0's placement, rebuilt from commit 1bf2f57 for this
+comparison, has 122. The crossings are vertical, so they need TopMetal1 or
+Metal4 over the macro, and those tracks above x 1,250 to 1,390 um are few
+between the straps. The first detailed route fits them; an ECO round that
+strips and reroutes a few hundred nets there, with the rest fixed, does not.
+
+The same split gives the worst setup path. At the end of routing::
+
+    u_fe.u_tracker.head[21]/Q  ->  ...  ->  place12553/X (buf_1, 0.322 pF, 1.666 ns slew)
+      ->  north of the macro  ->  _80951_/Y (nor2_2, 0.300 pF)  ->  south
+      ->  place11399/X (buf_1, 0.321 pF)  ->  north  ->  ...
+      ->  u_fe.u_tracker.stage_a_carrier[3]/D          -1.014  slack (VIOLATED)
+
+Three of its nets span 415 to 434 um from south to north of the macro.
+
+Not run: the rest of the ECO stage, finishing, GDS, views, sign-off, ``make
+dft metrics atpg``, and the release 2.0 stages. Nothing built from the mended
+RTL is signed off.
+
+Next run
+--------
+
+* Keep a unit's logic on one side of a macro: the tracker's cone is the case
+  here. Judge a change at placement by the number of nets that cross
+  ``u_chan[0]`` and by the slack of the tracker's paths, before any routing.
+* Until then, an ECO round whose incremental detailed route does not
+  converge within a few iterations can route again from its global routes
+  with every signal wire removed, in a fresh session, as the first detailed
+  route of this run did without a marker.

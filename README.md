@@ -31,9 +31,14 @@ the new reset order (CI at c4f374f). Release 1.0's database, GDS and views
 below are of the unmended RTL. The first layout run from the mended RTL (run
 r9, `runs/r9_mended_rtl.rst`) stopped in detailed routing: after the antenna
 round's 236 diodes the router stayed at 74 markers on Metal4 to TopMetal1, 20
-minutes an iteration, and setup at global route was -0.446 ns on a channel
-read-modify-write path carrying hold delay cells. Nothing built from the
-mended RTL is laid out or signed off yet.
+minutes an iteration. Routing now runs in three sessions (commit 6fb8036),
+and the second run (r10, `runs/r10_route_sessions.rst`) routed the mended RTL
+with 0 markers and one antenna net, but its first ECO timing session did not
+converge: 278 markers after 14 iterations, all over `u_acc.u_chan[0]`,
+where global placement had split the front-end tracker's logic across the
+macro (140 nets cross it; setup -1.014 ns after routing on a path that
+crosses it four times). Nothing built from the mended RTL is laid out to GDS
+or signed off yet.
 
 Release 1.0 is at commit 1bf2f57, and the chip is signed off. One `make
 signoff SIGNOFF_ARGS=--release` from a clean clone of commit a321ef1 (run r8)
@@ -181,9 +186,13 @@ fault injection and the clean-checkout release run are not.
 
 Open:
 
-- The mended RTL (faults F1 to F3) is not laid out: run r9 stopped in the
-  antenna round of detailed routing, and its record gives what the next run
-  changes. Until a run passes, release 1.0's database, views and sign-off are
+- The mended RTL (faults F1 to F3) is not laid out to GDS: run r9 stopped
+  in the antenna round of detailed routing, and run r10 in the first timing
+  session of the ECO stage, on markers over `u_acc.u_chan[0]` that follow
+  from the front-end tracker's logic placed on both sides of that macro. The
+  r10 record gives the cause and what the next run changes (placement judged
+  by the nets crossing the macro; an ECO round that does not converge routed
+  again from its global routes). Until a run passes, release 1.0's database, views and sign-off are
   of the unmended RTL, and `make signoff` builds from the mended one. The
   scripts and patch of the release 2.0 ECO have not run on a base built from
   the mended RTL, and its `[frozen]` exceptions still name run e2's cells.
