@@ -69,13 +69,12 @@ $(ECO_BUILD)/1_insert.odb: $(ECO_BUILD)/insert.stamp
 # Repair rounds: input, output, the round's settings
 define eco_round
 $(ECO_BUILD)/$(2).stamp: $(ECO_BUILD)/$(1).odb FORCE
-	$$(call stamp,$(3) $(ECO_ROUND_INPUTS) $(ECO_BUILD)/$(1).odb,$(BACKEND_THREADS) $(ECO_ROUTE_ITERATIONS) $(4))
+	$$(call stamp,$(3) $(ECO_ROUND_INPUTS) $(ECO_BUILD)/$(1).odb,$(BACKEND_THREADS) $(4))
 
 $(ECO_BUILD)/$(2).odb: $(ECO_BUILD)/$(2).stamp
 	rm -f $(ECO_BUILD)/reports/eco_drc_$(2).rpt $(ECO_BUILD)/reports/eco_drc_antenna$(5).rpt
-	$(ECO_ENV) ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) SDC=$(ECO_SDC) ECO_IN=$(1).odb ECO_OUT=$(2).odb $(4) \
-	  $(OPENROAD) $(firstword $(3)) > $(ECO_LOGS)/$(2).log 2>&1 || (tail -20 $(ECO_LOGS)/$(2).log; exit 1)
-	$$(call eco_reroute,$(2).odb,$(if $(5),eco_drc_antenna$(5).rpt,eco_drc_$(2).rpt),$(ECO_ENV),$(ECO_LOGS))
+	$(ECO_ENV) SDC=$(ECO_SDC) ECO_IN=$(1).odb ECO_OUT=$(2).odb $(4) $(OPENROAD) $(firstword $(3)) > $(ECO_LOGS)/$(2).log 2>&1 \
+	  || (tail -20 $(ECO_LOGS)/$(2).log; exit 1)
 endef
 
 $(eval $(call eco_round,1_insert,2_electrical,flow/eco_timing.tcl,ECO_REPAIR=electrical))

@@ -8,18 +8,7 @@ BACKEND_THREADS := 8
 BACKEND_SDC := $(sort $(FLOW_SDC) $(SDC) constraints/at_speed.sdc)
 # The ECO and finishing stages time slow, typical and fast
 CORNERS := $(COMMON) flow/corners.tcl flow/layers.tcl
-ECO_SCRIPTS := flow/eco_common.tcl flow/eco_reroute.tcl flow/extract_db.tcl $(CORNERS) $(BACKEND_SDC)
-# An ECO round's incremental detailed route stops after this many iterations;
-# markers left then are routed again from the global routes in a fresh session
-ECO_ROUTE_ITERATIONS := 8
-ECO_ENV_ROUTE := ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) THREADS=$(BACKEND_THREADS)
-# Route again a stage's database if its marker report names any: database,
-# report, and for another build folder its settings and log folder
-define eco_reroute
-	$(3) ECO_OUT=$(1) ECO_MARKERS=$(2) THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_reroute.tcl \
-	  > $(or $(4),$(LOGS))/$(basename $(1))_reroute.log 2>&1 || (tail -20 $(or $(4),$(LOGS))/$(basename $(1))_reroute.log; exit 1)
-	grep '^REROUTE' $(or $(4),$(LOGS))/$(basename $(1))_reroute.log
-endef
+ECO_SCRIPTS := flow/eco_common.tcl flow/extract_db.tcl $(CORNERS) $(BACKEND_SDC)
 
 .PHONY: cts route eco finish gds picture channel
 
@@ -39,17 +28,17 @@ $(BUILD)/route.stamp: $(BUILD)/6_1_global_route.odb FORCE
 $(BUILD)/route_antenna.stamp: $(BUILD)/6_2_detail_route.odb FORCE
 	$(call stamp,flow/route_antenna.tcl $(ECO_SCRIPTS) $(BUILD)/6_2_detail_route.odb,$(BACKEND_THREADS) $(SDC))
 $(BUILD)/eco1.stamp: $(BUILD)/6_route.odb FORCE
-	$(call stamp,flow/eco_structure.tcl $(ECO_SCRIPTS) $(BUILD)/6_route.odb $(BUILD)/reports/route_drc.rpt,$(BACKEND_THREADS) $(ECO_ROUTE_ITERATIONS) $(SDC))
+	$(call stamp,flow/eco_structure.tcl $(ECO_SCRIPTS) $(BUILD)/6_route.odb $(BUILD)/reports/route_drc.rpt,$(BACKEND_THREADS) $(SDC))
 $(BUILD)/eco2.stamp: $(BUILD)/6_eco1.odb FORCE
-	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco1.odb constraints/shift.sdc,$(BACKEND_THREADS) $(ECO_ROUTE_ITERATIONS) $(SDC) electrical)
+	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco1.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC) electrical)
 $(BUILD)/eco3.stamp: $(BUILD)/6_eco2.odb FORCE
-	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco2.odb constraints/shift.sdc,$(BACKEND_THREADS) $(ECO_ROUTE_ITERATIONS) $(SDC) timing)
+	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco2.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC) timing)
 $(BUILD)/eco4.stamp: $(BUILD)/6_eco3.odb FORCE
-	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco3.odb constraints/shift.sdc,$(BACKEND_THREADS) $(ECO_ROUTE_ITERATIONS) $(SDC) timing)
+	$(call stamp,flow/eco_timing.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco3.odb constraints/shift.sdc,$(BACKEND_THREADS) $(SDC) timing)
 $(BUILD)/eco5.stamp: $(BUILD)/6_eco4.odb FORCE
-	$(call stamp,flow/eco_antenna.tcl flow/eco_drivers.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco4.odb,$(BACKEND_THREADS) $(ECO_ROUTE_ITERATIONS) $(SDC) 1)
+	$(call stamp,flow/eco_antenna.tcl flow/eco_drivers.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco4.odb,$(BACKEND_THREADS) $(SDC) 1)
 $(BUILD)/eco.stamp: $(BUILD)/6_eco5.odb FORCE
-	$(call stamp,flow/eco_antenna.tcl flow/eco_drivers.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco5.odb,$(BACKEND_THREADS) $(ECO_ROUTE_ITERATIONS) $(SDC) 2)
+	$(call stamp,flow/eco_antenna.tcl flow/eco_drivers.tcl $(ECO_SCRIPTS) $(BUILD)/6_eco5.odb,$(BACKEND_THREADS) $(SDC) 2)
 $(BUILD)/finish.stamp: $(BUILD)/6_eco.odb FORCE
 	$(call stamp,flow/finish.tcl $(CORNERS) $(BUILD)/6_eco.odb $(BACKEND_SDC),$(BACKEND_THREADS) $(SDC))
 $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
@@ -74,43 +63,32 @@ $(BUILD)/6_route.odb: $(BUILD)/route_antenna.stamp
 # The ECO in six sessions: structure, slew and capacitance, two of setup and
 # hold on the extracted routes (a clean database passes through unchanged),
 # then two of the markers and antennas that the router left. A stage removes
-# its marker report first, so that the next never reads a stale one, and ends
-# with eco_reroute.tcl, which routes its database again from the global routes
-# if the capped incremental route left markers.
+# its marker report first, so that the next never reads a stale one.
 $(BUILD)/6_eco1.odb: $(BUILD)/eco1.stamp
-	rm -f $(BUILD)/reports/eco_drc_structure.rpt
-	$(ECO_ENV_ROUTE) $(OPENROAD) flow/eco_structure.tcl > $(LOGS)/eco1.log 2>&1 || (tail -20 $(LOGS)/eco1.log; exit 1)
-	$(call eco_reroute,6_eco1.odb,eco_drc_structure.rpt)
+	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_structure.tcl > $(LOGS)/eco1.log 2>&1 || (tail -20 $(LOGS)/eco1.log; exit 1)
 
 $(BUILD)/6_eco2.odb: $(BUILD)/eco2.stamp
-	rm -f $(BUILD)/reports/eco_drc_6_eco2.rpt
-	ECO_IN=6_eco1.odb ECO_OUT=6_eco2.odb ECO_REPAIR=electrical $(ECO_ENV_ROUTE) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco2.log 2>&1 \
+	ECO_IN=6_eco1.odb ECO_OUT=6_eco2.odb ECO_REPAIR=electrical THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco2.log 2>&1 \
 	  || (tail -20 $(LOGS)/eco2.log; exit 1)
-	$(call eco_reroute,6_eco2.odb,eco_drc_6_eco2.rpt)
 
 $(BUILD)/6_eco3.odb: $(BUILD)/eco3.stamp
-	rm -f $(BUILD)/reports/eco_drc_6_eco3.rpt
-	ECO_IN=6_eco2.odb ECO_OUT=6_eco3.odb ECO_REPAIR=timing $(ECO_ENV_ROUTE) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco3.log 2>&1 \
+	ECO_IN=6_eco2.odb ECO_OUT=6_eco3.odb ECO_REPAIR=timing THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco3.log 2>&1 \
 	  || (tail -20 $(LOGS)/eco3.log; exit 1)
-	$(call eco_reroute,6_eco3.odb,eco_drc_6_eco3.rpt)
 
 $(BUILD)/6_eco4.odb: $(BUILD)/eco4.stamp
 	rm -f $(BUILD)/reports/eco_drc_6_eco4.rpt
-	ECO_IN=6_eco3.odb ECO_OUT=6_eco4.odb ECO_REPAIR=timing $(ECO_ENV_ROUTE) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco4.log 2>&1 \
+	ECO_IN=6_eco3.odb ECO_OUT=6_eco4.odb ECO_REPAIR=timing THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/eco_timing.tcl > $(LOGS)/eco4.log 2>&1 \
 	  || (tail -20 $(LOGS)/eco4.log; exit 1)
-	$(call eco_reroute,6_eco4.odb,eco_drc_6_eco4.rpt)
 
 $(BUILD)/6_eco5.odb: $(BUILD)/eco5.stamp
 	rm -f $(BUILD)/reports/eco_drc_antenna1.rpt
-	ECO_IN=6_eco4.odb ECO_OUT=6_eco5.odb ECO_ROUND=1 ECO_MARKERS=eco_drc_6_eco4.rpt $(ECO_ENV_ROUTE) \
+	ECO_IN=6_eco4.odb ECO_OUT=6_eco5.odb ECO_ROUND=1 ECO_MARKERS=eco_drc_6_eco4.rpt THREADS=$(BACKEND_THREADS) \
 	  $(OPENROAD) flow/eco_antenna.tcl > $(LOGS)/eco5.log 2>&1 || (tail -20 $(LOGS)/eco5.log; exit 1)
-	$(call eco_reroute,6_eco5.odb,eco_drc_antenna1.rpt)
 
 $(BUILD)/6_eco.odb: $(BUILD)/eco.stamp
 	rm -f $(BUILD)/reports/eco_drc_antenna2.rpt
-	ECO_IN=6_eco5.odb ECO_OUT=6_eco.odb ECO_ROUND=2 ECO_MARKERS=eco_drc_antenna1.rpt $(ECO_ENV_ROUTE) \
+	ECO_IN=6_eco5.odb ECO_OUT=6_eco.odb ECO_ROUND=2 ECO_MARKERS=eco_drc_antenna1.rpt THREADS=$(BACKEND_THREADS) \
 	  $(OPENROAD) flow/eco_antenna.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
-	$(call eco_reroute,6_eco.odb,eco_drc_antenna2.rpt)
 
 $(BUILD)/final.odb: $(BUILD)/finish.stamp
 	THREADS=$(BACKEND_THREADS) $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1 || (tail -20 $(LOGS)/finish.log; exit 1)

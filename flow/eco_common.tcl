@@ -183,11 +183,8 @@ proc end_round {round} {
   }
   puts "ECO round $round: [llength $nets] nets rerouted, $diodes diodes"
   global_route -end_incremental
-  # An ECO stage caps the iterations (ECO_ROUTE_ITERATIONS): markers left
-  # then are routed again by eco_reroute.tcl in a session of its own.
-  set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
   if {[llength $nets] > 0} {
-    detailed_route -output_drc $::report_dir/eco_drc_$round.rpt -droute_end_iter $iterations -verbose 1
+    detailed_route -output_drc $::report_dir/eco_drc_$round.rpt -droute_end_iter 64 -verbose 1
   }
   array unset ::marked
 }
