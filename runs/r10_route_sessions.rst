@@ -6,7 +6,9 @@ run r9's global-route database, since the global-route commands are unchanged
 (``flow/route_global.tcl`` holds them as ``flow/route.tcl`` did; its input
 stamp was written for that database), and ran ``make gds`` at the fixed eight
 threads with the scripts of commit 6fb8036. It was stopped in the third ECO
-session, whose detailed route did not converge.
+session, whose detailed route did not converge, and that session was run
+once more with a full route from the global routes, which did not converge
+either.
 
 Routing
 -------
@@ -66,9 +68,9 @@ TopMetal1, between the supply straps and a handful of signal nets of
 Cause. Global placement split the tracker's logic across that macro: its
 flops and most gates lie south of it (y 1,150 to 1,220 um), and some gates and
 a few flops north of it (y 1,610 to 1,645 um), beside the configuration
-registers. Global placement itself put them there (a copy of it, read before
-legalization, gives the same places within 5 um), so legalization is not the
-cause. 140 signal nets cross ``u_chan[0]`` from south to north in the placed
+registers. Global placement itself put them there (a copy of it at four threads, read
+before legalization, gives the same places within 5 um), so legalization is
+not the cause. 140 signal nets cross ``u_chan[0]`` from south to north in the placed
 database; release 1.0's placement, rebuilt from commit 1bf2f57 for this
 comparison, has 122. The crossings are vertical, so they need TopMetal1 or
 Metal4 over the macro, and those tracks above x 1,250 to 1,390 um are few
@@ -84,6 +86,38 @@ The same split gives the worst setup path. At the end of routing::
 
 Three of its nets span 415 to 434 um from south to north of the macro.
 
+A full route from the global routes
+-----------------------------------
+
+The first detailed route of the same nets had converged, so the ECO rounds
+were given a second chance (commit f7862b6, reverted at 9a66271): the round's
+incremental detailed route stopped after 8 iterations, and a round that ended
+with markers was routed again in a fresh session with every signal wire
+removed and the global routes kept (``flow/eco_reroute.tcl`` of that commit).
+The electrical and structure sessions, which had converged within three
+iterations, were kept, as the cap does not change them. On the first timing
+session it gave:
+
+=================================  ==========  ==========================================
+step                               minutes     outcome
+=================================  ==========  ==========================================
+timing repair                      15          the same 32 sizings, 11 buffers, 95 hold
+                                               buffers, 359 nets and 238 diodes
+incremental route, 8 iterations    6           397 markers
+full route in a fresh session      38,         48,885 wires removed; 3,866 markers after
+                                   stopped     the first iteration, then 873, 819 ... 751
+                                               by the 11th, on Metal4 (498), Via4 (16),
+                                               Metal5 (111) and TopMetal1 (126)
+=================================  ==========  ==========================================
+
+So a route of the whole die does not converge either once the ECO's cells are
+in (the BIST fan-out buffers, 525 diodes, 95 hold buffers and the resized
+drivers), and the change was taken out. The difference from the routing
+stage's first detailed route that converged is not known: those cells, the
+global routes of the rerouted nets, which the ECO rebuilt incrementally, and
+the clock nets' layers (Metal4 to TopMetal1 in the routing stage, Metal2 to
+TopMetal1 in the ECO sessions) are the candidates.
+
 Not run: the rest of the ECO stage, finishing, GDS, views, sign-off, ``make
 dft metrics atpg``, and the release 2.0 stages. Nothing built from the mended
 RTL is signed off.
@@ -94,7 +128,7 @@ Next run
 * Keep a unit's logic on one side of a macro: the tracker's cone is the case
   here. Judge a change at placement by the number of nets that cross
   ``u_chan[0]`` and by the slack of the tracker's paths, before any routing.
-* Until then, an ECO round whose incremental detailed route does not
-  converge within a few iterations can route again from its global routes
-  with every signal wire removed, in a fresh session, as the first detailed
-  route of this run did without a marker.
+* A full route of the ECO'd database from its global routes did not help
+  (above); read the markers of a capped run before changing the ECO rounds.
+* Global placement in a copy at four threads, read before legalization, put
+  94 cells on macros; the split tracker cells were not among them.

@@ -37,7 +37,8 @@ with 0 markers and one antenna net, but its first ECO timing session did not
 converge: 278 markers after 14 iterations, all over `u_acc.u_chan[0]`,
 where global placement had split the front-end tracker's logic across the
 macro (140 nets cross it; setup -1.014 ns after routing on a path that
-crosses it four times). Nothing built from the mended RTL is laid out to GDS
+crosses it four times). A full route of that session's database from its
+global routes, tried once, stayed at 751 markers and was taken out again. Nothing built from the mended RTL is laid out to GDS
 or signed off yet.
 
 Release 1.0 is at commit 1bf2f57, and the chip is signed off. One `make
@@ -190,9 +191,8 @@ Open:
   in the antenna round of detailed routing, and run r10 in the first timing
   session of the ECO stage, on markers over `u_acc.u_chan[0]` that follow
   from the front-end tracker's logic placed on both sides of that macro. The
-  r10 record gives the cause and what the next run changes (placement judged
-  by the nets crossing the macro; an ECO round that does not converge routed
-  again from its global routes). Until a run passes, release 1.0's database, views and sign-off are
+  r10 record gives the cause, the full route that did not help, and what the
+  next run changes (placement judged by the nets crossing the macro). Until a run passes, release 1.0's database, views and sign-off are
   of the unmended RTL, and `make signoff` builds from the mended one. The
   scripts and patch of the release 2.0 ECO have not run on a base built from
   the mended RTL, and its `[frozen]` exceptions still name run e2's cells.
