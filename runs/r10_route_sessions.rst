@@ -103,7 +103,7 @@ step                               minutes     outcome
 =================================  ==========  ==========================================
 timing repair                      15          the same 32 sizings, 11 buffers, 95 hold
                                                buffers, 359 nets and 238 diodes
-incremental route, 8 iterations    6           397 markers
+incremental route, 8 iterations    8           397 markers
 full route in a fresh session      38,         48,885 wires removed; 3,866 markers after
                                    stopped     the first iteration, then 873, 819 ... 751
                                                by the 11th, on Metal4 (498), Via4 (16),
