@@ -132,3 +132,9 @@ Next run
   (above); read the markers of a capped run before changing the ECO rounds.
 * Global placement in a copy at four threads, read before legalization, put
   94 cells on macros; the split tracker cells were not among them.
+* Two placement probes, global placement alone at four threads, counted the
+  nets that cross ``u_chan[0]``: the flow's settings 135, routability-driven
+  133, density 0.8 115 (but ``u_chan[1]`` 116 against 86). In both the
+  tracker's gates still lay on both sides of a macro, so neither setting is
+  the fix; the count alone does not tell where the crossings crowd, and the
+  next probe should count them by their x position over the macro.
