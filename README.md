@@ -38,8 +38,8 @@ converge: 278 markers after 14 iterations, all over `u_acc.u_chan[0]`,
 where global placement had split the front-end tracker's logic across the
 macro (140 nets cross it; setup -1.014 ns after routing on a path that
 crosses it four times). A full route of that session's database from its
-global routes, tried once, stayed at 751 markers and was taken out again. Nothing built from the mended RTL is laid out to GDS
-or signed off yet.
+global routes, tried once, stayed at 751 markers and was taken out again.
+Nothing built from the mended RTL is laid out to GDS or signed off yet.
 
 Release 1.0 is at commit 1bf2f57, and the chip is signed off. One `make
 signoff SIGNOFF_ARGS=--release` from a clean clone of commit a321ef1 (run r8)
@@ -55,7 +55,10 @@ figures (`make dft`, timed runs included, and `make metrics`) passed beside
 it on the same database. The whole command took 3 h 9 min and exited with
 status 0. Its database is the one of run r7 (the same `final.odb`; the GDS
 differs only in its date fields), so r7's figures and path reports stand.
-Commits after a321ef1 change no input of the chain.
+Commits after a321ef1 up to 1bf2f57 change no input of the chain; the
+mended RTL (0997451) and the routing in three sessions (6fb8036) do, so
+`make signoff-release1` at the present commit no longer rebuilds that
+database.
 
 Release 1.1 is at commit f684a81. It adds production scan patterns from
 the project's own stuck-at ATPG program (`atpg/`), run on the final netlist of
