@@ -313,9 +313,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-Through `.ci/run` with an empty HOME it passed in 2,181 seconds from a clean
-clone of commit c4f374f, beside a layout run of eight threads, over the 20
-minutes aimed at; the mutant draw took 368 s of it. Earlier it passed in 1,168 seconds from a clean
+Through `.ci/run` with an empty HOME it passed in 1,503 seconds from a clean
+clone of commit b53841f, beside two placement probes of four threads, over
+the 20 minutes aimed at; the mutant draw took 270 s of it (2,181 s at commit
+c4f374f, beside a layout run). Earlier it passed in 1,168 seconds from a clean
 clone of commit f5dfb55 on this machine (15 cores, beside an ECO run of eight
 threads; 405 seconds at commit 22b703c, before the ATPG tests). It runs the
 model's tests,
