@@ -588,8 +588,7 @@ Faults found at the ports after release 1.0
 Three faults were found in the RTL of release 1.0 (and of the release 2.0
 patch, which does not touch them) with the mission clocks at their nominal
 frequencies, the third by reading the RTL and the constraints. They were
-mended in ``rtl/`` together, and the base chain and the ECO were laid out
-again from the mended RTL. Each row names the test that fails on release
+mended in ``rtl/`` together. Each row names the test that fails on release
 1.0's RTL and passes on the mended one.
 
 .. list-table::

@@ -329,8 +329,8 @@ The host handles each readout as follows:
 * Check word 0 (0xC3E5), and check that the readout number in word 1 follows
   the last one modulo 256. An abandoned readout leaves a gap.
 * Note bit 0 of word 1, which is set when a break restarted the period since
-  the last readout. Every window move sets it. In the first readout after a
-  core reset it is set only by a break after the tracker first locked.
+  the last readout. Every window move sets it. A write that takes effect where
+  an unlocked tracker relocks does not set it.
 * Divide the error sum S of each data carrier (class 1) by its number of data
   cells N. For carrier k = ``WINDOW_START`` + j, N is the taken symbols of
   word 3, less the taken symbols of pilot phase (k / Dx) mod Dy (words 4 to 7)

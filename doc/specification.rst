@@ -522,8 +522,7 @@ register one cycle after the read and keeps a sticky fail bit.
 
 A BIST start is accepted only while the pipeline is held and no readout or
 sweep runs; otherwise it is refused and ``BIST_STATUS`` says so. BIST
-overwrites the selected macros, the host tables included, and the others keep
-their contents. At its end ``TABLES_STALE``
+overwrites the selected macros, and the others keep their contents. At its end ``TABLES_STALE``
 is set, ``BIST_DONE`` raises ``irq``, the hold stays until the host has
 reloaded the class map and level table and cleared ``TABLES_STALE``, and the
 end is a history break.
@@ -930,7 +929,7 @@ found at the ports after release 1.0) changed ``rtl/`` at commit 0997451.
 Release 1.0 keeps the earlier RTL and builds from its own commit, 1bf2f57.
 
 Release 2.0 changes the RTL further by a patch in ``eco/`` that make applies
-to a copy of ``rtl/``. The base chain, release 1.0's scripts unchanged, builds
+to a copy of ``rtl/``. The base chain builds
 the base database from ``rtl/``. The ECO script reads that final database,
 places the new cells with every base cell locked and has a sign-off
 configuration of its own (``crake_mer_eco1``) with the same limits.

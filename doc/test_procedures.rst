@@ -374,7 +374,7 @@ the whole procedure takes about 130 us.
 After BIST
 ~~~~~~~~~~
 
-BIST overwrites every macro. The core sets ``TABLES_STALE`` and ``BIST_DONE``
+BIST overwrites the selected macros. The core sets ``TABLES_STALE`` and ``BIST_DONE``
 in ``EVENTS`` (``irq`` follows if enabled), and the pipeline stays held until
 the host has reloaded the class map and the level table, cleared
 ``TABLES_STALE`` and released ``HOLD``.
