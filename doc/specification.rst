@@ -100,7 +100,12 @@ reset synchronizer of its own domain:
 
 A link reset whose registers feed registers that the same request leaves
 running asserts just after an edge of its own clock, so that every path from
-it is timed. The front-end soft reset reaches ``core_link_rst_n``, and
+it starts at a clock edge. These paths run through the clear arcs of the link
+registers, which sign-off does not time: the layout flow repairs them with
+those arcs enabled, and the project's own check (``make
+metrics-link-resets``) times them on the final database in every mode at
+every corner. In the shift and capture modes the link resets take ``rst_n``,
+so the paths do not exist there. The front-end soft reset reaches ``core_link_rst_n``, and
 ``rst_n``, the core soft reset and ``tap_trst_n`` reach both ends of the TAP
 handshake, through a hold and a two-flop synchronizer of the receiving clock.
 The hold keeps a request that comes while that clock is stopped. Each end of

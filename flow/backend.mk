@@ -5,7 +5,7 @@ PYTHON_EXE ?= python3
 # checkout gives the same tree, repair and routing. The seal ring comes from
 # the kit's own cell library, which klayout finds through KLAYOUT_PATH.
 BACKEND_THREADS := 8
-BACKEND_SDC := $(sort $(FLOW_SDC) $(SDC) constraints/at_speed.sdc)
+BACKEND_SDC := $(sort $(FLOW_SDC) $(SDC) constraints/at_speed.sdc) flow/link_resets.tcl
 # The ECO and finishing stages time slow, typical and fast
 CORNERS := $(COMMON) flow/corners.tcl flow/layers.tcl
 ECO_SCRIPTS := flow/eco_common.tcl flow/extract_db.tcl $(CORNERS) $(BACKEND_SDC)

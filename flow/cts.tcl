@@ -1,6 +1,7 @@
 set checkpoint 4_place.odb
 source [file dirname [info script]]/open.tcl
 read_sdc $::env(FLOW_SDC)
+source [file dirname [info script]]/link_resets.tcl
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 set block [ord::get_db_block]
 

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/corners.tcl
 read_sdc $::env(SDC)
+source [file dirname [info script]]/link_resets.tcl
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 set block [ord::get_db_block]

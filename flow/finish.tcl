@@ -1,6 +1,7 @@
 set checkpoint 6_eco.odb
 source [file dirname [info script]]/corners.tcl
 read_sdc $::env(SDC)
+source [file dirname [info script]]/link_resets.tcl
 set_propagated_clock [all_clocks]
 
 # FILLER CELLS

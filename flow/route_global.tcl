@@ -1,6 +1,7 @@
 set checkpoint 5_cts.odb
 source [file dirname [info script]]/open.tcl
 read_sdc $::env(SDC)
+source [file dirname [info script]]/link_resets.tcl
 set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}]
 

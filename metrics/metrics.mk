@@ -16,9 +16,10 @@ METRICS_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff-index --qui
 METRICS_ENV = METRICS_DB=$(METRICS_DB) METRICS_EDIT=$(METRICS_EDIT) METRICS_RUN=$(METRICS_RUN) METRICS_ADDED='$(METRICS_ADDED)' \
   METRICS_OUT=$(METRICS_OUT) METRICS_COMMIT="$(METRICS_COMMIT)"
 
-.PHONY: metrics metrics-insertion metrics-hold metrics-utilization metrics-ir metrics-ir-shift metrics-ir-bist metrics-floorplan
+.PHONY: metrics metrics-insertion metrics-hold metrics-utilization metrics-ir metrics-ir-shift metrics-ir-bist metrics-floorplan \
+  metrics-link-resets
 
-metrics: metrics-insertion metrics-hold metrics-utilization metrics-ir metrics-floorplan
+metrics: metrics-insertion metrics-hold metrics-utilization metrics-ir metrics-floorplan metrics-link-resets
 metrics-ir: metrics-ir-shift metrics-ir-bist
 
 # Run a script, then print its report, or a failure if it wrote none: script,
@@ -41,6 +42,23 @@ metrics-hold:
 
 metrics-utilization:
 	$(call metrics_run,metrics/utilization.tcl,utilization)
+
+# Paths from the link resets' assertion through clear arcs, which sign-off
+# does not time: every mode at every corner, one session each. A session's
+# recipe passes once it has written its report; the summary judges them.
+LINK_RESET_RUNS := $(foreach mode,func shift capture bist tap,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+LINK_RESET_REPORTS := $(foreach run,$(LINK_RESET_RUNS),$(METRICS_OUT)/link_resets_$(run).txt)
+
+$(METRICS_OUT)/link_resets_%.txt: $(METRICS_RUN)/parasitics.txt FORCE
+	@mkdir -p $(@D)
+	@rm -f $@ $(@D)/link_resets_$*_paths.txt
+	@$(METRICS_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(OPENROAD) metrics/link_resets.tcl > $(@D)/link_resets_$*.log 2>&1; \
+	  test -s $@ || (tail -5 $(@D)/link_resets_$*.log; echo "link resets $* FAIL: no report"; exit 1)
+
+metrics-link-resets: $(LINK_RESET_REPORTS)
+	@status=0; for report in $^; do cat $$report; grep -q '^LINK RESETS PASS' $$report || status=1; done; \
+	  echo "METRICS LINK RESETS $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
 
 # Pads, keep-outs, macro strips, routing layers and chains, held on the
 # routed database by the placement check
