@@ -90,12 +90,15 @@ foreach {link from_pattern through_pattern} $links {
     }
   }
   set sta_preset_clear_arcs_enabled 1
-  if {[array size group] == 0} {
+  if {[array size group] > 0} {
+    lappend lines "$link: the link reset clears [array size group] registers"
+  } elseif {$expect_paths} {
     lappend lines "$link FAIL: the link reset clears no register"
     set failed 1
     continue
+  } else {
+    lappend lines "$link: the link reset reaches no clear (test_mode 1: the link takes rst_n)"
   }
-  lappend lines "$link: the link reset clears [array size group] registers"
   foreach {delay label} {max setup min hold} {
     set ends [find_timing_paths -from $from_pins -through $through_pin -path_delay $delay \
       -group_path_count 1000000 -endpoint_path_count 1]
