@@ -13,6 +13,10 @@ them with short scripts of our own:
 * static IR drop under 2% per rail at 1.25 times the power of scan shift and
   of all-macro BIST.
 
+A fifth script times what the sign-off command leaves untimed: the paths from
+each link reset's assertion through the clear arcs of its registers into
+registers of another reset group (specification, Resets).
+
 Each script prints its figures and a PASS or FAIL line, and exits non-zero
 on a failure.
 
@@ -34,6 +38,8 @@ target                   measures
 ``metrics-ir-bist``      static drop on VDD and VSS in memory BIST
 ``metrics-floorplan``    the placement check (pads, keep-outs, strips,
                          routing layers, chains) on the same database
+``metrics-link-resets``  setup and hold of the link reset assertion paths,
+                         every mode at every corner, one session each
 =======================  ====================================================
 
 The database is the routed one (``build/crake_mer/final.odb``) unless
@@ -273,6 +279,22 @@ target                   input                         last line
 ``metrics-ir-bist``      ``4_place.odb`` with each     ``IR DROP BIST FAIL: VDD 3.74%, VSS
                          rail fed from one supply pad  2.77% at 1.25x power``
 =======================  ============================  =======================================
+
+Link reset assertion paths
+--------------------------
+
+The front-end soft reset and ``tap_trst_n`` reach ``u_core_link``,
+``u_core_tap_link`` and ``u_tck_link`` through request synchronizers of the
+link's own clock. The check loads one corner's Liberty and parasitics and one
+mode's constraints, turns on the timer's clear arcs, and times every path
+from the request synchronizers' clock pins through the link synchronizer's
+output, at setup and hold. Endpoints that the same link reset clears are left
+out, since they are held in reset. Each mode and corner passes when every
+such path has non-negative slack; in ``func``, ``bist`` and ``tap`` it fails
+if no path is found, and in ``shift`` and ``capture``, where ``test_mode``
+gives the links ``rst_n``, none is expected. The layout flow repairs the same
+paths (``flow/link_resets.tcl``), with every other path through a clear arc
+cut.
 
 Stuck-at test coverage
 ----------------------

@@ -643,4 +643,7 @@ mended in ``rtl/`` together. Each row names the test that fails on release
      - ``make bench-resets``: every link reset that falls with its domain
        out of reset falls with a rising edge of its clock, and the BIST
        control word holds while a request is on its way (run
-       ``reset_tap_start``); release 1.0's RTL fails all seven runs
+       ``reset_tap_start``); release 1.0's RTL fails all seven runs. The
+       paths from each link reset's assertion through the clear arcs into
+       other reset groups, which sign-off does not time: ``make
+       metrics-link-resets`` on the final database, every mode and corner
