@@ -278,6 +278,10 @@ target                   input                         last line
                          200 um wider                  from 52%, band 2), core not square``
 ``metrics-ir-bist``      ``4_place.odb`` with each     ``IR DROP BIST FAIL: VDD 3.74%, VSS
                          rail fed from one supply pad  2.77% at 1.25x power``
+``metrics-link-resets``  run r11's ``final.odb``       ``LINK RESETS FAIL: mode func, corner
+                         before its scan repeaters,    slow`` (-6.112 ns into
+                         with 3 pF more on             ``u_fe.u_tracker.class_stale``), and
+                         ``core_link_rst_n``           the same in ``bist`` and ``tap``
 =======================  ============================  =======================================
 
 Link reset assertion paths

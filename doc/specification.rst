@@ -782,6 +782,13 @@ south band                       front-end output registers and scan-out
 south-west corner                ``u_fe`` with both FIFOs and ``u_fe.u_class``
 =======================  ======  ===========================================
 
+The frame tracker's registers are held in a placement region west of
+``u_acc.u_chan[0]``, as tall as the third strip, between the core edge and
+the macro's halo. Left free, placement split the tracker's logic on both
+sides of that macro, and its paths crossed it several times. The region
+admits only the tracker's registers, so its logic lies around the region's
+edges, and a scan hop across it takes a repeater inside it.
+
 Macros in a strip stand 60 um apart with 20 um halos. The third and fourth
 strips stand 100.8 um off the east core edge rather than flush with it: flush,
 they would leave only about 12 of the 14 east signal pads a core-edge segment

@@ -145,11 +145,91 @@ proc read_markers {} {
   puts "ECO $count signal nets with router markers"
 }
 
+# STRUCTURE: LONG SCAN HOPS
+# A scan hop runs from one chain element (a scan flop, lockup latch or scan
+# repeater) to the next, through any plain buffers or delay cells between.
+# The stitch puts repeaters along long hops, but legalization keeps every
+# cell but its members out of a placement region, so a repeater that fell in
+# the tracker region was pushed to its edge and a hop across the region grew
+# long. A hop over the limit gets a scan repeater at its midpoint, in front
+# of the sink; a midpoint inside a region makes the repeater a member of that
+# region's group, so that the legalizer lets it stay there.
+set scan_hop_limit_um 280.0
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_scan_sink {iterm} {
+  return [expr {[scan_sink_pin $iterm] ||
+    ([string match scan_rep* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A")}]
+}
+
+proc region_group_at {x y} {
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        foreach group [$::block getGroups] {
+          if {[$group getRegion] eq $region} {
+            return $group
+          }
+        }
+      }
+    }
+  }
+  return NULL
+}
+
+proc scan_long_hops {} {
+  set sinks {}
+  foreach inst [$::block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal] && [is_scan_sink $iterm]} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  set added 0
+  foreach sink $sinks {
+    set net [$sink getNet]
+    set driver [driver_of $net]
+    while {$driver ne "NULL" && [is_buffer [$driver getInst]] && ![string match scan_rep* [[$driver getInst] getName]]} {
+      set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [inst_center [$driver getInst]] x0 y0
+    lassign [inst_center [$sink getInst]] x1 y1
+    set hop [um [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+    if {$hop <= $::scan_hop_limit_um} {
+      continue
+    }
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set repeater [new_inst sg13g2_buf_2 scan_rep $x $y]
+    set group [region_group_at $x $y]
+    if {$group ne "NULL"} {
+      $group addInst $repeater
+    }
+    set out [new_net scan_rep]
+    $sink disconnect
+    $sink connect $out
+    [$repeater findITerm X] connect $out
+    [$repeater findITerm A] connect $net
+    incr added
+    puts [format "ECO scan hop of %.1f um from %s to %s: repeater %s%s" $hop [[$driver getInst] getName] \
+      [[$sink getInst] getName] [$repeater getName] [expr {$group ne "NULL" ? " in [$group getName]" : ""}]]
+  }
+  puts "ECO $added scan repeaters on long hops"
+}
+
 # STRUCTURE
 read_markers
 begin_round
 bist_fanout
 scan_delay_cells_to_sinks
+scan_long_hops
 
 # Nets from the input pads cross the pad ring's clearance into the core on
 # lower metal: each gate they drive gets a diode.

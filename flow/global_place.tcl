@@ -11,8 +11,9 @@ set_dont_use [get_lib_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_s
 # accumulator strip. Left free, global placement splits its registers on both
 # sides of u_acc.u_chan[0], and its paths and many nets then cross the macro.
 # Its registers (the only cells that keep the unit's name after flat synthesis)
-# are held in a region west of that macro, as tall as the macro, where its
-# logic follows them. The region is inclusive: other cells may share it.
+# are held in a region west of that macro, as tall as the macro. The region is
+# of the inclusive type, but legalization keeps every cell that is not a member
+# out of it, so the tracker's logic gathers around its edges.
 set block [ord::get_db_block]
 set chan [$block findInst {u_acc.u_chan\[0\].u_sram.u_macro}]
 set chan_box [$chan getBBox]
