@@ -120,3 +120,50 @@ After the ECO stage (the flow's own extraction, three corners): setup
 +0.040 ns; no antenna net, no router marker. The first timing session, where
 run r10 stalled at 278 markers over ``u_chan[0]``, routed clean in its
 fifth iteration.
+
+Scan hops across the region
+---------------------------
+
+The first finished database (finishing and GDS as above) failed the
+placement check (``make metrics-floorplan``) on one figure: the longest scan
+net was 442.4 um, over the 300 um limit, on chain 0 between ``scan_rep_19``
+(589.4, 1,243.6 um) and ``scan_rep_21`` (687.8, 1,587.6 um). Legalization
+admits only a region's members, although the region is of the inclusive
+type: on that database the region held the 275 tracker registers and filler
+cells only. The stitch's repeaters that fell in it were pushed to its edges,
+and the eight chains that cross it had hops of 421 to 442 um. Every other
+figure of ``make metrics`` passed on that database, among them the link reset
+paths in all 15 modes and corners (worst setup +0.298 ns at slow, into
+``u_fe.u_tracker.class_stale``).
+
+The structure session of the ECO stage now puts a scan repeater at the
+midpoint of every hop over 280 um, a member of the region's group when the
+midpoint lies in the region (commit 2e29726): eight repeaters, all in the
+tracker region. Only a comment of ``flow/global_place.tcl`` changed with it,
+so the stages up to routing were kept (their input stamps were written
+again by hand) and the ECO stage, finishing and GDS ran again:
+
+=====================  =====  ==================================================
+session                min    outcome
+=====================  =====  ==================================================
+structure              9      8 scan repeaters; 306 nets rerouted, 240 diodes;
+                              3,295, 481, 424, 8, 0 markers
+electrical             11     110 slew and capacitance misses; 84 nets
+                              rerouted, 36 diodes; 4,045, 470, 374, 8, 0
+                              markers. Extracted after it: WNS -1.148 ns,
+                              hold -0.222 ns (slow)
+timing, first          14     99 misses (47 drivers sized up, 28 buffered);
+                              13 drivers sized up for setup; 126 hold
+                              buffers; 543 nets rerouted, 298 diodes;
+                              3,033, 603, 532, 13, 0 markers
+timing, second         12     2 drivers sized up, 7 hold buffers; 44 nets
+                              rerouted, 7 diodes; 511, 303, 303, 2, 0 markers
+antennas, first        12     10 nets rerouted; 408, 310, 288, 0 markers
+antennas, second       4      nothing left to repair
+finishing              2
+GDS                    17
+=====================  =====  ==================================================
+
+After the ECO stage (the flow's own extraction): setup +0.157 ns at slow,
++2.770 typical, +3.493 fast; hold +0.045, +0.062, +0.030 ns; no antenna net,
+no marker; 49,557 cells, 52.0% utilization.
