@@ -10,7 +10,7 @@ core runs at 100.57 MHz and takes one cell every two cycles. It has 14 SRAMs,
 a 79-pad ring, a configuration ring on its own clock, scan and memory BIST
 through an IEEE 1149.1 TAP, and is one flat sign-off level, `crake_mer`.
 
-![Routed chip of run r7: macros in blue, pads in grey, standard cells coloured by unit](runs/layout.png)
+![Routed chip of run r11, the mended RTL: macros in blue, pads in grey, standard cells coloured by unit](runs/r11_layout.png)
 
 ![Release 2.0 database of run e2: as above, with the 76 spare groups as magenta squares](runs/e2_layout.png)
 
@@ -24,22 +24,21 @@ last word had left the port (F2), and link resets asserted at any phase of
 their clock into registers of another reset group, on untimed paths (F3).
 Each has a test that fails on release 1.0's RTL and passes on the mended RTL:
 the bench runs `breaks` and `reset_fe`, and `make bench-resets` (link reset
-assertion and BIST control word checks, 7 runs). The sign-off bench passes 18
-of 18 items with 12 runs, mutants 2 of 2 with five survivors as before,
-coverage 3 of 3, `make bench-fifo` 12 of 12 with its FIFO checks following
-the new reset order (CI at c4f374f). Release 1.0's database, GDS and views
-below are of the unmended RTL. The first layout run from the mended RTL (run
-r9, `runs/r9_mended_rtl.rst`) stopped in detailed routing: after the antenna
-round's 236 diodes the router stayed at 74 markers on Metal4 to TopMetal1, 20
-minutes an iteration. Routing now runs in three sessions (commit 6fb8036),
-and the second run (r10, `runs/r10_route_sessions.rst`) routed the mended RTL
-with 0 markers and one antenna net, but its first ECO timing session did not
-converge: 278 markers after 14 iterations, all over `u_acc.u_chan[0]`,
-where global placement had split the front-end tracker's logic across the
-macro (140 nets cross it; setup -1.014 ns after routing on a path that
-crosses it four times). A full route of that session's database from its
-global routes, tried once, stayed at 751 markers and was taken out again.
-Nothing built from the mended RTL is laid out to GDS or signed off yet.
+assertion and BIST control word checks, 7 runs). The paths from each link
+reset's assertion through the clear arcs of its registers, which the sign-off
+command does not time, are repaired by the layout flow
+(`flow/link_resets.tcl`) and timed by `make metrics-link-resets`.
+
+Run r11 (`runs/r11_tracker_region.rst`, scripts of commit 2e29726) laid the
+mended RTL out to GDS from synthesis: the frame tracker's registers are held
+in a placement region west of `u_acc.u_chan[0]` (runs r9 and r10 had stopped
+on router markers over that macro, where placement had split the tracker),
+and the ECO stage adds a scan repeater inside the region on each chain that
+crosses it. The sign-off command on its database (`--record`) had passed
+27 checks, timing in every mode and corner, electrical, clocks, antennas,
+routing, IR drop, equivalence, gate-level bench, bench, coverage and mutants
+among them, with none failed, when this was written; DRC, LVS and the rest
+were still running, so the mended base is not signed off yet.
 
 Release 1.0 is at commit 1bf2f57, and the chip is signed off. One `make
 signoff SIGNOFF_ARGS=--release` from a clean clone of commit a321ef1 (run r8)
@@ -98,6 +97,23 @@ slow and fast while the zero-delay runs and sign-off timing pass; the cause
 is not found. The figures of release 2.0 are in the second table below.
 
 ## Targets and results
+
+### Mended base (run r11)
+
+"r11 sign-off" is `signoff run signoff/crake_mer.toml --record` on run r11's
+final database (scripts of commit 2e29726); "on r11" names our own make
+targets on that database.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| setup and hold, flow's extraction | no negative slack | setup +0.157 ns slow, +2.770 typical, +3.493 fast; hold +0.045, +0.062, +0.030 ns | r11 finishing report |
+| link reset assertion paths (not timed by sign-off) | no negative slack, every mode and corner | 15 of 15 pass; worst setup +0.431 ns (`core_link`, slow, into `u_fe.u_tracker.config_now`), worst hold +0.583 ns | `make metrics-link-resets` on r11 |
+| insertion delay | under 3.5 ns every clock and corner | 3.065 ns `core_clk` at slow | `make metrics-insertion` on r11 |
+| hold buffers | under 10% of cell area | 1.64% | `make metrics-hold` on r11 |
+| core utilization | square core, 52% | 52.0%, square | `make metrics-utilization` on r11 |
+| static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.55% / 0.60%; BIST 1.85% / 1.97% (VDD / VSS) | `make metrics-ir` on r11 |
+| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 383 to 387 flops (1.03%), 107 lockups, longest scan net 264.0 um; zero-delay shift, capture, macro quiet, reset X and BIST pass on the final netlist | `make metrics-floorplan dft` on r11 |
+| sign-off | SIGNOFF PASS | 27 checks passed, none failed; DRC, LVS and the rest still running at this commit | r11 sign-off |
 
 ### Release 1.0 and 1.1
 
@@ -190,15 +206,22 @@ fault injection and the clean-checkout release run are not.
 
 Open:
 
-- The mended RTL (faults F1 to F3) is not laid out to GDS: run r9 stopped
-  in the antenna round of detailed routing, and run r10 in the first timing
-  session of the ECO stage, on markers over `u_acc.u_chan[0]` that follow
-  from the front-end tracker's logic placed on both sides of that macro. The
-  r10 record gives the cause, the full route that did not help, and what the
-  next run changes (placement judged by the nets crossing the macro). Until a run passes, release 1.0's database, views and sign-off are
-  of the unmended RTL, and `make signoff` builds from the mended one. The
-  scripts and patch of the release 2.0 ECO have not run on a base built from
-  the mended RTL, and its `[frozen]` exceptions still name run e2's cells.
+- The mended base (run r11): the sign-off run had not ended at this commit
+  (see Status), so nothing built from the mended RTL is signed off. The `--release` run of the
+  sign-off command, which cannot also write the record, is not made at this
+  commit. The ATPG program has not run on its final netlist: `make atpg`
+  compares with run a1's record and proves claims on named cells of release
+  1.0's netlist (`tests/cases/atpg/prove_known.txt`), so it fails until a new
+  record and claims are written. The timed netlist simulations of `make dft`
+  had not ended when this was written. The release 2.0 ECO (`make eco-gds`)
+  has not run on this base; its `[frozen]` exceptions, ATPG record (run a2)
+  and proof claims still name run e2's cells.
+- The tracker region is of OpenROAD's inclusive type, yet its legalizer keeps
+  every other cell out of it; the tracker's logic lies around its edges, and
+  the eight chains across it each carry a scan repeater that the ECO stage
+  adds inside it. Timing-driven global placement with the region stopped with
+  RSZ-2008 until `core_link_rst_n` was kept from the placer's resizer (run
+  r11's record).
 - Release 2.0, a listed miss: the timed runs of `make eco-dft` with the SDF
   of the final database fail scan shift (chain 9 at slow, chain 0 at fast)
   and scan capture, while the zero-delay runs and the sign-off command's
