@@ -167,3 +167,29 @@ GDS                    17
 After the ECO stage (the flow's own extraction): setup +0.157 ns at slow,
 +2.770 typical, +3.493 fast; hold +0.045, +0.062, +0.030 ns; no antenna net,
 no marker; 49,557 cells, 52.0% utilization.
+
+Sign-off and own figures
+------------------------
+
+``make views`` and ``make views-update`` (commit a6fb8c3), then ``signoff run
+signoff/crake_mer.toml --record -j 8`` on the final database, with ``make -k
+-j6 dft metrics`` beside it. The command took 4,143 s and ended with SIGNOFF
+PASS on ``crake_mer``: 30 checks passed, and ``frozen``, ``levels``,
+``faults`` and ``record`` were not applicable (a ``--record`` run writes
+``runs/signoff.csv`` and does not compare with it). Setup +0.157 ns at slow in
+``func``, ``capture``, ``bist`` and ``tap``, +3.972 ns in ``shift``; hold
++0.045, +0.062, +0.028 ns in ``func`` at slow, typical and fast, worst
++0.026 ns (``shift``, fast); clock-pin slew 89.2 ps; DRC 3 of 3, LVS 27 of
+27; 49,584 synthesized cells; 53.2 mW; IR drop 0.53%.
+
+``make metrics`` on the same database: insertion delay 3.065 ns (``core_clk``,
+slow), hold buffers 1.64%, utilization 52.0% and square, IR drop at 1.25x
+shift 0.55% / 0.60% and BIST 1.85% / 1.97% (VDD / VSS), placement check passed
+with the longest scan net 264.0 um, link reset paths 15 of 15 (worst setup
++0.431 ns, worst hold +0.583 ns). ``make dft``: the zero-delay shift,
+capture, macro-quiet, reset-X and BIST runs on the final netlist passed; the
+timed runs had not ended when this record was written.
+
+Not run: the ``--release`` sign-off run, ``make atpg`` (it compares with
+release 1.0's record and claims, which name cells of another netlist), and
+the release 2.0 ECO on this base.

@@ -21,14 +21,14 @@ r8     a321ef1     make signoff     +0.095     0          +0.031    0         0 
 e2     1ad39ab     ECO 2.0, GDS     +0.102     0          +0.024    0         0    0.870 mm²  :doc:`e2_eco`
 r9     0997451     detailed route   -0.446     -5.153     +0.055    0         74   0.816 mm²  :doc:`r9_mended_rtl`
 r10    6fb8036     ECO, stopped     -0.957     -10.499    -0.390    0         278  --         :doc:`r10_route_sessions`
-r11    a07ae14     ECO              +0.154     0          +0.040    0         0    --         :doc:`r11_tracker_region`
+r11    2e29726     sign-off         +0.157     0          +0.026    0         0    0.830 mm²  :doc:`r11_tracker_region`
 =====  ==========  ===============  =========  =========  ========  ========  ===  =========  ========================================
 
 Run r9 stopped before extraction, so its timing is the flow's own at global
 route and its DRC count the router's last iteration. Run r10's timing is the
 ECO stage's own extraction after its electrical session, and its DRC count the
 router's 14th iteration in the first timing session, where it was stopped.
-Run r11's timing is the ECO stage's own extraction at its end.
+
 
 Test pattern runs, on the final netlist of the release named:
 

@@ -34,11 +34,15 @@ mended RTL out to GDS from synthesis: the frame tracker's registers are held
 in a placement region west of `u_acc.u_chan[0]` (runs r9 and r10 had stopped
 on router markers over that macro, where placement had split the tracker),
 and the ECO stage adds a scan repeater inside the region on each chain that
-crosses it. The sign-off command on its database (`--record`) had passed
-27 checks, timing in every mode and corner, electrical, clocks, antennas,
-routing, IR drop, equivalence, gate-level bench, bench, coverage and mutants
-among them, with none failed, when this was written; DRC, LVS and the rest
-were still running, so the mended base is not signed off yet.
+crosses it. `signoff run signoff/crake_mer.toml --record` on that database
+(run r11 sign-off, started at commit a6fb8c3, the views committed) gave SIGNOFF PASS on
+`crake_mer`: 30 checks passed, timing in every mode (`func`, `shift`,
+`capture`, `bist`, `tap`) at slow, typical and fast, electrical, clocks,
+antennas, routing, IR drop, DRC, LVS, equivalence, gate-level bench, bench,
+coverage and mutants among them, with an empty pending list; `frozen`,
+`levels`, `faults` and `record` were not applicable (the run wrote the
+record, `runs/signoff.csv`). The `--release` run, which cannot write the
+record, was not made.
 
 Release 1.0 is at commit 1bf2f57, and the chip is signed off. One `make
 signoff SIGNOFF_ARGS=--release` from a clean clone of commit a321ef1 (run r8)
@@ -113,7 +117,12 @@ targets on that database.
 | core utilization | square core, 52% | 52.0%, square | `make metrics-utilization` on r11 |
 | static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.55% / 0.60%; BIST 1.85% / 1.97% (VDD / VSS) | `make metrics-ir` on r11 |
 | scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 383 to 387 flops (1.03%), 107 lockups, longest scan net 264.0 um; zero-delay shift, capture, macro quiet, reset X and BIST pass on the final netlist | `make metrics-floorplan dft` on r11 |
-| sign-off | SIGNOFF PASS | 27 checks passed, none failed; DRC, LVS and the rest still running at this commit | r11 sign-off |
+| setup, every mode, slow, typical, fast | no negative slack | +0.157 ns (func, capture, bist, tap at slow); shift +3.972 ns | r11 sign-off |
+| hold, every mode and corner | no negative slack | func +0.045 / +0.062 / +0.028 ns; worst +0.026 ns (shift, fast) | r11 sign-off |
+| clocks, electrical, antennas, routing, DRC, LVS | clean | all pass (55, 46, 1, 6, 3 and 27 items; clock-pin slew 89.2 ps) | r11 sign-off |
+| gate-level bench, equivalence, bench, coverage, mutants | pass | 24, 6 and 7 (RTL), 18, 3 and 2 items; 98.5% lines, 95.6% branches; mutants 90% | r11 sign-off |
+| size, power, IR drop of the sustained workload | 64,000 cells; reported; 1.6% | 49,584 synthesized cells; 53.2 mW; 0.53% (6.31 mV) | r11 sign-off |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 passed; frozen, levels, faults, record not applicable; `--release` not run | r11 sign-off |
 
 ### Release 1.0 and 1.1
 
@@ -206,10 +215,9 @@ fault injection and the clean-checkout release run are not.
 
 Open:
 
-- The mended base (run r11): the sign-off run had not ended at this commit
-  (see Status), so nothing built from the mended RTL is signed off. The `--release` run of the
-  sign-off command, which cannot also write the record, is not made at this
-  commit. The ATPG program has not run on its final netlist: `make atpg`
+- The mended base (run r11) is signed off by a `--record` run (SIGNOFF
+  PASS); the `--release` run of the sign-off command, which cannot also write
+  the record, is not made. The ATPG program has not run on its final netlist: `make atpg`
   compares with run a1's record and proves claims on named cells of release
   1.0's netlist (`tests/cases/atpg/prove_known.txt`), so it fails until a new
   record and claims are written. The timed netlist simulations of `make dft`
