@@ -187,8 +187,10 @@ slow), hold buffers 1.64%, utilization 52.0% and square, IR drop at 1.25x
 shift 0.55% / 0.60% and BIST 1.85% / 1.97% (VDD / VSS), placement check passed
 with the longest scan net 264.0 um, link reset paths 15 of 15 (worst setup
 +0.431 ns, worst hold +0.583 ns). ``make dft``: the zero-delay shift,
-capture, macro-quiet, reset-X and BIST runs on the final netlist passed; the
-timed runs had not ended when this record was written.
+capture, macro-quiet, reset-X and BIST runs on the final netlist passed. With
+the SDF of the final database, scan shift, scan capture and BIST passed at
+fast (3,352, 3,159 and 3,289 s), scan shift and BIST at slow (3,414 and
+3,903 s); scan capture at slow had not ended when this record was written.
 
 Not run: the ``--release`` sign-off run, ``make atpg`` (it compares with
 release 1.0's record and claims, which name cells of another netlist), and

@@ -116,7 +116,7 @@ targets on that database.
 | hold buffers | under 10% of cell area | 1.64% | `make metrics-hold` on r11 |
 | core utilization | square core, 52% | 52.0%, square | `make metrics-utilization` on r11 |
 | static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.55% / 0.60%; BIST 1.85% / 1.97% (VDD / VSS) | `make metrics-ir` on r11 |
-| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 383 to 387 flops (1.03%), 107 lockups, longest scan net 264.0 um; zero-delay shift, capture, macro quiet, reset X and BIST pass on the final netlist | `make metrics-floorplan dft` on r11 |
+| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 383 to 387 flops (1.03%), 107 lockups, longest scan net 264.0 um; zero-delay shift, capture, macro quiet, reset X and BIST pass on the final netlist; timed (SDF) shift, capture and BIST pass at fast, shift and BIST at slow, slow capture not ended | `make metrics-floorplan dft` on r11 |
 | setup, every mode, slow, typical, fast | no negative slack | +0.157 ns (func, capture, bist, tap at slow); shift +3.972 ns | r11 sign-off |
 | hold, every mode and corner | no negative slack | func +0.045 / +0.062 / +0.028 ns; worst +0.026 ns (shift, fast) | r11 sign-off |
 | clocks, electrical, antennas, routing, DRC, LVS | clean | all pass (55, 46, 1, 6, 3 and 27 items; clock-pin slew 89.2 ps) | r11 sign-off |
@@ -220,8 +220,9 @@ Open:
   the record, is not made. The ATPG program has not run on its final netlist: `make atpg`
   compares with run a1's record and proves claims on named cells of release
   1.0's netlist (`tests/cases/atpg/prove_known.txt`), so it fails until a new
-  record and claims are written. The timed netlist simulations of `make dft`
-  had not ended when this was written. The release 2.0 ECO (`make eco-gds`)
+  record and claims are written. Of the timed netlist simulations of `make dft`,
+  five of six passed; scan capture at slow had not ended when this was
+  written. The release 2.0 ECO (`make eco-gds`)
   has not run on this base; its `[frozen]` exceptions, ATPG record (run a2)
   and proof claims still name run e2's cells.
 - The tracker region is of OpenROAD's inclusive type, yet its legalizer keeps
