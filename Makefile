@@ -24,7 +24,7 @@ OPENROAD ?= openroad -no_init -exit
 COMMON := flow/config.tcl
 OPEN := $(COMMON) flow/open.tcl flow/layers.tcl
 
-.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci bench-fifo bench-macros bench-resets signoff signoff-release1 check-floorplan clean FORCE
+.PHONY: all synth floorplan scan pdn global_place place place-modes flow-ci ci bench-fifo bench-macros bench-resets signoff check-floorplan clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -91,12 +91,9 @@ flow-ci: $(BUILD)/4_1_global.odb
 	$(MAKE) --no-print-directory check-floorplan
 
 # The test command: model tests, the ATPG program's own tests on its small
-# circuits, the bench with its mutants, the own bench
-# builds with the FIFO and SRAM wrapper checks, the flow through global
-# placement with its checks, and the early sign-off of that database. Of
-# release 2.0 it runs the bench on the patched RTL, the observation checks and
-# the pinout check's bad input; coverage and mutants of the patched RTL run in
-# make signoff only.
+# circuits, the bench with its mutants, the own bench builds with the FIFO,
+# SRAM wrapper and link reset checks, the flow through global placement with
+# its checks, and the early sign-off of that database.
 ci:
 	python3 -m pytest -q model
 	python3 -m pytest -q atpg
@@ -106,10 +103,6 @@ ci:
 	$(MAKE) --no-print-directory bench-resets
 	$(MAKE) --no-print-directory flow-ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_1_global.odb --out build/signoff/ci-early
-	$(MAKE) --no-print-directory eco-rtl
-	signoff run signoff/$(DESIGN)_$(ECO).toml --only lock,design,bench --out build/signoff/ci-$(ECO)
-	$(MAKE) --no-print-directory bench-observe
-	! python3 eco/pinout_check.py doc/pinout.rst tests/cases/eco_pinout/swapped_pads.rst
 
 # OWN BENCH BUILDS
 # The sign-off bench may not reach inside the design, so checks on internal
@@ -190,29 +183,22 @@ clean:
 	rm -rf $(BUILD)
 
 # SIGN-OFF
-# Release 2.0: release 1.0's chain to GDS, the ECO stages on its database and
-# the views of the ECO database, then the ECO's sign-off configuration and,
-# beside it, the project's own simulations, figures and ATPG on that database.
-# Every part runs, and the target fails if any part failed. The simulations
-# run six at a time, since the timed ones take up to an hour or more each.
-# SIGNOFF_CORES caps the command's cores when another run shares the machine,
-# and SIGNOFF_ARGS adds options such as --release.
-signoff: eco-gds
-	$(MAKE) --no-print-directory eco-views
+# The chain to GDS and the hand-off views, then the sign-off command with the
+# release bars and, beside it on the same database, the project's own checks:
+# the netlist simulations of scan and BIST (zero-delay and timed), the own
+# figures with the link reset paths, and the ATPG run with all its checks.
+# Every part runs, and the target fails if any part failed. The command takes
+# SIGNOFF_CORES cores and the own checks SIGNOFF_OWN_JOBS jobs at a time; the
+# defaults fill 15 cores. SIGNOFF_ARGS replaces --release, for a working run.
+SIGNOFF_ARGS ?= --release
+SIGNOFF_CORES ?= 5
+SIGNOFF_OWN_JOBS ?= 10
+signoff: gds views
 	status=0; \
-	( $(MAKE) --no-print-directory -j 6 -O -k eco-dft eco-metrics eco-atpg eco-pinout-check eco-spare > $(ECO_LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
-	signoff run signoff/$(DESIGN)_$(ECO).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN)_$(ECO) || status=1; \
+	( $(MAKE) --no-print-directory -j $(SIGNOFF_OWN_JOBS) -O -k dft metrics atpg > $(LOGS)/own_checks.log 2>&1 ) & own=$$!; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
 	wait $$own || status=1; \
-	cat $(ECO_LOGS)/dft_metrics.log; \
-	exit $$status
-
-# Release 1.0's sign-off, on its own database
-signoff-release1: gds views
-	status=0; \
-	( $(MAKE) --no-print-directory -j 6 -O -k dft metrics atpg > $(LOGS)/dft_metrics.log 2>&1 ) & own=$$!; \
-	signoff run signoff/$(DESIGN).toml $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES)) $(SIGNOFF_ARGS) --out build/signoff/$(DESIGN) || status=1; \
-	wait $$own || status=1; \
-	cat $(LOGS)/dft_metrics.log; \
+	cat $(LOGS)/own_checks.log; \
 	exit $$status
 
 # Clock tree, routing, finishing and ECO stages, the netlist simulations of
@@ -224,5 +210,3 @@ include metrics/metrics.mk
 include atpg/run.mk
 include atpg/prove.mk
 include atpg/atpg.mk
-include eco/eco.mk
-include eco/bench.mk

@@ -12,7 +12,7 @@ ATPG_STIL ?= $(ATPG_DIR)/crake_mer.stil
 
 # Parallel parts of the full run, the fill of the second run, and the runs
 # side by side in the fault injection (at most 6)
-ATPG_CHUNKS ?= 4
+ATPG_CHUNKS ?= 8
 ATPG_SECOND_FILL ?= random
 ATPG_FILL_SEED ?= 1
 ATPG_JOBS ?= 4

@@ -2,7 +2,7 @@ Crake-MER test procedures
 =========================
 
 Crake-MER is tested in production in two ways. Scan covers the logic. Every
-flip-flop of the chip (6,143) is a scan flop on one of 16 chains, which use the
+flip-flop of the chip (6,164) is a scan flop on one of 16 chains, which use the
 functional cell-data inputs and result outputs as scan pins. Memory BIST covers
 the 14 SRAMs. A March C- sequencer runs on all macros at once and is started
 and read through the IEEE 1149.1 TAP. The modes, pins and registers used here
@@ -80,30 +80,11 @@ Chains
 ~~~~~~
 
 The chains are stitched by placement, so their membership and lengths change
-with every layout. The table gives the chains traced from the last database
-(see Results). A bit applied to a scan input appears on its scan output after
-as many shift cycles as the chain has flops.
-
-=====  ==================  ====================  =====  ==============
-chain  scan input          scan output           flops  lockup latches
-=====  ==================  ====================  =====  ==============
-0      ``fe_cell_re[0]``   ``fe_res_data[0]``    385    14
-1      ``fe_cell_re[1]``   ``fe_res_data[1]``    384    12
-2      ``fe_cell_re[2]``   ``fe_res_data[2]``    386    20
-3      ``fe_cell_re[3]``   ``fe_res_data[3]``    384    2
-4      ``fe_cell_re[4]``   ``fe_res_data[4]``    382    8
-5      ``fe_cell_re[5]``   ``fe_res_data[5]``    384    2
-6      ``fe_cell_re[6]``   ``fe_res_data[6]``    384    2
-7      ``fe_cell_re[7]``   ``fe_res_data[7]``    384    2
-8      ``fe_cell_re[8]``   ``fe_res_data[8]``    384    16
-9      ``fe_cell_re[9]``   ``fe_res_data[9]``    386    5
-10     ``fe_cell_im[0]``   ``fe_res_data[10]``   384    2
-11     ``fe_cell_im[1]``   ``fe_res_data[11]``   383    2
-12     ``fe_cell_im[2]``   ``fe_res_data[12]``   384    2
-13     ``fe_cell_im[3]``   ``fe_res_data[13]``   383    2
-14     ``fe_cell_im[4]``   ``fe_res_data[14]``   382    18
-15     ``fe_cell_im[5]``   ``fe_res_data[15]``   384    2
-=====  ==================  ====================  =====  ==============
+with every layout. The pinout document (Scan chains) gives the scan input,
+scan output, flop count and lockup latches of each chain, generated from the
+final database. In the signed-off layout the chains have 383 to 387 flops;
+chains 9 and 15 are the longest. A bit applied to a scan input appears on its
+scan output after as many shift cycles as the chain has flops.
 
 Every chain starts and ends on a front-end flop beside its pads, so the scan
 pins are timed in the ``fe_clk`` domain. ``make dft-netlist`` writes the full
@@ -117,7 +98,7 @@ A pattern runs as follows:
 
 * In a cycle without clock pulses, set ``scan_en`` high. The strobe of that
   cycle sees the last flop of every chain.
-* Shift 386 cycles, the longest chain, to load the pattern. Shorter chains
+* Shift 387 cycles, the longest chain, to load the pattern. Shorter chains
   take padding bits first, which fall off their ends.
 * In a cycle without clock pulses, set ``scan_en`` low and apply the
   pattern's values to the functional inputs at 20 ns.
@@ -137,7 +118,7 @@ capture, and each capture pulse follows the last shift edge by at least one
 tester cycle, so the simulated capture checks logic and not speed. The
 at-speed paths are left to the capture-mode timing.
 
-One pattern takes 392 tester cycles (15.68 us): the ``scan_en`` cycle, 386
+One pattern takes 393 tester cycles (15.72 us): the ``scan_en`` cycle, 387
 shift cycles, the ``scan_en`` cycle and four capture cycles. Loads and unloads
 overlap.
 
@@ -148,21 +129,21 @@ cycle      core      fe        ring       tck       ``scan_en``          strobe
 =========  ========  ========  =========  ========  ===================  ==================
 0          ``-``     ``-``     ``-``      ``-``     rises at 0 ns        last flop of each
                                                                          chain
-1 to 386   ``P``     ``P``     ``P``      ``P``     1                    previous response,
+1 to 387   ``P``     ``P``     ``P``      ``P``     1                    previous response,
                                                                          one flop a cycle
-387        ``-``     ``-``     ``-``      ``-``     falls at 0 ns,       none
+388        ``-``     ``-``     ``-``      ``-``     falls at 0 ns,       none
                                                     inputs at 20 ns
-388        ``-``     ``P``     ``-``      ``-``     0                    every output
-389        ``P``     ``-``     ``-``      ``-``     0                    every output
-390        ``-``     ``-``     ``P``      ``-``     0                    every output
-391        ``-``     ``-``     ``-``      ``P``     0                    every output
+389        ``-``     ``P``     ``-``      ``-``     0                    every output
+390        ``P``     ``-``     ``-``      ``-``     0                    every output
+391        ``-``     ``-``     ``P``      ``-``     0                    every output
+392        ``-``     ``-``     ``-``      ``P``     0                    every output
 =========  ========  ========  =========  ========  ===================  ==================
 
 Lockup latches and the falling-edge flop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A chain that passes from one clock to another goes through a lockup latch
-(``sg13g2_dllrq_1``, named ``scan_lockup_*``, 111 in all). The latch is open
+(``sg13g2_dllrq_1``, named ``scan_lockup_*``, 107 in all). The latch is open
 while the clock of the flop before it is low, so it hands on that flop's bit of
 the previous cycle and adds no shift stage. This assumes that the tester
 drives all four clocks in phase. A skew between the clock pins at the tester
