@@ -38,5 +38,5 @@ atpg-prove-bad: atpg-prove-known tests/cases/atpg/bad/prove_testable.txt
 	grep -q '^RE .* relaxed COUNTEREXAMPLE .* FAIL  g_res_data\[0\]\.u_pad/c2p SA0$$' $(ATPG_PROVE_DIR)/bad/report.txt
 	grep -q '^UT .* held-frame COUNTEREXAMPLE .* FAIL  g_res_data\[0\]\.u_pad/c2p SA1$$' $(ATPG_PROVE_DIR)/bad/report.txt
 	grep -q '^UT .* held-frame PROVEN  *PROVEN .* FAIL  clkload300/A SA1$$' $(ATPG_PROVE_DIR)/bad/report.txt
-	grep -q '^RE .* relaxed COUNTEREXAMPLE .* FAIL  ANTENNA_355/A SA0$$' $(ATPG_PROVE_DIR)/bad/report.txt
+	grep -q '^RE .* relaxed COUNTEREXAMPLE .* FAIL  ANTENNA_1/A SA0$$' $(ATPG_PROVE_DIR)/bad/report.txt
 	@echo "ATPG PROVE BAD CLAIMS REFUTED"

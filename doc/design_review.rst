@@ -427,15 +427,17 @@ other targets are part of ``make atpg``.
        compaction changes every later pattern
      - Budgets in solver conflicts, pinned seed and threads, fixed merge
        order
-     - ``make atpg-repeat`` against ``runs/atpg/summary.json``
+     - ``make atpg-repeat`` against ``runs/atpg3/summary.json``
    * - W1
      - Antenna pins on macro outputs came out redundant
      - The fault was put on the antenna's own pin node, which drives
        nothing, since the net's driver is a macro and no fault site
      - The stuck value now acts on the net (the macro output's node); the
        four faults are ML
-     - ``make atpg-prove`` (all RE claims); ``ANTENNA_355/A`` in its bad
-       claims
+     - ``make atpg-prove`` (all RE claims); an antenna pin
+       (``ANTENNA_1/A``) in its bad claims. The present layout has no diode
+       on a macro output, so that claim is on a logic net; the macro-output
+       case was held on release 1.0's netlist (``ANTENNA_355/A``, run a1)
    * - W2
      - The three-valued chain test cannot credit a scan enable stuck at 0
      - The flop then takes its functional data in shift, which depends on
@@ -467,7 +469,7 @@ other targets are part of ``make atpg``.
      - 18,509 macro-limited and 3,223 held faults
      - Design-for-test changes proposed in the analysis notes (Stuck-at test
        coverage); none made in this release
-     - the coverage report (``runs/atpg/coverage.rst``)
+     - the coverage report (``runs/atpg3/coverage.rst``)
    * - W6
      - The fault injection cannot show a 0 or 1 for clock-path faults of the
        chain test

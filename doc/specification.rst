@@ -543,7 +543,8 @@ than 300 um. A chain that changes clock domain passes a lockup latch
 ``fe_cell_im[5:0]``, the scan outputs ``fe_res_data[15:0]``, switched at the
 output pads by ``test_mode & scan_en``.
 
-Release 1.0 has 6,143 scan flops on chains of 382 to 386. Release 2.0 adds
+The signed-off layout of the present RTL has 6,164 scan flops on chains of
+383 to 387 (pinout document, Scan chains). Release 2.0 adds
 observation points at the SRAM inputs and on the reset requests, a reset
 capture procedure, spare cells and antenna diodes. It is built as a
 full-layer ECO on the routed base database, so the outline, macros, pins and
@@ -941,7 +942,10 @@ found at the ports after release 1.0) changed ``rtl/`` at commit 0997451.
 Release 1.0 keeps the earlier RTL and builds from its own commit, 1bf2f57.
 
 Release 2.0 changes the RTL further by a patch in ``eco/`` that make applies
-to a copy of ``rtl/``. The base chain builds
-the base database from ``rtl/``. The ECO script reads that final database,
+to a copy of ``rtl/``. The ECO script reads the final base database,
 places the new cells with every base cell locked and has a sign-off
-configuration of its own (``crake_mer_eco1``) with the same limits.
+configuration of its own (``crake_mer_eco1``) with the same limits. It was
+made on release 1.0's database and is built by ``make signoff`` at commit
+11b3057, the last commit with release 1.0's RTL. At later commits its
+scripts and patch stay in ``eco/`` outside the build, until it is made again
+on the database of the present RTL.

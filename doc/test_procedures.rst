@@ -676,7 +676,7 @@ make target                  what it does
                              ``DFT_DB``'s netlist (``build/crake_mer/atpg``)
 ``atpg-report``              the coverage report and the summary
 ``atpg-repeat``              compares the summary (pattern hash and class
-                             counts) with ``runs/atpg/summary.json``
+                             counts) with ``runs/atpg3/summary.json``
 ``atpg-selftest``            the program's own tests (``pytest atpg``, also in
                              ``make ci``)
 ``atpg-vectors``             the vector file and the STIL, and the STIL read
