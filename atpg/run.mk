@@ -24,6 +24,10 @@ $(ATPG_DIR)/faults.txt: $(DFT_DIR)/netlist.v $(ATPG_SOURCES)
 	  || (tail -20 $(ATPG_DIR)/atpg.log; exit 1)
 	tail -3 $(ATPG_DIR)/atpg.log
 
+# The program writes the fault sites beside its results
+$(ATPG_DIR)/sites.txt: $(ATPG_DIR)/faults.txt
+	test -f $@
+
 $(ATPG_DIR)/coverage.rst $(ATPG_DIR)/summary.json: $(ATPG_DIR)/faults.txt atpg/report.py
 	python3 atpg/report.py --out $(ATPG_DIR) --setup atpg/crake_mer.json --report $(ATPG_DIR)/coverage.rst \
 	  --summary $(ATPG_DIR)/summary.json
