@@ -170,33 +170,41 @@ more of the mode's power.
 Results
 -------
 
-On the routed and finished database of run r6 (the frozen RTL, before its
-ECO stage), ``make -k dft metrics`` with ``METRICS_DB`` and ``DFT_DB`` set to
-it gave these figures, with parasitics extracted at 1.12, 1.0 and 0.88 times
-the nominal capacitance at slow, typical and fast:
+On the final database of run r13 (``make signoff`` from a clean checkout),
+``make metrics`` beside the sign-off command gave these figures, with
+parasitics extracted at 1.12, 1.0 and 0.88 times the nominal capacitance at
+slow, typical and fast:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - figure
-     - r6, finished database
+     - r13, final database
    * - insertion delay
-     - PASS, worst 2.930 ns at slow (``core_clk``, mean 2.348 ns, at an
-       SRAM's ``A_BIST_CLK``); ``fe_clk`` 1.553 ns, ``ring_clk`` 1.334 ns,
-       ``tap_tck`` 1.159 ns at slow
+     - PASS, worst 3.065 ns at slow (``core_clk``, mean 2.316 ns, at an
+       SRAM's ``A_BIST_CLK``); ``fe_clk`` 1.441 ns, ``ring_clk`` 1.440 ns,
+       ``tap_tck`` 1.197 ns at slow
    * - hold buffers
-     - PASS, 674 delay cells of 11,006 um², 1.34%
+     - PASS, 834 cells of 13,610 um², 1.64%
    * - utilization
-     - PASS, 51.9% (−0.1 points), square
+     - PASS, 52.0% (+0.0 points), square
    * - IR drop, scan shift
-     - PASS, 29.8 mW; VDD 0.53%, VSS 0.56% at 1.25 times
+     - PASS, 30.3 mW; VDD 0.55%, VSS 0.60% at 1.25 times
    * - IR drop, BIST
-     - PASS, 169.3 mW (120.3 mW in the macros); VDD 1.71%, VSS 1.67% at
-       1.25 times, worst at a ``core_clk`` tree buffer near (1748, 1213) um
+     - PASS, 168.6 mW (120.3 mW in the macros); VDD 1.85%, VSS 1.97% at
+       1.25 times, worst at ``core_clk`` tree buffers near (1236, 1607) um
+       and (1663, 1217) um
+   * - placement and scan
+     - PASS, 16 chains of 383 to 387 flops (1.03%), 107 lockup latches,
+       longest scan net 264.0 um
+   * - link reset paths
+     - PASS in all 15 modes and corners; worst setup +0.431 ns (``core_link``,
+       slow, into ``u_fe.u_tracker.config_now``)
 
 The finishing step connects every cell's supply pins, so no connection edit
-was needed. The figures below are the earlier ones, kept for the record.
+is needed on the final database. The figures below were taken on earlier
+databases, before that step, and show why the IR figures need it.
 
 These figures come from ``make -k metrics`` at commit b337204, with the
 clock-tree, routing and measurement scripts not yet committed. The routed
@@ -303,45 +311,41 @@ cut.
 Stuck-at test coverage
 ----------------------
 
-The ATPG run a1 on the final netlist of release 1.0 (see the test procedures,
-Production scan patterns) reaches a test coverage of 93.14% of the 325,146
-uncollapsed faults, short of the 95% we aimed at. Two classes hold it there,
-and neither can be lifted without a change to the design:
+The ATPG run a3 on the final netlist of the signed-off layout (see the test
+procedures, Production scan patterns) reaches a test coverage of 93.78% of
+the 327,600 uncollapsed faults, short of the 95% we aimed at. The
+macro-limited class holds it there, and it cannot be lifted without a change
+to the design:
 
 =================================================  ========  ===========
 class and place                                    faults    share of
                                                              denominator
 =================================================  ========  ===========
-macro-limited, in front of macro inputs only         15,169  4.79%
-macro-limited, behind macro outputs                   1,890  0.60%
-macro-limited, other                                  1,450  0.46%
-held: ``RESET_B`` pins, ``rst_n`` and                 1,462  0.46%
-``tap_trst_n`` trees
-held: scan enables stuck at 0 that the chain          1,187  0.37%
+macro-limited, in front of macro inputs only         15,206  4.76%
+macro-limited, behind macro outputs                   1,848  0.58%
+macro-limited, other                                  1,390  0.43%
+held: scan enables stuck at 0 that the chain          1,224  0.38%
 test cannot prove
-held: soft resets and the reset nets behind             473  0.15%
-the synchronizers' test muxes
-held: other                                             101  0.03%
+held: other (soft resets, ``test_mode``, reset          229  0.07%
+trees, the synchronizers' bypassed legs)
 =================================================  ========  ===========
 
-The denominator is 316,727 faults (all but the tied and redundant ones). We
-propose these changes for a later full-layer release, in order of gain:
+The denominator is 319,643 faults (all but the tied and redundant ones). The
+reset capture procedure of the ATPG program tests the flops' ``RESET_B``
+pins, which held 1,419 faults in release 1.0's run a1. We propose these
+changes for a later full-layer release, in order of gain:
 
 * **Observation of the macro inputs.** Most macro-limited faults sit in the
   read-modify-write adders, the BIST muxes and the address logic whose only
   load is a macro's ``A_DIN``, ``A_ADDR`` or enables (``u_acc`` alone holds
-  12,215 of the 18,509 macro-limited faults). An XOR tree over each macro's inputs into a few scan flops
+  12,292 of the 18,444 macro-limited faults). An XOR tree over each macro's inputs into a few scan flops
   (observe-only, clocked by the macro's clock) makes them visible in capture.
-  This alone would lift test coverage to about 97.9%.
+  This alone would lift test coverage to about 98.5%. Release 2.0 makes
+  this change, on release 1.0's database (below).
 * **A read bypass in each SRAM wrapper.** In test mode a mux would put the
   write data (or a scan-loaded word) on the read-data registers in place of
   ``A_DOUT``, so that the registers and the logic behind them take known
-  values. This covers most of the remaining 3,340 macro-limited faults.
-* **A reset capture pattern.** A pattern that pulses ``rst_n`` and
-  ``tap_trst_n`` low between load and unload (with ``test_mode`` at 1 they
-  reach every flop's reset directly) tests the stuck-at-1 faults of the reset
-  pins and trees. It needs only a procedure change and a second capture
-  procedure in the program, about 0.46%.
+  values. This covers most of the remaining 3,238 macro-limited faults.
 * **Observation of the soft reset requests** (``core_soft_reset``,
   ``fe_soft_reset``) in a scan flop, since test mode blocks them from the
   flops' resets.
@@ -355,8 +359,8 @@ would have to model the macros' contents.
 Release 2.0
 -----------
 
-Run e2 (the ECO on release 1.0's database; see Runs) gave these figures on
-the final database of release 2.0, ``make eco-metrics`` for our own and the
+Run e2 (the ECO on release 1.0's database, at the commits before the present
+RTL; see Runs) gave these figures on the final database of release 2.0, ``make eco-metrics`` for our own and the
 sign-off command's power check for the sustained workload:
 
 .. list-table::

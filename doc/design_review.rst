@@ -54,8 +54,8 @@ Plan review
        negative time.
      - Output delay against the falling edge (``-clock_fall``), reason beside
        the constraint.
-     - sign-off timing of ``tap_tdo`` in every mode (runs r4, r6 and r7, no
-       miss);
+     - sign-off timing of ``tap_tdo`` in every mode (runs r4, r6, r7 and
+       r13, no miss);
        ``bist`` (tester-style TDO sampling)
    * - R5
      - Macro strips in front of signal pads
@@ -95,8 +95,8 @@ Plan review
      - The channel opens through the west column; chains are stitched through
        registers there.
      - scan stitching, the floorplan check in CI, ``make dft-scan``;
-       ``make metrics-floorplan`` on the final database (r7: longest scan
-       net 223.5 um; r6 had 305.3 um where hold repair put a delay cell at
+       ``make metrics-floorplan`` on the final database (r13: longest scan
+       net 264.0 um; r6 had 305.3 um where hold repair put a delay cell at
        the driver's end, which the ECO's scan repeater now splits)
    * - R10
      - Front-end input hold binds at the slow corner
@@ -104,7 +104,7 @@ Plan review
      - A 3.0 ns ``fe_clk`` tree at slow fails hold by about 1 ns on 23 inputs.
      - About 2.0 ns of insertion at slow, or delay cells on the inputs.
      - sign-off hold at slow, typical and fast on the ``fe_`` inputs (runs
-       r4, r6 and r7, no miss); ``make metrics-insertion``
+       r4, r6, r7 and r13, no miss); ``make metrics-insertion``
    * - R11
      - ``core_cycles_per_cell`` cannot be measured in the sustained run
      - medium
@@ -466,9 +466,11 @@ other targets are part of ``make atpg``.
        case (``pytest atpg``)
    * - W5
      - Test coverage stays below 95%
-     - 18,509 macro-limited and 3,223 held faults
+     - Run a3: 93.78%, with 18,444 macro-limited and 1,453 held faults
+       (release 1.0's run a1: 93.14%)
      - Design-for-test changes proposed in the analysis notes (Stuck-at test
-       coverage); none made in this release
+       coverage); the reset capture procedure is made, the observation of
+       the macro inputs only in release 2.0 on release 1.0's database
      - the coverage report (``runs/atpg3/coverage.rst``)
    * - W6
      - The fault injection cannot show a 0 or 1 for clock-path faults of the

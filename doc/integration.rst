@@ -8,9 +8,9 @@ chip and reads its status through the configuration ring, and a JTAG master
 reaches the IEEE 1149.1 TAP for memory BIST. The chip is one die in IHP SG13G2
 with a 79-pad ring, a 1.2 V core and 3.3 V pads.
 
-Figures measured on the layout name the run that gave them. They come from
-run r7, the layout that the committed chain builds from a clean checkout.
-Other figures are the specification's.
+Figures measured on the layout come from run r13, the layout of the
+present RTL that ``make signoff`` builds from a clean checkout. Other figures
+are the specification's.
 
 Supplies and pads
 -----------------
@@ -40,7 +40,7 @@ board. Three of the five I/O supply pairs sit on the south edge, next to the
 19 front-end output drivers. Bond pad positions and the test role of every pin
 are given in the Crake-MER pinout document.
 
-The die is 3,417.12 um square, with a core of 2,630.88 um square (r7).
+The die is 3,417.12 um square, with a core of 2,630.88 um square.
 
 Test pins on the board
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -61,22 +61,20 @@ shift at 25 MHz and BIST on all 14 macros. The sign-off run solves the
 sustained stream at its own power against 1.6% (2% / 1.25). We solve scan
 shift and BIST at 1.25 times their power against 2%.
 
-The figures are of run r7.
-
 =======================  ==========  ==========  ================  =======
 case                     core power  scaled to   drop, VDD / VSS   limit
 =======================  ==========  ==========  ================  =======
-sustained cell stream    53.9 mW     1.0 times   0.47% (5.60 mV)   1.6%
-                                                 / 5.68 mV
-scan shift at 25 MHz     30.0 mW     1.25 times  0.53% / 0.56%     2%
-BIST on all 14 macros    169.5 mW    1.25 times  1.71% / 1.67%     2%
+sustained cell stream    53.2 mW     1.0 times   0.53% (6.31 mV)   1.6%
+                                                 / 0.51% (6.11 mV)
+scan shift at 25 MHz     30.3 mW     1.25 times  0.55% / 0.60%     2%
+BIST on all 14 macros    168.6 mW    1.25 times  1.85% / 1.97%     2%
 =======================  ==========  ==========  ================  =======
 
-In the sustained stream at 27.43 Mcells/s the core draws about 45 mA from
-``VDD`` (53.9 mW at 1.2 V, r7). Scan shift at 25 MHz draws 30.0 mW and BIST
-on all 14 macros 169.5 mW, of which 120.3 mW in the macros (r7). BIST gives
+In the sustained stream at 27.43 Mcells/s the core draws about 44 mA from
+``VDD`` (53.2 mW at 1.2 V). Scan shift at 25 MHz draws 30.3 mW and BIST
+on all 14 macros 168.6 mW, of which 120.3 mW in the macros. BIST gives
 by far the largest drop of the three cases, and the ``VDD`` regulator should
-be sized for its current of about 141 mA.
+be sized for its current of about 140 mA.
 
 Only the core grid is solved. The pads' own power, which they draw mostly
 from ``IOVDD``, has no figure from any run, and dynamic drop is not computed.
@@ -113,15 +111,15 @@ the board. The specification's limit is 3.5 ns on every clock, measured from
 the edge at the pad to the latest register or macro clock pin, the input pad
 included.
 
-Insertion delay from the clock pad to the latest sink (r7):
+Insertion delay from the clock pad to the latest sink:
 
 ==========  =====  =========  ========
 clock       slow   typical    fast
 ==========  =====  =========  ========
-core_clk    2.930  1.941      1.328
-fe_clk      1.552  1.006      0.670
-ring_clk    1.332  0.855      0.561
-tap_tck     1.159  0.740      0.482
+core_clk    3.065  2.035      1.373
+fe_clk      1.441  0.929      0.613
+ring_clk    1.440  0.930      0.616
+tap_tck     1.197  0.763      0.496
 ==========  =====  =========  ========
 
 Figures are in ns. The latest ``core_clk`` sink at slow is an SRAM's
@@ -212,11 +210,11 @@ and the inputs have about 11 ns of setup slack for delay cells beyond that.
 The 30 mA output pad takes about 4.1 ns of the output share into 10 pF at the
 slow corner.
 
-In r7 setup and hold are met in every mode at slow, typical and fast with
-these budgets on the ports. The worst setup slack is +0.095 ns at slow in
-every at-speed mode (+4.535 ns in scan shift), and the worst hold slack
-+0.031 ns at slow, +0.046 ns at typical and +0.034 ns at fast, all inside the
-chip.
+Setup and hold are met in every mode at slow, typical and fast with
+these budgets on the ports. The worst setup slack is +0.157 ns at slow in
+every at-speed mode (+3.972 ns in scan shift), and the worst hold slack
++0.045 ns at slow, +0.062 ns at typical and +0.028 ns at fast
+in the mission mode (+0.026 ns in scan shift at fast), all inside the chip.
 
 Only the cells have flow control:
 
@@ -362,41 +360,8 @@ tables and clears ``TABLES_STALE`` before it releases ``HOLD``.
 
 A run on all 14 macros takes 10,313 core cycles in the RTL bench, about
 103 us at 100.57 MHz, against the specification's limit of 25,000. The same
-run passes on the final netlist of r7.
-
-Release 2.0
------------
-
-Release 2.0 is a full-layer revision of release 1.0 for production test: the
-figures below are of run e2, the ECO on release 1.0's routed database. For
-the chip integrator:
-
-* **Pads, pinout, outline.** Unchanged. The pinout's pad table equals release
-  1.0's line for line (``make eco-pinout-check``); only its table of scan
-  chains changes. The LEF abstract (``views/eco1/crake_mer.lef``) equals
-  release 1.0's below its first line.
-* **Views.** ``make eco-views`` writes every view from the release 2.0
-  database into ``build/crake_mer_eco1/views``: GDS, LEF, Liberty at slow,
-  typical and fast (``views/eco1/``), netlists with and without supply pins,
-  SPEF at three corners, and the SDC of each mode from
-  ``eco/constraints``. The netlist gains the observation logic, the spare
-  cells and the antenna diodes; the mission-mode Liberty timing of the ports
-  is that of the new database.
-* **Timing.** In mission mode (``test_mode`` and ``scan_en`` low) the
-  observation flops are clock-gated off and the ECO adds no constraint; the
-  mission-mode port budgets and clocks are release 1.0's. The scan shift and
-  capture modes bound the observation flops' data pins at one 40 ns tester
-  cycle.
-* **Power.** The XOR trees at the SRAM inputs switch with the macro inputs in
-  mission mode too; their clock gates keep the 76 new flops still. See the
-  analysis notes for the sustained workload's power and drop of release 2.0.
-* **Test pins.** Mission use is unchanged: ``test_mode`` and ``scan_en``
-  tied low, ``tap_trst_n`` held low on a board without a JTAG master. On the
-  tester ``tap_trst_n`` must be driven as a pattern input in capture, and
-  ``rst_n`` is pulsed with the clocks stopped by the reset capture patterns
-  (test procedures, Release 2.0).
-* **Test time.** 737 patterns and memory BIST take 11.85 ms a die at 25 MHz
-  (run a2), against 12.53 ms for release 1.0.
+run passes on the final netlist, zero-delay and with the delays of the
+layout at slow and fast.
 
 Known limits
 ------------

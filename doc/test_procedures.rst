@@ -31,7 +31,9 @@ pin                               setting
 ``scan_en``                       1 in shift, 0 in capture
 ``rst_n``                         held at 1 (in test mode it drives every
                                   flop's reset directly)
-``tap_trst_n``                    held at 1
+``tap_trst_n``                    1 in shift; in capture a pattern input
+                                  like the functional inputs (in test mode
+                                  it resets no flop)
 ``core_clk``, ``fe_clk``,         one timing generator, 40 ns (25 MHz) in
 ``ring_clk``, ``tap_tck``         shift, all four in phase
 ``fe_cell_re[9:0]``               scan inputs of chains 0 to 9
@@ -157,44 +159,8 @@ bit of the previous cycle, and the next flop takes it at the following rising
 edge. The two flops count as two stages, so the chain length in flops is still
 its delay in shift cycles.
 
-Release 2.0: chains, observation points and the reset capture
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 2.0 (run e2) adds 72 observe-only scan flops at the SRAM inputs and
-four on the reset requests, and cuts the whole stitch walk again into 16
-chains. The chains of the release 2.0 database (``make eco-dft``, run e2):
-
-=====  ==================  ====================  =====  ==============
-chain  scan input          scan output           flops  lockup latches
-=====  ==================  ====================  =====  ==============
-0      ``fe_cell_re[0]``   ``fe_res_data[0]``    389    14
-1      ``fe_cell_re[1]``   ``fe_res_data[1]``    389    14
-2      ``fe_cell_re[2]``   ``fe_res_data[2]``    388    20
-3      ``fe_cell_re[3]``   ``fe_res_data[3]``    389    2
-4      ``fe_cell_re[4]``   ``fe_res_data[4]``    390    8
-5      ``fe_cell_re[5]``   ``fe_res_data[5]``    388    2
-6      ``fe_cell_re[6]``   ``fe_res_data[6]``    389    2
-7      ``fe_cell_re[7]``   ``fe_res_data[7]``    388    2
-8      ``fe_cell_re[8]``   ``fe_res_data[8]``    388    16
-9      ``fe_cell_re[9]``   ``fe_res_data[9]``    389    5
-10     ``fe_cell_im[0]``   ``fe_res_data[10]``   389    2
-11     ``fe_cell_im[1]``   ``fe_res_data[11]``   389    2
-12     ``fe_cell_im[2]``   ``fe_res_data[12]``   389    2
-13     ``fe_cell_im[3]``   ``fe_res_data[13]``   389    2
-14     ``fe_cell_im[4]``   ``fe_res_data[14]``   388    16
-15     ``fe_cell_im[5]``   ``fe_res_data[15]``   388    2
-=====  ==================  ====================  =====  ==============
-
-6,219 flops and 111 lockup latches in all. A pattern shifts 390 cycles, the
-longest chain, so the capture pattern takes 396 tester cycles (15.84 us).
-
-The observation flops capture the XOR of their taps at the ``core_clk``
-capture pulse, and only in test mode: their clock gates open on
-``test_mode``, so in mission mode they hold. The request flops capture the
-four reset requests ANDed with ``test_mode`` at the ``ring_clk`` pulse. In
-capture, ``tap_trst_n`` is a pattern input like the functional inputs
-(driven at 20 ns of the cycle before the pulses), since in test mode it
-resets no flop; in shift it is held at 1.
+Reset capture
+~~~~~~~~~~~~~
 
 The reset capture pattern, which the ATPG program gives for the faults of
 the reset pins and trees, replaces the four capture pulses:
@@ -213,16 +179,8 @@ unload      as in shift       1                      ``scan_en`` 1
 With ``test_mode`` high, ``rst_n`` reaches every flop's reset directly, past
 the synchronizers, so the low cycle clears every flop that has a reset, and
 the unload shows the cleared state. No clock runs, so recovery and removal
-against a clock edge are not tested. The observation and request flops have
-no reset and keep their loaded values. In the STIL the procedure is
+against a clock edge are not tested. In the STIL the procedure is
 ``reset_capture``.
-
-Run a2 on the release 2.0 netlist gives 737 patterns (276 random, 461 SAT,
-of them 9 reset captures), 292,225 pattern cycles and a chain test of 784
-cycles (11.72 ms at 25 MHz), and 11.85 ms of test per die with memory BIST,
-against 12.53 ms in release 1.0. Test coverage is 98.56% and fault coverage
-94.45% of 340,864 uncollapsed faults; the class counts beside run a1's are in the
-run record of a2.
 
 Memory BIST
 -----------
@@ -371,7 +329,7 @@ cell's function from the kit's Liberty files in place; an engine in C++
 (``atpg/engine``) that simulates, generates patterns and classifies faults;
 and the writers of the coverage report, the vector file and the STIL file.
 The model file and the result files are described in the ATPG model and file
-formats document. The figures below are those of run a1 (see Results).
+formats document. The figures below are those of run a3 (see Results).
 
 Circuit model
 ~~~~~~~~~~~~~
@@ -437,8 +395,10 @@ the four capture pulses in their order (``fe_clk``, ``core_clk``,
 output strobed after each pulse, and the unload. A capture is thus five frames
 after the load: a flop clocked later sees the new state of one clocked earlier,
 and ``tap_tdo_out`` takes its value at the fall of ``tap_tck``, after the
-rising-edge TAP flops. ``test_mode``, ``rst_n`` and ``tap_trst_n`` are held at
-1 and ``scan_en`` at 0. The procedure was not changed for the program.
+rising-edge TAP flops. ``test_mode`` and ``rst_n`` are held at 1 and
+``scan_en`` at 0; ``tap_trst_n`` is a pattern input. A reset capture pattern
+(Reset capture, above) is one frame in which ``rst_n`` clears the flops, then
+the unload.
 
 Unknowns from the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -449,7 +409,7 @@ the faulty machine. A write in an earlier capture frame does not make a read
 known either, since the model keeps no memory contents. Every expected bit
 that depends on a macro output is X, a masked strobe in the vector file and
 the STIL. No pattern depends on another, so the tester may reorder or split
-the set. Run a1 masks 554,752 of the 4,910,028 expected bits (unloads and
+the set. Run a3 masks 552,640 of the 4,969,460 expected bits (unloads and
 capture strobes).
 
 Faults
@@ -458,7 +418,7 @@ Faults
 The fault list has a stuck-at 0 and a stuck-at 1 on every input and output
 pin of every standard cell (tie, antenna and clock-tree cells included) and on
 the core-side pin of each pad (``p2c`` of an input pad, ``c2p`` of an output
-pad): 325,146 faults. They are collapsed by equivalence into 213,006 classes:
+pad): 327,600 faults. They are collapsed by equivalence into 213,118 classes:
 inside a single-output combinational cell, an input stuck at its controlling
 value with the output stuck at the value it forces (for a buffer or inverter,
 both values); a net's stem with its branch where the net has a single load; an
@@ -524,116 +484,118 @@ Pattern generation
 ~~~~~~~~~~~~~~~~~~
 
 1. **Chain test.** Every chain is flushed with 0011 for twice the longest
-   chain plus four cycles (776 cycles), starting from an unknown state, with
+   chain plus four cycles (778 cycles), starting from an unknown state, with
    ``scan_en`` at 1 and every scan output strobed each cycle. Faults that
    change a strobe are DC: the ``SCD`` pins, the scan enables, the lockup
    latches and the scan-out mux legs. A scan enable stuck at 0 turns its flop
    back to functional data, which the three-valued flush cannot follow; a SAT
-   proof over the whole flush credits 5,359 such faults.
+   proof over the whole flush credits 5,185 such faults.
 2. **Random patterns.** Blocks of 64 random patterns, fault-simulated
    bit-parallel against all remaining faults, keeping the patterns that
    detect a fault first, until a block detects fewer than 8 new faults or 16
-   blocks have run: 737 patterns in run a1.
+   blocks have run: 716 patterns in run a3.
 3. **SAT patterns.** Each remaining fault is encoded with a good and a faulty
    copy of its cone over the capture frames and solved. A pattern found is
    compacted dynamically: further faults are merged into it under the bits it
    has already fixed (up to 200 tries). Every new pattern is fault-simulated
-   against all remaining faults. UNSAT faults go on to the relaxed and held
-   models: 468 patterns in run a1.
+   against all remaining faults. A fault that the capture cannot test is
+   tried on the reset capture procedure, and only a fault UNSAT in both
+   goes on to the relaxed and held models: 515 patterns in run a3, 10 of
+   them reset captures.
 4. **Static compaction.** Reverse-order fault simulation drops every pattern
    whose faults a later pattern detects, and a final fault simulation writes
    the expected responses, with X where a macro output reaches the bit. In
-   run a1, 788 of the 1,205 patterns remain (321 random, 467 SAT).
+   run a3, 795 of the 1,231 patterns remain (284 random, 511 SAT, 10 of
+   them reset captures).
 
 The engine checks that every SAT pattern detects its target in simulation
-(0 mismatches in run a1) and that no fault proven untestable is detected by
+(0 mismatches in run a3) and that no fault proven untestable is detected by
 any pattern (0).
 
 Results
 ~~~~~~~
 
-Run a1 (see Runs): ``make atpg-run`` on the ``final.odb`` netlist of release
-1.0, at eight threads and seed 1.
+Run a3 (see Runs): ``make atpg-run`` on the netlist of the signed-off
+layout's ``final.odb``, at eight threads and seed 1.
 
 ============================================  ===========  =========
 class                                         uncollapsed  collapsed
 ============================================  ===========  =========
-detected by the chain test (DC)                    59,515     53,180
-detected by a random pattern (DR)                 212,594    126,144
-detected by a SAT pattern (DS)                     22,886     13,925
-tied (TI)                                           6,215      5,926
-redundant (RE)                                      2,204      1,255
-untestable under the test constraints (UT)          3,223      2,793
-macro-limited (ML)                                 18,509      9,783
+detected by the chain test (DC)                    59,490     53,285
+detected by a random pattern (DR)                 212,947    124,681
+detected by a SAT pattern (DS)                     27,309     17,249
+tied (TI)                                           6,190      5,933
+redundant (RE)                                      1,767      1,058
+untestable under the test constraints (UT)          1,453      1,213
+macro-limited (ML)                                 18,444      9,699
 aborted (AB)                                            0          0
-all faults                                        325,146    213,006
+all faults                                        327,600    213,118
 ============================================  ===========  =========
 
-Fault coverage (detected over all faults) is **90.73%** and test coverage
-(detected over all faults but TI and RE) is **93.14%** of the uncollapsed
-faults (90.72% and 93.89% of the collapsed ones). The aim was 95% test
-coverage. The macro-limited and held classes keep it lower, and the analysis
-notes (Stuck-at test coverage) give the design-for-test changes that would
-lift each.
+Fault coverage (detected over all faults) is **91.50%** and test coverage
+(detected over all faults but TI and RE) is **93.78%** of the uncollapsed
+faults (91.60% and 94.71% of the collapsed ones). The aim was 95% test
+coverage. The macro-limited class keeps it lower, and the analysis notes
+(Stuck-at test coverage) give the design-for-test changes that would lift
+it.
 
 =========  ========  ========  =====  ======  =====  ======  ========  ========
 unit       faults    detected  TI     RE      UT     ML      fault %   test %
 =========  ========  ========  =====  ======  =====  ======  ========  ========
-u_fe         45,870    43,117    902     107    715   1,029     94.00     96.11
-u_ti         39,730    34,161  1,035      12    607   3,915     85.98     88.31
-u_fi        100,846    98,342  2,377      13    114       0     97.52     99.88
-u_eq         74,500    72,594    998     120    144     644     97.44     98.93
-u_acc        36,760    23,080    811      40    614  12,215     62.79     64.27
-u_ring       14,844    13,968     57      48    760      11     94.10     94.77
-u_tap         3,570     3,386     14       8    158       4     94.85     95.43
-u_mbist       2,040     1,955      3       7     63      12     95.83     96.31
-top           6,986     4,392     18   1,849     48     679     62.87     85.80
+u_fe         45,954    43,874    886     110    128     956     95.47     97.59
+u_ti         40,526    35,136  1,019      12    519   3,840     86.70     88.96
+u_fi        102,356    99,979  2,357      17      3       0     97.68    100.00
+u_eq         75,628    73,463  1,065     148    168     784     97.14     98.72
+u_acc        36,434    22,916    746      47    433  12,292     62.90     64.30
+u_ring       15,096    14,868     59      46    123       0     98.49     99.18
+u_tap         3,760     3,660     35      20     43       2     97.34     98.79
+u_mbist       2,108     2,093      8       6      1       0     99.29     99.95
+top           5,738     3,757     15   1,361     35     570     65.48     86.13
 =========  ========  ========  =====  ======  =====  ======  ========  ========
 
-Of the top-level glue's 1,849 redundant faults, 1,828 are on the load cells
-(``clkload*``) that the clock tree adds to balance its branches. They drive
-nothing, so no fault on them can be seen. No fault was aborted.
+Of the top-level glue's 1,361 redundant faults, 1,352 are on the load
+cells (``clkload*``) that the clock tree adds to balance its branches. They
+drive nothing, so no fault on them can be seen. No fault was aborted.
 
-UT faults by pin group (uncollapsed): ``RESET_B`` pins of the flops 1,419;
-logic under ``scan_en`` 1,187 (mostly scan enables stuck at 0 that the
-chain-test proof cannot credit, since some start value or macro read hides
-them); the group that the report calls soft resets 473 (reset logic with a
-flop in its fan-in: the soft resets, and the reset nets behind the
-synchronizers' test muxes, which pass ``rst_n`` in test mode); logic under
-``test_mode`` 80; the ``rst_n`` tree 28; the ``tap_trst_n`` tree 15; other 21
-(the synchronizer muxes' own pins among them). The report's rule does not
-count the synchronizers' bypassed legs as a group of their own (design
-review, W7).
-None is untestable only because of the capture order or the clock edges.
-No reset pattern type is built in this release, so the reset faults stay
-open (see What the patterns leave out).
+UT faults by pin group (uncollapsed): logic under ``scan_en`` 1,224 (mostly
+scan enables stuck at 0 that the chain-test proof cannot credit, since some
+start value or macro read hides them); the group that the report calls soft
+resets 74 (reset logic with a flop in its fan-in); logic under
+``test_mode`` 56; the ``rst_n`` tree 33; other 24; the reset synchronizers'
+bypassed legs 24; the ``tap_trst_n`` tree 18. None is untestable only
+because of the capture order or the clock edges. The reset capture patterns
+test the flops' ``RESET_B`` pins: no ``RESET_B`` fault is left UT, and 1,424
+of them are first detected by a reset capture (the coverage report's table
+of the reset logic).
 
-ML faults by place (uncollapsed): 15,169 in front of macro inputs only
+ML faults by place (uncollapsed): 15,206 in front of macro inputs only
 (read-modify-write adders and BIST muxes in front of ``A_DIN``, address logic
-in front of ``A_ADDR``, enables), 1,890 behind macro outputs (read-data
-registers and the logic behind ``A_DOUT``), 1,450 elsewhere.
+in front of ``A_ADDR``, enables), 1,848 behind macro outputs (read-data
+registers and the logic behind ``A_DOUT``), 1,390 elsewhere.
 
 =====================================  ==========================================
-item                                   run a1
+item                                   run a3
 =====================================  ==========================================
-patterns                               788 (321 random, 467 SAT)
-chain test                             776 shift cycles (777 tester cycles
+patterns                               795 (284 random, 511 SAT, 10 of them
+                                       reset captures)
+chain test                             778 shift cycles (779 tester cycles
                                        with its ``scan_en`` cycle)
-pattern cycles                         309,283 (scan load and unload overlapped,
+pattern cycles                         312,803 (scan load and unload overlapped,
                                        one ``scan_en`` cycle and four capture
-                                       cycles a pattern)
-tester cycles in all                   310,062 (with two setup cycles)
-scan test time at 25 MHz               12.40 ms
+                                       cycles a pattern, three cycles for a
+                                       reset capture)
+tester cycles in all                   313,584 (with two setup cycles)
+scan test time at 25 MHz               12.54 ms
 memory BIST, from the release of       0.13 ms (Expected time, above)
 ``rst_n`` to the status
-test time per die                      12.53 ms
-masked expected bits                   554,752 of 4,910,028
-SAT calls, conflicts                   75,824, 288,195
-chain-test proofs aborted              17 (their faults stay UT)
-pattern file SHA-256                   ``9621aa2d51d7227d8b2fcf1186ae9685674114f45a0204242ac38538988835d2``
+test time per die                      12.67 ms
+masked expected bits                   552,640 of 4,969,460
+SAT calls, conflicts                   68,264, 394,333
+chain-test proofs aborted              12 (their faults stay UT)
+pattern file SHA-256                   ``bf452ea2a36ec9f808bc10a0ff7fdce935479836a9860b3cbe8d57b3b76845be``
 =====================================  ==========================================
 
-The coverage report and the summary of run a1 are in ``runs/atpg``
+The coverage report and the summary of run a3 are in ``runs/atpg3``
 (generated by ``atpg/report.py``).
 
 Vector file and STIL
@@ -651,11 +613,11 @@ on every masked strobe. ``atpg/vectors.py check`` reads the STIL back with a
 reader of its own and compares every cycle's drives and strobes with the
 vector file.
 
-In run a1 the STIL file has 10,759,512 bytes (SHA-256
-``f018eea324090eafd4b93b34abdb3006286c0467cfb7666d2e553b8fac9a016e``) and
-the vector file 24,187,877 bytes. Both are too large to commit, and ``make
+In run a3 the STIL file has 10,879,217 bytes (SHA-256
+``b8a1dbe5b657aa4a38e5faea06c1e55ac4a27380520ecfdfb8af0c2649a0f004``) and
+the vector file 24,462,633 bytes. Both are too large to commit, and ``make
 atpg-vectors`` writes them again from the pattern file, whose SHA-256 the
-repeat check compares. The STIL check passed on all 310,062 cycles.
+repeat check compares. The STIL check passed on all 313,584 cycles.
 
 Bench checks
 ~~~~~~~~~~~~
@@ -738,60 +700,36 @@ Bad inputs
   (the injection run must report both missed).
 
 Results of the checks
-  Run a1, on the final netlist, at the fixed eight threads and seed 1:
+  Run a3's set in run r13 (``make signoff`` from a clean checkout), on that
+  run's final netlist, at the fixed eight threads and seed 1, with ten jobs
+  side by side:
 
   ===================  =================================================  ========
   check                result                                             time
   ===================  =================================================  ========
-  ``atpg-repeat``      pass: pattern file SHA-256 and class counts as     9.5 min
-                       committed, coverage report the same. With seed 2
-                       it fails, as it must: 751 patterns with another
-                       hash (same class totals)
+  ``atpg-repeat``      pass: pattern file SHA-256 and class counts as     15 min
+                       committed, coverage report the same
   ``atpg-vectors``     STIL read back equal to the vector file on all     1 min
-                       310,062 cycles
-  ``atpg-prove``       1,255 of 1,255 RE and 20 of 20 UT claims           8 min
+                       313,584 cycles
+  ``atpg-prove``       1,058 of 1,058 RE and 20 of 20 UT claims
                        (collapsed) proven; known claims proven; the
                        four bad claims refuted
-  ``atpg-sim``         pass: chain test and 788 patterns in nine parts,     39 min
-                       4,361,565 strobes compared (every unmasked
-                       expected bit), 2,408,165 masked or unused, no
-                       miss
-  ``atpg-sim-fill``    pass: the same with every macro filled at random     35 min
-                       (seed 1) before each capture, every unmasked
-                       strobe as with the X fill
-  ``atpg-inject``      pass: 120 faults, 12 of each mechanism, 90 branch    13 min
-                       and 30 stem faults; 116 miss at the named strobe
-                       with a 0 or 1 against the expected value, and 4
-                       chain-test faults on clock pins miss there with X
-                       (below); the run with no fault passes
-  ``atpg-cases``       pass: each check fails on its bad input. Flipped    2 min
-                       bit: ``ATPG FAIL 1 misses in 1 patterns`` at
-                       ``fe_hold``, cycle 388 of pattern 0. Expected 1
-                       on ``class_rdata[11]``: the one miss, got x.
-                       STIL load bit: ``ATPG VECTORS FAIL cycle 779
-                       differs``. Two faults named at another strobe:
-                       both ``MISSED``
-  ``atpg-timed``       chain test and last pattern pass at slow and         44 min
-                       fast, no annotation error (6,289 and 5,527
-                       strobes compared, 44 minutes a run); first 8
-                       patterns in four runs of two a corner, each
-                       passes at slow and fast (11,054 strobes
-                       compared a run, 39 to 40 minutes)
-  ``atpg-selftest``    67 tests pass                                      8 min
+  ``atpg-sim``         pass: chain test and 795 patterns in eight parts,  52 to 54
+                       4,423,120 strobes compared (every unmasked         min a
+                       expected bit), no miss                             part
+  ``atpg-sim-fill``    not ended at this commit (run r13 still running)
+  ``atpg-inject``      not ended at this commit (run r13 still running)
+  ``atpg-cases``       not ended at this commit (run r13 still running)
+  ``atpg-timed``       not ended at this commit (run r13 still running)
+  ``atpg-selftest``    89 tests pass                                      16 min
   ===================  =================================================  ========
 
-  The four X misses are faults on a clock pin or clock buffer that the chain
-  test credits. Such a fault leaves its flops unclocked, and the program
-  credits it only where the flush fails both with every held flop at 0 and
-  with every held flop at 1, since a held flop shows a constant to the
-  chain behind it. The bench starts the held flops at X, so it shows X at the
-  named strobe: the strobe fails, but the bench does not show the 0 or 1 that
-  a die would give there.
-
-  Before the final database existed, the same program and bench ran once on
-  ``4_place.odb`` of the same build as a trial: 772 patterns, and the whole
-  set passed with the X fill and with the random fill (six parts side by
-  side, 41 and 53 minutes).
+  A fault on a clock pin or clock buffer that the chain test credits
+  leaves its flops unclocked, and the program credits it only where the
+  flush fails both with every held flop at 0 and with every held flop at 1,
+  since a held flop shows a constant to the chain behind it. The bench starts
+  the held flops at X, so it shows X at the named strobe: the strobe fails,
+  but the bench does not show the 0 or 1 that a die would give there.
 
 What the patterns leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -799,15 +737,15 @@ What the patterns leave out
 * Transition-delay (at-speed) faults. The capture pulses come one tester
   cycle apart, so the patterns test no path delay. The at-speed paths are
   left to the capture-mode timing.
-* The reset faults. No pattern pulses ``rst_n`` or ``tap_trst_n``, so the
-  1,462 faults on the flops' ``RESET_B`` pins and the reset trees stay
-  untestable. A reset capture pattern, which needs a second capture procedure
-  in the program, is proposed in the analysis notes.
+* Recovery and removal. The reset capture pulses ``rst_n`` with every clock
+  stopped, so it tests the stuck values of the reset pins and trees but not
+  the release against a clock edge. ``tap_trst_n`` is never pulsed; it is a
+  capture input only, and 18 faults of its tree stay untestable.
 * Macro-limited faults count as not detected. The logic in front of the SRAM
   inputs is exercised by memory BIST, but BIST is not fault-simulated here.
 * Only stuck values on cell pins are modelled: no bridges, no opens and no
   faults inside the SRAMs, which are left to memory BIST.
-* 17 chain-test proofs ran out of their budget. Their faults keep class UT
+* 12 chain-test proofs ran out of their budget. Their faults keep class UT
   and count as not detected.
 * The case ``latch`` of the program's own tests has one listed miss: a
   functional latch's ``GATE_N`` stuck at 0 comes out UT where it is RE, since
@@ -943,39 +881,40 @@ sign-off timing of the shift, capture and bist modes covers them.
 Results
 ~~~~~~~
 
-The runs below are those of run r8: ``make signoff`` from a clean checkout
-of commit a321ef1 ran ``make -j 6 -k dft metrics`` on its own ``final.odb``
-and SPEFs, beside the sign-off command. Times are for the simulation alone,
-one thread each, six runs side by side.
+The runs below are those of run r13: ``make signoff`` from a clean checkout
+ran ``make dft`` on its own ``final.odb`` and SPEFs, beside the sign-off
+command and the other own checks. Times are for the simulation alone, one
+thread each, with ten jobs of the own checks and the sign-off command's
+five cores on a machine of 15.
 
 =====================  ================================================  ==========
 run                    result on ``final.odb``                           run time
 =====================  ================================================  ==========
-``dft-scan``           pass, 16 chains of 382 to 386 flops, 1,060        27 s
+``dft-scan``           pass, 16 chains of 383 to 387 flops, 1,062        62 s
                        shift cycles
-``dft-scan-macros``    pass, 0 of 2,120 clock edges of each macro with   26 s
-                       an enable high, no word changed
-``dft-capture``        pass, 2 patterns, 12,286 responses, 8 strobes     35 s
-                       of 22 outputs, 5 macro words written in capture,
-                       all as the reference
-``dft-bist``           pass, status 0x24000, 10,312 core cycles          43 s
-``dft-bist-fault``     pass, status 0x04020 (done, ``u_ti.u_pilot[1]``   45 s
+``dft-scan-macros``    pass, no clock edge of a macro with an enable     68 s
+                       high, no word changed
+``dft-capture``        pass, 2 patterns, 12,328 responses, 8 strobes     110 s
+                       of 22 outputs, 10 macro words written in
+                       capture, all as the reference
+``dft-bist``           pass, status 0x24000, 10,312 core cycles          167 s
+``dft-bist-fault``     pass, status 0x04020 (done, ``u_ti.u_pilot[1]``   159 s
                        alone failing)
-``dft-reset-x``        pass on RTL and netlist, 1,013 core cycles, no    0 s, 6 s
+``dft-reset-x``        pass on RTL and netlist, 1,013 core cycles, no    0 s, 17 s
                        unknown control output
-``dft-scan-slow``      pass, no annotation error                         1,644 s
-``dft-scan-fast``      pass, no annotation error                         1,571 s
-``dft-capture-slow``   pass, 2 patterns, every response as the           1,934 s
+``dft-scan-slow``      pass, no annotation error                         3,279 s
+``dft-scan-fast``      pass, no annotation error                         3,269 s
+``dft-capture-slow``   pass, 2 patterns, every response as the           3,430 s
                        zero-delay reference
-``dft-capture-fast``   pass, as at slow                                  1,841 s
-``dft-bist-slow``      pass, status 0x24000                              1,790 s
-``dft-bist-fast``      pass, status 0x24000                              2,000 s
+``dft-capture-fast``   pass, as at slow                                  3,484 s
+``dft-bist-slow``      pass, status 0x24000                              3,479 s
+``dft-bist-fast``      pass, status 0x24000                              3,487 s
 =====================  ================================================  ==========
 
-``make dft-bist-fault-all``, run by hand on the same netlist (r7 database),
-passed for all 14 macros: each stuck cell gave that macro's fail bit alone,
-from 0x04001 (``u_ti.u_cell[0]``) to 0x06000 (``u_fe.u_class``), in 3 min
-45 s with four runs side by side.
+``make dft-bist-fault-all``, run by hand on the netlist of run r12's
+database (which r13 rebuilt with the same GDS and SPEF content sums), passed for all 14 macros: each stuck cell gave that macro's fail
+bit alone, from 0x04001 (``u_ti.u_cell[0]``) to 0x06000 (``u_fe.u_class``),
+30 to 72 s a run with four runs side by side.
 
 A timed run spends about 2 minutes reading the SDF and then runs about 40
 to 50 times slower than the zero-delay run.

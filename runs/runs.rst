@@ -22,6 +22,8 @@ e2     1ad39ab     ECO 2.0, GDS     +0.102     0          +0.024    0         0 
 r9     0997451     detailed route   -0.446     -5.153     +0.055    0         74   0.816 mm²  :doc:`r9_mended_rtl`
 r10    6fb8036     ECO, stopped     -0.957     -10.499    -0.390    0         278  --         :doc:`r10_route_sessions`
 r11    2e29726     sign-off         +0.157     0          +0.026    0         0    0.830 mm²  :doc:`r11_tracker_region`
+r12    019f36f     not ended        +0.157     0          +0.026    0         0    0.830 mm²  :doc:`r12_signoff`
+r13    b5f8e17     make signoff     +0.157     0          +0.026    0         0    0.830 mm²  :doc:`r13_signoff`
 =====  ==========  ===============  =========  =========  ========  ========  ===  =========  ========================================
 
 Run r9 stopped before extraction, so its timing is the flow's own at global
@@ -30,11 +32,12 @@ ECO stage's own extraction after its electrical session, and its DRC count the
 router's 14th iteration in the first timing session, where it was stopped.
 
 
-Test pattern runs, on the final netlist of the release named:
+Test pattern runs, on the final netlist of the layout run named:
 
 =====  ==========  =======  ========  ========  ========  ==========  ========================================
-run    commit      release  patterns  fault %   test %    time a die  record
+run    commit      layout   patterns  fault %   test %    time a die  record
 =====  ==========  =======  ========  ========  ========  ==========  ========================================
-a1     4e4c994     1.0      788       90.73     93.14     12.53 ms    :doc:`a1_atpg`
-a2     3b72fb7     2.0      737       94.45     98.56     11.85 ms    :doc:`a2_atpg`
+a1     4e4c994     r8       788       90.73     93.14     12.53 ms    :doc:`a1_atpg`
+a2     3b72fb7     e2       737       94.45     98.56     11.85 ms    :doc:`a2_atpg`
+a3     019f36f     r12      795       91.50     93.78     12.67 ms    :doc:`a3_atpg`
 =====  ==========  =======  ========  ========  ========  ==========  ========================================
