@@ -475,13 +475,15 @@ other targets are part of ``make atpg``.
    * - W6
      - The fault injection cannot show a 0 or 1 for clock-path faults of the
        chain test
-     - Four sampled chain-test faults on clock pins (for example
-       ``u_fe.u_tracker.offset[4]$_DFFE_PN0P_/CLK`` SA0) miss at their named
+     - Two of run a3's 132 sampled faults, chain-test faults on clock pins
+       (``clkbuf_leaf_48_core_clk_core_regs/A`` SA0 and
+       ``u_fe.u_tracker.offset[4]$_DFFE_PN0P_/CLK`` SA0), miss at their named
        strobe with X: the bench starts the unclocked flops at X, where the
        program credits the fault for both start values
-     - Left as is and listed; the strobe fails in the bench and the 116 other
+     - Left as is and listed; the strobe fails in the bench and the 130 other
        sampled faults miss with a 0 or 1
-     - ``make atpg-inject`` (run a1), the test procedures (Bench checks)
+     - ``make atpg-inject`` (run a3's set in run r13), the test procedures
+       (Bench checks)
    * - W7
      - The report's UT pin groups do not separate the reset synchronizers'
        bypassed legs

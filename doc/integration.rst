@@ -64,8 +64,8 @@ shift and BIST at 1.25 times their power against 2%.
 =======================  ==========  ==========  ================  =======
 case                     core power  scaled to   drop, VDD / VSS   limit
 =======================  ==========  ==========  ================  =======
-sustained cell stream    53.2 mW     1.0 times   0.53% (6.31 mV)   1.6%
-                                                 / 0.51% (6.11 mV)
+sustained cell stream    53.2 mW     1.0 times   0.53% / 0.51%     1.6%
+                                                 (6.31 / 6.11 mV)
 scan shift at 25 MHz     30.3 mW     1.25 times  0.55% / 0.60%     2%
 BIST on all 14 macros    168.6 mW    1.25 times  1.85% / 1.97%     2%
 =======================  ==========  ==========  ================  =======

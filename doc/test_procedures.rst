@@ -709,18 +709,35 @@ Results of the checks
   ===================  =================================================  ========
   ``atpg-repeat``      pass: pattern file SHA-256 and class counts as     15 min
                        committed, coverage report the same
-  ``atpg-vectors``     STIL read back equal to the vector file on all     1 min
+  ``atpg-vectors``     STIL read back equal to the vector file on all
                        313,584 cycles
   ``atpg-prove``       1,058 of 1,058 RE and 20 of 20 UT claims
                        (collapsed) proven; known claims proven; the
                        four bad claims refuted
-  ``atpg-sim``         pass: chain test and 795 patterns in eight parts,  52 to 54
+  ``atpg-sim``         pass: chain test and 795 patterns in eight parts,  52 to 56
                        4,423,120 strobes compared (every unmasked         min a
                        expected bit), no miss                             part
-  ``atpg-sim-fill``    not ended at this commit (run r13 still running)
-  ``atpg-inject``      not ended at this commit (run r13 still running)
-  ``atpg-cases``       not ended at this commit (run r13 still running)
-  ``atpg-timed``       not ended at this commit (run r13 still running)
+  ``atpg-sim-fill``    pass: the same with every macro filled at random   52 to 59
+                       (seed 1) before each capture, every unmasked       min a
+                       strobe as with the X fill                          part
+  ``atpg-inject``      pass: 132 faults, 12 of each of 11 mechanisms,     33 min
+                       105 branch and 27 stem faults; 130 miss at the
+                       named strobe with a 0 or 1 against the expected
+                       value, and 2 chain-test faults on clock pins
+                       miss there with X (below); the run with no fault
+                       passes
+  ``atpg-cases``       pass: each check fails on its bad input. Flipped
+                       bit: ``ATPG FAIL 1 misses in 1 patterns`` at
+                       ``fe_hold``, cycle 389 of pattern 0; in reset
+                       capture pattern 323, at ``fe_res_data[15]``.
+                       Expected 1 on ``class_rdata[11]``: the one miss,
+                       got x. STIL load bit: ``ATPG VECTORS FAIL cycle
+                       781 differs``. Two faults named at another
+                       strobe: both ``MISSED``
+  ``atpg-timed``       chain test, first 8 patterns in four runs of two   51 to 58
+                       and last pattern, at slow and at fast: all 12      min a
+                       runs pass, no annotation error, 56,232 strobes     run
+                       compared a corner
   ``atpg-selftest``    89 tests pass                                      16 min
   ===================  =================================================  ========
 

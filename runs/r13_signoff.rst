@@ -14,9 +14,8 @@ views, then ran ``signoff run signoff/crake_mer.toml -j 5 --release`` with
 SPEF files and ``final.gds``. The ATPG program ran again inside it and was
 compared with the committed record of run a3 (``runs/atpg3``).
 
-When this record was committed, at 15:45, the sign-off command had ended
-and the own checks were still running: of them, those below had ended, and
-all passed.
+``make signoff`` exited with status 0 at 17:11:25, 6 h 33 min after its start:
+the sign-off command gave SIGNOFF PASS and every own check passed.
 
 Stage times
 -----------
@@ -145,10 +144,21 @@ check                      result                                               
                            the known claims proven; the four bad claims
                            refuted: pass
 ``atpg-sim``               chain test and 795 patterns in 8 parts, X fill,      3,103 to
-                           4,423,120 strobes compared, no miss: pass            3,209 s a
+                           4,423,120 strobes compared, no miss: pass            3,343 s a
                                                                                 part
+``atpg-sim-fill``          the same with every macro filled at random (seed     52-59 min
+                           1) before each capture, 4,423,120 strobes
+                           compared, no miss: pass
+``atpg-inject``            132 faults, 12 of each of 11 mechanisms, 105         2,004 s
+                           branch and 27 stem faults: 130 miss at the named
+                           strobe with a 0 or 1, 2 chain-test faults on clock
+                           pins there with X; the run with no fault passes:
+                           pass
+``atpg-cases``             each check fails on its bad input (flipped bit,      
+                           flipped bit in a reset capture, expected 1 on a
+                           macro's read data, changed STIL load bit, two
+                           faults named at another strobe): pass
+``atpg-timed``             chain test, patterns 0 to 7 in four runs and         51-58 min
+                           pattern 794, at slow and at fast: pass, no
+                           annotation error, 112,464 strobes compared
 =========================  ===================================================  ==========
-
-Still running at 15:45: the random-fill simulation (6 of 8 parts passed),
-the fault injection, the bad inputs of the ATPG checks and the 12 timed
-pattern simulations.

@@ -14,7 +14,7 @@ through an IEEE 1149.1 TAP, and is one flat sign-off level, `crake_mer`.
 
 ## Status
 
-Run r13 (`runs/r13_signoff.rst`): one `make signoff` from a clean clone
+The present RTL is signed off. Run r13 (`runs/r13_signoff.rst`): one `make signoff` from a clean clone
 of commit b5f8e17 built the present RTL to GDS and the hand-off views and ran
 `signoff run signoff/crake_mer.toml --release` on that database: SIGNOFF
 PASS on `crake_mer`, 30 checks passed, with an empty pending list and the
@@ -27,10 +27,10 @@ database, these own checks passed: the netlist simulations of `make dft`
 (zero-delay, and timed at slow and fast), every figure of `make metrics`
 with the link reset paths, and of `make atpg` the repeat of run a3's record,
 the program's tests, the STIL check, the formal check of the proof claims
-and the zero-delay simulation of the whole pattern set with the X fill. The
-random-fill simulation of the set, the fault injection and the timed pattern
-simulations had not ended at this commit, so the design is not yet signed
-off by the requirements' rule (the command and those scripts both pass).
+and the simulations of the whole pattern set on the netlist, zero-delay
+with the X fill and with a random macro fill, the fault injection, the bad
+inputs of every check and the timed runs at slow and fast. `make signoff`
+exited with status 0 after 6 h 33 min.
 Commits after b5f8e17 change only documents and run records.
 
 The present RTL (`rtl/`) mends three faults found in release 1.0's RTL after
@@ -92,7 +92,7 @@ figures that the sign-off command gives are of the present RTL.
 | static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.55% / 0.60%; BIST 1.85% / 1.97% (VDD / VSS) | r13 own `metrics-ir` |
 | scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 383 to 387 flops (1.03%), 107 lockups, longest scan net 264.0 um; zero-delay shift, capture, macro quiet, reset X, BIST and stuck cell pass on the final netlist, and timed shift, capture and BIST at slow and fast | r13 own `metrics-floorplan`, `dft` |
 | stuck-at coverage | test coverage aimed at 95% | test coverage 93.78%, below the aim (18,444 macro-limited faults stay in the denominator); fault coverage 91.50% of 327,600 faults | a3 |
-| production scan patterns | pass on the final netlist | 795 patterns and a chain test, 313,584 tester cycles, 12.67 ms a die with BIST; record repeated, STIL read back equal, 1,058 of 1,058 RE and 20 of 20 UT claims proven, whole set passes zero-delay with the X fill; random fill, fault injection and timed runs not ended at this commit | a3 (r13 own `atpg`) |
+| production scan patterns | pass on the final netlist | 795 patterns and a chain test, 313,584 tester cycles, 12.67 ms a die with BIST; record repeated, STIL read back equal, 1,058 of 1,058 RE and 20 of 20 UT claims proven, whole set passes zero-delay with the X fill and with a random fill; 132 injected faults fail at their named strobe (2 of them with X, design review W6); chain test and patterns 0 to 7 and 794 pass timed at slow and fast | a3 (r13 own `atpg`) |
 
 ## What is closed and what is open
 
@@ -104,15 +104,10 @@ with its ECO stage and CI checks, sign-off of the chip in every mode and
 corner with the release bars and an empty pending list by one `make
 signoff` from a clean checkout, the hand-off views and pinout, the scan and
 BIST procedures with their netlist simulations (zero-delay, and timed at
-slow and fast), the integration notes, and run a3's pattern set with its coverage report and STIL file, repeated on the final netlist with the STIL check, the formal check of claims and the zero-delay simulation with the X fill.
+slow and fast), the integration notes, and the production scan patterns of run a3 with their coverage report, STIL file and every check on the final netlist.
 
 Open:
 
-- Run r13's own ATPG checks had not all ended at this commit: the
-  simulation of the whole set with a random macro fill, the fault injection
-  (132 faults) and the timed simulations of the chain test and of patterns
-  0 to 7 and 794 at slow and fast. Until they pass the design is not signed
-  off.
 - Stuck-at test coverage is 93.78% (run a3), below the 95% aimed at. The
   18,444 macro-limited faults (logic seen only at the SRAM inputs or behind
   their read data) stay in the denominator; the observation of the macro
@@ -164,9 +159,10 @@ Open:
   so that adding them to the antenna rounds did not rebuild the timing rounds;
   they are to be folded into `flow/eco_common.tcl` at the next change of the
   ECO scripts.
-- `make signoff` takes about 2 h 40 min to GDS and views on the machine of
-  run r13, and its own checks run at ten jobs while the sign-off command
-  holds five cores; the timed ATPG simulations are its longest part.
+- `make signoff` took 6 h 33 min in run r13: 2 h 40 min to GDS and views,
+  then 3 h 52 min of own checks. These run at ten jobs, so five of the 15
+  cores stand idle once the sign-off command (1 h 26 min) has ended; the
+  simulations of the pattern set, zero-delay and timed, take most of it.
 
 ## Hand-off views
 
@@ -226,8 +222,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-CI passed it in 2,281 s at commit 019f36f, over the 20 minutes aimed at
-(the mutant draw and the flow through global placement take most of it). It runs the
+CI's script (`.ci/run`, empty HOME) passed it in 1,930 s at commit
+b5f8e17, held to seven cores beside run r13's chain, over the 20 minutes
+aimed at (the ATPG program's tests, the mutant draw and the flow through
+global placement take most of it). It runs the
 model's tests,
 the ATPG program's tests (`pytest atpg`: hand-written circuits with their
 expected fault classes, and the engine's unit tests),
@@ -256,7 +254,7 @@ and the patterns on the final netlist, zero-delay and timed (see the test
 procedures, Production scan patterns). The target fails if any part fails.
 `SIGNOFF_CORES` (5) and `SIGNOFF_OWN_JOBS` (10) share the cores between the
 command and the own checks, and `SIGNOFF_ARGS` replaces `--release` for a
-working run. In run r13 the chain to GDS and the views took 2 h 40 min, and the sign-off command 1 h 26 min beside the own checks, which ran for more than 2 h 20 min.
+working run. In run r13 the chain to GDS and the views took 2 h 40 min, the sign-off command 1 h 26 min, and the own checks beside it 3 h 52 min; the whole command 6 h 33 min.
 
 `make place-modes` times the placed database in every mode, and `python3
 tests/make_cases.py` regenerates the bench's cases from the model.
