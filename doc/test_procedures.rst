@@ -928,10 +928,11 @@ run                    result on ``final.odb``                           run tim
 ``dft-bist-fast``      pass, status 0x24000                              3,487 s
 =====================  ================================================  ==========
 
-``make dft-bist-fault-all``, run by hand on the netlist of run r12's
-database (which r13 rebuilt with the same GDS and SPEF content sums), passed for all 14 macros: each stuck cell gave that macro's fail
-bit alone, from 0x04001 (``u_ti.u_cell[0]``) to 0x06000 (``u_fe.u_class``),
-30 to 72 s a run with four runs side by side.
+``make dft-bist-fault-all``, run by hand (``make -j 4``) on the same netlist
+in r13's clone after ``make signoff`` had ended, passed for all 14 macros:
+each stuck cell gave that macro's fail bit alone, from 0x04001
+(``u_ti.u_cell[0]``) to 0x06000 (``u_fe.u_class``), 86 to 140 s a run with
+four runs side by side.
 
 A timed run spends about 2 minutes reading the SDF and then runs about 40
 to 50 times slower than the zero-delay run.

@@ -74,7 +74,7 @@ figures that the sign-off command gives are of the present RTL.
 |---|---|---|---|
 | sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 30 checks passed; lock, frozen, levels and faults not applicable; record 19 of 19 within 2% | r13 sign-off |
 | throughput | at most 2.0 core cycles per cell | 1.913 | r13 sign-off `bench` |
-| memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL); BIST PASS on the final netlist, zero-delay and timed at slow and fast; a stuck cell in `u_ti.u_pilot[1]`, and in each macro in turn, is reported for that macro alone | r13 sign-off `bench`; r13 own `dft`; `make dft-bist-fault-all` on r12's netlist, the same layout |
+| memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL); BIST PASS on the final netlist, zero-delay and timed at slow and fast; a stuck cell in `u_ti.u_pilot[1]`, and in each macro in turn, is reported for that macro alone | r13 sign-off `bench`; r13 own `dft`; `make dft-bist-fault-all` on r13's netlist |
 | bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | 18 of 18; 98.5% lines, 95.6% branches; 27 of 30 and 18 of 20 in control (90%) | r13 sign-off |
 | gate-level bench, equivalence | pass | gate-level 24 of 24; equivalence 6 of 6; final netlist against the RTL 7 of 7, compared with `scan_en` and `test_mode` at 0 | r13 sign-off |
 | size | at most 64,000 cells | 49,584 synthesized cells, 38,208 of them logic | r13 sign-off |
