@@ -101,6 +101,7 @@ ci:
 	$(MAKE) --no-print-directory bench-fifo
 	$(MAKE) --no-print-directory bench-macros
 	$(MAKE) --no-print-directory bench-resets
+	$(MAKE) --no-print-directory metrics-tm2-space-cases
 	$(MAKE) --no-print-directory flow-ci
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/4_1_global.odb --out build/signoff/ci-early
 

@@ -19,9 +19,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Metal1 rails rise straight to a TopMetal1 and TopMetal2 mesh, and the core
-# ring on the same two layers takes the supply pads' connections.
+# ring on the same two layers takes the supply pads' connections. The ring's
+# VDD and VSS lines stand 5 um apart: the kit's recommended rule TM2.bR wants
+# 5 um beside a TopMetal2 line wider than 5 um over a parallel run of more than
+# 50 um, and the ring's lines are 10 um wide and run the core's length.
+# TopMetal1 has no such rule; it takes the same spacing so that the ring's
+# corners meet square.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
   -core_offsets 6.0 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring

@@ -17,9 +17,9 @@ METRICS_ENV = METRICS_DB=$(METRICS_DB) METRICS_EDIT=$(METRICS_EDIT) METRICS_RUN=
   METRICS_OUT=$(METRICS_OUT) METRICS_COMMIT="$(METRICS_COMMIT)"
 
 .PHONY: metrics metrics-insertion metrics-hold metrics-utilization metrics-ir metrics-ir-shift metrics-ir-bist metrics-floorplan \
-  metrics-link-resets
+  metrics-link-resets metrics-tm2-space metrics-tm2-space-cases
 
-metrics: metrics-insertion metrics-hold metrics-utilization metrics-ir metrics-floorplan metrics-link-resets
+metrics: metrics-insertion metrics-hold metrics-utilization metrics-ir metrics-floorplan metrics-link-resets metrics-tm2-space
 metrics-ir: metrics-ir-shift metrics-ir-bist
 
 # Run a script, then print its report, or a failure if it wrote none: script,
@@ -59,6 +59,30 @@ $(METRICS_OUT)/link_resets_%.txt: $(METRICS_RUN)/parasitics.txt FORCE
 metrics-link-resets: $(LINK_RESET_REPORTS)
 	@status=0; for report in $^; do cat $$report; grep -q '^LINK RESETS PASS' $$report || status=1; done; \
 	  echo "METRICS LINK RESETS $$([ $$status = 0 ] && echo PASS || echo FAIL)"; exit $$status
+
+# TOPMETAL2 WIDE-LINE SPACE
+# The kit's recommended rule TM2.bR on the final GDS, which the sign-off
+# command's DRC leaves out (metrics/tm2_space.py says why the rule is written
+# there). The check runs only once it has failed on its bad case, with the
+# expected markers, and passed its good one. No target here builds the GDS: a
+# missing one fails.
+METRICS_GDS ?= $(BUILD)/final.gds
+TM2_CASES := build/tm2_space_cases
+
+metrics-tm2-space: metrics-tm2-space-cases
+	@mkdir -p $(METRICS_OUT)
+	@rm -f $(METRICS_OUT)/tm2_space.txt
+	python3 metrics/tm2_space.py $(METRICS_GDS) $(DESIGN) $(METRICS_OUT)/tm2_space.txt
+
+metrics-tm2-space-cases:
+	@rm -rf $(TM2_CASES) && mkdir -p $(TM2_CASES)
+	python3 tests/cases/drc_recommended/make_gds.py $(TM2_CASES)
+	! python3 metrics/tm2_space.py $(TM2_CASES)/tm2_br_bad.gds crake_mer $(TM2_CASES)/bad.txt > /dev/null
+	grep -qx 'TM2.bR at (50.00, 11.50): space 3.00 um over 100.00 um' $(TM2_CASES)/bad.txt
+	grep -qx 'TM2.bR at (50.00, 111.50): space 3.00 um over 100.00 um' $(TM2_CASES)/bad.txt
+	grep -qx 'TM2.BR FAIL: 2 markers in crake_mer' $(TM2_CASES)/bad.txt
+	python3 metrics/tm2_space.py $(TM2_CASES)/tm2_br_good.gds crake_mer $(TM2_CASES)/good.txt > /dev/null
+	@echo "TM2.BR CASES PASS: the bad case fails with its two markers, the good case passes"
 
 # Pads, keep-outs, macro strips, routing layers and chains, held on the
 # routed database by the placement check
