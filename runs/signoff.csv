@@ -6,7 +6,7 @@ crake_mer,bench_traffic_start_ns,2.31848e+06
 crake_mer,cell_area_um2,829823
 crake_mer,core_area_um2,6.92153e+06
 crake_mer,die_area_um2,1.16767e+07
-crake_mer,excepted_endpoints,61070
+crake_mer,excepted_endpoints,61068
 crake_mer,exceptions,39
 crake_mer,hold_slack_ns,0.02583
 crake_mer,max_delays_ns,286.285
