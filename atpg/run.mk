@@ -4,7 +4,7 @@
 ATPG_DIR ?= $(BUILD)/atpg
 ATPG_THREADS := 8
 ATPG_SEED := 1
-ATPG_RECORD := runs/atpg3
+ATPG_RECORD := runs/atpg4
 ATPG_SOURCES := atpg/atpg.py atpg/model.py atpg/crake_mer.json $(wildcard atpg/netlist.py atpg/liberty.py) \
   $(wildcard atpg/engine/*.cpp atpg/engine/*.hpp)
 

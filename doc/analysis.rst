@@ -15,7 +15,9 @@ them with short scripts of our own:
 
 A fifth script times what the sign-off command leaves untimed: the paths from
 each link reset's assertion through the clear arcs of its registers into
-registers of another reset group (specification, Resets).
+registers of another reset group (specification, Resets). A sixth holds the
+final GDS to the kit's recommended TopMetal2 rule TM2.bR, which the sign-off
+command's DRC leaves out.
 
 Each script prints its figures and a PASS or FAIL line, and exits non-zero
 on a failure.
@@ -40,6 +42,8 @@ target                   measures
                          routing layers, chains) on the same database
 ``metrics-link-resets``  setup and hold of the link reset assertion paths,
                          every mode at every corner, one session each
+``metrics-tm2-space``    the kit's recommended rule TM2.bR on the final GDS
+                         (``build/crake_mer/final.gds``, or ``METRICS_GDS``)
 =======================  ====================================================
 
 The database is the routed one (``build/crake_mer/final.odb``) unless
@@ -167,40 +171,75 @@ The solver drops an instance whose supply pin is on no net without a warning.
 The report counts such cells and their power, and fails when they draw 1% or
 more of the mode's power.
 
+TopMetal2 space beside wide lines
+---------------------------------
+
+The kit's rule TM2.bR, one of its recommended rules, asks 5.0 um of space
+beside a TopMetal2 line wider than 5.0 um where the two run side by side for
+more than 50.0 um (not inside inductor regions, which the chip has none of).
+The core ring's VDD and VSS lines are 10 um wide and run the core's length on
+TopMetal2 along the south and north edges, so they stand 5 um apart
+(specification, Floorplan).
+
+The sign-off command's DRC runs the kit's main deck without the recommended
+rules. The kit's own deck for the rule (``run_drc.py --table topmetal2``) was
+run on the bad case below and gave one marker of its two, the wide line beside
+the narrow one: its two-layer separation check is shielded by the wide line's
+own shape, so two wide lines facing each other, as the ring's are, give no
+marker. ``metrics/tm2_space.py`` therefore writes the rule from the deck's
+parts with KLayout's module: the wide parts are the TopMetal2 outside
+inductor regions, shrunk and grown by 2.5 um; the space check is the deck's
+single-layer one on merged TopMetal2 at 5.0 um with a projection of more than
+50.0 um; and a pair counts where either of its edges lies on a wide part.
+It lists each marker at the centre of its edge pair, and fails on any marker,
+a missing GDS or top cell, or a layout without TopMetal2.
+
+``make metrics-tm2-space`` runs the check only after its cases
+(``metrics-tm2-space-cases``, also in CI): ``tests/cases/drc_recommended/
+make_gds.py`` writes a bad GDS, two 10 um lines 3 um apart and a 10 um line
+beside a 4 um line, 3 um apart, each over 100 um, on which the check must fail
+with exactly its two markers, and a good one, with two 10 um lines 5 um apart,
+two 4 um lines 3 um apart and two 10 um lines 3 um apart over only 40 um, on
+which it must pass.
+
 Results
 -------
 
-On the final database of run r13 (``make signoff`` from a clean checkout),
-``make metrics`` beside the sign-off command gave these figures, with
-parasitics extracted at 1.12, 1.0 and 0.88 times the nominal capacitance at
-slow, typical and fast:
+On the final database of run r14 (``make signoff`` in the project's
+checkout with an empty build folder), ``make metrics`` beside the sign-off
+command gave these figures, with parasitics extracted at 1.12, 1.0 and 0.88
+times the nominal capacitance at slow, typical and fast:
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - figure
-     - r13, final database
+     - r14, final database
    * - insertion delay
-     - PASS, worst 3.065 ns at slow (``core_clk``, mean 2.316 ns, at an
-       SRAM's ``A_BIST_CLK``); ``fe_clk`` 1.441 ns, ``ring_clk`` 1.440 ns,
-       ``tap_tck`` 1.197 ns at slow
+     - PASS, worst 3.052 ns at slow (``core_clk``, mean 2.308 ns, at an
+       SRAM's ``A_CLK``); ``fe_clk`` 1.442 ns, ``ring_clk`` 1.439 ns,
+       ``tap_tck`` 1.196 ns at slow
    * - hold buffers
-     - PASS, 834 cells of 13,610 um², 1.64%
+     - PASS, 827 cells of 13,505 um², 1.63%
    * - utilization
      - PASS, 52.0% (+0.0 points), square
    * - IR drop, scan shift
      - PASS, 30.3 mW; VDD 0.55%, VSS 0.60% at 1.25 times
    * - IR drop, BIST
-     - PASS, 168.6 mW (120.3 mW in the macros); VDD 1.85%, VSS 1.97% at
+     - PASS, 168.6 mW (120.3 mW in the macros); VDD 1.84%, VSS 1.96% at
        1.25 times, worst at ``core_clk`` tree buffers near (1236, 1607) um
        and (1663, 1217) um
    * - placement and scan
      - PASS, 16 chains of 383 to 387 flops (1.03%), 107 lockup latches,
        longest scan net 264.0 um
    * - link reset paths
-     - PASS in all 15 modes and corners; worst setup +0.431 ns (``core_link``,
-       slow, into ``u_fe.u_tracker.config_now``)
+     - PASS in all 15 modes and corners; worst setup +0.201 ns (``core_link``,
+       slow, into ``u_fe.u_tracker.config_now``), worst hold +0.580 ns
+       (``tck_link``, fast, into ``u_tap.waiting``)
+   * - TopMetal2 space beside wide lines
+     - PASS, no marker on ``final.gds`` (336 merged TopMetal2 shapes, 250
+       of them with parts wider than 5.0 um); the cases passed first
 
 The finishing step connects every cell's supply pins, so no connection edit
 is needed on the final database. The figures below were taken on earlier
@@ -290,6 +329,9 @@ target                   input                         last line
                          before its scan repeaters,    slow`` (-6.112 ns into
                          with 3 pF more on             ``u_fe.u_tracker.class_stale``), and
                          ``core_link_rst_n``           the same in ``bist`` and ``tap``
+``metrics-tm2-space``    its bad case's GDS (see       ``TM2.BR FAIL: 2 markers in crake_mer``,
+                         TopMetal2 space beside wide   at every run of the target
+                         lines)
 =======================  ============================  =======================================
 
 Link reset assertion paths
@@ -311,9 +353,9 @@ cut.
 Stuck-at test coverage
 ----------------------
 
-The ATPG run a3 on the final netlist of the signed-off layout (see the test
-procedures, Production scan patterns) reaches a test coverage of 93.78% of
-the 327,600 uncollapsed faults, short of the 95% we aimed at. The
+The ATPG run a4 on the final netlist of the signed-off layout (see the test
+procedures, Production scan patterns) reaches a test coverage of 93.77% of
+the 327,548 uncollapsed faults, short of the 95% we aimed at. The
 macro-limited class holds it there, and it cannot be lifted without a change
 to the design:
 
@@ -321,16 +363,16 @@ to the design:
 class and place                                    faults    share of
                                                              denominator
 =================================================  ========  ===========
-macro-limited, in front of macro inputs only         15,206  4.76%
-macro-limited, behind macro outputs                   1,848  0.58%
-macro-limited, other                                  1,390  0.43%
-held: scan enables stuck at 0 that the chain          1,224  0.38%
+macro-limited, in front of macro inputs only         15,254  4.77%
+macro-limited, behind macro outputs                   1,838  0.58%
+macro-limited, other                                  1,386  0.43%
+held: scan enables stuck at 0 that the chain          1,216  0.38%
 test cannot prove
 held: other (soft resets, ``test_mode``, reset          229  0.07%
 trees, the synchronizers' bypassed legs)
 =================================================  ========  ===========
 
-The denominator is 319,643 faults (all but the tied and redundant ones). The
+The denominator is 319,591 faults (all but the tied and redundant ones). The
 reset capture procedure of the ATPG program tests the flops' ``RESET_B``
 pins, which held 1,419 faults in release 1.0's run a1. We propose these
 changes for a later full-layer release, in order of gain:
@@ -338,14 +380,14 @@ changes for a later full-layer release, in order of gain:
 * **Observation of the macro inputs.** Most macro-limited faults sit in the
   read-modify-write adders, the BIST muxes and the address logic whose only
   load is a macro's ``A_DIN``, ``A_ADDR`` or enables (``u_acc`` alone holds
-  12,292 of the 18,444 macro-limited faults). An XOR tree over each macro's inputs into a few scan flops
+  12,328 of the 18,478 macro-limited faults). An XOR tree over each macro's inputs into a few scan flops
   (observe-only, clocked by the macro's clock) makes them visible in capture.
   This alone would lift test coverage to about 98.5%. Release 2.0 makes
   this change, on release 1.0's database (below).
 * **A read bypass in each SRAM wrapper.** In test mode a mux would put the
   write data (or a scan-loaded word) on the read-data registers in place of
   ``A_DOUT``, so that the registers and the logic behind them take known
-  values. This covers most of the remaining 3,238 macro-limited faults.
+  values. This covers most of the remaining 3,224 macro-limited faults.
 * **Observation of the soft reset requests** (``core_soft_reset``,
   ``fe_soft_reset``) in a scan flop, since test mode blocks them from the
   flops' resets.

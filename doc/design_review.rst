@@ -54,8 +54,8 @@ Plan review
        negative time.
      - Output delay against the falling edge (``-clock_fall``), reason beside
        the constraint.
-     - sign-off timing of ``tap_tdo`` in every mode (runs r4, r6, r7 and
-       r13, no miss);
+     - sign-off timing of ``tap_tdo`` in every mode (runs r4, r6, r7, r13
+       and r14, no miss);
        ``bist`` (tester-style TDO sampling)
    * - R5
      - Macro strips in front of signal pads
@@ -95,7 +95,7 @@ Plan review
      - The channel opens through the west column; chains are stitched through
        registers there.
      - scan stitching, the floorplan check in CI, ``make dft-scan``;
-       ``make metrics-floorplan`` on the final database (r13: longest scan
+       ``make metrics-floorplan`` on the final database (r14: longest scan
        net 264.0 um; r6 had 305.3 um where hold repair put a delay cell at
        the driver's end, which the ECO's scan repeater now splits)
    * - R10
@@ -104,7 +104,7 @@ Plan review
      - A 3.0 ns ``fe_clk`` tree at slow fails hold by about 1 ns on 23 inputs.
      - About 2.0 ns of insertion at slow, or delay cells on the inputs.
      - sign-off hold at slow, typical and fast on the ``fe_`` inputs (runs
-       r4, r6, r7 and r13, no miss); ``make metrics-insertion``
+       r4, r6, r7, r13 and r14, no miss); ``make metrics-insertion``
    * - R11
      - ``core_cycles_per_cell`` cannot be measured in the sustained run
      - medium
@@ -427,7 +427,8 @@ other targets are part of ``make atpg``.
        compaction changes every later pattern
      - Budgets in solver conflicts, pinned seed and threads, fixed merge
        order
-     - ``make atpg-repeat`` against ``runs/atpg3/summary.json``
+     - ``make atpg-repeat`` against ``runs/atpg4/summary.json`` (run r14:
+       the program run again from an empty folder gave it)
    * - W1
      - Antenna pins on macro outputs came out redundant
      - The fault was put on the antenna's own pin node, which drives
@@ -466,23 +467,26 @@ other targets are part of ``make atpg``.
        case (``pytest atpg``)
    * - W5
      - Test coverage stays below 95%
-     - Run a3: 93.78%, with 18,444 macro-limited and 1,453 held faults
+     - Run a4: 93.77%, with 18,478 macro-limited and 1,445 held faults
        (release 1.0's run a1: 93.14%)
      - Design-for-test changes proposed in the analysis notes (Stuck-at test
        coverage); the reset capture procedure is made, the observation of
        the macro inputs only in release 2.0 on release 1.0's database
-     - the coverage report (``runs/atpg3/coverage.rst``)
+     - the coverage report (``runs/atpg4/coverage.rst``)
    * - W6
      - The fault injection cannot show a 0 or 1 for clock-path faults of the
        chain test
-     - Two of run a3's 132 sampled faults, chain-test faults on clock pins
-       (``clkbuf_leaf_48_core_clk_core_regs/A`` SA0 and
-       ``u_fe.u_tracker.offset[4]$_DFFE_PN0P_/CLK`` SA0), miss at their named
+     - Five of run a4's 132 sampled faults, chain-test faults on clock pins
+       (``clkbuf_leaf_491_core_clk_core_regs/A`` SA0, and SA1 on the
+       ``CLK`` pins of ``u_eq.info[5][22]$_DFFE_PP_``,
+       ``u_fe.u_result_fifo.words[14][13]$_DFFE_PP_``, ``u_fi.h_re[9]$_DFFE_PP_``
+       and ``u_fi.u_line.entries[2][3]$_DFFE_PP_``), miss at their named
        strobe with X: the bench starts the unclocked flops at X, where the
-       program credits the fault for both start values
-     - Left as is and listed; the strobe fails in the bench and the 130 other
+       program credits the fault for both start values (run a3's sample had
+       two such faults)
+     - Left as is and listed; the strobe fails in the bench and the 127 other
        sampled faults miss with a 0 or 1
-     - ``make atpg-inject`` (run a3's set in run r13), the test procedures
+     - ``make atpg-inject`` (run a4's set in run r14), the test procedures
        (Bench checks)
    * - W7
      - The report's UT pin groups do not separate the reset synchronizers'

@@ -8,7 +8,7 @@ chip and reads its status through the configuration ring, and a JTAG master
 reaches the IEEE 1149.1 TAP for memory BIST. The chip is one die in IHP SG13G2
 with a 79-pad ring, a 1.2 V core and 3.3 V pads.
 
-Figures measured on the layout come from run r13, the layout of the
+Figures measured on the layout come from run r14, the layout of the
 present RTL that ``make signoff`` builds from a clean checkout. Other figures
 are the specification's.
 
@@ -65,9 +65,9 @@ shift and BIST at 1.25 times their power against 2%.
 case                     core power  scaled to   drop, VDD / VSS   limit
 =======================  ==========  ==========  ================  =======
 sustained cell stream    53.2 mW     1.0 times   0.53% / 0.51%     1.6%
-                                                 (6.31 / 6.11 mV)
+                                                 (6.32 / 6.11 mV)
 scan shift at 25 MHz     30.3 mW     1.25 times  0.55% / 0.60%     2%
-BIST on all 14 macros    168.6 mW    1.25 times  1.85% / 1.97%     2%
+BIST on all 14 macros    168.6 mW    1.25 times  1.84% / 1.96%     2%
 =======================  ==========  ==========  ================  =======
 
 In the sustained stream at 27.43 Mcells/s the core draws about 44 mA from
@@ -116,14 +116,14 @@ Insertion delay from the clock pad to the latest sink:
 ==========  =====  =========  ========
 clock       slow   typical    fast
 ==========  =====  =========  ========
-core_clk    3.065  2.035      1.373
-fe_clk      1.441  0.929      0.613
-ring_clk    1.440  0.930      0.616
-tap_tck     1.197  0.763      0.496
+core_clk    3.052  2.023      1.364
+fe_clk      1.442  0.930      0.613
+ring_clk    1.439  0.929      0.615
+tap_tck     1.196  0.762      0.496
 ==========  =====  =========  ========
 
 Figures are in ns. The latest ``core_clk`` sink at slow is an SRAM's
-``A_BIST_CLK``.
+``A_CLK``.
 
 Resets
 ------
@@ -211,10 +211,10 @@ The 30 mA output pad takes about 4.1 ns of the output share into 10 pF at the
 slow corner.
 
 Setup and hold are met in every mode at slow, typical and fast with
-these budgets on the ports. The worst setup slack is +0.157 ns at slow in
-every at-speed mode (+3.972 ns in scan shift), and the worst hold slack
-+0.045 ns at slow, +0.062 ns at typical and +0.028 ns at fast
-in the mission mode (+0.026 ns in scan shift at fast), all inside the chip.
+these budgets on the ports. The worst setup slack is +0.205 ns at slow in
+every at-speed mode (+4.046 ns in scan shift), and the worst hold slack
++0.065 ns at slow, +0.067 ns at typical and +0.026 ns at fast
+in the mission mode (+0.037 ns in scan shift at fast), all inside the chip.
 
 Only the cells have flow control:
 

@@ -799,7 +799,11 @@ the southern part of the west edge, below the second strip.
 
 Power grid: Metal1 followpins, Metal5 straps across the macro strips joining
 their Metal4 supply pins, TopMetal1 and TopMetal2 as the upper mesh on a core
-ring fed by the supply pads. Signals route on Metal2 to TopMetal1.
+ring fed by the supply pads. Signals route on Metal2 to TopMetal1. The core
+ring's VDD and VSS lines are 10 um wide on each layer, 6 um off the core and
+5 um apart: the kit's recommended rule TM2.bR asks 5 um beside a TopMetal2
+line wider than 5 um over a parallel run of more than 50 um, and the ring's
+south and north lines run the core's length on TopMetal2.
 
 Scan chains are stitched after global placement by location. Chains that
 enter the interpolator channel pass through registers in the west column,

@@ -329,7 +329,7 @@ cell's function from the kit's Liberty files in place; an engine in C++
 (``atpg/engine``) that simulates, generates patterns and classifies faults;
 and the writers of the coverage report, the vector file and the STIL file.
 The model file and the result files are described in the ATPG model and file
-formats document. The figures below are those of run a3 (see Results).
+formats document. The figures below are those of run a4 (see Results).
 
 Circuit model
 ~~~~~~~~~~~~~
@@ -409,7 +409,7 @@ the faulty machine. A write in an earlier capture frame does not make a read
 known either, since the model keeps no memory contents. Every expected bit
 that depends on a macro output is X, a masked strobe in the vector file and
 the STIL. No pattern depends on another, so the tester may reorder or split
-the set. Run a3 masks 552,640 of the 4,969,460 expected bits (unloads and
+the set. Run a4 masks 547,712 of the 4,925,696 expected bits (unloads and
 capture strobes).
 
 Faults
@@ -418,7 +418,7 @@ Faults
 The fault list has a stuck-at 0 and a stuck-at 1 on every input and output
 pin of every standard cell (tie, antenna and clock-tree cells included) and on
 the core-side pin of each pad (``p2c`` of an input pad, ``c2p`` of an output
-pad): 327,600 faults. They are collapsed by equivalence into 213,118 classes:
+pad): 327,548 faults. They are collapsed by equivalence into 213,116 classes:
 inside a single-output combinational cell, an input stuck at its controlling
 value with the output stuck at the value it forces (for a buffer or inverter,
 both values); a net's stem with its branch where the net has a single load; an
@@ -489,51 +489,51 @@ Pattern generation
    change a strobe are DC: the ``SCD`` pins, the scan enables, the lockup
    latches and the scan-out mux legs. A scan enable stuck at 0 turns its flop
    back to functional data, which the three-valued flush cannot follow; a SAT
-   proof over the whole flush credits 5,185 such faults.
+   proof over the whole flush credits 5,184 such faults.
 2. **Random patterns.** Blocks of 64 random patterns, fault-simulated
    bit-parallel against all remaining faults, keeping the patterns that
    detect a fault first, until a block detects fewer than 8 new faults or 16
-   blocks have run: 716 patterns in run a3.
+   blocks have run: 716 patterns in run a4.
 3. **SAT patterns.** Each remaining fault is encoded with a good and a faulty
    copy of its cone over the capture frames and solved. A pattern found is
    compacted dynamically: further faults are merged into it under the bits it
    has already fixed (up to 200 tries). Every new pattern is fault-simulated
    against all remaining faults. A fault that the capture cannot test is
    tried on the reset capture procedure, and only a fault UNSAT in both
-   goes on to the relaxed and held models: 515 patterns in run a3, 10 of
+   goes on to the relaxed and held models: 508 patterns in run a4, 10 of
    them reset captures.
 4. **Static compaction.** Reverse-order fault simulation drops every pattern
    whose faults a later pattern detects, and a final fault simulation writes
    the expected responses, with X where a macro output reaches the bit. In
-   run a3, 795 of the 1,231 patterns remain (284 random, 511 SAT, 10 of
+   run a4, 788 of the 1,224 patterns remain (285 random, 503 SAT, 10 of
    them reset captures).
 
 The engine checks that every SAT pattern detects its target in simulation
-(0 mismatches in run a3) and that no fault proven untestable is detected by
+(0 mismatches in run a4) and that no fault proven untestable is detected by
 any pattern (0).
 
 Results
 ~~~~~~~
 
-Run a3 (see Runs): ``make atpg-run`` on the netlist of the signed-off
-layout's ``final.odb``, at eight threads and seed 1.
+Run a4 (see Runs): ``make atpg-run`` on the netlist of the signed-off
+layout's ``final.odb`` (run r14), at eight threads and seed 1.
 
 ============================================  ===========  =========
 class                                         uncollapsed  collapsed
 ============================================  ===========  =========
-detected by the chain test (DC)                    59,490     53,285
-detected by a random pattern (DR)                 212,947    124,681
-detected by a SAT pattern (DS)                     27,309     17,249
+detected by the chain test (DC)                    59,437     53,283
+detected by a random pattern (DR)                 212,911    124,679
+detected by a SAT pattern (DS)                     27,320     17,251
 tied (TI)                                           6,190      5,933
 redundant (RE)                                      1,767      1,058
-untestable under the test constraints (UT)          1,453      1,213
-macro-limited (ML)                                 18,444      9,699
+untestable under the test constraints (UT)          1,445      1,213
+macro-limited (ML)                                 18,478      9,699
 aborted (AB)                                            0          0
-all faults                                        327,600    213,118
+all faults                                        327,548    213,116
 ============================================  ===========  =========
 
-Fault coverage (detected over all faults) is **91.50%** and test coverage
-(detected over all faults but TI and RE) is **93.78%** of the uncollapsed
+Fault coverage (detected over all faults) is **91.49%** and test coverage
+(detected over all faults but TI and RE) is **93.77%** of the uncollapsed
 faults (91.60% and 94.71% of the collapsed ones). The aim was 95% test
 coverage. The macro-limited class keeps it lower, and the analysis notes
 (Stuck-at test coverage) give the design-for-test changes that would lift
@@ -542,22 +542,22 @@ it.
 =========  ========  ========  =====  ======  =====  ======  ========  ========
 unit       faults    detected  TI     RE      UT     ML      fault %   test %
 =========  ========  ========  =====  ======  =====  ======  ========  ========
-u_fe         45,954    43,874    886     110    128     956     95.47     97.59
-u_ti         40,526    35,136  1,019      12    519   3,840     86.70     88.96
-u_fi        102,356    99,979  2,357      17      3       0     97.68    100.00
-u_eq         75,628    73,463  1,065     148    168     784     97.14     98.72
-u_acc        36,434    22,916    746      47    433  12,292     62.90     64.30
-u_ring       15,096    14,868     59      46    123       0     98.49     99.18
+u_fe         45,942    43,870    886     110    128     948     95.49     97.61
+u_ti         40,546    35,152  1,019      12    519   3,844     86.70     88.96
+u_fi        102,328    99,951  2,357      17      3       0     97.68    100.00
+u_eq         75,636    73,471  1,065     148    168     784     97.14     98.72
+u_acc        36,450    22,892    749      48    433  12,328     62.80     64.21
+u_ring       15,118    14,890     59      46    123       0     98.49     99.18
 u_tap         3,760     3,660     35      20     43       2     97.34     98.79
-u_mbist       2,108     2,093      8       6      1       0     99.29     99.95
-top           5,738     3,757     15   1,361     35     570     65.48     86.13
+u_mbist       2,054     2,041      6       6      1       0     99.37     99.95
+top           5,714     3,741     14   1,360     27     572     65.47     86.20
 =========  ========  ========  =====  ======  =====  ======  ========  ========
 
-Of the top-level glue's 1,361 redundant faults, 1,352 are on the load
+Of the top-level glue's 1,360 redundant faults, 1,352 are on the load
 cells (``clkload*``) that the clock tree adds to balance its branches. They
 drive nothing, so no fault on them can be seen. No fault was aborted.
 
-UT faults by pin group (uncollapsed): logic under ``scan_en`` 1,224 (mostly
+UT faults by pin group (uncollapsed): logic under ``scan_en`` 1,216 (mostly
 scan enables stuck at 0 that the chain-test proof cannot credit, since some
 start value or macro read hides them); the group that the report calls soft
 resets 74 (reset logic with a flop in its fan-in); logic under
@@ -568,34 +568,34 @@ test the flops' ``RESET_B`` pins: no ``RESET_B`` fault is left UT, and 1,424
 of them are first detected by a reset capture (the coverage report's table
 of the reset logic).
 
-ML faults by place (uncollapsed): 15,206 in front of macro inputs only
+ML faults by place (uncollapsed): 15,254 in front of macro inputs only
 (read-modify-write adders and BIST muxes in front of ``A_DIN``, address logic
-in front of ``A_ADDR``, enables), 1,848 behind macro outputs (read-data
-registers and the logic behind ``A_DOUT``), 1,390 elsewhere.
+in front of ``A_ADDR``, enables), 1,838 behind macro outputs (read-data
+registers and the logic behind ``A_DOUT``), 1,386 elsewhere.
 
 =====================================  ==========================================
-item                                   run a3
+item                                   run a4
 =====================================  ==========================================
-patterns                               795 (284 random, 511 SAT, 10 of them
+patterns                               788 (285 random, 503 SAT, 10 of them
                                        reset captures)
 chain test                             778 shift cycles (779 tester cycles
                                        with its ``scan_en`` cycle)
-pattern cycles                         312,803 (scan load and unload overlapped,
+pattern cycles                         310,052 (scan load and unload overlapped,
                                        one ``scan_en`` cycle and four capture
                                        cycles a pattern, three cycles for a
                                        reset capture)
-tester cycles in all                   313,584 (with two setup cycles)
-scan test time at 25 MHz               12.54 ms
+tester cycles in all                   310,833 (with two setup cycles)
+scan test time at 25 MHz               12.43 ms
 memory BIST, from the release of       0.13 ms (Expected time, above)
 ``rst_n`` to the status
-test time per die                      12.67 ms
-masked expected bits                   552,640 of 4,969,460
-SAT calls, conflicts                   68,264, 394,333
+test time per die                      12.56 ms
+masked expected bits                   547,712 of 4,925,696
+SAT calls, conflicts                   68,146, 395,759
 chain-test proofs aborted              12 (their faults stay UT)
-pattern file SHA-256                   ``bf452ea2a36ec9f808bc10a0ff7fdce935479836a9860b3cbe8d57b3b76845be``
+pattern file SHA-256                   ``92f0198bca142df84b6a9b425707fb5dcbbe20fd0f22ae3989eed064470903fe``
 =====================================  ==========================================
 
-The coverage report and the summary of run a3 are in ``runs/atpg3``
+The coverage report and the summary of run a4 are in ``runs/atpg4``
 (generated by ``atpg/report.py``).
 
 Vector file and STIL
@@ -613,11 +613,11 @@ on every masked strobe. ``atpg/vectors.py check`` reads the STIL back with a
 reader of its own and compares every cycle's drives and strobes with the
 vector file.
 
-In run a3 the STIL file has 10,879,217 bytes (SHA-256
-``b8a1dbe5b657aa4a38e5faea06c1e55ac4a27380520ecfdfb8af0c2649a0f004``) and
-the vector file 24,462,633 bytes. Both are too large to commit, and ``make
+In run a4 the STIL file has 10,785,837 bytes (SHA-256
+``1550ddfd64fb5e74798080673e967c9b6192dfb4f16723762e77188253843403``) and
+the vector file 24,247,656 bytes. Both are too large to commit, and ``make
 atpg-vectors`` writes them again from the pattern file, whose SHA-256 the
-repeat check compares. The STIL check passed on all 313,584 cycles.
+repeat check compares. The STIL check passed on all 310,833 cycles.
 
 Bench checks
 ~~~~~~~~~~~~
@@ -638,7 +638,7 @@ make target                  what it does
                              ``DFT_DB``'s netlist (``build/crake_mer/atpg``)
 ``atpg-report``              the coverage report and the summary
 ``atpg-repeat``              compares the summary (pattern hash and class
-                             counts) with ``runs/atpg3/summary.json``
+                             counts) with ``runs/atpg4/summary.json``
 ``atpg-selftest``            the program's own tests (``pytest atpg``, also in
                              ``make ci``)
 ``atpg-vectors``             the vector file and the STIL, and the STIL read
@@ -700,45 +700,48 @@ Bad inputs
   (the injection run must report both missed).
 
 Results of the checks
-  Run a3's set in run r13 (``make signoff`` from a clean checkout), on that
-  run's final netlist, at the fixed eight threads and seed 1, with ten jobs
-  side by side:
+  Run a4's set in run r14 (``make signoff`` in the project's checkout with
+  an empty build folder), on that run's final netlist, at the fixed eight
+  threads and seed 1, with ten jobs side by side:
 
   ===================  =================================================  ========
   check                result                                             time
   ===================  =================================================  ========
-  ``atpg-repeat``      pass: pattern file SHA-256 and class counts as     15 min
-                       committed, coverage report the same
+  ``atpg-repeat``      in ``make signoff``: failed against run a3's       8 min;
+                       record, as on any new netlist, and the run was     7 min
+                       recorded as a4; then the program run again from
+                       an empty folder: pass, pattern file SHA-256 and
+                       class counts as committed, coverage report the
+                       same
   ``atpg-vectors``     STIL read back equal to the vector file on all
-                       313,584 cycles
+                       310,833 cycles
   ``atpg-prove``       1,058 of 1,058 RE and 20 of 20 UT claims
                        (collapsed) proven; known claims proven; the
                        four bad claims refuted
-  ``atpg-sim``         pass: chain test and 795 patterns in eight parts,  52 to 56
-                       4,423,120 strobes compared (every unmasked         min a
+  ``atpg-sim``         pass: chain test and 788 patterns in eight parts,  37 to 45
+                       4,384,284 strobes compared (every unmasked         min a
                        expected bit), no miss                             part
-  ``atpg-sim-fill``    pass: the same with every macro filled at random   52 to 59
+  ``atpg-sim-fill``    pass: the same with every macro filled at random   41 to 45
                        (seed 1) before each capture, every unmasked       min a
                        strobe as with the X fill                          part
-  ``atpg-inject``      pass: 132 faults, 12 of each of 11 mechanisms,     33 min
-                       105 branch and 27 stem faults; 130 miss at the
-                       named strobe with a 0 or 1 against the expected
-                       value, and 2 chain-test faults on clock pins
-                       miss there with X (below); the run with no fault
-                       passes
+  ``atpg-inject``      pass: 132 faults, 12 of each of 11 mechanisms;     26 min
+                       127 miss at the named strobe with a 0 or 1
+                       against the expected value, and 5 chain-test
+                       faults on clock pins miss there with X (below);
+                       the run with no fault passes
   ``atpg-cases``       pass: each check fails on its bad input. Flipped
                        bit: ``ATPG FAIL 1 misses in 1 patterns`` at
                        ``fe_hold``, cycle 389 of pattern 0; in reset
-                       capture pattern 323, at ``fe_res_data[15]``.
+                       capture pattern 324, at ``fe_res_data[15]``.
                        Expected 1 on ``class_rdata[11]``: the one miss,
                        got x. STIL load bit: ``ATPG VECTORS FAIL cycle
                        781 differs``. Two faults named at another
                        strobe: both ``MISSED``
-  ``atpg-timed``       chain test, first 8 patterns in four runs of two   51 to 58
+  ``atpg-timed``       chain test, first 8 patterns in four runs of two   29 to 38
                        and last pattern, at slow and at fast: all 12      min a
                        runs pass, no annotation error, 56,232 strobes     run
                        compared a corner
-  ``atpg-selftest``    89 tests pass                                      16 min
+  ``atpg-selftest``    89 tests pass                                      8 min
   ===================  =================================================  ========
 
   A fault on a clock pin or clock buffer that the chain test credits
@@ -898,41 +901,41 @@ sign-off timing of the shift, capture and bist modes covers them.
 Results
 ~~~~~~~
 
-The runs below are those of run r13: ``make signoff`` from a clean checkout
-ran ``make dft`` on its own ``final.odb`` and SPEFs, beside the sign-off
-command and the other own checks. Times are for the simulation alone, one
-thread each, with ten jobs of the own checks and the sign-off command's
-five cores on a machine of 15.
+The runs below are those of run r14: ``make signoff`` in the project's
+checkout with an empty build folder ran ``make dft`` on its own
+``final.odb`` and SPEFs, beside the sign-off command and the other own
+checks. Times are for the simulation alone, one thread each, with ten jobs
+of the own checks and the sign-off command's five cores on a machine of 15.
 
 =====================  ================================================  ==========
 run                    result on ``final.odb``                           run time
 =====================  ================================================  ==========
-``dft-scan``           pass, 16 chains of 383 to 387 flops, 1,062        62 s
+``dft-scan``           pass, 16 chains of 383 to 387 flops, 1,062        43 s
                        shift cycles
-``dft-scan-macros``    pass, no clock edge of a macro with an enable     68 s
+``dft-scan-macros``    pass, no clock edge of a macro with an enable     43 s
                        high, no word changed
-``dft-capture``        pass, 2 patterns, 12,328 responses, 8 strobes     110 s
+``dft-capture``        pass, 2 patterns, 12,328 responses, 8 strobes     65 s
                        of 22 outputs, 10 macro words written in
                        capture, all as the reference
-``dft-bist``           pass, status 0x24000, 10,312 core cycles          167 s
-``dft-bist-fault``     pass, status 0x04020 (done, ``u_ti.u_pilot[1]``   159 s
+``dft-bist``           pass, status 0x24000, 10,312 core cycles          91 s
+``dft-bist-fault``     pass, status 0x04020 (done, ``u_ti.u_pilot[1]``   77 s
                        alone failing)
-``dft-reset-x``        pass on RTL and netlist, 1,013 core cycles, no    0 s, 17 s
+``dft-reset-x``        pass on RTL and netlist, 1,013 core cycles, no    1 s, 8 s
                        unknown control output
-``dft-scan-slow``      pass, no annotation error                         3,279 s
-``dft-scan-fast``      pass, no annotation error                         3,269 s
-``dft-capture-slow``   pass, 2 patterns, every response as the           3,430 s
+``dft-scan-slow``      pass, no annotation error                         2,152 s
+``dft-scan-fast``      pass, no annotation error                         2,097 s
+``dft-capture-slow``   pass, 2 patterns, every response as the           2,464 s
                        zero-delay reference
-``dft-capture-fast``   pass, as at slow                                  3,484 s
-``dft-bist-slow``      pass, status 0x24000                              3,479 s
-``dft-bist-fast``      pass, status 0x24000                              3,487 s
+``dft-capture-fast``   pass, as at slow                                  2,204 s
+``dft-bist-slow``      pass, status 0x24000                              2,314 s
+``dft-bist-fast``      pass, status 0x24000                              2,377 s
 =====================  ================================================  ==========
 
 ``make dft-bist-fault-all``, run by hand (``make -j 4``) on the same netlist
-in r13's clone after ``make signoff`` had ended, passed for all 14 macros:
-each stuck cell gave that macro's fail bit alone, from 0x04001
-(``u_ti.u_cell[0]``) to 0x06000 (``u_fe.u_class``), 86 to 140 s a run with
-four runs side by side.
+after the own checks of ``make signoff`` had ended their zero-delay runs,
+passed for all 14 macros: each stuck cell gave that macro's fail bit alone,
+from 0x04001 (``u_ti.u_cell[0]``) to 0x06000 (``u_fe.u_class``), 36 to 118 s
+a run with four runs side by side.
 
 A timed run spends about 2 minutes reading the SDF and then runs about 40
 to 50 times slower than the zero-delay run.

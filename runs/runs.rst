@@ -24,6 +24,7 @@ r10    6fb8036     ECO, stopped     -0.957     -10.499    -0.390    0         27
 r11    2e29726     sign-off         +0.157     0          +0.026    0         0    0.830 mm²  :doc:`r11_tracker_region`
 r12    019f36f     not ended        +0.157     0          +0.026    0         0    0.830 mm²  :doc:`r12_signoff`
 r13    b5f8e17     make signoff     +0.157     0          +0.026    0         0    0.830 mm²  :doc:`r13_signoff`
+r14    919ae9a     sign-off         +0.205     0          +0.026    0         0    0.830 mm²  :doc:`r14_signoff`
 =====  ==========  ===============  =========  =========  ========  ========  ===  =========  ========================================
 
 Run r9 stopped before extraction, so its timing is the flow's own at global
@@ -40,4 +41,5 @@ run    commit      layout   patterns  fault %   test %    time a die  record
 a1     4e4c994     r8       788       90.73     93.14     12.53 ms    :doc:`a1_atpg`
 a2     3b72fb7     e2       737       94.45     98.56     11.85 ms    :doc:`a2_atpg`
 a3     019f36f     r12      795       91.50     93.78     12.67 ms    :doc:`a3_atpg`
+a4     919ae9a     r14      788       91.49     93.77     12.56 ms    :doc:`a4_atpg`
 =====  ==========  =======  ========  ========  ========  ==========  ========================================
