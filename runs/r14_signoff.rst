@@ -239,3 +239,5 @@ CI
 ``.ci/run`` with an empty HOME in a clone of commit 919ae9a, held to seven
 cores beside the chain, passed in 971 s (14:57:17 to 15:13:28), the TopMetal2
 check's cases among its steps.
+After the run, ``.ci/run`` in a clone of commit 3b5a8a8, which records it,
+passed in 727 s (18:56:49 to 19:08:56) with the machine otherwise idle.
