@@ -205,9 +205,9 @@ which it must pass.
 Results
 -------
 
-On the final database of run r14 (``make signoff`` in the project's
-checkout with an empty build folder), ``make metrics`` beside the sign-off
-command gave these figures, with parasitics extracted at 1.12, 1.0 and 0.88
+On the final database of run r15 (``make signoff`` from a clean clone of
+the present commit), ``make metrics`` beside the sign-off command gave these
+figures, with parasitics extracted at 1.12, 1.0 and 0.88
 times the nominal capacitance at slow, typical and fast:
 
 .. list-table::
@@ -215,7 +215,7 @@ times the nominal capacitance at slow, typical and fast:
    :widths: 24 76
 
    * - figure
-     - r14, final database
+     - r15, final database
    * - insertion delay
      - PASS, worst 3.052 ns at slow (``core_clk``, mean 2.308 ns, at an
        SRAM's ``A_CLK``); ``fe_clk`` 1.442 ns, ``ring_clk`` 1.439 ns,

@@ -54,8 +54,8 @@ Plan review
        negative time.
      - Output delay against the falling edge (``-clock_fall``), reason beside
        the constraint.
-     - sign-off timing of ``tap_tdo`` in every mode (runs r4, r6, r7, r13
-       and r14, no miss);
+     - sign-off timing of ``tap_tdo`` in every mode (runs r4, r6, r7, r13,
+       r14 and r15, no miss);
        ``bist`` (tester-style TDO sampling)
    * - R5
      - Macro strips in front of signal pads
@@ -95,7 +95,7 @@ Plan review
      - The channel opens through the west column; chains are stitched through
        registers there.
      - scan stitching, the floorplan check in CI, ``make dft-scan``;
-       ``make metrics-floorplan`` on the final database (r14: longest scan
+       ``make metrics-floorplan`` on the final database (r15: longest scan
        net 264.0 um; r6 had 305.3 um where hold repair put a delay cell at
        the driver's end, which the ECO's scan repeater now splits)
    * - R10
@@ -104,7 +104,7 @@ Plan review
      - A 3.0 ns ``fe_clk`` tree at slow fails hold by about 1 ns on 23 inputs.
      - About 2.0 ns of insertion at slow, or delay cells on the inputs.
      - sign-off hold at slow, typical and fast on the ``fe_`` inputs (runs
-       r4, r6, r7, r13 and r14, no miss); ``make metrics-insertion``
+       r4, r6, r7, r13, r14 and r15, no miss); ``make metrics-insertion``
    * - R11
      - ``core_cycles_per_cell`` cannot be measured in the sustained run
      - medium
@@ -428,7 +428,8 @@ other targets are part of ``make atpg``.
      - Budgets in solver conflicts, pinned seed and threads, fixed merge
        order
      - ``make atpg-repeat`` against ``runs/atpg4/summary.json`` (run r14:
-       the program run again from an empty folder gave it)
+       the program run again from an empty folder gave it; run r15, from a
+       clean clone, gave it again)
    * - W1
      - Antenna pins on macro outputs came out redundant
      - The fault was put on the antenna's own pin node, which drives
@@ -486,7 +487,7 @@ other targets are part of ``make atpg``.
        two such faults)
      - Left as is and listed; the strobe fails in the bench and the 127 other
        sampled faults miss with a 0 or 1
-     - ``make atpg-inject`` (run a4's set in run r14), the test procedures
+     - ``make atpg-inject`` (run a4's set in run r15), the test procedures
        (Bench checks)
    * - W7
      - The report's UT pin groups do not separate the reset synchronizers'

@@ -8,9 +8,9 @@ chip and reads its status through the configuration ring, and a JTAG master
 reaches the IEEE 1149.1 TAP for memory BIST. The chip is one die in IHP SG13G2
 with a 79-pad ring, a 1.2 V core and 3.3 V pads.
 
-Figures measured on the layout come from run r14, the layout of the
-present RTL that ``make signoff`` builds from a clean checkout. Other figures
-are the specification's.
+Figures measured on the layout come from run r15, the ``make signoff`` of
+the present commit from a clean checkout, which signed it off. Other
+figures are the specification's.
 
 Supplies and pads
 -----------------

@@ -515,8 +515,10 @@ any pattern (0).
 Results
 ~~~~~~~
 
-Run a4 (see Runs): ``make atpg-run`` on the netlist of the signed-off
-layout's ``final.odb`` (run r14), at eight threads and seed 1.
+Run a4 (see Runs): ``make atpg-run`` on the netlist of run r14's
+``final.odb``, at eight threads and seed 1. Run r15, which signed off the
+present commit, rebuilt the same layout and its program gave this record
+again.
 
 ============================================  ===========  =========
 class                                         uncollapsed  collapsed
@@ -700,31 +702,28 @@ Bad inputs
   (the injection run must report both missed).
 
 Results of the checks
-  Run a4's set in run r14 (``make signoff`` in the project's checkout with
-  an empty build folder), on that run's final netlist, at the fixed eight
-  threads and seed 1, with ten jobs side by side:
+  Run a4's set in run r15 (``make signoff`` from a clean clone of the
+  present commit), on that run's final netlist, at the fixed eight threads
+  and seed 1, with ten jobs side by side:
 
   ===================  =================================================  ========
   check                result                                             time
   ===================  =================================================  ========
-  ``atpg-repeat``      in ``make signoff``: failed against run a3's       8 min;
-                       record, as on any new netlist, and the run was     7 min
-                       recorded as a4; then the program run again from
-                       an empty folder: pass, pattern file SHA-256 and
-                       class counts as committed, coverage report the
-                       same
+  ``atpg-repeat``      pass: the program gave the pattern file SHA-256    7 min
+                       and class counts of ``runs/atpg4``, and the same
+                       coverage report
   ``atpg-vectors``     STIL read back equal to the vector file on all
                        310,833 cycles
   ``atpg-prove``       1,058 of 1,058 RE and 20 of 20 UT claims
                        (collapsed) proven; known claims proven; the
                        four bad claims refuted
-  ``atpg-sim``         pass: chain test and 788 patterns in eight parts,  37 to 45
+  ``atpg-sim``         pass: chain test and 788 patterns in eight parts,  22 to 26
                        4,384,284 strobes compared (every unmasked         min a
                        expected bit), no miss                             part
-  ``atpg-sim-fill``    pass: the same with every macro filled at random   41 to 45
+  ``atpg-sim-fill``    pass: the same with every macro filled at random   26 to 28
                        (seed 1) before each capture, every unmasked       min a
                        strobe as with the X fill                          part
-  ``atpg-inject``      pass: 132 faults, 12 of each of 11 mechanisms;     26 min
+  ``atpg-inject``      pass: 132 faults, 12 of each of 11 mechanisms;     16 min
                        127 miss at the named strobe with a 0 or 1
                        against the expected value, and 5 chain-test
                        faults on clock pins miss there with X (below);
@@ -737,11 +736,11 @@ Results of the checks
                        got x. STIL load bit: ``ATPG VECTORS FAIL cycle
                        781 differs``. Two faults named at another
                        strobe: both ``MISSED``
-  ``atpg-timed``       chain test, first 8 patterns in four runs of two   29 to 38
+  ``atpg-timed``       chain test, first 8 patterns in four runs of two   25 to 32
                        and last pattern, at slow and at fast: all 12      min a
                        runs pass, no annotation error, 56,232 strobes     run
                        compared a corner
-  ``atpg-selftest``    89 tests pass                                      8 min
+  ``atpg-selftest``    89 tests pass                                      7 min
   ===================  =================================================  ========
 
   A fault on a clock pin or clock buffer that the chain test credits
@@ -901,41 +900,40 @@ sign-off timing of the shift, capture and bist modes covers them.
 Results
 ~~~~~~~
 
-The runs below are those of run r14: ``make signoff`` in the project's
-checkout with an empty build folder ran ``make dft`` on its own
-``final.odb`` and SPEFs, beside the sign-off command and the other own
-checks. Times are for the simulation alone, one thread each, with ten jobs
-of the own checks and the sign-off command's five cores on a machine of 15.
+The runs below are those of run r15: ``make signoff`` from a clean clone of
+the present commit ran ``make dft`` on its own ``final.odb`` and SPEFs,
+beside the sign-off command and the other own checks. Times are for the
+simulation alone, one thread each, with ten jobs of the own checks and the
+sign-off command's five cores on a machine of 15.
 
 =====================  ================================================  ==========
 run                    result on ``final.odb``                           run time
 =====================  ================================================  ==========
-``dft-scan``           pass, 16 chains of 383 to 387 flops, 1,062        43 s
+``dft-scan``           pass, 16 chains of 383 to 387 flops, 1,062        24 s
                        shift cycles
-``dft-scan-macros``    pass, no clock edge of a macro with an enable     43 s
+``dft-scan-macros``    pass, no clock edge of a macro with an enable     24 s
                        high, no word changed
-``dft-capture``        pass, 2 patterns, 12,328 responses, 8 strobes     65 s
+``dft-capture``        pass, 2 patterns, 12,328 responses, 8 strobes     40 s
                        of 22 outputs, 10 macro words written in
                        capture, all as the reference
-``dft-bist``           pass, status 0x24000, 10,312 core cycles          91 s
-``dft-bist-fault``     pass, status 0x04020 (done, ``u_ti.u_pilot[1]``   77 s
+``dft-bist``           pass, status 0x24000, 10,312 core cycles          38 s
+``dft-bist-fault``     pass, status 0x04020 (done, ``u_ti.u_pilot[1]``   35 s
                        alone failing)
-``dft-reset-x``        pass on RTL and netlist, 1,013 core cycles, no    1 s, 8 s
+``dft-reset-x``        pass on RTL and netlist, 1,013 core cycles, no    0 s, 5 s
                        unknown control output
-``dft-scan-slow``      pass, no annotation error                         2,152 s
-``dft-scan-fast``      pass, no annotation error                         2,097 s
-``dft-capture-slow``   pass, 2 patterns, every response as the           2,464 s
+``dft-scan-slow``      pass, no annotation error                         1,471 s
+``dft-scan-fast``      pass, no annotation error                         1,517 s
+``dft-capture-slow``   pass, 2 patterns, every response as the           1,719 s
                        zero-delay reference
-``dft-capture-fast``   pass, as at slow                                  2,204 s
-``dft-bist-slow``      pass, status 0x24000                              2,314 s
-``dft-bist-fast``      pass, status 0x24000                              2,377 s
+``dft-capture-fast``   pass, as at slow                                  1,677 s
+``dft-bist-slow``      pass, status 0x24000                              1,612 s
+``dft-bist-fast``      pass, status 0x24000                              1,465 s
 =====================  ================================================  ==========
 
 ``make dft-bist-fault-all``, run by hand (``make -j 4``) on the same netlist
-after the own checks of ``make signoff`` had ended their zero-delay runs,
-passed for all 14 macros: each stuck cell gave that macro's fail bit alone,
-from 0x04001 (``u_ti.u_cell[0]``) to 0x06000 (``u_fe.u_class``), 36 to 118 s
-a run with four runs side by side.
+after ``make signoff`` had ended, passed for all 14 macros: each stuck cell
+gave that macro's fail bit alone, from 0x04001 (``u_ti.u_cell[0]``) to
+0x06000 (``u_fe.u_class``), 29 to 40 s a run with four runs side by side.
 
 A timed run spends about 2 minutes reading the SDF and then runs about 40
 to 50 times slower than the zero-delay run.

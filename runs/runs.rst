@@ -25,6 +25,7 @@ r11    2e29726     sign-off         +0.157     0          +0.026    0         0 
 r12    019f36f     not ended        +0.157     0          +0.026    0         0    0.830 mm²  :doc:`r12_signoff`
 r13    b5f8e17     make signoff     +0.157     0          +0.026    0         0    0.830 mm²  :doc:`r13_signoff`
 r14    919ae9a     sign-off         +0.205     0          +0.026    0         0    0.830 mm²  :doc:`r14_signoff`
+r15    3e6dc66     make signoff     +0.205     0          +0.026    0         0    0.830 mm²  :doc:`r15_signoff`
 =====  ==========  ===============  =========  =========  ========  ========  ===  =========  ========================================
 
 Run r9 stopped before extraction, so its timing is the flow's own at global

@@ -10,41 +10,29 @@ core runs at 100.57 MHz and takes one cell every two cycles. It has 14 SRAMs,
 a 79-pad ring, a configuration ring on its own clock, scan and memory BIST
 through an IEEE 1149.1 TAP, and is one flat sign-off level, `crake_mer`.
 
-![Routed chip of run r14: macros in blue, pads in grey, standard cells coloured by unit](runs/r14_layout.png)
+![Routed chip, the layout of runs r14 and r15 (picture made in run r14): macros in blue, pads in grey, standard cells coloured by unit](runs/r14_layout.png)
 
 ## Status
 
-The present RTL and layout are signed off. Run r14 (`runs/r14_signoff.rst`)
-built the present RTL at commit 919ae9a, whose core ring lines stand 5 um
-apart for the kit's recommended rule TM2.bR, from synthesis to GDS and the
-hand-off views in the project's checkout with an empty `build/`, and ran
-`make signoff` on it. Its sign-off command failed two checks, both on files
-committed from run r13's layout: `rebuilt` (the three Liberty views) and
-`record` (the excepted endpoint count, 61,068 against 61,070). Commit
-91543df renewed both, the views from this build and the figure by `signoff
-run --only exceptions,rebuilt --record`, and `signoff run
-signoff/crake_mer.toml --release` on the same build then gave SIGNOFF PASS
-on `crake_mer`: 31 checks passed, with an empty pending list, the record
-matched 19 of 19 and the locked limits 2 of 2. Among them are timing in
-every mode (`func`, `shift`, `capture`, `bist`, `tap`) at slow, typical and
-fast, electrical, clocks, antennas, routing, IR drop, DRC, LVS,
-equivalence, the final netlist against the RTL, gate-level bench, bench,
-coverage and mutants; `frozen`, `levels` and `faults` were not applicable.
-Beside the first sign-off command, on the same database, these own
-checks of `make signoff` passed: the TopMetal2 wide-line space check (`make metrics-tm2-space`, the
-kit's rule TM2.bR, which the sign-off command's DRC leaves out), the
-netlist simulations of `make dft` (zero-delay, and timed at slow and fast),
-every figure of `make metrics` with the link reset paths, and of `make
-atpg` the program's tests, the STIL check, the formal check of the proof
-claims and the simulations of the new pattern set on the netlist,
-zero-delay with the X fill and with a random macro fill, the fault
-injection, the bad inputs of every check and the timed runs at slow and
-fast. The ATPG repeat check failed against run a3's record, as it must on
-a new netlist; the run's patterns were recorded as run a4
-(`runs/a4_atpg.rst`, `runs/atpg4`), and the program run again from scratch
-gave that record (`make atpg-repeat`, run r14's record).
-Commits after 91543df change only documents, run records and the ATPG
-record that `atpg/run.mk` names (`runs/atpg4`).
+The present commit is signed off by run r15 (`runs/r15_signoff.rst`): one
+`make signoff` from a clean clone of commit 3e6dc66, with `SIGNOFF_ARGS` at
+its default (`--release`), rebuilt the chip from synthesis to GDS and the
+hand-off views at the fixed eight threads and gave SIGNOFF PASS on
+`crake_mer`: 31 checks passed, with an empty pending list, the locked limits
+2 of 2 and the record 19 of 19; `frozen`, `levels` and `faults` were not
+applicable. Among the checks are timing in every mode (`func`, `shift`,
+`capture`, `bist`, `tap`) at slow, typical and fast, electrical, clocks,
+antennas, routing, IR drop, DRC, LVS, equivalence, the final netlist against
+the RTL, gate-level bench, bench, coverage and mutants. Every own check of
+`make signoff` passed beside it on the same database: the TopMetal2
+wide-line space check (`make metrics-tm2-space`, the kit's recommended rule
+TM2.bR, which the sign-off command's DRC leaves out), the netlist
+simulations of `make dft` (zero-delay, and timed at slow and fast), every
+figure of `make metrics` with the link reset paths, and all of `make atpg`,
+whose program gave run a4's committed record again. The build equals run
+r14's layout (the same content sums of `final.gds` and `final_slow.spef`,
+and the same committed views). Commits after 3e6dc66 change only documents
+and run records.
 
 The present RTL (`rtl/`) mends three faults found in release 1.0's RTL after
 its sign-off (commits 0997451 to c4f374f; design review, Faults found at the
@@ -77,63 +65,53 @@ their run records (`runs/`):
 
 ## Targets and results
 
-"r14 sign-off" is the sign-off command with the release bars that ran on
-run r14's build after commit 91543df (`runs/r14_signoff.rst`); "r14 own"
-names the project's checks that `make signoff` ran beside its own sign-off
-command on the same database (`make dft metrics atpg`); "a4" is the ATPG
-run among them (`runs/a4_atpg.rst`). Bench figures that the sign-off
-command gives are of the present RTL.
+"r15 sign-off" is the sign-off command of run r15's `make signoff`
+(`runs/r15_signoff.rst`); "r15 own" names the project's checks that it ran
+beside the command on the same database (`make dft metrics atpg`); "a4" is
+the committed ATPG record (`runs/a4_atpg.rst`), which the program gave again
+in r15. Bench figures that the sign-off command gives are of the present RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks passed; frozen, levels and faults not applicable; record 19 of 19 within 2%; locked limits 2 of 2 | r14 sign-off |
-| throughput | at most 2.0 core cycles per cell | 1.913 | r14 sign-off `bench` |
-| memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL); BIST PASS on the final netlist, zero-delay and timed at slow and fast; a stuck cell in `u_ti.u_pilot[1]`, and in each macro in turn, is reported for that macro alone | r14 sign-off `bench`; r14 own `dft`; `make dft-bist-fault-all` on r14's netlist |
-| bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | 18 of 18; 98.5% lines, 95.6% branches; 27 of 30 and 18 of 20 in control (90%) | r14 sign-off |
-| gate-level bench, equivalence | pass | gate-level 24 of 24; equivalence 6 of 6; final netlist against the RTL 7 of 7, compared with `scan_en` and `test_mode` at 0 | r14 sign-off |
-| size | at most 64,000 cells | 49,584 synthesized cells, 38,208 of them logic | r14 sign-off |
-| setup, every mode, slow, typical, fast | no negative slack | +0.205 ns (func, capture, bist, tap at slow), +3.893 typical, +4.544 fast; shift +4.046 ns | r14 sign-off |
-| hold, every mode and corner | no negative slack | +0.065 ns slow, +0.067 typical, +0.026 fast (func, capture, bist, tap); shift +0.037 ns at fast | r14 sign-off |
-| link reset assertion paths (not timed by sign-off) | no negative slack, every mode and corner | 15 of 15 pass; worst setup +0.201 ns (`core_link`, slow, into `u_fe.u_tracker.config_now`), worst hold +0.580 ns (`tck_link`, fast) | r14 own `metrics-link-resets` |
-| clocks, electrical, antennas, routing | clean | pass: 55, 46, 1 and 6 items; clock-pin slew 92.4 ps | r14 sign-off |
-| crossings | every crossing listed | 16 of 16 | r14 sign-off |
-| DRC, LVS | clean | 3 of 3 (the kit's main deck and density; extra rules left out above 10,000 cells); 27 of 27, extracted from the GDS | r14 sign-off |
-| TopMetal2 space beside wide lines (the kit's recommended rule TM2.bR, which the sign-off command's DRC leaves out) | no marker | no marker on `final.gds`; the check fails on its bad case with both of its markers, and on the TopMetal2 supply wires of the grid with the ring lines 3 um apart (run r13's) gives the two markers of the report, at (1708.56, 375.62) and (1708.56, 3041.50) | r14 own `metrics-tm2-space`; probe in r14's record |
-| die area | at most 11,680,000 um2 | 11,676,709 um2 (3,417.12 um square) | r14 sign-off `goals` |
-| core utilization | square core, 52% | 52.0%, core 2,630.88 um square | r14 own `metrics-utilization` |
-| insertion delay | under 3.5 ns every clock and corner | 3.052 ns `core_clk`, 1.442 `fe_clk`, 1.439 `ring_clk`, 1.196 `tap_tck` (slow) | r14 own `metrics-insertion` |
-| hold buffers | under 10% of cell area | 1.63% (827 cells) | r14 own `metrics-hold` |
-| power and static IR drop, sustained workload | reported; 1.6% | 53.2 mW; 0.53% on VDD (6.32 mV), 0.51% on VSS (6.11 mV) | r14 sign-off |
-| static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.55% / 0.60%; BIST 1.84% / 1.96% (VDD / VSS) | r14 own `metrics-ir` |
-| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 383 to 387 flops (1.03%), 107 lockups, longest scan net 264.0 um; zero-delay shift, capture, macro quiet, reset X, BIST and stuck cell pass on the final netlist, and timed shift, capture and BIST at slow and fast | r14 own `metrics-floorplan`, `dft` |
+| sign-off | SIGNOFF PASS with the release bars | SIGNOFF PASS, 31 checks passed; frozen, levels and faults not applicable; record 19 of 19 within 2%; locked limits 2 of 2 | r15 sign-off |
+| throughput | at most 2.0 core cycles per cell | 1.913 | r15 sign-off `bench` |
+| memory BIST, all 14 macros | under 25,000 core cycles | 10,313 (RTL); BIST PASS on the final netlist, zero-delay and timed at slow and fast; a stuck cell in `u_ti.u_pilot[1]`, and in each macro in turn, is reported for that macro alone | r15 sign-off `bench`; r15 own `dft`; `make dft-bist-fault-all` on r15's netlist |
+| bench, coverage, mutants | every run passes; 90% of lines and branches; 85% and 70% of mutants | 18 of 18; 98.5% lines, 95.6% branches; 27 of 30 and 18 of 20 in control (90%) | r15 sign-off |
+| gate-level bench, equivalence | pass | gate-level 24 of 24; equivalence 6 of 6; final netlist against the RTL 7 of 7, compared with `scan_en` and `test_mode` at 0 | r15 sign-off |
+| size | at most 64,000 cells | 49,584 synthesized cells, 38,208 of them logic | r15 sign-off |
+| setup, every mode, slow, typical, fast | no negative slack | +0.205 ns (func, capture, bist, tap at slow), +3.893 typical, +4.544 fast; shift +4.046 ns | r15 sign-off |
+| hold, every mode and corner | no negative slack | +0.065 ns slow, +0.067 typical, +0.026 fast (func, capture, bist, tap); shift +0.037 ns at fast | r15 sign-off |
+| link reset assertion paths (not timed by sign-off) | no negative slack, every mode and corner | 15 of 15 pass; worst setup +0.201 ns (`core_link`, slow, into `u_fe.u_tracker.config_now`), worst hold +0.580 ns (`tck_link`, fast) | r15 own `metrics-link-resets` |
+| clocks, electrical, antennas, routing | clean | pass: 55, 46, 1 and 6 items; clock-pin slew 92.4 ps | r15 sign-off |
+| crossings | every crossing listed | 16 of 16 | r15 sign-off |
+| DRC, LVS | clean | 3 of 3 (the kit's main deck and density; extra rules left out above 10,000 cells); 27 of 27, extracted from the GDS | r15 sign-off |
+| TopMetal2 space beside wide lines (the kit's recommended rule TM2.bR, which the sign-off command's DRC leaves out) | no marker | no marker on `final.gds`; the check fails on its bad case with both of its markers, and on the TopMetal2 supply wires of the grid with the ring lines 3 um apart (run r13's) gives the two markers of the report, at (1708.56, 375.62) and (1708.56, 3041.50) | r15 own `metrics-tm2-space`; probe in r14's record |
+| die area | at most 11,680,000 um2 | 11,676,709 um2 (3,417.12 um square) | r15 sign-off `goals` |
+| core utilization | square core, 52% | 52.0%, core 2,630.88 um square | r15 own `metrics-utilization` |
+| insertion delay | under 3.5 ns every clock and corner | 3.052 ns `core_clk`, 1.442 `fe_clk`, 1.439 `ring_clk`, 1.196 `tap_tck` (slow) | r15 own `metrics-insertion` |
+| hold buffers | under 10% of cell area | 1.63% (827 cells) | r15 own `metrics-hold` |
+| power and static IR drop, sustained workload | reported; 1.6% | 53.2 mW; 0.53% on VDD (6.32 mV), 0.51% on VSS (6.11 mV) | r15 sign-off |
+| static IR drop, scan shift and BIST at 1.25x | 2% per rail | shift 0.55% / 0.60%; BIST 1.84% / 1.96% (VDD / VSS) | r15 own `metrics-ir` |
+| scan | 16 chains within 2%, lockups, nets under 300 um | 16 chains of 383 to 387 flops (1.03%), 107 lockups, longest scan net 264.0 um; zero-delay shift, capture, macro quiet, reset X, BIST and stuck cell pass on the final netlist, and timed shift, capture and BIST at slow and fast | r15 own `metrics-floorplan`, `dft` |
 | stuck-at coverage | test coverage aimed at 95% | test coverage 93.77%, below the aim (18,478 macro-limited faults stay in the denominator); fault coverage 91.49% of 327,548 faults | a4 |
-| production scan patterns | pass on the final netlist | 788 patterns and a chain test, 310,833 tester cycles, 12.56 ms a die with BIST; program run again with the same record, STIL read back equal, 1,058 of 1,058 RE and 20 of 20 UT claims proven, whole set passes zero-delay with the X fill and with a random fill; 132 injected faults fail at their named strobe (5 of them with X, design review W6); chain test and patterns 0 to 7 and 787 pass timed at slow and fast | a4 (r14 own `atpg`) |
+| production scan patterns | pass on the final netlist | 788 patterns and a chain test, 310,833 tester cycles, 12.56 ms a die with BIST; the program gave the same record again, STIL read back equal, 1,058 of 1,058 RE and 20 of 20 UT claims proven, whole set passes zero-delay with the X fill and with a random fill; 132 injected faults fail at their named strobe (5 of them with X, design review W6); chain test and patterns 0 to 7 and 787 pass timed at slow and fast | a4, given again by r15 own `atpg` |
 
 ## What is closed and what is open
 
-Closed, for the present RTL and layout (run r14, commits 919ae9a and
-91543df): the specification and its review table, the reference model, the
-RTL, the self-checking testbench with coverage and mutants, the FIFO state
-checks, the SRAM wrapper and link reset checks, constraints for every mode,
-the chain from RTL to GDS with its ECO stage and CI checks, sign-off of the
-chip in every mode and corner with the release bars and an empty pending
-list, the kit's TopMetal2 rule TM2.bR on the final GDS (the core ring's
-lines stood 3 um apart in run r13's layout and broke it at (1708.56,
-375.62) and (1708.56, 3041.50); they now stand 5 um apart), the hand-off
-views and pinout, the scan and BIST procedures with their netlist
-simulations (zero-delay, and timed at slow and fast), the integration
-notes, and the production scan patterns of run a4 with their coverage
-report, STIL file and every check on the final netlist.
+Closed, for the present commit (see Status): the specification and its
+review table, the reference model, the RTL, the self-checking testbench with
+coverage and mutants, the FIFO state checks, the SRAM wrapper and link reset
+checks, constraints for every mode, the chain from RTL to GDS with its ECO
+stage and CI checks, sign-off of the chip in every mode and corner with the
+release bars, the locked limits and an empty pending list, the kit's
+TopMetal2 rule TM2.bR on the final GDS (the core ring's lines stand 5 um
+apart), the hand-off views and pinout, the scan and BIST procedures with
+their netlist simulations (zero-delay, and timed at slow and fast), the
+integration notes, and the production scan patterns of run a4 with their
+coverage report, STIL file and every check on the final netlist.
 
 Open:
 
-- The sign-off of run r14 is not that of one `make signoff` from a clean
-  clone: the chain ran in the project's checkout with an empty `build/`,
-  its `make signoff` failed the `rebuilt` and `record` checks on files of
-  run r13's layout and the ATPG repeat check on run a3's record, and the
-  passing sign-off command ran after the views and record were renewed, on
-  the same build. A clean-clone `make signoff` of the present commit has not
-  been run (run r13 made one of the layout before the ring change).
 - Stuck-at test coverage is 93.77% (run a4), below the 95% aimed at. The
   18,478 macro-limited faults (logic seen only at the SRAM inputs or behind
   their read data) stay in the denominator; the observation of the macro
@@ -168,8 +146,6 @@ Open:
   with an uncommitted copy that turns them on passed DRC 3 of 3 on release
   1.0's GDS (run r7); it has not been run on the present layout and is no
   sign-off run.
-- The lock check reads N/A in the clean clone, which has no locked copy
-  beside it; `signoff run --only lock` in the project passes 2 of 2.
 - The kit's LEF gives the output pads' core-side inputs no antenna gate area,
   so the sign-off command's antenna check does not cover the nets into them.
   A probe with the kit's antenna deck, only real diodes counted, ran on
@@ -185,10 +161,10 @@ Open:
   so that adding them to the antenna rounds did not rebuild the timing rounds;
   they are to be folded into `flow/eco_common.tcl` at the next change of the
   ECO scripts.
-- `make signoff` takes hours: in run r14 the chain to GDS and views took
-  1 h 19 min and `make signoff` on it 2 h 31 min (run r13, on a slower
-  machine, 6 h 33 min in all). The own checks run at ten jobs, so five of
-  the 15 cores stand idle once the sign-off command (49 min) has ended; the
+- `make signoff` takes hours: run r15's took 3 h 05 min, of which the
+  chain to GDS and the views took 1 h 15 min and the own checks beside the
+  sign-off command (46 min) 1 h 50 min. The own checks run at ten jobs, so
+  five of the 15 cores stand idle once the sign-off command has ended; the
   simulations of the pattern set, zero-delay and timed, take most of it.
 
 ## Hand-off views
@@ -215,7 +191,7 @@ sources are `constraints/*.sdc`. The chip's Liberty gives supplies as plain
 pins, setup and hold as scalars, and the mission mode only. The GDS and the
 SPEF files hold their time of writing, so their sums change with every
 build; `flow/content_sha256.py` gives sums without those date fields, and
-run r14's are in its record.
+run r15's are in its record.
 
 ## Layout of the repository
 
@@ -285,9 +261,9 @@ and the patterns on the final netlist, zero-delay and timed (see the test
 procedures, Production scan patterns). The target fails if any part fails.
 `SIGNOFF_CORES` (5) and `SIGNOFF_OWN_JOBS` (10) share the cores between the
 command and the own checks, and `SIGNOFF_ARGS` replaces `--release` for a
-working run. In run r14 the chain to GDS and the views took 1 h 19 min,
-then `make signoff` 2 h 31 min: the sign-off command 49 min and the own
-checks beside it 2 h 31 min.
+working run. Run r15's `make signoff` took 3 h 05 min: the chain to GDS
+and the views 1 h 15 min, then the sign-off command 46 min and the own
+checks beside it 1 h 50 min.
 
 `make place-modes` times the placed database in every mode, and `python3
 tests/make_cases.py` regenerates the bench's cases from the model.
