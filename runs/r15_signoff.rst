@@ -177,3 +177,10 @@ BIST with a stuck cell in each macro
 had ended, 2 min 31 s: each of the 14 stuck cells gave that macro's fail bit
 alone, from 0x04001 (``u_ti.u_cell[0]``) to 0x06000 (``u_fe.u_class``), 29
 to 40 s a run.
+
+CI
+--
+
+After the run, ``.ci/run`` with an empty HOME in a clone of commit c9618d2,
+which records it, passed in 759 s (03:14:35 to 03:27:14) with the machine
+otherwise idle.

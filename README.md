@@ -225,9 +225,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-CI's script (`.ci/run`, empty HOME) passed it in 971 s at commit
-919ae9a, held to seven cores beside run r14's chain, and in 727 s at commit
-3b5a8a8 with the machine otherwise idle (the ATPG program's
+CI's script (`.ci/run`, empty HOME) passed it in 759 s at commit c9618d2
+with the machine otherwise idle (the ATPG program's
 tests, the mutant draw and the flow through global placement take most of
 it). It runs the
 model's tests,
